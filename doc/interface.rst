@@ -1,0 +1,486 @@
+Swingle-FRE interface
+=====================
+
+Swingle-FRE takes one 64-bit fail word per cycle from each of four DUT channels and sends the closed fail
+rectangles of all four on one 64-bit AXI4-Stream. This note gives what is seen at the ports and registers of
+the top (``swingle_fre``) and of the channel partition (``fre_channel``). The rectangle rule itself is in the
+plan (Rectangle rule), and the Python model in ``model/`` is its executable form.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Datapath clock, 115 MHz (8.695 ns).
+   * - ``rst_n``
+     - in
+     - Datapath reset, active low.
+   * - ``ring_clk``
+     - in
+     - Register ring clock, 30 MHz (33.333 ns).
+   * - ``ring_rst_n``
+     - in
+     - Register ring reset, active low.
+   * - ``tck``, ``trst_n``
+     - in
+     - Test clock, 15 MHz (66.666 ns), and its reset, active low.
+
+The three clocks are mutually asynchronous. Each reset is asserted asynchronously in its own domain only. In
+every other domain that it reaches, its assertion and release pass through a two-flop synchronizer and clear the
+crossing halves and control copies there synchronously. ``trst_n`` resets the TAP controller and instruction
+register directly, without a release synchronizer, so TMS must be high while ``trst_n`` rises. In test mode
+(instruction SCAN_MODE) the reset synchronizers are bypassed to the reset ports.
+
+Minimum reset lengths, with ``clk`` and ``ring_clk`` running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Why
+   * - ``rst_n``
+     - 4 ``ring_clk`` periods (134 ns)
+     - Its synchronized copy must clear the ring halves of every control and status crossing.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` periods (134 ns)
+     - Its own synchronizers, and its synchronized copy in ``clk``, which clears the control copies.
+   * - ``trst_n``
+     - 4 ``clk`` periods (35 ns)
+     - Its synchronized copy in ``clk`` clears the ``clk`` half of the BIST handshake.
+
+No port accepts a transfer while the logic behind it is in reset: ``fail<n>_ready`` and ``m_axis_tvalid`` are
+low from the assertion of ``rst_n`` until at least two ``clk`` edges after its synchronized release, and the
+ring nodes ignore input until they have seen ``ring_in_valid`` low after the release of ``ring_rst_n``.
+
+What each reset does alone:
+
+``rst_n``
+  Clears the datapath of every channel and of the top: input FIFOs, queues, rectangle lists, packers, the
+  stream output, the BIST controller and engines, and the ``clk`` copies of the control registers. Closed
+  rectangles not yet sent are lost. The ring registers keep their values. After the release each ring node
+  sends its current control values to ``clk`` again, and the status snapshots read as not valid until the
+  first snapshot after the release. A BIST run in progress ends, and the pending request is answered with the
+  aborted status.
+
+``ring_rst_n``
+  Returns every ring register to its reset value, and within four ``clk`` cycles of its assertion the ``clk``
+  copies of the control registers too. A command not yet taken by ``clk`` is dropped. The datapath keeps
+  running.
+
+``trst_n``
+  Puts the TAP in Test-Logic-Reset with IDCODE selected, which ends test mode. The ``tck`` half of the BIST
+  handshake returns to idle and BIST_STATUS reads zero. A BIST run in progress finishes and restores normal
+  operation, and its result is dropped.
+
+Fail input
+----------
+
+One interface for each channel n = 0 to 3, on the north edge above partition n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``fail<n>_valid``
+     - in
+     - A word is offered.
+   * - ``fail<n>_ready``
+     - out
+     - The word is taken at a rising ``clk`` edge where valid and ready are both high. Ready is driven by a
+       register.
+   * - ``fail<n>_data[63:0]``
+     - in
+     - Bit i is column 64 * w + i, where w counts the words of the row from 0.
+   * - ``fail<n>_row[13:0]``
+     - in
+     - Row index, read only on a row-start word.
+   * - ``fail<n>_row_start``
+     - in
+     - The word is word 0 of a new row.
+
+A row is 16 words. A row-start word begins a new row and ends the one before it, whose missing columns hold no
+fails. Words are dropped, and counted in DROPPED_WORDS, in these cases: a seventeenth or later word of a row,
+and every word after ``rst_n``, after a BIST run or after an end-of-row flush until the next row-start word. A
+row whose row-start word arrives while CTRL.capture_en is 0 is dropped whole, and is not counted.
+
+Row indices are taken in arrival order. A row whose index is not the previous row's plus one (modulo 16,384)
+closes every active rectangle first.
+
+Ready may fall in any cycle. A channel sustains one word a cycle as long as each word holds at most ``LANES``
+fragments (maximal runs of ones inside the word) and the throughput bound of the plan holds. A word with more
+fragments takes one more cycle for each further ``LANES`` fragments, which shows as ready low.
+
+Stream output
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``m_axis_tvalid``
+     - out
+     - A closed rectangle is offered. Driven by a register.
+   * - ``m_axis_tready``
+     - in
+     - The word is taken at a rising ``clk`` edge where valid and ready are both high.
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - Closed rectangle, laid out below.
+
+Once valid is high, it stays high and the data stay unchanged until the word is taken (AXI4-Stream). The
+rectangles of one channel leave in the order in which that channel closed them. Words of different channels
+interleave in an order that is free, set by the round-robin arbiter.
+
+.. list-table:: Stream word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - Channel number
+   * - 61:48
+     - First row
+   * - 47:34
+     - Last row
+   * - 33:24
+     - Start column
+   * - 23:14
+     - End column
+   * - 13:0
+     - Fail count (ones inside the rectangle, saturating at 16,383)
+
+Bits 61:0 are the partition's ``rect_data``.
+
+A rectangle with no contention reaches ``m_axis_tdata`` at most 11 ``clk`` cycles after the merge step that
+closed it. In an idle channel the merge step that closes a rectangle because the next row has no run under it
+follows the acceptance of that row's last word by at most 12 cycles, so a bench sees the closed rectangle at
+most 23 cycles after it offered that word.
+
+Closure order inside a channel
+------------------------------
+
+A channel closes rectangles in the order of its merge steps, which the model reproduces exactly:
+
+- Rows and flush markers are taken in arrival order.
+- Inside a row, groups are taken in column order. A rectangle closes at the step that ends its group.
+- A row with an index jump first closes every active rectangle in column order, then opens its runs.
+- A flush marker closes every active rectangle in column order.
+- When the new list of a row is full (256 entries), a run that would need a new entry closes at once as a
+  rectangle of its own row (first and last row both the current row) at the step that reads it. A single-run
+  group whose merged rectangle finds the list full closes at once with the current row as its last row. The
+  rectangles of a splitting group still close as one rectangle when the group ends, after any of its runs that
+  found the list full.
+- Each step closes at most one rectangle. A step that would close two (a splitting group ending at the step
+  that reads a run finding the list full) takes one further cycle.
+
+Register ring
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - in
+     - Flits into the ring, sampled on ``ring_clk``.
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - out
+     - Flits leaving the ring, driven by registers.
+
+The flits pass ``u_channel0`` to ``u_channel3``, then the top node, then leave at ``ring_out``. There is no
+back-pressure. A packet is exactly four consecutive valid flits, with at least one idle cycle (valid low)
+before and after it.
+
+.. list-table:: Packet
+   :header-rows: 1
+
+   * - Flit
+     - Bits
+     - Content
+   * - 0
+     - 7:6
+     - Operation: 01 write, 10 read, 11 done (set by the node that served the packet), 00 none
+   * - 0
+     - 5:3
+     - Hop count: 0 is ``u_channel0``, 3 is ``u_channel3``, 4 is the top node
+   * - 0
+     - 2:0
+     - Zero
+   * - 1
+     - 7:0
+     - Register address
+   * - 2
+     - 7:0
+     - Data, bits 15:8
+   * - 3
+     - 7:0
+     - Data, bits 7:0
+
+Each node forwards every packet with the hop count decreased by one (modulo 8). The node that receives a
+packet with hop count 0 and operation write or read serves it: a write updates the register, then both return
+the register's value (after the write) in the data flits, with the operation set to done. A packet for no node
+leaves with its operation unchanged. Each node delays a packet by six ``ring_clk`` cycles, counted from its
+last flit in to its last flit out.
+
+A run of valid flits that is not exactly four long is discarded by the first node that sees it, and counted in
+that node's BAD_PACKETS. After its reset a node ignores input until it has seen ``ring_in_valid`` low, so a
+packet cut by the reset is neither served nor counted.
+
+Registers are 16 bits wide. An unknown address reads 0 and ignores writes.
+
+.. list-table:: Channel node registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ID
+     - R
+     - 0xFC01
+     - Node identity.
+   * - 0x01
+     - SCRATCH
+     - RW
+     - 0x0000
+     - No function.
+   * - 0x02
+     - CTRL
+     - RW
+     - 0x0001
+     - Bit 0 capture_en: rows that start while it is 0 are dropped. Other bits read 0.
+   * - 0x03
+     - CMD
+     - RW
+     - 0x0000
+     - Write 1 to bit 0 for a flush, bit 1 to end the open row first (with bit 0), bit 2 to clear the
+       counters and the list_full bit. Reads bit 15 as 1 while a command is not yet taken by ``clk``.
+   * - 0x04
+     - BAD_PACKETS
+     - R
+     - 0x0000
+     - Discarded flit runs, saturating at 0xFFFF.
+   * - 0x10
+     - STATUS
+     - R
+     - 0x0000
+     - Bit 0 valid (the snapshot below is current), bit 1 flush_done, bit 2 list_full, bit 3 idle.
+   * - 0x11
+     - DROPPED_WORDS
+     - R
+     - 0x0000
+     - Dropped words, saturating.
+   * - 0x12
+     - FULL_ROWS
+     - R
+     - 0x0000
+     - Rows in which the new list was full, saturating.
+   * - 0x13
+     - RECTS
+     - R
+     - 0x0000
+     - Closed rectangles, modulo 65,536.
+   * - 0x14
+     - LANE_STALLS
+     - R
+     - 0x0000
+     - Extra cycles taken by words with more fragments than lanes, saturating.
+
+.. list-table:: Top node registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ID
+     - R
+     - 0xF701
+     - Node identity.
+   * - 0x01
+     - SCRATCH
+     - RW
+     - 0x0000
+     - No function.
+   * - 0x04
+     - BAD_PACKETS
+     - R
+     - 0x0000
+     - Discarded flit runs, saturating.
+   * - 0x10
+     - STATUS
+     - R
+     - 0x0000
+     - Bit 0 valid, bit 1 idle (input FIFOs, queue and output empty).
+   * - 0x11
+     - WORDS
+     - R
+     - 0x0000
+     - Stream words sent, modulo 65,536.
+   * - 0x12
+     - STALLS
+     - R
+     - 0x0000
+     - Cycles with ``m_axis_tvalid`` high and ``m_axis_tready`` low, saturating.
+
+Control and command crossing
+   CTRL and CMD reach ``clk`` through one four-phase request/acknowledge crossing that carries the CTRL value
+   and the command bits together. A write to CTRL or CMD starts a transfer when the crossing is idle, or marks
+   one to follow. Commands written while a transfer is under way are merged into the next. The ``clk`` side
+   acknowledges a flush once its marker is in the row descriptor FIFO. After ``rst_n`` is released, the node
+   sends CTRL again with no command.
+
+Flush
+   A flush marker enters the row descriptor FIFO behind every row whose row-start word has passed the input
+   stage, so it acts after those rows. With end_row, the input stage first holds ``fail_ready`` low until its
+   input FIFO is empty, then ends the open row as an early row-start word would, and drops further words until
+   the next row-start word. When the marker reaches the merge engine, every active rectangle closes in column
+   order and the list becomes empty. STATUS.flush_done clears when a flush command is taken and sets when its
+   marker has passed the merge engine.
+
+Status snapshot
+   The ring side asks ``clk`` for a snapshot of the status and counters in a continuous four-phase loop, so a
+   read returns values taken at most 16 ``ring_clk`` cycles before the packet's last flit arrives. STATUS.valid
+   is 0 while the ``clk`` side is in reset and until the first snapshot after its release. Requests that meet
+   are settled as follows: a counter event and a clear in the same cycle give zero, and a flush command while a
+   marker is still in flight sets flush_done only when the last marker has passed.
+
+TAP
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``
+     - in
+     - IEEE 1149.1 test access port.
+   * - ``tdo``
+     - out
+     - Changes on the falling edge of ``tck``; low when not shifting.
+
+The controller is the IEEE 1149.1 state machine, reset by ``trst_n`` and by five ``tck`` cycles with TMS high.
+The instruction register is 4 bits, captures 0001, and holds IDCODE after a reset.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Data register
+   * - 0001
+     - IDCODE
+     - 32 bits, 0x1F4E0001 (version 1, part 0xF4E0, manufacturer field left 0 for the integrator)
+   * - 0010
+     - SCAN_MODE
+     - Bypass bit. ``test_mode`` is 1 while this instruction is held.
+   * - 0011
+     - BIST_CTRL
+     - 1 bit. Capture loads 1 while a BIST request is outstanding. Update-DR with 1 starts BIST if none is.
+   * - 0100
+     - BIST_STATUS
+     - 144 bits, shifted out bit 0 first, laid out below.
+   * - 1111, others
+     - BYPASS
+     - Bypass bit, captures 0.
+
+.. list-table:: BIST_STATUS
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - done: a BIST request has been answered since the last ``trst_n``
+   * - 1
+     - refused: the datapath did not drain within 65,536 ``clk`` cycles, and no macro was tested
+   * - 2
+     - aborted: ``rst_n`` ended the run
+   * - 3
+     - fail: some macro failed
+   * - 4 + 10m
+     - macro m failed
+   * - 13 + 10m : 5 + 10m
+     - first failing address of macro m, 0 when it passed
+
+Macro m = 3n + k is channel n's list A (k = 0), list B (k = 1) and interval queue (k = 2, port A then port B).
+Macros 12 and 13 are the top's even and odd queue banks.
+
+Memory BIST
+-----------
+
+A start over the TAP reaches ``clk`` through a four-phase handshake. The controller then asks every channel
+for BIST and holds its own input. Each channel holds ``fail_ready`` low, ends its open row as an end-of-row
+flush does, pushes a flush marker, and waits until its input, queue, merge engine and packer are empty. The
+top keeps sending rectangles meanwhile. Each channel then runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0) on its three macros through their BIST ports at 115 MHz, the queue through port A and then
+port B, and returns its result. The top tests its two banks once all channels have answered and its own queue
+and output are empty. ``MEN`` and ``BIST_MEN`` are low for a cycle on each side of every ``BIST_EN`` edge.
+Afterwards every channel restarts with empty lists and drops words until a row-start word, as after ``rst_n``.
+
+If the datapath has not drained 65,536 ``clk`` cycles after the start (a stalled stream, for example), the
+start is refused: the requests are withdrawn, a channel that had not begun its test resumes normal operation,
+and the status reports refused. A channel that had begun finishes its test and restarts with empty lists. A
+start while a request is outstanding is ignored.
+
+The partition's ``bist_req``, ``bist_ack`` and ``bist_result`` follow a four-phase handshake in ``clk``. The
+channel raises ``bist_ack`` when its test is done, and in the same cycle and the 26 cycles after it drives
+its 27-bit result on ``bist_result``, bit 0 first: for each macro k = 0, 1, 2, a fail bit and then its 8-bit
+first failing address, least significant bit first. The line is low at other times. ``bist_ack`` falls after
+``bist_req`` falls.
+
+Partition ports
+---------------
+
+``fre_channel`` has the fail input ports above without the channel number, ``clk``, ``rst_n``, ``ring_clk``,
+``ring_rst_n``, the ring ports, and:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rect_valid``, ``rect_data[61:0]``
+     - out
+     - A closed rectangle. Driven by registers.
+   * - ``rect_ready``
+     - in
+     - Credit from the top's input FIFO, registered at both ends. While the partition's copy of it is high, the
+       partition may send a word every cycle. The top asserts it while at least four of its eight entries are
+       free, which covers the words in flight over the round trip.
+   * - ``bist_req``, ``bist_ack``, ``bist_result``
+     - in, out, out
+     - Memory BIST handshake above.
+   * - ``test_mode``, ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - in, in, in, out
+     - Test mode from the TAP, scan enable and the partition's three scan chains.
+
+Every data and handshake port is registered inside the partition. Clocks, resets, ``scan_en``, ``test_mode``
+and the scan ports are not.
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one flop per ``clk`` edge, at 25 MHz. The top has twelve chains,
+``scan_in[11:0]`` to ``scan_out[11:0]``. Chain 3n + k enters channel n at its ``scan_in[k]`` and continues
+through a share of the top's flops. ``test_mode`` must be set through SCAN_MODE before shifting, and the TAP
+is not on any chain.
