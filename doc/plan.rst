@@ -1,0 +1,286 @@
+Swingle-FRE plan
+================
+
+Swingle-FRE is the fail-rectangle encoder of a memory-tester fail-capture ASIC. It takes the fail bitmap of four
+DUT channels, one 64-bit word per channel and cycle at 115 MHz, and reports the bitmap as rectangles of fails on
+one 64-bit AXI4-Stream towards the fail-memory controller. It is hardened in IHP SG13G2 as four copies of one
+channel partition (``fre_channel``, instances ``u_channel0`` to ``u_channel3``, west to east) and a top level
+(``swingle_fre``). Every figure here is at the slow corner (1.08 V, 125 C) unless it says otherwise.
+
+This note is the specification. What is seen at the ports and registers is in the interface note (Swingle-FRE
+interface), and the Python model in ``model/fre_model.py`` executes the rectangle rule below.
+
+Data flow
+---------
+
+Each channel takes its fail words through a 4-word input FIFO into the run extractor, which turns the ones of
+each word into column intervals. The intervals queue in a two-port SRAM. The merge engine takes one row of
+intervals at a time and merges it, in column order, against the rectangles still open from the row before,
+which it keeps sorted in one of two list SRAMs while it writes the new list into the other. Closed rectangles
+leave through the output packer to the top, which merges the four streams by round-robin arbitration into a
+queue of two SRAM banks and the stream output.
+
+Records
+-------
+
+Fail word
+   Bit i of the word is column 64 w + i, where w counts the words of the row from 0 at the row-start word. A
+   row is 16 words and 1,024 columns. After ``rst_n`` words are dropped until a row-start word. Words with w of
+   16 or more are dropped and counted. A row cut short by an early row start ends there, and its missing
+   columns hold no fails. A fragment of ones that touches bit 63 is carried into the next word of the same row.
+   It ends at word 15 and at every row end.
+
+Interval (queue entry, 32 bits)
+   Start column and end column (10 bits each), an end-of-row flag and an empty-row flag. Every captured row
+   leaves at least one entry, so a row without fails is one entry with both flags set.
+
+Row descriptor
+   Row index (14 bits) or flush marker, pushed when the row-start word passes the input stage into an 8-entry
+   flop FIFO beside the queue, so the merge engine can begin a row before the row has been fully extracted.
+
+Active rectangle (list entry, 48 bits)
+   Start column (10), end column (10), first row (14) and fail count (14, saturating at 16,383).
+
+Closed rectangle (``rect_data``, 62 bits)
+   First row, last row, start column, end column and fail count. The top prepends the 2-bit channel number to
+   make the stream word. The bit layout is in the interface note.
+
+Rectangle rule
+--------------
+
+Rows are taken in arrival order. In row r a run is a maximal run of fail columns. A run and an active rectangle
+overlap when they share a column. Runs and rectangles that overlap, directly or through each other, form a
+group. Both lists are sorted and disjoint, so the groups are contiguous in column order and one merge pass finds
+them.
+
+- A rectangle with no run closes, with the previous row as its last row.
+- A run with no rectangle opens a rectangle at row r.
+- A group with one run and one or more rectangles becomes one rectangle: the column hull, the earliest first
+  row, and the counts summed with the run's length.
+- A group with two or more runs splits. Its rectangles, joined by the runs, close as one rectangle with the
+  previous row as last row, and each run opens a new rectangle at row r.
+- A row whose index is not the previous index plus one (modulo 16,384) first closes every active rectangle.
+  A row without fails closes every active rectangle too.
+- A flush marker acts after every row whose row-start word came before it: every active rectangle closes and
+  the list is empty. A status bit shows when the marker has passed.
+- A list holds 256 rectangles. Once the new list of row r is full, a run that needs an entry closes at once as a
+  rectangle of row r alone, and a single-run group whose merged rectangle finds no entry closes at once with
+  row r as its last row. The rectangles of a splitting group still close as one rectangle when the group ends.
+  A sticky status bit and a counter record such rows. The output still covers every fail bit.
+
+The earliest first row is the one furthest back from row r, counted modulo 16,384, so rows may wrap. Within a
+channel the closures leave in the order of the merge steps, which the interface note (Closure order inside a
+channel) and the model fix exactly.
+
+The merge engine keeps, for the group under way, one accumulator (hull, first row and count of its joined
+rectangles), one held run and the reach of its runs and of its rectangles, so state is bounded whatever the
+group's size. After row r every active rectangle holds at least one run of row r. A row therefore takes at most
+runs(r) + runs(r - 1) merge steps.
+
+Throughput
+----------
+
+A channel takes one row in 16 cycles as long as a row and its predecessor hold 16 runs or fewer between them.
+Two further conditions follow from the requirements and are part of the bound:
+
+- The run extractor has ``LANES`` lanes, each taking one fragment a cycle. A word with more than ``LANES``
+  fragments stalls the input for one cycle for each further ``LANES`` fragments, and the cycle is never made
+  up. Each word must therefore hold at most ``LANES`` fragments.
+- The stream carries one rectangle a cycle. The four channels together may close at most one rectangle a cycle
+  on average. A pattern of alternating rows with eight one-bit runs at columns 0, 128, ... and 64, 192, ...
+  keeps every row pair at 16 runs but closes two rectangles a cycle over four channels, and it is held back by
+  the stream.
+
+A row without fails costs one merge step of its own, so it counts as one run in the bound. Denser rows apply
+back-pressure through the queue to ``fail_ready``.
+
+The testbench's dense workload keeps to all three and measures the figure ``cycles_per_row``, the worst
+channel's average from the first accepted word of the first measured row to the first word of the row after
+the last. The specification's limit is 16.0.
+
+Partition pipeline
+------------------
+
+1. Input: port registers and a 4-word skid FIFO. ``fail_ready`` is a register, high while two or more entries
+   are free, so the word taken in the cycle that ready falls has room.
+2. Run extractor over three pipeline stages: edge vector, prefix counts of the fragments, and per-lane
+   selection. ``LANES`` lanes emit one fragment each a cycle.
+3. Compaction FIFO, 16 entries or more, draining one interval a cycle into the queue. The worst case inside the
+   bound is 16 runs packed into consecutive words across a row boundary.
+4. Interval queue: one ``RM_IHPSG13_2P_256x32_c2_bm_bist``, written through port A and read through port B.
+5. Merge engine, one step a cycle: compare the head interval with the head rectangle, choose the action, pop
+   one head, and issue the next SRAM reads. Heads come from 3-entry flop prefetch buffers, never straight from
+   an SRAM output. The two lists live in two ``RM_IHPSG13_1P_256x48_c2_bm_bist``, one read and the other
+   written, swapped every row. The first entries written to each new list are kept in a head cache, so the next
+   row starts in the cycle after the last step.
+6. Output packer: an 8-entry FIFO of closed rectangles and the ``rect_*`` port register. A full packer stalls
+   the merge engine, which backs up into the queue and finally ``fail_ready``.
+7. BIST engine for the three macros, register node and clock gates.
+
+SRAM timing
+   The clock-to-output of the 256-word macros is about 5.3 ns and that of the 512x64 about 6.5 ns, of the
+   8.695 ns period. Every ``*_DOUT`` therefore goes straight into a capture register placed at the macro's pins,
+   and no decision is taken in the same cycle. Address and data hold at the macros runs from 0.3 to 1.4 ns at
+   the slow corner, depending on slews, and up to 0.65 ns at the fast one. The macros are clocked ahead of the
+   register tree, by a lead derived from the Liberty tables at the real slews (first estimate 0.5 ns), which
+   helps both the read path and the input hold.
+
+Latency
+   A rectangle closed by a merge step reaches the stream output within 11 cycles without contention:
+
+   ============================ ========
+   stage                        cycles
+   ============================ ========
+   packer FIFO                  1
+   partition output register    1
+   top input register           1
+   arbiter                      1
+   bank write                   1
+   bank read                    1
+   capture                      1
+   stream output register       1
+   total                        8
+   ============================ ========
+
+Top
+---
+
+- Four 8-entry ``rect_*`` input FIFOs. ``rect_ready`` is registered at both ends, so a word may still arrive
+  three cycles after the top lowered ready, and the words in flight over the round trip need four entries. The
+  FIFO holds ``rect_ready`` high while at least four entries are free, which still sustains a word a cycle.
+- A round-robin arbiter, one grant a cycle.
+- The closed-rectangle queue in two ``RM_IHPSG13_1P_512x64_c2_bm_bist``, entries interleaved even and odd, with
+  a two-entry write buffer and a two-entry output buffer, so one write and one read proceed every cycle. An
+  empty queue still passes each word through the banks.
+- The AXI4-Stream output register.
+- The register ring node of the top, the IEEE 1149.1 TAP and the BIST controller.
+
+Register ring
+   8-bit flits, no back-pressure, nodes addressed by hop count because the partitions are identical. The ring
+   runs from ``ring_in`` on the west edge through ``u_channel0`` to ``u_channel3`` and the top node back to
+   ``ring_out`` on the west edge. Each node keeps its registers in the ``ring_clk`` domain. Control values
+   reach ``clk`` through a four-phase request/acknowledge crossing, and status counters come back as a
+   request/acknowledge snapshot. The packet format, the registers and the reset behaviour are in the interface
+   note.
+
+TAP and BIST
+   The TAP controller and the TDO flop sit at the west end of the south channel, beside their ports, because
+   the 45% TDO budget leaves no time to cross the strip. The BIST data registers sit with the BIST controller
+   at the east end on a second ``tck`` branch. BIST runs March C- on all 14 macros through their BIST ports at
+   115 MHz, after the datapath has been drained, and reports per macro a fail bit and the first failing
+   address.
+
+Clocks and resets
+-----------------
+
+``clk`` (115 MHz), ``ring_clk`` (30 MHz) and ``tck`` (15 MHz) are mutually asynchronous. Scan shift runs at
+25 MHz on ``clk`` and ``ring_clk``, timed at 40 ns.
+
+Each reset is asserted asynchronously in its own domain and released through a two-flop synchronizer there.
+Where a reset must also clear logic of another domain (the halves of a crossing and the control copies), its
+level passes through a two-flop synchronizer of that domain and clears them synchronously, so a reset of one
+domain never changes asynchronously a register that running logic of another domain reads. ``trst_n`` resets
+the TAP directly, since a release synchronizer would make the controller miss the first ``tck`` edges after
+the release. In test mode the datapath reset synchronizers are bypassed to the ports.
+
+The minimum reset lengths follow from the slowest clock each reset must reach through a synchronizer: two flops
+and one clearing cycle, plus one cycle of margin.
+
+============== ====================== ==============================
+reset          reaches                minimum
+============== ====================== ==============================
+``rst_n``      ``clk``, ``ring_clk``  4 ``ring_clk`` periods, 134 ns
+``ring_rst_n`` ``ring_clk``, ``clk``  4 ``ring_clk`` periods, 134 ns
+``trst_n``     TAP, ``clk``           4 ``clk`` periods, 35 ns
+============== ====================== ==============================
+
+Clock structure
+   ``clk`` enters at the middle of the south edge. A placed trunk on Metal5 in the south channel, with double
+   width and spacing, feeds each partition's ``clk`` pin at the middle of its south edge and the top region.
+   The partitions' trees are built at their level, and the top tree is balanced against the insertion delay
+   that the partitions' timing views give. Paths between a partition and the top are one register stage each
+   way. The SRAM clock pins are taken ahead of the register tree.
+
+Test
+----
+
+Full scan with the kit's scan flops, swapped in after the floorplan and stitched by placement after the first
+global placement. Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. Each partition has
+three chains, and each continues at the top through a share of the top's own flops, with a ``sg13g2_dllrq_1``
+lockup latch at the crossing into the top and at every crossing between ``clk`` and ``ring_clk``. With about
+2,600 flops per partition and 1,500 at the top, the twelve chains hold about 1,000 flops each, against the
+limit of 1,400 shift cycles, and stay within 5% of the longest. The TAP and its data registers are not on a
+chain, because they hold the test mode during shift.
+
+Floorplan
+---------
+
+The block is a strip of about 8:1 between the compare block (north) and the fail-memory controller (south).
+The partitions sit in a row with the top region at the east end. Fail inputs enter on each partition's north
+edge, partition ports to the top are on its south edge, the stream leaves on the south edge at the east end, and
+the ring and TAP are on the west edge.
+
+Partition
+   All macros are in R0 or MX, so their Metal4 supply pins stay upright.
+
+   ::
+
+                 fail_* pins (north edge, over the ingest gap)
+     +--------------------------+--------+-----------------------------+
+     | list SRAM A (R0, pins S) | ingest | queue SRAM 2P (R0, pins S)  |
+     +--------------------------+  gap   +-----------------------------+
+     | merge engine band          extractor, compaction, queue ports,  |
+     | (A above, B below)         interval prefetch                    |
+     +--------------------------+                                      |
+     | list SRAM B (MX, pins N) | packer, BIST engine, ring node       |
+     +--------------------------+                                      |
+     | south band: port registers, rect_*, ring_*, bist_*, scan_*, clk |
+     +-----------------------------------------------------------------+
+
+   The two list SRAMs face each other across the merge band, so bit i of both lies on one vertical and the
+   one-cycle merge loop stays inside the band. The ingest bus comes down through the gap, and the queue's read
+   data cross to the merge band below the macros. Rows next to a macro keep a 20 um halo.
+
+Top
+   From west to east ``u_channel0`` to ``u_channel3`` with 40 um channels between them and the top region at the
+   east end. A north band of about 20 um holds the fail input buffers. A south channel of about 110 um carries
+   ``rect_*``, the ring, BIST and scan wires and the clock trunk. Only Metal3 and Metal5 run east to west there,
+   and about 314 wires cross its busiest cut (256 of them ``rect_data``). At a track pitch of 0.42 um, 110 um
+   gives 262 tracks on each of the two layers. The top region holds the two 512x64 macros facing each other (R0
+   above, MX below) with the queue datapath between them, and the stream port at its south-east corner. It is at
+   least 840 um wide for the 784 um macros and their halos.
+
+Sizing
+   The outline is fixed at RTL freeze from the placed scan netlist: partition area = (cell area + macro area) /
+   0.52. The macros of a partition take 237,967 um2 (two 596.48 x 118.78 um list SRAMs and one 702.83 x
+   136.97 um queue SRAM). The plan's first estimate is 1,450 x 740 um with about 316,000 um2 of cells. The strip
+   height is the partition height plus the two bands, 740 + 20 + 110 = 870 um, and its length follows from the
+   partitions, the channels and the top region, 4 x 1,450 + 4 x 40 + 840 = 6,800 um, close to 8:1.
+
+Layers and power
+   Partition signals use Metal1 to Metal5, with the partition grid on Metal5 and TopMetal1: followpins on
+   Metal1, Metal5 straps over the macros crossing their Metal4 supply pins, Metal5 and TopMetal1 straps
+   elsewhere, supply pins on TopMetal1. Top signals go up to TopMetal1. TopMetal2 carries the chip grid, fed at
+   five taps per rail spread evenly along the strip.
+
+Budgets
+-------
+
+============================================= ====================================================
+item                                          value
+============================================= ====================================================
+period, setup uncertainty, hold uncertainty   8.695 ns, 0.261 ns (3%), 0.05 ns
+fail inputs and ``fail<n>_ready``             40% of the ``clk`` period
+stream, both directions                       50% of the ``clk`` period
+ring and TAP ports                            45% of their clock's period
+static IR drop at 1.25 x workload power       partition 0.6%, top 1.0%, together within 2%
+hold buffers                                  under 10% of cell area, per level
+cells                                         partition about 17,000, top about 12,000 of its own
+scan                                          full load at most 1,400 shift cycles, chains within 5%
+throughput                                    16 cycles per row per channel inside the bound
+closed-rectangle latency                      11 cycles from the merge step, without contention
+SRAM clock-to-output                          5.3 ns (256-word macros), 6.5 ns (512x64)
+============================================= ====================================================
+
+The IR-drop limit is shared between the levels because their drops add: 0.6% in the partition and 1.0% at the
+top give 1.6% at the workload's power, which stays within 2% at 1.25 times that power.
