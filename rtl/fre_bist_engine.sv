@@ -225,7 +225,21 @@ module fre_bist_engine (
   logic       withdrawn;
   logic [4:0] result_index;
 
-  assign march_start  = ((state == HOLD) && request && held && drained) || ((state == TEST_A) && !march_busy);
+  // The idle flags are registered and lag the flush marker that hold pushes, so the channel counts as
+  // drained only after they have stayed true for four cycles in a row.
+  logic [2:0] settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= 3'd0;
+    end else if ((state != HOLD) || !held || !drained) begin
+      settled <= 3'd0;
+    end else if (settled != 3'd4) begin
+      settled <= settled + 3'd1;
+    end
+  end
+
+  assign march_start  = ((state == HOLD) && request && held && drained && (settled == 3'd4)) || ((state == TEST_A) && !march_busy);
   assign clear_checks = (state == HOLD) && march_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
