@@ -87,7 +87,8 @@ module fre_tap (
   end
 
   // test_mode has its own flop, because it steers the reset bypass and must not glitch.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The new instruction takes effect on the falling edge of tck inside Update-IR, as IEEE 1149.1 asks.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
       test_mode   <= 1'b0;
