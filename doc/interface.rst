@@ -67,17 +67,25 @@ What each reset does alone:
   rectangles not yet sent are lost. The ring registers keep their values. After the release each ring node
   sends its current control values to ``clk`` again, and the status snapshots read as not valid until the
   first snapshot after the release. A BIST run in progress ends, and the pending request is answered with the
-  aborted status.
+  aborted status, as is a start that reaches ``clk`` within two cycles of the release. The reset drops
+  ``BIST_EN`` and ``BIST_MEN`` together, so the datasheet's quiet cycle around a ``BIST_EN`` edge is not kept
+  on this path. The macros' contents are lost then anyway.
 
 ``ring_rst_n``
-  Returns every ring register to its reset value, and within four ``clk`` cycles of its assertion the ``clk``
-  copies of the control registers too. A command not yet taken by ``clk`` is dropped. The datapath keeps
-  running.
+  Returns the registers held in the ring domain (SCRATCH, CTRL, CMD, BAD_PACKETS) to their reset values, and
+  within four ``clk`` cycles of its assertion the ``clk`` copies of the control registers too. A command not
+  yet taken by ``clk`` is dropped, while a flush already taken still finishes. The counters live in ``clk`` and
+  keep counting. They read 0 with STATUS.valid 0 until the first snapshot after the release. The datapath keeps
+  running. A node is held for two ``ring_clk`` edges by its release synchronizer and then waits for
+  ``ring_in_valid`` low, so a packet must start at least three ``ring_clk`` cycles after ``ring_rst_n`` rises.
 
 ``trst_n``
   Puts the TAP in Test-Logic-Reset with IDCODE selected, which ends test mode. The ``tck`` half of the BIST
   handshake returns to idle and BIST_STATUS reads zero. A BIST run in progress finishes and restores normal
   operation, and its result is dropped.
+
+Counters, STATUS.list_full and STATUS.flush_done are cleared by ``rst_n`` and by the clear command, not by BIST.
+The top's WORDS and STALLS are cleared by ``rst_n``.
 
 Fail input
 ----------
@@ -233,7 +241,8 @@ Each node forwards every packet with the hop count decreased by one (modulo 8). 
 packet with hop count 0 and operation write or read serves it: a write updates the register, then both return
 the register's value (after the write) in the data flits, with the operation set to done. A packet for no node
 leaves with its operation unchanged. Each node delays a packet by six ``ring_clk`` cycles, counted from its
-last flit in to its last flit out.
+last flit in to its last flit out, so a packet leaves ``ring_out`` 30 cycles after it entered ``ring_in``, and
+flit 0 bits 2:0 leave every node as zero.
 
 A run of valid flits that is not exactly four long is discarded by the first node that sees it, and counted in
 that node's BAD_PACKETS. After its reset a node ignores input until it has seen ``ring_in_valid`` low, so a
@@ -268,8 +277,9 @@ Registers are 16 bits wide. An unknown address reads 0 and ignores writes.
      - CMD
      - RW
      - 0x0000
-     - Write 1 to bit 0 for a flush, bit 1 to end the open row first (with bit 0), bit 2 to clear the
-       counters and the list_full bit. Reads bit 15 as 1 while a command is not yet taken by ``clk``.
+     - Write 1 to bit 0 for a flush, bit 1 to end the open row first (only together with bit 0), bit 2 to
+       clear the counters and the list_full bit. Bits 2:0 read the commands not yet taken by ``clk``, and bit
+       15 reads their OR.
    * - 0x04
      - BAD_PACKETS
      - R
@@ -279,7 +289,8 @@ Registers are 16 bits wide. An unknown address reads 0 and ignores writes.
      - STATUS
      - R
      - 0x0000
-     - Bit 0 valid (the snapshot below is current), bit 1 flush_done, bit 2 list_full, bit 3 idle.
+     - Bit 0 valid (the snapshot below is current), bit 1 flush_done, bit 2 list_full, bit 3 idle (input,
+       queue, descriptor FIFO, merge engine and packer empty).
    * - 0x11
      - DROPPED_WORDS
      - R
@@ -411,7 +422,7 @@ The instruction register is 4 bits, captures 0001, and holds IDCODE after a rese
    * - 0
      - done: a BIST request has been answered since the last ``trst_n``
    * - 1
-     - refused: the datapath did not drain within 65,536 ``clk`` cycles, and no macro was tested
+     - refused: the datapath did not drain within 65,536 ``clk`` cycles, and no result is reported
    * - 2
      - aborted: ``rst_n`` ended the run
    * - 3
@@ -436,10 +447,11 @@ port B, and returns its result. The top tests its two banks once all channels ha
 and output are empty. ``MEN`` and ``BIST_MEN`` are low for a cycle on each side of every ``BIST_EN`` edge.
 Afterwards every channel restarts with empty lists and drops words until a row-start word, as after ``rst_n``.
 
-If the datapath has not drained 65,536 ``clk`` cycles after the start (a stalled stream, for example), the
-start is refused: the requests are withdrawn, a channel that had not begun its test resumes normal operation,
-and the status reports refused. A channel that had begun finishes its test and restarts with empty lists. A
-start while a request is outstanding is ignored.
+If 65,536 ``clk`` cycles after the start not all four channel results are in or the top is not yet empty
+(a stalled stream, for example), the start is refused: the requests are withdrawn, a channel that had not begun
+its test resumes normal operation, and the status reports refused with every macro field zero. A channel that
+had begun finishes its test and restarts with empty lists. A start while a request is outstanding is ignored.
+The BIST_CTRL start acts at the rising ``tck`` edge that leaves Update-DR.
 
 The partition's ``bist_req``, ``bist_ack`` and ``bist_result`` follow a four-phase handshake in ``clk``. The
 channel raises ``bist_ack`` when its test is done, and in the same cycle and the 26 cycles after it drives
