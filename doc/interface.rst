@@ -148,7 +148,9 @@ Stream output
 
 Once valid is high, it stays high and the data stay unchanged until the word is taken (AXI4-Stream). The
 rectangles of one channel leave in the order in which that channel closed them. Words of different channels
-interleave in an order that is free, set by the round-robin arbiter.
+interleave as the round-robin arbiter grants them: each cycle in which the queue can take a word, the grant goes
+to the first channel after the last one granted (in the order 0, 1, 2, 3, 0) whose input FIFO holds a word. Four
+channels that keep words waiting are therefore served strictly in turn, whatever ``m_axis_tready`` does.
 
 .. list-table:: Stream word
    :header-rows: 1
