@@ -1,0 +1,147 @@
+# TOOLS
+# PNR is the router's executable with its full path, since the stock flow takes it as OPENROAD_EXE. Every run is
+# pinned to THREADS so that results repeat on a shared machine.
+SYNTH ?= gatesyn
+PNR ?= $(shell command -v laypnr)
+SIM ?= poppy
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+THREADS ?= 4
+SIM_RUN = $(SIM) sim --threads $(THREADS)
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW_LIB = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+macro_slow_lib = $(KIT_REF)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# LEVELS
+design_json_fre_channel = designs/fre_channel.json
+design_json_swingle_fre = design.json
+macros_fre_channel = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+macros_swingle_fre = RM_IHPSG13_1P_512x64_c2_bm_bist
+blackbox_swingle_fre = fre_channel
+LANES_TRIED = 2 4 6 8
+
+json_files = $(shell jq -r '.files[]' $(1))
+json_include = $(shell jq -r '.inc[]?' $(1))
+json_clocks = $(shell jq -r '.clocks[].port' $(1))
+json_resets = $(shell jq -r '[.reset.port] + [.more_resets[]?.port] | .[]' $(1))
+
+# SYNTHESIS
+# A level's inputs are hashed into a stamp that changes only with their content or the tool's version, so that
+# synthesis reruns when a source changes and not when a file is only touched.
+# Words: level, output folder, extra words for the script.
+synth_words = top=$(1) out=$(2) sdc=flow/constraints/$(1).sdc threads=$(THREADS) "macros=$(macros_$(1))" \
+	"blackbox=$(blackbox_$(1))" "include=$(call json_include,$(design_json_$(1)))" \
+	"resets=$(call json_resets,$(design_json_$(1)))" $(3) $(call json_files,$(design_json_$(1)))
+
+define stamp_inputs
+@mkdir -p $(dir $(1))
+@{ $(SYNTH) --version; echo '$(2)'; sha256sum $(3); } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define run_synth
+$(SYNTH) tools/synth.tcl $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+@grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
+endef
+
+# Counts as the sign-off size check makes them: all cells leave out macros and hardened blocks, logic cells also
+# buffers and ties. The size check itself runs where the level's views exist.
+define count_cells
+@awk -v label='$(3)' '$$3 ~ /^sg13g2_/ { all += $$1; if ($$3 !~ /^sg13g2_(buf_|tie)/) logic += $$1 } \
+	/sg13g2_(s?df|dl)/ { registers += $$1 } \
+	END { printf "%s logic_cells %d synth_cells %d registers %d\n", label, logic, all, registers }' \
+	$(2)/cells.txt | tee $(2)/counts.txt
+endef
+
+define check_size
+$(SIGNOFF) run signoff/$(1).toml --only size -D netlist=$(2)/synth.v --out $(3) > $(2)/size.log 2>&1 || \
+	{ cat $(2)/size.log; exit 1; }
+@grep "PASS\|figures" $(2)/size.log
+endef
+
+.PHONY: FORCE
+.PRECIOUS: build/syn/%/inputs.sha256 build/syn/fre_channel-lanes%/inputs.sha256
+FORCE:
+
+build/syn/fre_channel/inputs.sha256 build/syn/swingle_fre/inputs.sha256: build/syn/%/inputs.sha256: FORCE
+	$(call stamp_inputs,$@,$(call synth_words,$*,build/syn/$*),tools/synth.tcl tools/tools.mk flow/constraints/$*.sdc \
+		$(design_json_$*) $(call json_files,$(design_json_$*)))
+
+build/syn/fre_channel/synth.v build/syn/swingle_fre/synth.v: build/syn/%/synth.v: build/syn/%/inputs.sha256
+	$(call run_synth,$(@D),$(call synth_words,$*,$(@D)))
+	$(call count_cells,$*,$(@D),$*)
+	$(if $(filter fre_channel,$*),$(call check_size,$*,$(@D),build/signoff-syn/$*-size))
+
+build/syn/fre_channel-lanes%/inputs.sha256: FORCE
+	$(call stamp_inputs,$@,$(call synth_words,fre_channel,$(@D),lanes=$*),tools/synth.tcl tools/tools.mk \
+		flow/constraints/fre_channel.sdc $(design_json_fre_channel) $(call json_files,$(design_json_fre_channel)))
+
+build/syn/fre_channel-lanes%/synth.v: build/syn/fre_channel-lanes%/inputs.sha256
+	$(call run_synth,$(@D),$(call synth_words,fre_channel,$(@D),lanes=$*))
+	$(call count_cells,fre_channel,$(@D),LANES=$*)
+	$(call check_size,fre_channel,$(@D),build/signoff-syn/fre_channel-lanes$*-size)
+
+.PHONY: synth-fre_channel synth-swingle_fre synth-lanes
+synth-fre_channel synth-swingle_fre: synth-%: build/syn/%/synth.v
+
+synth-lanes: $(foreach lanes,$(LANES_TRIED),build/syn/fre_channel-lanes$(lanes)/synth.v)
+	cat $(foreach lanes,$(LANES_TRIED),build/syn/fre_channel-lanes$(lanes)/counts.txt) | tee build/syn/lanes.txt
+
+# EQUIVALENCE
+# The checker refuses paths through a link and inputs in its own folder, so it runs in the real build folder with
+# its inputs one folder below. Only exit 0 passes. Where the reference holds an x (a read past the end of a
+# vector, say), any value of the netlist may stand for it there.
+# Words: level, folder of the reference, netlist, folder of the synthesis stages, work folder, scan (1 or 0).
+EQCHECK_WALL = 3600
+liberty_list = $(subst $(space),$(comma) ,$(foreach file,$(1),'$(file)'))
+clock_list = $(subst $(space),$(comma) ,$(foreach clock,$(1),'$(clock)'))
+level_libs = $(STDCELL_SLOW_LIB) $(foreach macro,$(macros_$(1)),$(call macro_slow_lib,$(macro)))
+
+define run_eqcheck
+rm -rf $(5)
+mkdir -p $(5)/in
+cp $(2)/reference.v $(2)/reference.v.boxes $(5)/in/
+cp -r $(4) $(5)/in/stages
+cp $(3) $(5)/in/netlist.v
+sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(call liberty_list,$(call level_libs,$(1)))|" \
+	-e "s|@CLOCKS@|$(call clock_list,$(call json_clocks,$(design_json_$(1))))|" \
+	-e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQCHECK_WALL)|" \
+	-e "s|@GOLDEN_X@|$$(grep -q '^x ' $(2)/reference.findings && echo dont_care || echo free)|" \
+	tools/eqcheck/job.yaml.in > $(5)/job.yaml
+$(if $(filter 1,$(6)),echo "constants: {scan_en: 0}" >> $(5)/job.yaml)
+cd $(5) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }
+@tail -1 $(5)/eqcheck.out
+endef
+
+.PHONY: eqcheck-fre_channel eqcheck-swingle_fre
+eqcheck-fre_channel eqcheck-swingle_fre: eqcheck-%: build/syn/%/synth.v
+	$(call run_eqcheck,$*,build/syn/$*,build/syn/$*/synth.v,build/syn/$*/stages,$$(realpath build)/syn/$*/eqcheck,0)
+
+# A netlist with scan chains (SCAN_NETLIST, written after placement) is compared with scan_en held low, against a
+# reference and a copy of the netlist that both lack scan_out.
+.PHONY: eqcheck-scan-fre_channel eqcheck-scan-swingle_fre
+eqcheck-scan-fre_channel eqcheck-scan-swingle_fre: eqcheck-scan-%: build/syn/%/synth.v
+	@test -f "$(SCAN_NETLIST)" || { echo "SCAN_NETLIST names no netlist: '$(SCAN_NETLIST)'"; exit 1; }
+	mkdir -p build/syn/$*/scan
+	$(SYNTH) ref --top $* $(foreach lib,$(call level_libs,$*),--lib $(lib)) --ignore-assertions \
+		$(foreach module,$(blackbox_$*),--blackbox $(module)) \
+		$(foreach folder,$(call json_include,$(design_json_$*)),-I $(folder)) --remove-port scan_out \
+		--findings build/syn/$*/scan/reference.findings -o build/syn/$*/scan/reference.v \
+		$(call json_files,$(design_json_$*)) > build/syn/$*/scan/reference.log 2>&1 || \
+		{ tail -20 build/syn/$*/scan/reference.log; exit 1; }
+	python3 tools/eqcheck/drop_ports.py $(SCAN_NETLIST) build/syn/$*/scan/netlist.v $* scan_out
+	$(call run_eqcheck,$*,build/syn/$*/scan,build/syn/$*/scan/netlist.v,build/syn/$*/stages,$$(realpath build)/syn/$*/eqcheck-scan,1)
+
+# EARLY SIGN-OFF
+.PHONY: early-fre_channel early-swingle_fre
+early-fre_channel early-swingle_fre: early-%: build/syn/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early build/syn/$*/synth.v --out build/signoff-syn/$*-early
+
+# CI
+.PHONY: ci-syn
+ci-syn: eqcheck-fre_channel eqcheck-swingle_fre early-fre_channel early-swingle_fre
