@@ -1,0 +1,69 @@
+include = "signoff/fre_channel.limits.toml"
+design = "designs/fre_channel.json"
+
+[vars]
+netlist = "build/syn/fre_channel/synth.v"
+
+[files]
+synth = "$netlist"
+def = "build/fre_channel/final.def"
+gds = "build/fre_channel/final.gds"
+
+# Port budgets of the partition. It keeps 25% of the period at each registered pin on the south edge, which leaves
+# 75% for the top's wires along the south channel, and takes the fail pins at 50%.
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["fail_*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["rect_*", "bist_*", "ring_in_*", "ring_out_*"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 20.0
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/fre_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/fre_channel_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/fre_channel_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/fre_channel_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and chains are put in after the floorplan; the RTL declares the scan ports and ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one at each crossing between clock branches and at each chain's entry"
