@@ -1,0 +1,217 @@
+.DEFAULT_GOAL := all
+
+BUILD := build
+THREADS ?= 4
+CI_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MODES := func shift capture bist
+LEVELS := fre_channel swingle_fre
+
+# The tool command lines, among them synthesis and the router (PNR).
+include tools/tools.mk
+
+.PHONY: all synth floorplan place views reports pictures check-floorplan check-floorplan-fails ci-flow ci-flow-fails \
+        clean FORCE
+
+all: place views reports pictures check-floorplan
+
+# INPUTS BY LEVEL
+NETLIST_fre_channel ?= $(BUILD)/syn/fre_channel/synth.v
+NETLIST_swingle_fre ?= $(BUILD)/syn/swingle_fre/synth.v
+SDC_fre_channel ?= flow/constraints/fre_channel.sdc
+SDC_swingle_fre ?= flow/constraints/swingle_fre.sdc
+KIND_fre_channel := partition
+KIND_swingle_fre := top
+TOP_LAYER_fre_channel := Metal5
+TOP_LAYER_swingle_fre := TopMetal1
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+STDCELL_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef
+MACROS_fre_channel := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACROS_swingle_fre := RM_IHPSG13_1P_512x64_c2_bm_bist
+MACRO_LEFS_fre_channel := $(foreach m,$(MACROS_fre_channel),$(KIT)/sg13g2_sram/lef/$(m).lef)
+MACRO_LEFS_swingle_fre := $(foreach m,$(MACROS_swingle_fre),$(KIT)/sg13g2_sram/lef/$(m).lef) \
+                          $(BUILD)/fre_channel/views/fre_channel.lef
+
+SLOW_LIBS_fre_channel := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(foreach m,$(MACROS_fre_channel),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+FAST_LIBS_fre_channel := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(foreach m,$(MACROS_fre_channel),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+TYP_LIBS_fre_channel := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(MACROS_fre_channel),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+SLOW_LIBS_swingle_fre := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(foreach m,$(MACROS_swingle_fre),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
+                         $(BUILD)/fre_channel/views/fre_channel_slow.lib
+
+# The partition's views feed the top.
+PARTITION_VIEWS := $(BUILD)/fre_channel/views/fre_channel.lef \
+                   $(BUILD)/fre_channel/views/fre_channel_slow.lib \
+                   $(BUILD)/fre_channel/views/fre_channel_fast.lib \
+                   $(BUILD)/fre_channel/views/fre_channel_typ.lib
+
+# STAMPS
+# A stage reruns when the checksums of its inputs change, not their dates. The stamp is rewritten only then.
+define stamp
+	@mkdir -p $(dir $1)
+	@sha256sum $2 > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "inputs changed: $1"; fi
+endef
+
+FLOW_COMMON := flow/floorplan.py flow/scan_swap.tcl flow/hooks/post_floorplan.tcl flow/hooks/make_tracks.tcl \
+               flow/hooks/fastroute.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/hooks/post_global_place.tcl flow/hooks/post_resize.tcl flow/hooks/post_cts.tcl
+
+# The router is run by the stock flow, stage by stage, in the level's own work folder.
+define level_rules
+$1_WORK := $(abspath $(BUILD)/$1/work)
+$1_RESULTS := $$($1_WORK)/results/ihp-sg13g2/$1/base
+$1_ENV := DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk WORK_HOME=$$($1_WORK) \
+          FLOORPLAN_DIR=$(abspath $(BUILD)/$1/floorplan) PARTITION_VIEWS=$(abspath $(BUILD)/fre_channel/views) \
+          SCAN_CHAINS_FILE=$(abspath $(BUILD)/$1/scan_chains.txt) \
+          POWER_SOURCES_FILE=$(abspath $(BUILD)/$1/power_sources.toml) SDC_FILE=$(abspath $(SDC_$1)) \
+          NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR)
+$1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $$($1_ENV)
+$1_RUN = $(PNR) -exit -no_init -threads $(THREADS)
+
+$(BUILD)/$1/floorplan.inputs: FORCE $(NETLIST_$1)
+	$$(call stamp,$$@,$(NETLIST_$1) $(SDC_$1) flow/$1/config.mk flow/pdn_$(if $(filter top,$(KIND_$1)),top,channel).tcl \
+	  $(FLOW_COMMON) $(MACRO_LEFS_$1))
+
+$(BUILD)/$1/floorplan.odb: $(BUILD)/$1/floorplan.inputs
+	rm -rf $$($1_WORK) $(BUILD)/$1/floorplan
+	$(PYTHON) flow/floorplan.py --design $1 --level $(KIND_$1) --netlist $(NETLIST_$1) \
+	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_$1),--lef $(lef)) --out $(BUILD)/$1/floorplan
+	mkdir -p $$($1_RESULTS)
+	cp $(NETLIST_$1) $$($1_RESULTS)/1_2_yosys.v
+	cp $(SDC_$1) $$($1_RESULTS)/1_2_yosys.sdc
+	$$($1_FLOW) do-1_synth do-floorplan
+	cp $$($1_RESULTS)/2_floorplan.odb $$@
+	ODB=$$@ DEF=$(BUILD)/$1/floorplan.def $$($1_RUN) flow/hooks/export_def.tcl
+
+$(BUILD)/$1/place.inputs: FORCE $(BUILD)/$1/floorplan.odb
+	$$(call stamp,$$@,$(BUILD)/$1/floorplan.odb flow/$1/config.mk $(PLACE_SCRIPTS))
+
+$(BUILD)/$1/place.odb: $(BUILD)/$1/place.inputs
+	cp $(BUILD)/$1/floorplan.odb $$($1_RESULTS)/2_floorplan.odb
+	$$($1_FLOW) do-place
+	cp $$($1_RESULTS)/3_place.odb $$@
+	ODB=$$@ DEF=$(BUILD)/$1/place.def $$($1_RUN) flow/hooks/export_def.tcl
+
+$(BUILD)/$1/reports.inputs: FORCE $(BUILD)/$1/place.odb
+	$$(call stamp,$$@,$(BUILD)/$1/place.odb flow/report_modes.tcl flow/hooks/congestion.tcl \
+	  $(foreach mode,$(MODES),flow/constraints/$1_$(mode).sdc) $(SDC_$1))
+
+$(BUILD)/$1/timing_modes.txt: $(BUILD)/$1/reports.inputs
+	LEVEL=$1 MODES="$(MODES)" ODB=$(BUILD)/$1/place.odb LIBS="$(SLOW_LIBS_$1)" RESULT=$$@ \
+	  $$($1_RUN) flow/report_modes.tcl > $(BUILD)/$1/timing_modes.log
+	ODB=$(BUILD)/$1/place.odb LIBS="$(SLOW_LIBS_$1)" SDC=$(SDC_$1) RESULT=$(BUILD)/$1/congestion.txt \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(TOP_LAYER_$1) \
+	  $$($1_RUN) flow/hooks/congestion.tcl > $(BUILD)/$1/congestion.log
+	sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/$1/congestion.log > $(BUILD)/$1/congestion.txt
+	grep -q "^Total " $(BUILD)/$1/congestion.txt
+
+$(BUILD)/$1/place.png: $(BUILD)/$1/place.odb flow/hooks/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$1/place.def LEFS="$(STDCELL_LEFS) $(MACRO_LEFS_$1)" IMAGE=$$@ \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl > $(BUILD)/$1/picture.log
+
+floorplan-$1: $(BUILD)/$1/floorplan.odb
+place-$1: $(BUILD)/$1/place.odb
+reports-$1: $(BUILD)/$1/timing_modes.txt
+picture-$1: $(BUILD)/$1/place.png
+.PHONY: floorplan-$1 place-$1 reports-$1 picture-$1
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top is floorplanned around the partition's placed views.
+$(BUILD)/swingle_fre/floorplan.inputs: $(PARTITION_VIEWS)
+
+synth: $(NETLIST_fre_channel) $(NETLIST_swingle_fre)
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+reports: $(foreach level,$(LEVELS),reports-$(level))
+pictures: $(foreach level,$(LEVELS),picture-$(level))
+views: $(PARTITION_VIEWS)
+
+# PARTITION VIEWS
+# One session a corner, so that each view carries its own corner's delays. Sign-off reads the typical one too.
+$(BUILD)/fre_channel/views/fre_channel.lef: $(BUILD)/fre_channel/place.odb flow/hooks/write_views.tcl
+	mkdir -p $(dir $@)
+	LIBS="$(SLOW_LIBS_fre_channel)" CORNER=slow ODB=$< SDC=$(SDC_fre_channel) OUT=$(dir $@) \
+	  $(fre_channel_RUN) flow/hooks/write_views.tcl > $(dir $@)views_slow.log
+	LIBS="$(FAST_LIBS_fre_channel)" CORNER=fast ODB=$< SDC=$(SDC_fre_channel) OUT=$(dir $@) \
+	  $(fre_channel_RUN) flow/hooks/write_views.tcl > $(dir $@)views_fast.log
+	LIBS="$(TYP_LIBS_fre_channel)" CORNER=typ ODB=$< SDC=$(SDC_fre_channel) OUT=$(dir $@) \
+	  $(fre_channel_RUN) flow/hooks/write_views.tcl > $(dir $@)views_typ.log
+
+$(BUILD)/fre_channel/views/fre_channel_slow.lib $(BUILD)/fre_channel/views/fre_channel_fast.lib \
+  $(BUILD)/fre_channel/views/fre_channel_typ.lib: \
+  $(BUILD)/fre_channel/views/fre_channel.lef
+
+# FLOORPLAN CHECK
+check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/fre_channel/place.def --plan $(BUILD)/fre_channel/floorplan/floorplan.json \
+	  --config flow/fre_channel/config.mk --chains $(BUILD)/fre_channel/scan_chains.txt \
+	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_fre_channel),--lef $(lef))
+	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/swingle_fre/place.def --plan $(BUILD)/swingle_fre/floorplan/floorplan.json \
+	  --config flow/swingle_fre/config.mk --chains $(BUILD)/swingle_fre/scan_chains.txt \
+	  --partition-chains $(BUILD)/fre_channel/scan_chains.txt \
+	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_swingle_fre),--lef $(lef))
+
+# The check must fail on a copy of the partition with a macro turned and a fail pin moved south.
+check-floorplan-fails: $(BUILD)/fre_channel/place.odb
+	mkdir -p $(BUILD)/fre_channel/broken
+	$(PYTHON) tests/cases/break_floorplan.py $(BUILD)/fre_channel/place.def $(BUILD)/fre_channel/broken/place.def
+	! $(PYTHON) flow/check_floorplan.py --def $(BUILD)/fre_channel/broken/place.def \
+	  --plan $(BUILD)/fre_channel/floorplan/floorplan.json --config flow/fre_channel/config.mk \
+	  --chains $(BUILD)/fre_channel/scan_chains.txt \
+	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_fre_channel),--lef $(lef)) > $(BUILD)/fre_channel/broken/check.log
+	grep -q "FAIL" $(BUILD)/fre_channel/broken/check.log
+	@echo "floorplan check fails on the broken copy as it must"
+
+# CI
+# The partition through global placement, with its own work folder and eight threads.
+CI_WORK := $(abspath $(BUILD)/fre_channel/ci)
+CI_RESULTS := $(CI_WORK)/results/ihp-sg13g2/fre_channel/base
+CI_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(subst $(fre_channel_WORK),$(CI_WORK),$(fre_channel_ENV)) \
+          NUM_CORES=$(CI_THREADS) FLOORPLAN_DIR=$(CI_WORK)/floorplan SCAN_CHAINS_FILE=$(CI_WORK)/scan_chains.txt
+
+ci-flow: $(NETLIST_fre_channel)
+	rm -rf $(CI_WORK)
+	$(PYTHON) flow/floorplan.py --design fre_channel --level partition --netlist $(NETLIST_fre_channel) \
+	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_fre_channel),--lef $(lef)) --out $(CI_WORK)/floorplan
+	mkdir -p $(CI_RESULTS)
+	cp $(NETLIST_fre_channel) $(CI_RESULTS)/1_2_yosys.v
+	cp $(SDC_fre_channel) $(CI_RESULTS)/1_2_yosys.sdc
+	$(CI_FLOW) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	LEVEL=fre_channel MODES="$(MODES)" LIBS="$(SLOW_LIBS_fre_channel)" ODB=$(CI_RESULTS)/3_3_place_gp.odb \
+	  SDC=$(SDC_fre_channel) DEF=$(CI_WORK)/placed.def \
+	  $(PNR) -exit -no_init -threads $(CI_THREADS) flow/hooks/ci_checks.tcl 2>&1 | tee $(CI_WORK)/checks.log
+	grep -q "^CHECKS PASSED" $(CI_WORK)/checks.log
+	$(PYTHON) flow/check_floorplan.py --def $(CI_WORK)/placed.def --plan $(CI_WORK)/floorplan/floorplan.json \
+	  --config flow/fre_channel/config.mk --chains $(CI_WORK)/scan_chains.txt --global-placement \
+	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_fre_channel),--lef $(lef))
+
+# The CI checks must fail on a broken copy of the placed partition and on constraints that name nothing.
+ci-flow-fails: ci-flow
+	ODB=$(CI_RESULTS)/3_3_place_gp.odb BROKEN=$(CI_WORK)/broken.odb \
+	  $(PNR) -exit -no_init -threads $(CI_THREADS) tests/cases/break_placement.tcl > $(CI_WORK)/broken.log
+	LEVEL=fre_channel MODES="$(MODES)" LIBS="$(SLOW_LIBS_fre_channel)" ODB=$(CI_WORK)/broken.odb \
+	  SDC=tests/cases/unmatched.sdc DEF=$(CI_WORK)/broken.def \
+	  $(PNR) -exit -no_init -threads $(CI_THREADS) flow/hooks/ci_checks.tcl > $(CI_WORK)/broken_checks.log 2>&1
+	grep "^FAIL" $(CI_WORK)/broken_checks.log
+	grep -q "^CHECKS FAILED" $(CI_WORK)/broken_checks.log
+	grep -q "no_such_port" $(CI_WORK)/broken_checks.log
+	grep -q "unconstrained endpoint rect_valid" $(CI_WORK)/broken_checks.log
+	grep -q "is turned R90" $(CI_WORK)/broken_checks.log
+	grep -q "off the manufacturing grid" $(CI_WORK)/broken_checks.log
+	grep -q "supply pin .* is unconnected" $(CI_WORK)/broken_checks.log
+	@echo "CI checks fail on the broken copy as they must"
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+FORCE:

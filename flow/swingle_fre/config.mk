@@ -1,0 +1,60 @@
+export DESIGN_NAME = swingle_fre
+export DESIGN_NICKNAME = swingle_fre
+export PLATFORM = ihp-sg13g2
+
+FLOW_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_SCRIPTS
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# The netlist comes from synthesis and is copied into the results folder by the Makefile.
+export SDC_FILE = $(FLOW_SCRIPTS)/constraints/swingle_fre.sdc
+export FRE_SDC_FILE = $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+# The four partitions are the placed fre_channel, by its abstract and its own timing views.
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
+                         $(PARTITION_VIEWS)/fre_channel.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+                        $(PARTITION_VIEWS)/fre_channel_slow.lib
+export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib) \
+                        $(PARTITION_VIEWS)/fre_channel_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+# FLOORPLAN
+# Outline, macro and pin placement are generated from the netlist into the level's build folder.
+include $(FLOORPLAN_DIR)/outline.mk
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
+export MACRO_PLACE_HALO = 20 20
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/hooks/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/hooks/fastroute.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/hooks/post_floorplan.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/hooks/post_pdn.tcl
+
+# ROUTING LAYERS
+# Metal1 carries the cell pins and the followpins, so global routing starts on Metal2.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/post_resize.tcl
+
+# CLOCK TREE
+# The fanout limit of 8 in the kit's Liberty binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING AND FILL
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
