@@ -22,52 +22,52 @@ Findings
      - Column = 16 w + i made word 1 bit 0 and word 0 bit 16 the same column, and the last column 303.
      - serious
      - Column = 64 w + i.
-     - model tests; bench run ``review`` with single fails at columns 0, 63, 64 and 1023
+     - model tests; bench run ``columns_lists`` with single fails at columns 0, 63, 64 and 1023
    * - R2
      - A checkerboard row has 512 runs, so entry 256 of the new list overwrote entry 0, and a row of more than
        about 272 runs filled the queue before its descriptor was written, which hung the merge engine.
      - serious
      - Descriptor pushed at the row start with the index only, empty rows marked by a queue entry, and a full
        list closes every further group at once, counted in a status register.
-     - bench run ``dense`` (checkerboard and all-ones rows back to back)
+     - bench run ``columns_lists`` (checkerboard and all-ones rows back to back)
    * - R3
      - Alternating rows of eight 1-bit runs keep every row pair at 16 runs but close two rectangles a cycle over
        four channels against a stream of one, so rows take 32 cycles once the buffers are full.
      - serious
      - The bound also needs the four channels to close at most one rectangle a cycle on average.
-     - bench runs ``workload`` (``cycles_per_row``) and ``capacity``
+     - bench runs ``workload`` (``cycles_per_row``) and ``stream_capacity``
    * - R4
      - With ``LANES`` = 4, five runs in word 0 of every row cost 17 cycles a row, since a lane stall is never
        made up.
      - serious
      - The bound is stated with at most ``LANES`` fragments a word.
-     - bench runs ``workload`` and ``review`` (stall cost measured)
+     - bench runs ``workload`` and ``lane_stalls`` (stall cost measured)
    * - R5
      - With ``rect_ready`` registered, the two ends decided on different cycles that a word moved: a word was
        lost when ready fell and duplicated when it rose.
      - serious
      - Credit semantics with room for every word in flight (see S1), and a 4-word skid FIFO behind the
        registered ``fail_ready``.
-     - bench run ``random`` (long random ``m_axis_tready`` low periods, all channels closing at once)
+     - bench run ``backpressure`` (long random ``m_axis_tready`` low periods, all channels closing at once)
    * - R6
      - ``BIST_EN`` rising while the merge engine read the lists put March data into the prefetch registers and
        test data on the stream, and the lists kept stale lengths.
      - serious
      - BIST starts only from a drained datapath or is refused, ``MEN`` is low around each ``BIST_EN`` edge, and
        the channels restart with empty lists.
-     - bench run ``bist`` (request in mid-traffic), BIST netlist simulation
+     - bench run ``malformed_flush`` (request while rows are queued and the stream is busy)
    * - R7
      - Toggle handshakes across ``ring_clk`` and ``clk`` left the two sides disagreeing after a one-sided
        reset, and a TAP reset during BIST looked like a new start.
      - serious
      - Four-phase crossings that either reset returns to idle, with each domain's reset behaviour specified.
-     - bench run ``crossing`` (each reset at every cycle of a transfer)
+     - bench run ``crossing_resets`` (each reset at every cycle of a transfer)
    * - R8
      - With no start marker, a ring reset inside a packet made later nodes read a data flit as a header.
      - serious
      - Fixed-length packets separated by idle cycles, a node ignores input after reset until it sees an idle
        cycle, and runs of the wrong length are discarded and counted.
-     - bench run ``ring`` (reset inside a packet, then a checked access)
+     - bench run ``crossing_resets`` (reset at each flit of a packet, then checked accesses)
    * - R9
      - With 700 um partitions and 70 um channels the top region was 360 um wide, against 784 um macros.
      - serious
@@ -85,14 +85,14 @@ Findings
        arrives in cycle 6, so six words meet four entries and two rectangles are lost.
      - serious
      - 8-entry input FIFOs with ``rect_ready`` high only while at least four entries are free.
-     - bench run ``random``; unit check of the FIFO with one channel streaming
+     - bench runs ``backpressure`` and ``stream_capacity``
    * - S2
      - The tester aborts a row after word 9 and software flushes: the row never ends, the flush never acts, and a
        BIST start either waits for ever or tests over unreported rectangles.
      - serious
      - A flush option that first ends the open row. BIST start uses it and waits for the drain, which also
        sends the active rectangles out.
-     - bench run ``bist`` (row cut at word 9, flush with end-of-row, then BIST)
+     - bench run ``malformed_flush`` (row cut at word 9, flush with end-of-row, then BIST)
    * - S3
      - ``ring_rst_n`` alone returned the ``clk`` copies of the control registers asynchronously while the
        datapath ran, which can put datapath flops into metastability; likewise ``trst_n`` on the ``clk`` half
@@ -101,21 +101,21 @@ Findings
      - Each reset is asserted asynchronously only in its own domain. Elsewhere its assertion is synchronized and
        clears the crossing halves and control copies synchronously. Minimum reset lengths cover the
        synchronizers.
-     - bench runs ``crossing`` and ``resets``; crossings check in sign-off
+     - bench runs ``crossing_resets``, ``resets_traffic``, ``reset_min`` and ``reset_order``
    * - S4
      - A release synchronizer on ``trst_n`` made the TAP ignore the first two ``tck`` edges, so TMS 0,1,1,0,0
        right after the release ended in Run-Test/Idle instead of Shift-IR.
      - serious
      - The TAP controller and instruction register are reset directly by ``trst_n``, with TMS high while it
        rises.
-     - bench run ``tap`` (no TMS-high preamble after the release)
+     - bench run ``tap_latency`` (no TMS-high preamble after the release)
    * - S5
      - A list that fills inside a splitting group left the second run without an entry and no rule for it, so
        fail bits could be lost or the write address wrap onto entry 0.
      - serious
      - Each run that finds no free entry closes as its own one-row rectangle, the group's rectangles close when
        the group ends, and a step that would close two rectangles takes one further cycle.
-     - model tests; bench run ``dense`` (splitting group at the full list)
+     - model tests; bench run ``columns_lists`` (splitting group at the full list)
 
 Minor findings
 --------------
