@@ -188,7 +188,7 @@ ci-flow: $(NETLIST_fre_channel)
 	cp $(SDC_fre_channel) $(CI_RESULTS)/1_2_yosys.sdc
 	$(CI_FLOW) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	LEVEL=fre_channel MODES="$(MODES)" LIBS="$(SLOW_LIBS_fre_channel)" ODB=$(CI_RESULTS)/3_3_place_gp.odb \
-	  SDC=$(SDC_fre_channel) DEF=$(CI_WORK)/placed.def \
+	  SDC=$(SDC_fre_channel) DEF=$(CI_WORK)/placed.def NETLIST=$(CI_WORK)/placed.v \
 	  $(PNR) -exit -no_init -threads $(CI_THREADS) flow/hooks/ci_checks.tcl 2>&1 | tee $(CI_WORK)/checks.log
 	grep -q "^CHECKS PASSED" $(CI_WORK)/checks.log
 	$(PYTHON) flow/check_floorplan.py --def $(CI_WORK)/placed.def --plan $(CI_WORK)/floorplan/floorplan.json \
@@ -215,3 +215,31 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 FORCE:
+
+# CONTINUOUS INTEGRATION
+# The test command of the README: the model's unit tests, the testbench and its mutants under sign-off at both
+# levels, the partition through global placement with its checks, equivalence of the placed netlist with the
+# RTL, early sign-off of both levels, and the floorplan check with its run on a broken copy.
+CI_OUT := $(BUILD)/ci
+CI_STEPS := ci-model ci-signoff-swingle_fre ci-signoff-fre_channel ci-flow ci-flow-fails ci-eqcheck-placed \
+            ci-early-placed early-swingle_fre eqcheck-swingle_fre check-floorplan check-floorplan-fails
+
+.PHONY: ci ci-model ci-signoff-swingle_fre ci-signoff-fre_channel ci-eqcheck-placed ci-early-placed
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+ci-signoff-swingle_fre:
+	signoff run signoff/swingle_fre.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/swingle_fre
+
+ci-signoff-fre_channel:
+	signoff run signoff/fre_channel.toml --only lock,design,bench --out $(CI_OUT)/fre_channel
+
+ci-eqcheck-placed: ci-flow
+	$(MAKE) --no-print-directory eqcheck-scan-fre_channel SCAN_NETLIST=$(CI_WORK)/placed.v
+
+ci-early-placed: ci-flow
+	signoff run signoff/fre_channel.toml --early $(CI_WORK)/placed.def --out $(CI_OUT)/fre_channel-early
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

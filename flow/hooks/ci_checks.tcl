@@ -135,6 +135,9 @@ if {$open > 10} {
 }
 
 write_def $::env(DEF)
+if {[info exists ::env(NETLIST)]} {
+  write_verilog $::env(NETLIST)
+}
 
 if {[llength $failures]} {
   puts "CHECKS FAILED: [llength $failures]"
