@@ -26,6 +26,7 @@ module swingle_fre_tb;
   localparam logic [7:0] OP_LATENCY = 8'h0F;
   localparam logic [7:0] OP_END = 8'h10;
   localparam logic [7:0] OP_RING_IDLE = 8'h11;
+  localparam logic [7:0] OP_ROTATION = 8'h12;
   localparam logic [7:0] OP_HEADER = 8'hFF;
 
   localparam logic [1:0] RING_WRITE = 2'b01;
@@ -41,6 +42,17 @@ module swingle_fre_tb;
 
   localparam real RING_PERIOD = 33.333;
   localparam real TCK_PERIOD = 66.666;
+
+  // DESIGN TIMING
+
+  // The rising clk edge, counted from the rise of rst_n, after which fail<n>_ready first reads high. It
+  // is the same on every channel (Swingle-FRE interface, Clocks and resets).
+  localparam int READY_RELEASE_EDGE = 4;
+
+  // clk cycles of a BIST started on an idle datapath, from the Update-DR of the start to the first
+  // BIST_CTRL capture that reads 0, as measured on the RTL. The tolerance is about one poll either side.
+  localparam int BIST_IDLE_CYCLES = 10357;
+  localparam int BIST_IDLE_TOLERANCE = 64;
 
   // CLOCKS
 
@@ -184,6 +196,13 @@ module swingle_fre_tb;
   longint unsigned latency_worst = 0;
   bit latency_seen = 1'b0;
   longint unsigned bist_start_cycle = 0;
+  longint unsigned capture_cycle = 0;
+
+  bit rotation_on = 1'b0;
+  int rotation_from [4] = '{0, 0, 0, 0};
+  int rotation_to [4] = '{0, 0, 0, 0};
+  int rotation_last = -1;
+  int rotation_checked = 0;
 
   logic [8:0] ring_tx [$];
   logic [7:0] ring_flits [$];
@@ -264,7 +283,74 @@ module swingle_fre_tb;
     else if (since_release < 8) since_release <= since_release + 1;
   end
 
+  // READY AFTER THE RELEASE OF RST_N
+
+  realtime clk_rise_at = 0.0;
+  bit release_open = 1'b0;
+  int release_edge = 0;
+  int release_ready_edge [4] = '{0, 0, 0, 0};
+  bit [3:0] release_seen = '0;
+  int releases_checked = 0;
+
+  always @(posedge clk) begin
+    clk_rise_at = $realtime;
+    if (release_open && rst_n) release_edge++;
+  end
+
+  // The edge count is exact only with the release well clear of a rising clk edge
+  always @(posedge rst_n) begin
+    if (core_checks) begin
+      if ($realtime - clk_rise_at < 1.0 || clk_rise_at + clk_period - $realtime < 1.0)
+        fail($sformatf("rst_n released %0.3f ns after a rising clk edge, too close to count edges",
+                       $realtime - clk_rise_at));
+      release_open = 1'b1;
+      release_edge = 0;
+      release_seen = '0;
+    end
+  end
+
+  always @(negedge rst_n) release_open = 1'b0;
+
+  always @(negedge clk) begin
+    if (release_open && rst_n) begin
+      for (int n = 0; n < 4; n++) begin
+        if (!release_seen[n] && fail_ready[n] === 1'b1) begin
+          release_seen[n] = 1'b1;
+          release_ready_edge[n] = release_edge;
+        end
+      end
+      if (release_seen == 4'hF) begin
+        release_open = 1'b0;
+        releases_checked++;
+        if (release_ready_edge[0] != READY_RELEASE_EDGE || release_ready_edge[1] != READY_RELEASE_EDGE ||
+            release_ready_edge[2] != READY_RELEASE_EDGE || release_ready_edge[3] != READY_RELEASE_EDGE)
+          fail($sformatf("fail_ready rose after clk edges %0d %0d %0d %0d from the rst_n release, not %0d",
+                         release_ready_edge[0], release_ready_edge[1], release_ready_edge[2],
+                         release_ready_edge[3], READY_RELEASE_EDGE));
+      end else if (release_edge > 64) begin
+        release_open = 1'b0;
+        fail($sformatf("fail_ready still low on channels %b 64 clk edges after the rst_n release", ~release_seen));
+      end
+    end
+  end
+
   // STREAM SINK AND CHECKER
+
+  // While all four channels have words waiting at the arbiter, each word must come from the channel after
+  // the one before. The stimulus gives the window of word indices, per channel, in which that holds.
+  task automatic check_rotation(input int n);
+    if (got[n] < rotation_from[n] || got[n] >= rotation_to[n]) begin
+      rotation_last = -1;
+    end else begin
+      if (rotation_last >= 0) begin
+        if (n != (rotation_last + 1) % 4)
+          fail($sformatf("stream word %0d of channel %0d follows a word of channel %0d, out of round-robin turn",
+                         got[n], n, rotation_last));
+        rotation_checked++;
+      end
+      rotation_last = n;
+    end
+  endtask
 
   task automatic take(input logic [63:0] word, input longint unsigned appeared);
     int n;
@@ -277,6 +363,7 @@ module swingle_fre_tb;
         fail($sformatf("stream word %0d of channel %0d is %s, expected %s", got[n], n, rect_text(word),
                        rect_text(expected[n][got[n]])));
       appear_at[n][got[n]] = appeared;
+      if (rotation_on) check_rotation(n);
       got[n]++;
     end
     words_sent++;
@@ -466,6 +553,7 @@ module swingle_fre_tb;
     data_out = tdo;
     if (tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0)
       fail($sformatf("tdo is %b outside a shift state", tdo));
+    if (tap_state == CAP_DR) capture_cycle = cycle;
     tap_state = tap_next(tap_state, mode);
   endtask
 
@@ -504,6 +592,35 @@ module swingle_fre_tb;
     for (int i = 0; i < length; i++) tap_cycle(i == length - 1, data_in[i], data_out[i]);
     tap_move(1'b1);
     tap_move(1'b0);
+  endtask
+
+  // The same scan, left through Exit1-DR, Pause-DR and Exit2-DR before each listed bit. The data
+  // register must hold in those states, so the bits read must not change.
+  task automatic tap_dr_paused(input int length, input int pause_before [$], input int pause_cycles,
+                               output logic [143:0] data_out);
+    if (tap_state == TLR) tap_move(1'b0);
+    if (tap_state != RTI) fail("TAP not in Run-Test/Idle before a DR scan");
+    data_out = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(0 inside {pause_before});
+    if (0 inside {pause_before}) tap_pause(pause_cycles);
+    for (int i = 0; i < length; i++) begin
+      bit pause_next;
+      pause_next = i < length - 1 && (i + 1) inside {pause_before};
+      tap_cycle(i == length - 1 || pause_next, 1'b0, data_out[i]);
+      if (pause_next) tap_pause(pause_cycles);
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_pause(input int pause_cycles);
+    if (tap_state != EX1_DR) fail("TAP model not in Exit1-DR before a pause");
+    repeat (pause_cycles) tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    if (tap_state != SHIFT_DR) fail("TAP model not back in Shift-DR after a pause");
   endtask
 
   always @(tdo) begin
@@ -705,10 +822,13 @@ module swingle_fre_tb;
                                               repeated ? "repeated" : "first"));
   endtask
 
+  // A start from an idle datapath is polled back to back, so its duration is known to one poll
   task automatic bist_wait(input int timeout, input logic [3:0] expect_bits, input logic [3:0] mask,
-                           input bit macros_pass, input longint unsigned least);
+                           input bit macros_pass, input longint unsigned least, input bit from_idle);
     logic [143:0] value;
+    logic [143:0] paused;
     longint unsigned elapsed;
+    longint unsigned duration;
     tap_ir(IR_BIST_CTRL);
     forever begin
       tap_dr(1, '0, value);
@@ -717,11 +837,21 @@ module swingle_fre_tb;
         fail($sformatf("BIST request still outstanding after %0d clk cycles", timeout));
         break;
       end
-      repeat (8) tap_move(1'b0);
+      if (!from_idle) repeat (8) tap_move(1'b0);
     end
     elapsed = cycle - bist_start_cycle;
+    duration = capture_cycle - bist_start_cycle;
+    if (from_idle) begin
+      $display("FIGURE bist_idle_cycles %0d", duration);
+      if (duration + BIST_IDLE_TOLERANCE < BIST_IDLE_CYCLES || duration > BIST_IDLE_CYCLES + BIST_IDLE_TOLERANCE)
+        fail($sformatf("BIST from idle answered after %0d clk cycles, outside %0d +- %0d", duration,
+                       BIST_IDLE_CYCLES, BIST_IDLE_TOLERANCE));
+    end
     tap_ir(IR_BIST_STATUS);
     tap_dr(144, '0, value);
+    tap_dr_paused(144, '{0, 1, 2, 3, 4, 71, 143}, 3, paused);
+    if (paused !== value)
+      fail($sformatf("BIST_STATUS read through Pause-DR gave %036h, a plain read %036h", paused, value));
     $display("BIST answered after %0d clk cycles: done %b refused %b aborted %b fail %b", elapsed, value[0],
              value[1], value[2], value[3]);
     if ((value[3:0] & mask) !== (expect_bits & mask))
@@ -762,14 +892,18 @@ module swingle_fre_tb;
       OP_RESET: begin
         if (!a[0]) sync_inputs();
         if (a[2]) begin
+          // Moved off time zero, so that a minimum-length rst_n is released 2 ns clear of a clk edge
+          #2.0;
         end else if (a[1]) begin
           repeat (int'(b) + 1) @(posedge ring_clk);
           #0.2;
         end else begin
           // Asserted just after a rising edge, so that a minimum-length reset ends before the next
-          // falling edge, where the bench can already offer the first access after the reset.
+          // falling edge, where the bench can already offer the first access after the reset. A
+          // release alone comes a quarter period after the edge, clear of it for the release count.
           repeat (int'(b) + 1) @(posedge clk);
-          #0.2;
+          if (a[4]) #(clk_period / 4.0);
+          else #0.2;
         end
         if (a[3]) assert_resets(int'(unit));
         else if (a[4]) release_resets(int'(unit));
@@ -850,7 +984,22 @@ module swingle_fre_tb;
         if (!a[0]) sync_inputs();
         bist_start(a[1]);
       end
-      OP_BIST_WAIT: bist_wait(int'(a) * 1024, b[3:0], b[7:4], c[0], longint'(d));
+      OP_BIST_WAIT: bist_wait(int'(a) * 1024, b[3:0], b[7:4], c[0], longint'(d), c[1]);
+      OP_ROTATION: begin
+        if (a[0]) begin
+          for (int n = 0; n < 4; n++) begin
+            rotation_from[n] = got[n];
+            rotation_to[n] = int'(d[16*n +: 16]);
+          end
+          rotation_last = -1;
+          rotation_checked = 0;
+          rotation_on = 1'b1;
+        end else begin
+          rotation_on = 1'b0;
+          $display("round robin: %0d stream words checked in turn", rotation_checked);
+          if (rotation_checked == 0) fail("round robin: no stream words checked");
+        end
+      end
       OP_TAP: tap_check(int'(a));
       OP_FIGURE: begin
         real worst;
@@ -863,6 +1012,7 @@ module swingle_fre_tb;
           2: name = "lane_cycles_per_row_5";
           3: name = "lane_cycles_per_row_9";
           4: name = "lane_cycles_per_row_13";
+          5: name = "bound_cycles_per_row";
           default: name = "unnamed";
         endcase
         worst = 0.0;
@@ -913,6 +1063,8 @@ module swingle_fre_tb;
                    n, accepted[n], held[n], got[n] - lost[n], lost[n]);
         end
         if (latency_seen) $display("FIGURE latency_cycles %0d", latency_worst);
+        $display("rst_n releases: %0d, fail_ready high on every channel after clk edge %0d", releases_checked,
+                 READY_RELEASE_EDGE);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL: %0d errors", errors);
         finished = 1'b1;

@@ -36,6 +36,7 @@ OP_FIGURE = 0x0E
 OP_LATENCY = 0x0F
 OP_END = 0x10
 OP_RING_IDLE = 0x11
+OP_ROTATION = 0x12
 OP_HEADER = 0xFF
 
 # Reset selection and flags
@@ -81,6 +82,7 @@ FIG_CAPACITY_CYCLES_PER_ROW = 1
 FIG_LANE_A = 2
 FIG_LANE_B = 3
 FIG_LANE_C = 4
+FIG_BOUND = 5
 
 # Register addresses
 REG_ID = 0x00
@@ -105,6 +107,13 @@ CMD_CLEAR = 4
 RST_NS = 134
 RING_RST_NS = 134
 TRST_NS = 35
+
+# A lockstep section gives all four channels the same words in the same cycles, and its rows close twice
+# the rectangles that the stream can take. The channels close alike, and each keeps words waiting at the
+# arbiter until it has closed its last rectangle of the section. At most 18 of its words are then left
+# before the arbiter (packer, the two port registers and the top's input FIFO), so the turn is not
+# checked on the last words of each channel.
+ROTATION_TAIL = 24
 
 # Write-with-reset kinds, above the reset length
 CUT_CORE = 1 << 16
@@ -220,6 +229,19 @@ class Run:
         if least is not None:
             d |= (int(round(least * 100)) | 0x8000) << 32
         self.cmd(OP_FIGURE, ch_mask, fig, first, last, d)
+
+    def rotation_start(self, tail):
+        """Checks the round-robin order of the stream words to come, up to the last tail words of each
+        channel. The closures to come are taken from the model when the section ends."""
+        self.drain()
+        self.rotation = (self.cmd(OP_ROTATION, a=1), self.closed(), tail)
+
+    def rotation_end(self):
+        index, first, tail = self.rotation
+        stop = [max(first[ch], count - tail) for ch, count in enumerate(self.closed())]
+        self.commands[index][5] = pack16(stop)
+        self.drain()
+        self.cmd(OP_ROTATION, a=0)
 
     def marks4(self):
         base = self.next_mark
@@ -351,9 +373,15 @@ class Run:
         if not repeated:
             self.bist_model()
 
-    def bist_wait(self, status, mask=0xF, macros_pass=True, timeout_cycles=300000, least_cycles=0):
+    def bist_wait(self, status, mask=0xF, macros_pass=True, timeout_cycles=300000, least_cycles=0,
+                  from_idle=False):
         self.cmd(OP_BIST_WAIT, 0, min(0xFFFF, timeout_cycles // 1024 + 1), status | (mask << 4),
-                 int(macros_pass), least_cycles)
+                 int(macros_pass) | (int(from_idle) << 1), least_cycles)
+
+    def bist_from_idle(self):
+        self.quiesce(300)
+        self.bist_start()
+        self.bist_wait(0b0001, from_idle=True)
 
     # SHORTHANDS
 
@@ -613,15 +641,17 @@ def run_lane_stalls(lanes):
     thirteen = int("10" * 13, 2) >> 1
     assert (fragments(five), fragments(nine), fragments(thirteen)) == (5, 9, 13)
 
-    # review case: five runs in word 0 of every row
-    for r in range(12):
-        run.row(0, five, 20 + r, first_mark=first[0] if r == 4 else (last[0] if r == 10 else 0))
+    # review case: five runs in word 0 of every row.
+    # The input FIFO takes up the first three stall cycles of a channel, so the measured rows start after
+    # enough stalls have filled it and every later stall shows at the port.
+    for r in range(24):
+        run.row(0, five, 20 + r, first_mark=first[0] if r == 10 else (last[0] if r == 22 else 0))
 
     # alternating all-ones rows and rows whose word 0 holds nine or thirteen fragments
     for ch, heavy in ((1, nine), (2, thirteen)):
-        for r in range(12):
+        for r in range(24):
             run.row(ch, ALL_ONES_ROW if r % 2 == 0 else heavy, 40 + r,
-                    first_mark=first[ch] if r == 4 else (last[ch] if r == 10 else 0))
+                    first_mark=first[ch] if r == 10 else (last[ch] if r == 22 else 0))
     # single heavy words, each between empty rows, against the stall counter
     ch = 3
     run.next_row[ch] = 300
@@ -640,7 +670,24 @@ def run_lane_stalls(lanes):
                              (FIG_LANE_B, 1, (16 + 15 + cost(9)) / 2),
                              (FIG_LANE_C, 2, (16 + 15 + cost(13)) / 2)):
         run.figure(fig, [first[n] if n == ch else 0 for n in range(4)],
-                   [last[n] if n == ch else 0 for n in range(4)], 6, most=per_row, least=per_row)
+                   [last[n] if n == ch else 0 for n in range(4)], 12, most=per_row, least=per_row)
+    run.quiesce()
+    for ch in range(4):
+        run.check_counters(ch)
+
+    # fifteen runs and an all-ones row in turn: sixteen merge steps a row, at the bound, and one
+    # closure in two rows. Only a long stretch shows a lost cycle, once the queue has filled.
+    fifteen = row_bits([(60 * k + 5, 60 * k + 20) for k in range(15)])
+    rows = 400
+    warm = 100
+    first = run.marks4()
+    last = run.marks4()
+    for ch in range(4):
+        for r in range(rows):
+            run.row(ch, fifteen if r % 2 == 0 else ALL_ONES_ROW,
+                    first_mark=first[ch] if r == warm else (last[ch] if r == rows - 2 else 0))
+        run.empty_row(ch)
+    run.figure(FIG_BOUND, first, last, rows - 2 - warm, most=16.0)
     run.quiesce()
     for ch in range(4):
         run.check_counters(ch)
@@ -664,6 +711,20 @@ def run_stream_capacity(lanes):
     run.read(TOP_NODE, REG_WORDS, 0, 0xFFFF, RING_EXPECT_WORDS)
     for ch in range(4):
         run.check_counters(ch)
+
+    # identical words in lockstep on all four channels, twice what the stream takes, with random ready
+    run.rotation_start(ROTATION_TAIL)
+    for ready in ((READY_TOGGLE,), (READY_LONG_LOWS, 300, 12)):
+        run.tready(*ready)
+        for r in range(80):
+            for ch in range(4):
+                run.row(ch, even if r % 2 == 0 else odd, 6000 + r)
+        run.sync_rows()
+    for ch in range(4):
+        run.empty_row(ch, 6080)
+    run.sync_rows()
+    run.tready(READY_HIGH)
+    run.rotation_end()
     run.end()
     return run
 
@@ -1075,6 +1136,7 @@ def run_bist_registers(lanes):
         run.row(ch, row_bits([(30, 40)]))
         run.empty_row(ch)
     run.quiesce(200)
+    run.bist_from_idle()
 
     # a start while the stream is held off comes back refused after the drain time-out
     run.tready(READY_LOW)
@@ -1154,6 +1216,7 @@ def run_tap_latency(lanes):
                 run.wait(60)
                 run.empty_row(ch)
                 run.drain()
+    run.bist_from_idle()
     run.end()
     return run
 
@@ -1197,7 +1260,7 @@ def write_run(run, folder):
 def main():
     parser = argparse.ArgumentParser(description="Write the stimulus and expected stream words of every bench run.")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
-    parser.add_argument("--lanes", type=int, default=4)
+    parser.add_argument("--lanes", type=int, default=8)
     parser.add_argument("--list", action="store_true", help="print the runs and their sizes only")
     args = parser.parse_args()
     runs = build(args.lanes)
