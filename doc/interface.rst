@@ -56,8 +56,9 @@ Minimum reset lengths, with ``clk`` and ``ring_clk`` running:
      - Its synchronized copy in ``clk`` clears the ``clk`` half of the BIST handshake.
 
 No port accepts a transfer while the logic behind it is in reset: ``fail<n>_ready`` and ``m_axis_tvalid`` are
-low from the assertion of ``rst_n`` until at least two ``clk`` edges after its synchronized release, and the
-ring nodes ignore input until they have seen ``ring_in_valid`` low after the release of ``ring_rst_n``.
+low from the assertion of ``rst_n``, and ``fail<n>_ready`` first reads high after the fourth rising ``clk`` edge
+that follows the rise of ``rst_n`` (a release at least 1 ns clear of a ``clk`` edge), the same on every channel.
+The ring nodes ignore input until they have seen ``ring_in_valid`` low after the release of ``ring_rst_n``.
 
 What each reset does alone:
 
@@ -448,6 +449,8 @@ down r1 w0; up r0) on its three macros through their BIST ports at 115 MHz, the 
 port B, and returns its result. The top tests its two banks once all channels have answered and its own queue
 and output are empty. ``MEN`` and ``BIST_MEN`` are low for a cycle on each side of every ``BIST_EN`` edge.
 Afterwards every channel restarts with empty lists and drops words until a row-start word, as after ``rst_n``.
+From an idle design, BIST takes 10,357 ``clk`` cycles from the BIST_CTRL Update-DR until a capture of BIST_CTRL
+reads 0 again.
 
 If 65,536 ``clk`` cycles after the start not all four channel results are in or the top is not yet empty
 (a stalled stream, for example), the start is refused: the requests are withdrawn, a channel that had not begun

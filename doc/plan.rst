@@ -104,7 +104,8 @@ Partition pipeline
 1. Input: port registers and a 4-word skid FIFO. ``fail_ready`` is a register, high while two or more entries
    are free, so the word taken in the cycle that ready falls has room.
 2. Run extractor over three pipeline stages: edge vector, prefix counts of the fragments, and per-lane
-   selection. ``LANES`` lanes emit one fragment each a cycle.
+   selection. ``LANES`` lanes emit one fragment each a cycle. ``LANES`` is 8, the value of 2 to 8 whose
+   partition comes nearest the planned 17,000 cells (15,094 logic cells at the first synthesis).
 3. Compaction FIFO, 16 entries or more, draining one interval a cycle into the queue. The worst case inside the
    bound is 16 runs packed into consecutive words across a row boundary.
 4. Interval queue: one ``RM_IHPSG13_2P_256x32_c2_bm_bist``, written through port A and read through port B.

@@ -1,6 +1,6 @@
 // One DUT channel: fail words in, closed rectangles out, with its register node and memory BIST.
 module fre_channel #(
-  parameter int LANES = 4
+  parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
