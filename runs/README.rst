@@ -1,0 +1,20 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at the slow corner; "placed" means detailed
+placement before the clock tree. Records of the runs are beside this file.
+
+============================ ================= ====================== ======= ====== ======= ======== ===== ====================
+run                          commit            stage reached          WNS ns  TNS ns hold    overflow DRC   area
+============================ ================= ====================== ======= ====== ======= ======== ===== ====================
+bench-bist-drain             first RTL         bench                  n/a     n/a    n/a     n/a      n/a   n/a
+lanes                        first RTL         synthesis, 4 lane sets n/a     n/a    n/a     n/a      n/a   15,094 logic cells
+placement-first, partition   first RTL, L=4    placed                 0       0      not run 19       n/a   1449.6 x 706.9 um core
+placement-first, top         first RTL, L=4    placed                 0       0      not run 11       n/a   7154.9 x 850.5 um core
+placement-lanes8, partition  a3d20f6           placed                 0       0      not run 62       n/a   1459.2 x 747.2 um die
+placement-lanes8, top        a3d20f6           placed                 0       0      not run 0        n/a   7108 x 881 um die
+mutants                      a3d20f6           bench                  n/a     n/a    n/a     n/a      n/a   n/a
+============================ ================= ====================== ======= ====== ======= ======== ===== ====================
+
+WNS is the worst negative slack over the four modes, 0 where every endpoint meets. Overflow is the global-route
+estimate after placement (overflowing edges). DRC is counted from routing on.
