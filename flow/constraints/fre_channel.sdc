@@ -115,4 +115,8 @@ if {$constraint_mode eq "flow"} {
     set_max_delay -ignore_clock_latency $clk_period -from [get_ports test_mode]
     # test_mode has no hold relation to clk.
     set_false_path -hold -from [get_ports test_mode]
+    # Each chain starts on ring_clk flops, which shift on the same tester clock as clk. The flow times the two
+    # clocks as unrelated, so the scan inputs take a ring_clk hold delay as well, for hold repair at the chains'
+    # first flops.
+    set_input_delay {*}$outside_ring -min 0.0 -add_delay [get_ports scan_in[*]]
 }

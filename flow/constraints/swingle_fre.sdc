@@ -56,6 +56,10 @@ if {!$shift} {
     set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
     # Hold between unrelated clocks has no meaning.
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    # Outside shift, scan_en keeps every SCD pin out of use. The chains enter the partitions on ring_clk flops, so
+    # a scan input crosses to ring_clk there. Its port delay counts from the mean latency of the top's tree, which
+    # the bound above does not allow for, so two periods bound this crossing.
+    set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports scan_in[*]] -to [get_clocks ring_clk]
 }
 
 # CROSSINGS BETWEEN CLK AND TCK
@@ -120,8 +124,12 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n ring_rst
 set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
 
 # SCAN ENABLE
-# The mode files hold it by case analysis. In the flow it is timed as a clk input.
+# The mode files hold it by case analysis. In the flow it is timed as a clk input, only so that shift paths get
+# hold repair.
 if {$constraint_mode eq "flow"} {
-    set_input_delay {*}$outside_clk -max [expr {0.50 * $clk_period}] [get_ports scan_en]
+    # After the clock tree, half the period counted from the mean latency leaves too little to spread scan_en
+    # along the strip and into the partitions, and no sign-off mode times it, so the flow gives it the whole
+    # period.
+    set_input_delay {*}$outside_clk -max 0.0 [get_ports scan_en]
     set_input_delay {*}$outside_clk -min 0.0 [get_ports scan_en]
 }
