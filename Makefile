@@ -12,11 +12,12 @@ LEVELS := fre_channel swingle_fre
 
 # The tool command lines, among them synthesis and the router (PNR).
 include tools/tools.mk
+include tools/sim.mk
 
-.PHONY: all synth floorplan place views reports pictures check-floorplan check-floorplan-fails ci-flow ci-flow-fails \
-        clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds views reports pictures doc-images check-floorplan \
+        check-floorplan-fails ci-flow ci-flow-fails clean FORCE
 
-all: place views reports pictures check-floorplan
+all: gds views reports pictures check-floorplan
 
 # INPUTS BY LEVEL
 NETLIST_fre_channel ?= $(BUILD)/syn/fre_channel/synth.v
@@ -45,6 +46,9 @@ TYP_LIBS_fre_channel := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.l
 SLOW_LIBS_swingle_fre := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                          $(foreach m,$(MACROS_swingle_fre),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
                          $(BUILD)/fre_channel/views/fre_channel_slow.lib
+FAST_LIBS_swingle_fre := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(foreach m,$(MACROS_swingle_fre),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib) \
+                         $(BUILD)/fre_channel/views/fre_channel_fast.lib
 
 # The partition's views feed the top.
 PARTITION_VIEWS := $(BUILD)/fre_channel/views/fre_channel.lef \
@@ -62,15 +66,20 @@ endef
 
 FLOW_COMMON := flow/floorplan.py flow/scan_swap.tcl flow/hooks/post_floorplan.tcl flow/hooks/make_tracks.tcl \
                flow/hooks/fastroute.tcl
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/hooks/post_global_place.tcl flow/hooks/post_resize.tcl flow/hooks/post_cts.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/hooks/post_global_place.tcl flow/hooks/post_resize.tcl
+CTS_SCRIPTS := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/shift_hold.tcl
+GRT_SCRIPTS := flow/hooks/pre_global_route.tcl flow/hooks/partition_antennas.tcl
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+KLAYOUT ?= klayout
 
 # The router is run by the stock flow, stage by stage, in the level's own work folder.
 define level_rules
 $1_WORK := $(abspath $(BUILD)/$1/work)
 $1_RESULTS := $$($1_WORK)/results/ihp-sg13g2/$1/base
+$1_LOGS := $$($1_WORK)/logs/ihp-sg13g2/$1/base
 $1_ENV := DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk WORK_HOME=$$($1_WORK) \
           FLOORPLAN_DIR=$(abspath $(BUILD)/$1/floorplan) PARTITION_VIEWS=$(abspath $(BUILD)/fre_channel/views) \
-          SCAN_CHAINS_FILE=$(abspath $(BUILD)/$1/scan_chains.txt) \
+          SCAN_CHAINS_FILE=$(abspath $(BUILD)/$1/scan_chains.txt) PARTITION_GDS=$(abspath $(BUILD)/fre_channel/final.gds) \
           POWER_SOURCES_FILE=$(abspath $(BUILD)/$1/power_sources.toml) SDC_FILE=$(abspath $(SDC_$1)) \
           NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR)
 $1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $$($1_ENV)
@@ -98,6 +107,7 @@ $(BUILD)/$1/place.odb: $(BUILD)/$1/place.inputs
 	cp $(BUILD)/$1/floorplan.odb $$($1_RESULTS)/2_floorplan.odb
 	$$($1_FLOW) do-place
 	cp $$($1_RESULTS)/3_place.odb $$@
+	cp $$($1_RESULTS)/3_place.sdc $(BUILD)/$1/place.sdc
 	ODB=$$@ DEF=$(BUILD)/$1/place.def $$($1_RUN) flow/hooks/export_def.tcl
 
 $(BUILD)/$1/reports.inputs: FORCE $(BUILD)/$1/place.odb
@@ -113,15 +123,86 @@ $(BUILD)/$1/timing_modes.txt: $(BUILD)/$1/reports.inputs
 	sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/$1/congestion.log > $(BUILD)/$1/congestion.txt
 	grep -q "^Total " $(BUILD)/$1/congestion.txt
 
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage starts from the database that the one before it saved, with that stage's constraints as written. Its
+# log is kept beside the database, since a new floorplan clears the work folder.
+$(BUILD)/$1/cts.inputs: FORCE $(BUILD)/$1/place.odb
+	$$(call stamp,$$@,$(BUILD)/$1/place.odb flow/$1/config.mk $(CTS_SCRIPTS))
+
+$(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.inputs
+	cp $(BUILD)/$1/place.odb $$($1_RESULTS)/3_place.odb
+	cp $(BUILD)/$1/place.sdc $$($1_RESULTS)/3_place.sdc
+	$$($1_FLOW) do-cts
+	LEVEL=$1 ODB=$$($1_RESULTS)/4_cts.odb SLOW_LIBS="$(SLOW_LIBS_$1)" FAST_LIBS="$(FAST_LIBS_$1)" HOLD_MARGIN=0.1 \
+	  $$($1_RUN) flow/shift_hold.tcl > $(BUILD)/$1/shift_hold.log
+	grep FLW-0961 $(BUILD)/$1/shift_hold.log
+	cp $$($1_RESULTS)/4_cts.odb $$@
+	cp $$($1_RESULTS)/4_cts.sdc $(BUILD)/$1/cts.sdc
+	cp $$($1_LOGS)/4_1_cts.log $(BUILD)/$1/cts.log
+
+$(BUILD)/$1/grt.inputs: FORCE $(BUILD)/$1/cts.odb
+	$$(call stamp,$$@,$(BUILD)/$1/cts.odb flow/$1/config.mk $(GRT_SCRIPTS))
+
+$(BUILD)/$1/grt.odb: $(BUILD)/$1/grt.inputs
+	cp $(BUILD)/$1/cts.odb $$($1_RESULTS)/4_cts.odb
+	cp $(BUILD)/$1/cts.sdc $$($1_RESULTS)/4_cts.sdc
+	$$($1_FLOW) do-5_1_grt
+	cp $$($1_RESULTS)/5_1_grt.odb $$@
+	cp $$($1_RESULTS)/5_1_grt.sdc $(BUILD)/$1/grt.sdc
+	cp $$($1_LOGS)/5_1_grt.log $(BUILD)/$1/grt.log
+	cp $$($1_WORK)/reports/ihp-sg13g2/$1/base/congestion.rpt $(BUILD)/$1/grt_congestion.rpt
+
+$(BUILD)/$1/route.inputs: FORCE $(BUILD)/$1/grt.odb
+	$$(call stamp,$$@,$(BUILD)/$1/grt.odb flow/$1/config.mk)
+
+$(BUILD)/$1/route.odb: $(BUILD)/$1/route.inputs
+	cp $(BUILD)/$1/grt.odb $$($1_RESULTS)/5_1_grt.odb
+	cp $(BUILD)/$1/grt.sdc $$($1_RESULTS)/5_1_grt.sdc
+	$$($1_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$($1_RESULTS)/5_route.odb $$@
+	cp $$($1_RESULTS)/5_route.sdc $(BUILD)/$1/route.sdc
+	cp $$($1_LOGS)/5_2_route.log $(BUILD)/$1/route.log
+
+$(BUILD)/$1/final.def: $(BUILD)/$1/route.odb
+	cp $(BUILD)/$1/route.odb $$($1_RESULTS)/5_route.odb
+	cp $(BUILD)/$1/route.sdc $$($1_RESULTS)/5_route.sdc
+	$$($1_FLOW) do-finish
+	cp $$($1_RESULTS)/6_final.odb $(BUILD)/$1/final.odb
+	cp $$($1_RESULTS)/6_final.v $(BUILD)/$1/final.v
+	cp $$($1_LOGS)/6_report.log $(BUILD)/$1/final.log
+	cp $$($1_RESULTS)/6_final.def $$@
+
+# The stream draws pin shapes on the kit's pin datatype alone. They are copied to drawn metal, so that the top's
+# wires and the decks see them.
+$(BUILD)/$1/final.gds: $(BUILD)/$1/final.def flow/gds_pins.py $(if $(filter top,$(KIND_$1)),$(BUILD)/fre_channel/final.gds)
+	cp $(BUILD)/$1/final.def $$($1_RESULTS)/6_final.def
+	$$($1_FLOW) do-gds
+	$(KLAYOUT) -b -zz -rd input=$$($1_RESULTS)/6_final.gds -rd output=$$@ -r flow/gds_pins.py > $(BUILD)/$1/gds_pins.log
+	cat $(BUILD)/$1/gds_pins.log
+
 $(BUILD)/$1/place.png: $(BUILD)/$1/place.odb flow/hooks/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$1/place.def LEFS="$(STDCELL_LEFS) $(MACRO_LEFS_$1)" IMAGE=$$@ \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl > $(BUILD)/$1/picture.log
 
+$(BUILD)/$1/final.png: $(BUILD)/$1/final.def flow/hooks/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$1/final.def LEFS="$(STDCELL_LEFS) $(MACRO_LEFS_$1)" IMAGE=$$@ \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl > $(BUILD)/$1/final_picture.log
+
+doc/img/$1.png: $(BUILD)/$1/final.def flow/hooks/save_image.tcl
+	mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$1/final.def LEFS="$(STDCELL_LEFS) $(MACRO_LEFS_$1)" IMAGE=$$@ WIDTH=1000 \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl > $(BUILD)/$1/doc_picture.log
+
 floorplan-$1: $(BUILD)/$1/floorplan.odb
 place-$1: $(BUILD)/$1/place.odb
+cts-$1: $(BUILD)/$1/cts.odb
+grt-$1: $(BUILD)/$1/grt.odb
+route-$1: $(BUILD)/$1/route.odb
+final-$1: $(BUILD)/$1/final.def
+gds-$1: $(BUILD)/$1/final.gds
 reports-$1: $(BUILD)/$1/timing_modes.txt
-picture-$1: $(BUILD)/$1/place.png
-.PHONY: floorplan-$1 place-$1 reports-$1 picture-$1
+picture-$1: $(BUILD)/$1/place.png $(BUILD)/$1/final.png
+.PHONY: floorplan-$1 place-$1 cts-$1 grt-$1 route-$1 final-$1 gds-$1 reports-$1 picture-$1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -132,20 +213,29 @@ $(BUILD)/swingle_fre/floorplan.inputs: $(PARTITION_VIEWS)
 synth: $(NETLIST_fre_channel) $(NETLIST_swingle_fre)
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+grt: $(foreach level,$(LEVELS),grt-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+final: $(foreach level,$(LEVELS),final-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
 reports: $(foreach level,$(LEVELS),reports-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 views: $(PARTITION_VIEWS)
 
+# Small pictures of both routed levels for the README.
+doc-images: $(foreach level,$(LEVELS),doc/img/$(level).png)
+
 # PARTITION VIEWS
-# One session a corner, so that each view carries its own corner's delays. Sign-off reads the typical one too.
-$(BUILD)/fre_channel/views/fre_channel.lef: $(BUILD)/fre_channel/place.odb flow/hooks/write_views.tcl
+# One session a corner, so that each view carries its own corner's delays, from the routed and extracted
+# partition. Sign-off reads the typical one too.
+VIEW_RUN = ODB=$(BUILD)/fre_channel/final.odb SDC=$(SDC_fre_channel) OUT=$(BUILD)/fre_channel/views RCX_RULES=$(RCX_RULES) \
+           $(fre_channel_RUN) flow/hooks/write_views.tcl
+
+$(BUILD)/fre_channel/views/fre_channel.lef: $(BUILD)/fre_channel/final.def flow/hooks/write_views.tcl
 	mkdir -p $(dir $@)
-	LIBS="$(SLOW_LIBS_fre_channel)" CORNER=slow ODB=$< SDC=$(SDC_fre_channel) OUT=$(dir $@) \
-	  $(fre_channel_RUN) flow/hooks/write_views.tcl > $(dir $@)views_slow.log
-	LIBS="$(FAST_LIBS_fre_channel)" CORNER=fast ODB=$< SDC=$(SDC_fre_channel) OUT=$(dir $@) \
-	  $(fre_channel_RUN) flow/hooks/write_views.tcl > $(dir $@)views_fast.log
-	LIBS="$(TYP_LIBS_fre_channel)" CORNER=typ ODB=$< SDC=$(SDC_fre_channel) OUT=$(dir $@) \
-	  $(fre_channel_RUN) flow/hooks/write_views.tcl > $(dir $@)views_typ.log
+	LIBS="$(SLOW_LIBS_fre_channel)" CORNER=slow $(VIEW_RUN) > $(dir $@)views_slow.log
+	LIBS="$(FAST_LIBS_fre_channel)" CORNER=fast $(VIEW_RUN) > $(dir $@)views_fast.log
+	LIBS="$(TYP_LIBS_fre_channel)" CORNER=typ $(VIEW_RUN) > $(dir $@)views_typ.log
 
 $(BUILD)/fre_channel/views/fre_channel_slow.lib $(BUILD)/fre_channel/views/fre_channel_fast.lib \
   $(BUILD)/fre_channel/views/fre_channel_typ.lib: \

@@ -351,6 +351,12 @@ def plan_top(args, lefs, ports, instances):
     plan.place(banks[0], BANK_MASTER, bank_x, upper_y, "R0")
     plan.place(banks[1], BANK_MASTER, bank_x, lower_y, "MX")
 
+    # The placer fills the channels beside the partitions with logic, and global routing then overflows at
+    # their mouths on the south channel. Soft blockages keep that logic in the south channel and the top region.
+    for i, x in enumerate(origins):
+        right = origins[i + 1] if i + 1 < len(origins) else region_x
+        plan.soft((x + block["width"], block_y, right, block_y + block["height"]))
+
     # The TAP's state and TDO flops sit at the west end of the south channel, beside their ports, because
     # the TDO budget leaves no time for the strip. The router keeps every other cell out of a region, so
     # only these few registers are fenced.

@@ -153,15 +153,54 @@ foreach item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -
 
 set top_level [expr {[lsearch -exact $start_clocks ""] < 0}]
 set total [llength $ordered]
-set chains {}
+set runs {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set first [expr {($total * $k) / $chain_count}]
   set last [expr {($total * ($k + 1)) / $chain_count - 1}]
-  set run [lrange $ordered $first $last]
+  lappend runs [lrange $ordered $first $last]
+}
+
+proc clock_groups {run domain} {
   set groups {}
   foreach inst $run {
     dict lappend groups [dict get $domain [$inst getName]] $inst
   }
+  return $groups
+}
+
+proc can_end {group first_stage} {
+  foreach inst $group {
+    if {![dict exists $first_stage [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A run's group of another clock than clk that holds only synchronizer first stages joins the same clock's group
+# in a neighbouring run, where a chain can end on it.
+for {set k 0} {$k < $chain_count} {incr k} {
+  dict for {clock group} [clock_groups [lindex $runs $k] $domain] {
+    if {$clock eq "clk" || [can_end $group $first_stage]} {
+      continue
+    }
+    foreach j [list [expr {$k + 1}] [expr {$k - 1}]] {
+      if {$j < 0 || $j >= $chain_count} {
+        continue
+      }
+      set other [clock_groups [lindex $runs $j] $domain]
+      if {[dict exists $other $clock] && [can_end [dict get $other $clock] $first_stage]} {
+        lset runs $j [concat [lindex $runs $j] $group]
+        lset runs $k [lmap inst [lindex $runs $k] {expr {$inst in $group ? [continue] : $inst}}]
+        break
+      }
+    }
+  }
+}
+
+set chains {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set groups [clock_groups [lindex $runs $k] $domain]
   set clocks [lsort [dict keys $groups]]
   if {"clk" in $clocks} {
     set clocks [lsearch -all -inline -not -exact $clocks clk]
@@ -169,6 +208,16 @@ for {set k 0} {$k < $chain_count} {incr k} {
       set clocks [linsert $clocks 0 clk]
     } else {
       lappend clocks clk
+    }
+  }
+  # A group made only of synchronizer first stages cannot end the chain, so another one that may moves last.
+  if {![can_end [dict get $groups [lindex $clocks end]] $first_stage]} {
+    foreach clock [lreverse [lrange $clocks 0 end-1]] {
+      if {($clock eq "clk" && $top_level) || ![can_end [dict get $groups $clock] $first_stage]} {
+        continue
+      }
+      set clocks [concat [lsearch -all -inline -not -exact $clocks $clock] [list $clock]]
+      break
     }
   }
   set chain {}

@@ -15,6 +15,12 @@ name = ["scan_in*", "scan_out*"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# The chip grid's TopMetal2 feed points, five a rail spread along the strip, as the flow's power grid step writes
+# them (power_sources.toml in the level's build folder).
+[power]
+sources.VDD = [["TopMetal2", 715.632, 443.560], ["TopMetal2", 2137.296, 443.560], ["TopMetal2", 3558.960, 443.560], ["TopMetal2", 4980.624, 443.560], ["TopMetal2", 6402.288, 443.560]]
+sources.VSS = [["TopMetal2", 715.632, 427.560], ["TopMetal2", 2137.296, 427.560], ["TopMetal2", 3558.960, 427.560], ["TopMetal2", 4980.624, 427.560], ["TopMetal2", 6402.288, 427.560]]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/swingle_fre_func.sdc"]

@@ -47,9 +47,18 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/post_resize.tcl
 # The fanout limit of 8 in the kit's Liberty binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/pre_cts.tcl
+export SRAM_CLOCK_LEAD = 0.5
+export SHIFT_CLOCKS = clk ring_clk
+export SHIFT_CLOCK_GAP = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/post_cts.tcl
+# Hold into the SRAMs' address and data pins needs the wider margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING AND FILL
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/pre_global_route.tcl
+# Metal2 is kept light, because the router spends most of its time there, and Metal3 takes the pin escapes.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3 0.5 Metal4-Metal5 0.15
+# Plain fill cells only, since decap cells break Metal1 spacing in the kit's deck.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

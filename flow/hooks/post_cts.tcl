@@ -1,5 +1,230 @@
 # The flow drops SDC_FILE before this stage, so the constraints come in under the flow's own name.
 set ::clock_tree_built 1
 read_sdc $::env(FRE_SDC_FILE)
+# Sign-off extracts the slow corner with 12% more capacitance than the flow's estimate, so the repairs from here
+# on keep every net 15% under the largest cells' limit of 0.3 pF.
+set_max_capacitance 0.255 [current_design]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SHIFT CLOCK BALANCE
+# In shift mode clk and ring_clk come from one tester clock, and their crossings keep hold checks that the flow
+# does not see, because its constraints time the two clocks as unrelated. Delay cells at the root of the earlier
+# tree bring the two mean latencies within SHIFT_CLOCK_GAP at the slow corner.
+proc port_net {block clock} {
+  return [[$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
+}
+set shift_clocks [lmap clock $::env(SHIFT_CLOCKS) {expr {[llength [get_clocks -quiet $clock]] ? $clock : [continue]}}]
+for {set step 0} {[llength $shift_clocks] == 2 && $step < 20} {incr step} {
+  set latencies [lmap clock $shift_clocks {mean_clock_arrival $clock slow}]
+  set gap [expr {abs([lindex $latencies 0] - [lindex $latencies 1])}]
+  if {$gap < $::env(SHIFT_CLOCK_GAP)} {
+    break
+  }
+  set early [lindex $shift_clocks [expr {[lindex $latencies 0] < [lindex $latencies 1] ? 0 : 1}]]
+  set net [port_net $block $early]
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu + 10.0}]]
+  set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+  set delay [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
+    -buffer_name ${early}_balance -net_name ${early}_balance]
+  [sta::sta_to_db_inst $delay] setDoNotTouch 1
+  estimate_parasitics -placement
+}
+foreach clock $shift_clocks {
+  utl::info FLW 945 [format "%s: mean latency %.3f ns at the slow corner" $clock [mean_clock_arrival $clock slow]]
+}
+
+# SRAM CLOCKS
+# Each SRAM gets a buffer of its own, fed from the nearest net of the ungated tree that leaves it at least
+# SRAM_CLOCK_LEAD ahead of the registers' mean latency at the slow corner, counting the buffer and its wire. The
+# lead shortens the read path and adds to the hold margin of the address and data inputs.
+set lead $::env(SRAM_CLOCK_LEAD)
+set buffer_delay 0.15
+set wire_delay 0.0006 ;# ns per um of clock wire to the buffer
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+
+set by_net {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  dict lappend by_net $net_name [list $inst_name $pin_name]
+}
+
+# The clock of an SRAM's net is the one whose source port drives that net.
+proc clock_of_net {block net_name} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [[$bterm getNet] getName] eq $net_name} {
+        return [get_name $clock]
+      }
+    }
+  }
+  utl::error FLW 942 "SRAM clock net $net_name is not driven by a clock port"
+}
+
+set sram_clocks {}
+dict for {net_name pins} $by_net {
+  set clock [clock_of_net $block $net_name]
+  set target [expr {[mean_clock_arrival $clock slow] - $lead - $buffer_delay}]
+
+  # Nets of the ungated tree, reached through buffers, delay cells and pairs of inverters, with their drivers'
+  # arrivals.
+  set candidates {}
+  set frontier [list [list [$block findNet $net_name] 0]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net inverted
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+          set output [$inst findITerm X]
+          set flip $inverted
+        } elseif {[regexp {^sg13g2_inv_} $master]} {
+          set output [$inst findITerm Y]
+          set flip [expr {!$inverted}]
+        } else {
+          continue
+        }
+        set out_net [$output getNet]
+        if {$out_net eq "NULL"} {
+          continue
+        }
+        lappend next [list $out_net $flip]
+        if {!$flip} {
+          set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+          set arrival [get_property $pin arrival_max_rise]
+          lassign [$inst getLocation] x y
+          lappend candidates [list $out_net $arrival $x $y]
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  set by_sram {}
+  foreach sram $pins {
+    dict lappend by_sram {*}$sram
+  }
+  dict for {inst_name sram_pins} $by_sram {
+    set inst [$block findInst $inst_name]
+    set xs {}
+    set ys {}
+    foreach pin_name $sram_pins {
+      set box [[$inst findITerm $pin_name] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+    # The buffer stands just outside the pin edge of the SRAM, in its halo.
+    set box [$inst getBBox]
+    if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+      set buffer_y [expr {[$box yMin] - int(4 * $dbu)}]
+    } else {
+      set buffer_y [expr {[$box yMax] + int(2 * $dbu)}]
+    }
+
+    # The nets within 300 um come first, latest estimate first, then those within 1 mm by distance. Each is
+    # tried in turn until the lead as timed is within 50 ps of the aim.
+    set near {}
+    set far {}
+    foreach candidate $candidates {
+      lassign $candidate net arrival x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $buffer_y)}]
+      set estimate [expr {$arrival + $wire_delay * $distance / $dbu}]
+      if {$estimate > $target} {
+        continue
+      }
+      if {$distance <= 300 * $dbu} {
+        lappend near [list $net $estimate]
+      } elseif {$distance <= 1000 * $dbu} {
+        lappend far [list $net $distance]
+      }
+    }
+    set tries [lrange [concat [lsort -real -decreasing -index 1 $near] [lsort -integer -index 1 $far]] 0 7]
+    if {![llength $tries]} {
+      utl::error FLW 947 "no net of the $clock tree within 1 mm of $inst_name leaves it $lead ns ahead"
+    }
+
+    set name "[string map {. _} $inst_name]_clock"
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+    set clock_net [odb::dbNet_create $block $name]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm X] connect $clock_net
+    foreach pin_name $sram_pins {
+      [$inst findITerm $pin_name] connect $clock_net
+    }
+    $buffer setLocation $pin_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    set mean [mean_clock_arrival $clock slow]
+    set probe [get_pins $inst_name/[lindex $sram_pins 0]]
+    foreach try $tries {
+      set source_net [lindex $try 0]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $source_net
+      estimate_parasitics -placement
+      if {$mean - [get_property $probe arrival_max_rise] >= $lead - 0.05} {
+        break
+      }
+    }
+    $buffer setDoNotTouch 1
+    dict set sram_clocks $inst_name $clock
+    utl::info FLW 943 "$inst_name fed from [$source_net getName]"
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# LEAD AS BUILT
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set mean [mean_clock_arrival [dict get $sram_clocks $inst_name] slow]
+  set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+  utl::info FLW 944 [format "%s/%s at %.3f ns, %.3f ns ahead of the registers' mean" $inst_name $pin_name \
+    $arrival [expr {$mean - $arrival}]]
+}
+
+# PORT BUFFERS
+# Scan stitching joins scan_in and scan_out straight to flops, and repairs may take out port buffers, so every
+# signal port that meets logic gets a buffer of its own, kept out of later repairs.
+set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
+set count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set port [get_ports [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -buffer_name port_buffer \
+      -net_name port_net]
+  } else {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $port -buffer_name port_buffer -net_name port_net]
+  }
+  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  incr count
+}
+utl::info FLW 946 "$count ports given a buffer"
+detailed_placement
+
 repair_timing_helper
 detailed_placement

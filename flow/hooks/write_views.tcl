@@ -4,7 +4,7 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(ODB)
 
-# The driving cells name the slow library, so they stay out of both views.
+# The driving cells name the slow library, so they stay out of every view.
 set source [open $::env(SDC)]
 set text [read $source]
 close $source
@@ -16,10 +16,16 @@ foreach line [split $text "\n"] {
   }
 }
 close $target
-read_sdc $sdc
 
+# The tree is built, so the port delays take their reference pins and the views carry the insertion delay.
+set ::clock_tree_built 1
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(OUT) fre_channel_$corner.spef]
+write_spef $spef
+read_spef $spef
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name fre_channel_$corner [file join $::env(OUT) fre_channel_$corner.lib]
 if {$corner eq "slow"} {

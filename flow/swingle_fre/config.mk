@@ -23,7 +23,8 @@ export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C
                         $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib) \
                         $(PARTITION_VIEWS)/fre_channel_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
-export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds) $(PARTITION_GDS)
+export PARTITION_CELLS = fre_channel
 
 # FLOORPLAN
 # Outline, macro and pin placement are generated from the netlist into the level's build folder.
@@ -49,12 +50,24 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/post_resize.tcl
 
 # CLOCK TREE
-# The fanout limit of 8 in the kit's Liberty binds the tree's leaves too.
+# The fanout limit of 8 in the kit's Liberty binds the tree's leaves too. The partitions' clk pins are sinks
+# with the insertion delay of their timing views, so the tree from the south-edge port balances the top's
+# registers against the partitions' own trees.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/pre_cts.tcl
+export SRAM_CLOCK_LEAD = 0.5
+export SHIFT_CLOCKS = clk ring_clk
+export SHIFT_CLOCK_GAP = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/post_cts.tcl
+# Hold into the SRAMs' address and data pins needs the wider margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTING AND FILL
+# Antenna diodes go beside the partitions' pins before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/pre_global_route.tcl
+# Metal3 and Metal5 are the only east-west layers of the south channel, so they keep most of their tracks.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3-TopMetal1 0.15
+# Plain fill cells only, since decap cells break Metal1 spacing in the kit's deck.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

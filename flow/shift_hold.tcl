@@ -1,0 +1,34 @@
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ODB)
+set block [ord::get_db_block]
+
+# SHIFT HOLD
+# The flow's constraints time clk and ring_clk as unrelated, but in shift both come from one tester clock, and
+# registers of the two trees that stand apart can miss hold on their crossings. They are repaired here under the
+# shift mode's own constraints, and the new cells are kept out of later repairs.
+set ::clock_tree_built 1
+read_sdc flow/constraints/$::env(LEVEL)_shift.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr added
+  }
+}
+utl::info FLW 961 "shift mode: $added hold cells"
+detailed_placement
+write_db $::env(ODB)
