@@ -6,7 +6,7 @@ sends the closed rectangles of all four channels on one 64-bit AXI4-Stream. It i
 copies of the channel partition `fre_channel` and the top level `swingle_fre`, with 14 SRAMs, full scan and
 memory BIST over an IEEE 1149.1 TAP.
 
-![Placed top level: four partitions west to east, the top region with its two queue banks at the east end](doc/img/swingle_fre_place.png)
+![Routed top level: four partitions west to east, the top region with its two queue banks at the east end](doc/img/swingle_fre.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
