@@ -14,7 +14,10 @@ placement-first, top         first RTL, L=4    placed                 0       0 
 placement-lanes8, partition  a3d20f6           placed                 0       0      not run 62       n/a   1459.2 x 747.2 um die
 placement-lanes8, top        a3d20f6           placed                 0       0      not run 0        n/a   7108 x 881 um die
 mutants                      a3d20f6           bench                  n/a     n/a    n/a     n/a      n/a   n/a
+routing-first, partition     eafefcd           GDS, DRC and LVS       0       0      +0.076  0        0     1459.2 x 747.2 um die
+routing-first, top           eafefcd           GDS                    0       0      +0.111  0        0     7117.9 x 890.8 um die
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
-WNS is the worst negative slack over the four modes, 0 where every endpoint meets. Overflow is the global-route
+WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack
+over modes and corners, 0 where every endpoint meets. Overflow is the global-route
 estimate after placement (overflowing edges). DRC is counted from routing on.

@@ -14,46 +14,49 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Figures below come from commit `a3d20f6` (`LANES` = 8), runs named in the last column; `runs/` holds the
-records. The design is **not signed off**: no level has reached routing yet, so no whole `signoff` run exists.
+Figures below come from commits `a3d20f6` (bench, placement) and `eafefcd` (routed layout), with `LANES` = 8,
+from the runs named in the last column; `runs/` holds the records. The design is **not signed off**: no whole
+`signoff` run has passed at either level.
 
 Closed:
-- RTL of both levels, complete and at full size, with the twelve-run self-checking testbench passing, coverage
-  and mutant bars met.
-- Synthesis of both levels, each netlist and the placed partition proved equal to the RTL.
+- RTL of both levels, complete and at full size, with the twelve-run self-checking testbench passing, and the
+  coverage and mutant bars met.
+- Synthesis of both levels; each netlist and the placed partition proved equal to the RTL.
 - Constraints in four modes (`func`, `shift`, `capture`, `bist`); early sign-off passes on both levels.
-- Floorplan, power grid, scan insertion and detailed placement of both levels, meeting placed timing in every mode
-  at the slow corner.
+- Both levels routed to GDS. Sign-off's timing and layout groups pass at both levels in every mode and corner
+  (setup, hold, slew, capacitance, clocks, placement, routing, antennas, grid, IR drop). The partition passes the
+  kit's DRC and LVS.
+- Gate-level simulations on the routed netlists: scan shift through every chain, no unknown control output after
+  reset, BIST passing on all 14 macros and reporting an injected fault.
 
 Open:
-- Clock trees, routing, GDS, the partition's final views and a whole `signoff` run at each level.
-- Hold at the fast corner, IR drop, DRC and LVS: not run yet.
-- The partition's global-route estimate shows 62 overflowing edges at `LANES` = 8 (19 at 4); it must reach zero
-  before detailed routing.
-- Gate-level simulations (scan shift through every chain, four-state reset check, BIST on the final netlist with
-  an injected fault): not written yet.
-- Two surviving mutants of the "all" draw and three of control logic have no test from the ports (see
-  runs/mutants.rst).
-- RTL freeze is not declared; the outline is still sized by the flow from 52% utilization.
+- The top's hold buffers take 11.7% of its cell area, over the 10% target (runs/routing-first.rst).
+- DRC and LVS of the top, and a whole `signoff` run at each level with its misses listed.
+- Flat timing across the hierarchy and the own checks of insertion delay and skew along the strip: not written.
+- The tree builder's skew is not bounded explicitly; the partition's views use nominal wire RC at every corner.
+- Two surviving mutants of the "all" draw and three of control logic have no test from the ports
+  (runs/mutants.rst).
+- RTL freeze is not declared, so the outline is still sized by the flow from 52% utilization.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) | met at placement, worst setup slack +1.17 ns (partition), +0.59 ns (top), slow corner, every mode | placement, runs/placement-lanes8.rst |
-| placed timing, every mode, both levels | WNS no worse than -0.43 ns | WNS 0, TNS 0 in `func`, `shift`, `capture`, `bist` | placement, runs/placement-lanes8.rst |
+| clock, every mode | 115 MHz (8.695 ns) | worst setup slack +0.629 ns (partition), +0.395 ns (top), slow corner | runs/routing-first.rst |
+| placed timing, every mode, both levels | WNS no worse than -0.43 ns | WNS 0, TNS 0 in `func`, `shift`, `capture`, `bist` | runs/placement-lanes8.rst |
+| hold, slow and fast corners | no violation | worst +0.076 ns (partition), +0.111 ns (top), fast corner | runs/routing-first.rst |
 | throughput | 16 cycles per row per channel | `cycles_per_row` 16.00 (dense workload) | bench `workload` |
-| closed-rectangle latency | 11 cycles from the merge step | 7 cycles from `rect_valid` to the stream, 2 in the partition; 16 cycles from the closing row's last word (bench limit 23) | bench `tap_latency` |
+| closed-rectangle latency | 11 cycles from the merge step | 2 cycles in the partition and 7 from `rect_valid` to the stream; 16 cycles from the closing row's last word (bench limit 23) | bench `tap_latency` |
 | partition cells | about 17,000 | 15,094 logic cells, 15,693 in all (synthesis, before scan) | runs/lanes.rst |
 | top's own cells | about 12,000 | 7,603 logic cells, 8,126 in all | runs/lanes.rst |
-| partition utilization | 52% | 53.4% placed | placement |
-| channel width | 40 um at most | 39.8 um | placement |
-| scan load | 1,400 shift cycles, chains within 5% | 12 chains of 1,339 to 1,340 | placement |
+| partition utilization | 52% | 53.4% placed, 55.8% routed | runs/placement-lanes8.rst, runs/routing-first.rst |
+| channel width | 40 um at most | 39.8 um | runs/placement-lanes8.rst |
+| scan load | 1,400 shift cycles, chains within 5% | 12 chains of 1,339 to 1,340, shifted on the routed netlist | gate-scan-swingle_fre |
+| static IR drop | 0.6% partition, 1.0% top | 0.03%, 0.64% | runs/routing-first.rst |
+| hold buffers | under 10% of cell area | 1.6% partition, 11.7% top (missed) | runs/routing-first.rst |
 | coverage | 90% lines and branches | passes | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants`, runs/mutants.rst |
-| hold, fast corner | no violation | not run | |
-| IR drop | 0.6% partition, 1.0% top | not run | |
-| hold buffers | under 10% of cell area | not run | |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | runs/mutants.rst |
+| DRC, LVS | clean | partition clean; top not run | runs/routing-first.rst |
 
 ## Running
 
@@ -71,8 +74,8 @@ macros, unconnected supplies), equivalence of the placed netlist with the RTL, e
 the floorplan check, each check also on a broken input where it is the project's own. It takes about 11 minutes
 on 15 cores.
 
-Other targets: `make synth`, `make place`, `make all` (both levels placed, views, reports, pictures and the
-floorplan check), `make synth-lanes`. Results go to `build/`.
+Other targets: `make synth`, `make place`, `make all` (both levels to GDS, views, reports, pictures and the
+floorplan check), `make gate` (gate-level simulations), `make synth-lanes`. Results go to `build/`.
 
 ## Layout of the repository
 
