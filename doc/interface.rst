@@ -56,8 +56,9 @@ Minimum reset lengths, with ``clk`` and ``ring_clk`` running:
      - Its synchronized copy in ``clk`` clears the ``clk`` half of the BIST handshake.
 
 No port accepts a transfer while the logic behind it is in reset: ``fail<n>_ready`` and ``m_axis_tvalid`` are
-low from the assertion of ``rst_n``, and ``fail<n>_ready`` first reads high after the fourth rising ``clk`` edge
-that follows the rise of ``rst_n`` (a release at least 1 ns clear of a ``clk`` edge), the same on every channel.
+low from the assertion of ``rst_n``. Outside test mode ``fail<n>_ready`` first reads high after the fourth rising
+``clk`` edge that follows the rise of ``rst_n`` (a release at least 1 ns clear of a ``clk`` edge), the same on
+every channel. Until ``trst_n`` has reset the TAP after power-up, test mode may be on and the count shorter.
 The ring nodes ignore input until they have seen ``ring_in_valid`` low after the release of ``ring_rst_n``.
 
 What each reset does alone:

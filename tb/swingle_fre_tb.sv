@@ -297,9 +297,15 @@ module swingle_fre_tb;
     if (release_open && rst_n) release_edge++;
   end
 
+  // The count holds outside test mode only. Until the TAP has been reset, from a random start, test mode may be
+  // on, and the reset synchronizers are then bypassed.
+  bit tap_known = 1'b0;
+
+  always @(negedge trst_n) tap_known = 1'b1;
+
   // The edge count is exact only with the release well clear of a rising clk edge
   always @(posedge rst_n) begin
-    if (core_checks) begin
+    if (core_checks && tap_known) begin
       if ($realtime - clk_rise_at < 1.0 || clk_rise_at + clk_period - $realtime < 1.0)
         fail($sformatf("rst_n released %0.3f ns after a rising clk edge, too close to count edges",
                        $realtime - clk_rise_at));
