@@ -71,3 +71,39 @@ reason = "the scan flops and chains are put in after the floorplan; the RTL decl
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, one at each crossing between clock branches and at each chain's entry"
+
+# CROSSINGS
+# In capture the reset synchronizers are bypassed to the ports, which the tester holds static; this entry
+# comes first in that mode.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds both resets static while it captures"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_clk.held", "u_rst_clk.meta", "u_clk_reset_ring.meta"]
+reason = "rst_n is released in clk through its own synchronizer and reaches ring_clk only through a two-flop synchronizer that clears the ring halves synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_ring.held", "u_rst_ring.meta", "u_ring_reset_clk.meta"]
+reason = "ring_rst_n is released in ring_clk through its own synchronizer and reaches clk only through a two-flop synchronizer that clears the control copies synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ctrl_ack.ack", "u_regs.u_ctrl_req.req", "u_regs.u_snap_req.req", "u_regs.u_snap_ack.ack"]
+reason = "request and acknowledge levels of the four-phase control and snapshot crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ctrl_payload"]
+reason = "CTRL and command bits held stable while the control request is up; taken in clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snap_hold"]
+reason = "status snapshot held stable while the snapshot acknowledge is up; copied in ring_clk after the synchronized acknowledge"

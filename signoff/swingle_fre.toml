@@ -62,3 +62,69 @@ reason = "the scan flops and chains are put in after the floorplan; the RTL decl
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, one at each crossing between clock branches and at each chain's entry"
+
+# CROSSINGS
+# In capture the reset synchronizers are bypassed to the ports, which the tester holds static; this entry
+# comes first in that mode.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds the resets static while it captures"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_clk.held", "u_rst_clk.meta", "u_clk_reset_ring.meta"]
+reason = "rst_n is released in clk through its own synchronizer and reaches ring_clk only through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_ring.held", "u_rst_ring.meta", "u_ring_reset_clk.meta"]
+reason = "ring_rst_n is released in ring_clk through its own synchronizer and reaches clk only through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_trst_clear.meta"]
+reason = "trst_n reaches clk only through a two-flop synchronizer that clears the clk half of the BIST handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_channel*.rst_n", "u_channel*.ring_rst_n"]
+reason = "each partition takes the raw resets at its pins and synchronizes them inside, where its own sign-off checks the scheme"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_ctrl.start_ack", "u_bist_regs.start_req", "u_top_regs.u_snap_ack.ack", "u_top_regs.u_snap_req.req"]
+reason = "request and acknowledge levels of the four-phase BIST start and snapshot crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.snap_hold"]
+reason = "status snapshot held stable while the snapshot acknowledge is up; copied in ring_clk after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.aborted", "u_bist_ctrl.channel_bits", "u_bist_ctrl.done", "u_bist_ctrl.refused", "u_bist_ctrl.u_check_bank0.fail", "u_bist_ctrl.u_check_bank0.fail_addr", "u_bist_ctrl.u_check_bank1.fail", "u_bist_ctrl.u_check_bank1.fail_addr"]
+reason = "BIST status held stable while the start acknowledge is up; copied in tck after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+reason = "scan inputs reach the partitions' chains, which shift only with scan_en high in the shift mode"
+
+[[crossing]]
+scheme = "other"
+from = ["u_top_regs.u_node.flit_data", "u_top_regs.u_node.flit_valid", "u_top_regs.u_node.out_data"]
+to = ["scan_out"]
+reason = "the last flops of the chains drive the scan outputs, which are read only in the shift mode"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*", "u_bist_regs.*"]
+reason = "trst_n resets the TAP and its data registers directly, with TMS held high while it rises, so its release changes no state"
