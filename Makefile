@@ -311,8 +311,10 @@ FORCE:
 # levels, the partition through global placement with its checks, equivalence of the placed netlist with the
 # RTL, early sign-off of both levels, and the floorplan check with its run on a broken copy.
 CI_OUT := $(BUILD)/ci
+# The top is placed from the routed partition's views, so CI holds only the partition to the floorplan targets:
+# its globally placed copy inside ci-flow, and a broken copy of its detailed placement.
 CI_STEPS := ci-model ci-signoff-swingle_fre ci-signoff-fre_channel ci-flow ci-flow-fails ci-eqcheck-placed \
-            ci-early-placed early-swingle_fre eqcheck-swingle_fre check-floorplan check-floorplan-fails
+            ci-early-placed early-swingle_fre eqcheck-swingle_fre check-floorplan-fails
 
 .PHONY: ci ci-model ci-signoff-swingle_fre ci-signoff-fre_channel ci-eqcheck-placed ci-early-placed
 
