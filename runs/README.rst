@@ -16,6 +16,7 @@ placement-lanes8, top        a3d20f6           placed                 0       0 
 mutants                      a3d20f6           bench                  n/a     n/a    n/a     n/a      n/a   n/a
 routing-first, partition     eafefcd           GDS, DRC and LVS       0       0      +0.076  0        0     1459.2 x 747.2 um die
 routing-first, top           eafefcd           GDS                    0       0      +0.111  0        0     7117.9 x 890.8 um die
+signoff-channel-first        eafefcd           whole sign-off         0       0      +0.076  0        0     1459.2 x 747.2 um die
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack

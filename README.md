@@ -31,7 +31,11 @@ Closed:
 
 Open:
 - The top's hold buffers take 11.7% of its cell area, over the 10% target (runs/routing-first.rst).
-- DRC and LVS of the top, and a whole `signoff` run at each level with its misses listed.
+- The first whole `signoff` run of the partition (runs/signoff-channel-first.rst) passed 25 checks, DRC and LVS
+  among them, and failed crossings (the scan stitch ends a chain group on a synchronizer's first stage), the
+  partition's own mutant draw (24 of 30) and gatesim (a bench assumption, since fixed). Its misses stand in
+  `signoff/pending`.
+- DRC and LVS of the top, and a whole `signoff` run of the top.
 - Flat timing across the hierarchy and the own checks of insertion delay and skew along the strip: not written.
 - The tree builder's skew is not bounded explicitly; the partition's views use nominal wire RC at every corner.
 - Two surviving mutants of the "all" draw and three of control logic have no test from the ports
@@ -56,7 +60,7 @@ Open:
 | hold buffers | under 10% of cell area | 1.6% partition, 11.7% top (missed) | runs/routing-first.rst |
 | coverage | 90% lines and branches | passes | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | runs/mutants.rst |
-| DRC, LVS | clean | partition clean; top not run | runs/routing-first.rst |
+| DRC, LVS | clean | partition clean; top not run | runs/signoff-channel-first.rst |
 
 ## Running
 
