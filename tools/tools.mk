@@ -145,3 +145,8 @@ early-fre_channel early-swingle_fre: early-%: build/syn/%/synth.v
 # CI
 .PHONY: ci-syn
 ci-syn: eqcheck-fre_channel eqcheck-swingle_fre early-fre_channel early-swingle_fre
+
+# Names for the rest of the repository, which speaks of equivalence rather than of the tool.
+.PHONY: equiv-fre_channel equiv-swingle_fre equiv-scan-fre_channel equiv-scan-swingle_fre
+equiv-fre_channel equiv-swingle_fre: equiv-%: eqcheck-%
+equiv-scan-fre_channel equiv-scan-swingle_fre: equiv-scan-%: eqcheck-scan-%
