@@ -313,10 +313,10 @@ FORCE:
 CI_OUT := $(BUILD)/ci
 # The top is placed from the routed partition's views, so CI holds only the partition to the floorplan targets:
 # its globally placed copy inside ci-flow, and a broken copy of its detailed placement.
-CI_STEPS := ci-model ci-signoff-swingle_fre ci-signoff-fre_channel ci-flow ci-flow-fails ci-eqcheck-placed \
-            ci-early-placed early-swingle_fre eqcheck-swingle_fre check-floorplan-fails
+CI_STEPS := ci-model ci-signoff-swingle_fre ci-signoff-fre_channel ci-flow ci-flow-fails ci-equiv-placed \
+            ci-early-placed early-swingle_fre equiv-swingle_fre check-floorplan-fails
 
-.PHONY: ci ci-model ci-signoff-swingle_fre ci-signoff-fre_channel ci-eqcheck-placed ci-early-placed
+.PHONY: ci ci-model ci-signoff-swingle_fre ci-signoff-fre_channel ci-equiv-placed ci-early-placed
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -327,8 +327,8 @@ ci-signoff-swingle_fre:
 ci-signoff-fre_channel:
 	signoff run signoff/fre_channel.toml --only lock,design,bench --out $(CI_OUT)/fre_channel
 
-ci-eqcheck-placed: ci-flow
-	$(MAKE) --no-print-directory eqcheck-scan-fre_channel SCAN_NETLIST=$(CI_WORK)/placed.v
+ci-equiv-placed: ci-flow
+	$(MAKE) --no-print-directory equiv-scan-fre_channel SCAN_NETLIST=$(CI_WORK)/placed.v
 
 ci-early-placed: ci-flow
 	signoff run signoff/fre_channel.toml --early $(CI_WORK)/placed.def --out $(CI_OUT)/fre_channel-early
