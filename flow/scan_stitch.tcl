@@ -198,6 +198,35 @@ for {set k 0} {$k < $chain_count} {incr k} {
   }
 }
 
+# Within a clock group, the flops behind each clock gate stay together, in placement order, and the ungated ones
+# come last. Neighbours in a chain then share a branch of the tree, and the shift path steps from a gated branch
+# to an earlier one only, so that it needs few hold buffers.
+proc gating_order {group} {
+  set branches {}
+  set ungated {}
+  foreach inst $group {
+    set net [[$inst findITerm CLK] getNet]
+    set gate "NULL"
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+          set gate [$iterm getInst]
+        }
+      }
+    }
+    if {$gate eq "NULL"} {
+      lappend ungated $inst
+    } else {
+      dict lappend branches [$gate getName] $inst
+    }
+  }
+  set ordered {}
+  dict for {gate members} $branches {
+    set ordered [concat $ordered $members]
+  }
+  return [concat $ordered $ungated]
+}
+
 set chains {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set groups [clock_groups [lindex $runs $k] $domain]
@@ -220,21 +249,20 @@ for {set k 0} {$k < $chain_count} {incr k} {
       break
     }
   }
+  # Every group ends on a register that is not a synchronizer's first stage, since the group's last flop drives
+  # a lockup latch or the scan_out port besides its own second stage.
   set chain {}
   foreach clock $clocks {
-    set group [dict get $groups $clock]
-    if {$clock eq [lindex $clocks end]} {
-      # End the chain on a register that is not a synchronizer's first stage.
-      for {set i [expr {[llength $group] - 1}]} {$i >= 0} {incr i -1} {
-        if {![dict exists $first_stage [[lindex $group $i] getName]]} {
-          break
-        }
+    set group [gating_order [dict get $groups $clock]]
+    for {set i [expr {[llength $group] - 1}]} {$i >= 0} {incr i -1} {
+      if {![dict exists $first_stage [[lindex $group $i] getName]]} {
+        break
       }
-      if {$i < 0} {
-        utl::error FLW 915 "scan stitch: chain $k can only end on a synchronizer"
-      }
-      set group [concat [lreplace $group $i $i] [list [lindex $group $i]]]
     }
+    if {$i < 0} {
+      utl::error FLW 915 "scan stitch: chain $k has a $clock group of synchronizer first stages only"
+    }
+    set group [concat [lreplace $group $i $i] [list [lindex $group $i]]]
     set chain [concat $chain $group]
   }
   lappend chains $chain
