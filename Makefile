@@ -37,24 +37,29 @@ MACRO_LEFS_fre_channel := $(foreach m,$(MACROS_fre_channel),$(KIT)/sg13g2_sram/l
 MACRO_LEFS_swingle_fre := $(foreach m,$(MACROS_swingle_fre),$(KIT)/sg13g2_sram/lef/$(m).lef) \
                           $(BUILD)/fre_channel/views/fre_channel.lef
 
-SLOW_LIBS_fre_channel := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                         $(foreach m,$(MACROS_fre_channel),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-FAST_LIBS_fre_channel := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                         $(foreach m,$(MACROS_fre_channel),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-TYP_LIBS_fre_channel := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                        $(foreach m,$(MACROS_fre_channel),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
-SLOW_LIBS_swingle_fre := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                         $(foreach m,$(MACROS_swingle_fre),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
+# Timing uses the Liberty files that sign-off reads: the router platform's copies of the standard cells and of
+# the SRAMs it holds, the kit's for the others.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+lib_file = $(firstword $(wildcard $(PLATFORM_LIB)/$(1).lib) $(KIT)/sg13g2_sram/lib/$(1).lib)
+corner_libs = $(PLATFORM_LIB)/sg13g2_stdcell_$(2).lib $(foreach m,$(MACROS_$(1)),$(call lib_file,$(m)_$(3)))
+
+SLOW_LIBS_fre_channel := $(call corner_libs,fre_channel,slow_1p08V_125C,slow_1p08V_125C)
+FAST_LIBS_fre_channel := $(call corner_libs,fre_channel,fast_1p32V_m40C,fast_1p32V_m55C)
+TYP_LIBS_fre_channel := $(call corner_libs,fre_channel,typ_1p20V_25C,typ_1p20V_25C)
+SLOW_LIBS_swingle_fre := $(call corner_libs,swingle_fre,slow_1p08V_125C,slow_1p08V_125C) \
                          $(BUILD)/fre_channel/views/fre_channel_slow.lib
-FAST_LIBS_swingle_fre := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                         $(foreach m,$(MACROS_swingle_fre),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib) \
+FAST_LIBS_swingle_fre := $(call corner_libs,swingle_fre,fast_1p32V_m40C,fast_1p32V_m55C) \
                          $(BUILD)/fre_channel/views/fre_channel_fast.lib
+TYP_LIBS_swingle_fre := $(call corner_libs,swingle_fre,typ_1p20V_25C,typ_1p20V_25C) \
+                        $(BUILD)/fre_channel/views/fre_channel_typ.lib
 
 # The partition's views feed the top.
 PARTITION_VIEWS := $(BUILD)/fre_channel/views/fre_channel.lef \
                    $(BUILD)/fre_channel/views/fre_channel_slow.lib \
                    $(BUILD)/fre_channel/views/fre_channel_fast.lib \
-                   $(BUILD)/fre_channel/views/fre_channel_typ.lib
+                   $(BUILD)/fre_channel/views/fre_channel_typ.lib \
+                   $(BUILD)/fre_channel/views/fre_channel_slow.latency \
+                   $(BUILD)/fre_channel/views/fre_channel_fast.latency
 
 # STAMPS
 # A stage reruns when the checksums of its inputs change, not their dates. The stamp is rewritten only then.
@@ -87,7 +92,7 @@ $1_RUN = $(PNR) -exit -no_init -threads $(THREADS)
 
 $(BUILD)/$1/floorplan.inputs: FORCE $(NETLIST_$1)
 	$$(call stamp,$$@,$(NETLIST_$1) $(SDC_$1) flow/$1/config.mk flow/pdn_$(if $(filter top,$(KIND_$1)),top,channel).tcl \
-	  $(FLOW_COMMON) $(MACRO_LEFS_$1))
+	  $(FLOW_COMMON) $(MACRO_LEFS_$1) $(if $(filter top,$(KIND_$1)),$(PARTITION_VIEWS)))
 
 $(BUILD)/$1/floorplan.odb: $(BUILD)/$1/floorplan.inputs
 	rm -rf $$($1_WORK) $(BUILD)/$1/floorplan
@@ -238,8 +243,39 @@ $(BUILD)/fre_channel/views/fre_channel.lef: $(BUILD)/fre_channel/final.def flow/
 	LIBS="$(TYP_LIBS_fre_channel)" CORNER=typ $(VIEW_RUN) > $(dir $@)views_typ.log
 
 $(BUILD)/fre_channel/views/fre_channel_slow.lib $(BUILD)/fre_channel/views/fre_channel_fast.lib \
-  $(BUILD)/fre_channel/views/fre_channel_typ.lib: \
-  $(BUILD)/fre_channel/views/fre_channel.lef
+  $(BUILD)/fre_channel/views/fre_channel_typ.lib $(BUILD)/fre_channel/views/fre_channel_slow.latency \
+  $(BUILD)/fre_channel/views/fre_channel_fast.latency: $(BUILD)/fre_channel/views/fre_channel.lef
+
+# HAND-OFF
+# For each level: GDS, abstract LEF, Liberty and SPEF for each corner, netlist, the constraints of every mode and
+# the scan chain order. The constraints keep their folder, since the mode files source the level's file by that
+# path. The top's views come from its routed database as the partition's do, and its GDS holds the
+# partitions.
+HANDOFF := $(BUILD)/handoff
+TOP_VIEWS := $(BUILD)/swingle_fre/views
+TOP_VIEW_RUN = LEVEL=swingle_fre ODB=$(BUILD)/swingle_fre/final.odb SDC=$(SDC_swingle_fre) OUT=$(TOP_VIEWS) \
+               RCX_RULES=$(RCX_RULES) $(swingle_fre_RUN) flow/hooks/write_views.tcl
+
+.PHONY: handoff
+
+$(TOP_VIEWS)/swingle_fre.lef: $(BUILD)/swingle_fre/final.def flow/hooks/write_views.tcl
+	mkdir -p $(dir $@)
+	LIBS="$(SLOW_LIBS_swingle_fre)" CORNER=slow $(TOP_VIEW_RUN) > $(dir $@)views_slow.log
+	LIBS="$(FAST_LIBS_swingle_fre)" CORNER=fast $(TOP_VIEW_RUN) > $(dir $@)views_fast.log
+	LIBS="$(TYP_LIBS_swingle_fre)" CORNER=typ $(TOP_VIEW_RUN) > $(dir $@)views_typ.log
+
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEWS) $(TOP_VIEWS)/swingle_fre.lef
+	rm -rf $(HANDOFF)
+	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level)/flow/constraints && \
+	  cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
+	  cp $(BUILD)/$(level)/scan_chains.txt $(HANDOFF)/$(level)/$(level)_scan_chains.txt && \
+	  cp $(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_*.lib \
+	    $(BUILD)/$(level)/views/$(level)_*.spef $(HANDOFF)/$(level)/ && \
+	  cp flow/constraints/$(level).sdc $(foreach mode,$(MODES),flow/constraints/$(level)_$(mode).sdc) \
+	    $(HANDOFF)/$(level)/flow/constraints/ &&) true
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "hand-off views in $(HANDOFF)"
 
 # FLOORPLAN CHECK
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)

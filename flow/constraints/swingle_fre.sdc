@@ -127,6 +127,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n trst_n}]
 # The mode files hold it by case analysis. In the flow it is timed as a clk input, only so that shift paths get
 # hold repair.
 if {$constraint_mode eq "flow"} {
+    # Wires of up to 6 mm cross the strip between the partitions and the top region. A slew limit well under the
+    # cells' own makes the flow buffer them as repeated lines, which the slack alone did not (1.2 ns slews and
+    # 7 ns of wire on one partition output).
+    set_max_transition 0.5 [current_design]
     # After the clock tree, half the period counted from the mean latency leaves too little to spread scan_en
     # along the strip and into the partitions, and no sign-off mode times it, so the flow gives it the whole
     # period.

@@ -5,6 +5,9 @@ export PLATFORM = ihp-sg13g2
 FLOW_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG))..)
 export FLOW_SCRIPTS
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Sign-off reads the platform's Liberty copies where the platform has them, so the flow times with the same.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+lib_file = $(firstword $(wildcard $(PLATFORM_LIB)/$(1).lib) $(KIT)/sg13g2_sram/lib/$(1).lib)
 MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # The netlist comes from synthesis and is copied into the results folder by the Makefile.
@@ -14,10 +17,10 @@ export FRE_SDC_FILE = $(SDC_FILE)
 # LIBRARIES AND CORNERS
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(MACROS),$(call lib_file,$(macro)_slow_1p08V_125C))
+export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(MACROS),$(call lib_file,$(macro)_fast_1p32V_m55C))
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 

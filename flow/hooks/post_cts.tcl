@@ -37,6 +37,74 @@ foreach clock $shift_clocks {
   utl::info FLW 945 [format "%s: mean latency %.3f ns at the slow corner" $clock [mean_clock_arrival $clock slow]]
 }
 
+# PARTITION CLOCK BALANCE
+# A partition's registers see a clock at its pin's arrival plus the partition's own insertion delay, which its
+# timing views state for each clock. Delay cells ahead of a partition's clk pin bring its registers to the top's
+# own mean, and ahead of its ring_clk pin to its clk registers, because in shift the two clocks are one and the
+# partition closed its crossings with the two trees balanced. The figures are for the slow corner.
+proc slow_arrival {pin_name clock} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin_name]]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    utl::error FLW 951 "no $clock arrival at $pin_name"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc delay_pin {block inst_name pin_name cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu - 10.0}]]
+  set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins $inst_name/$pin_name] -location $location \
+    -buffer_name ${inst_name}_${pin_name}_balance -net_name ${inst_name}_${pin_name}_balance]
+  [sta::sta_to_db_inst $delay] setDoNotTouch 1
+  estimate_parasitics -placement
+}
+
+proc delay_cell {gap} {
+  if {$gap > 0.8} {
+    return sg13g2_dlygate4sd3_1
+  } elseif {$gap > 0.35} {
+    return sg13g2_dlygate4sd1_1
+  }
+  return sg13g2_buf_2
+}
+
+if {[info exists ::env(PARTITION_CELLS)]} {
+  set latency {}
+  set source [open $::env(PARTITION_VIEWS)/fre_channel_slow.latency]
+  foreach {clock value} [read $source] {
+    dict set latency $clock $value
+  }
+  close $source
+  set partitions [lsort [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] in $::env(PARTITION_CELLS) ? [$inst getName] : [continue]}
+  }]]
+  set gap_limit $::env(SHIFT_CLOCK_GAP)
+  set top_mean [mean_clock_arrival clk slow]
+  foreach inst_name $partitions {
+    for {set step 0} {$step < 20} {incr step} {
+      set gap [expr {$top_mean - [slow_arrival $inst_name/clk clk] - [dict get $latency clk]}]
+      if {$gap < $gap_limit} {
+        break
+      }
+      delay_pin $block $inst_name clk [delay_cell $gap]
+    }
+    set clk_at [expr {[slow_arrival $inst_name/clk clk] + [dict get $latency clk]}]
+    for {set step 0} {$step < 20} {incr step} {
+      set gap [expr {$clk_at - [slow_arrival $inst_name/ring_clk ring_clk] - [dict get $latency ring_clk]}]
+      if {$gap < $gap_limit} {
+        break
+      }
+      delay_pin $block $inst_name ring_clk [delay_cell $gap]
+    }
+    set ring_at [expr {[slow_arrival $inst_name/ring_clk ring_clk] + [dict get $latency ring_clk]}]
+    utl::info FLW 952 [format "%s: registers at %.3f ns on clk and %.3f ns on ring_clk, the top's own at %.3f ns" \
+      $inst_name $clk_at $ring_at $top_mean]
+  }
+}
+
 # SRAM CLOCKS
 # Each SRAM gets a buffer of its own, fed from the nearest net of the ungated tree that leaves it at least
 # SRAM_CLOCK_LEAD ahead of the registers' mean latency at the slow corner, counting the buffer and its wire. The

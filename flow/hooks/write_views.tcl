@@ -1,4 +1,5 @@
 set corner $::env(CORNER)
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "fre_channel"}]
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -21,13 +22,21 @@ close $target
 set ::clock_tree_built 1
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(OUT) fre_channel_$corner.spef]
+set spef [file join $::env(OUT) ${level}_$corner.spef]
 write_spef $spef
 read_spef $spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name fre_channel_$corner [file join $::env(OUT) fre_channel_$corner.lib]
+write_timing_model -library_name ${level}_$corner [file join $::env(OUT) ${level}_$corner.lib]
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $::env(OUT) fre_channel.lef]
+  write_abstract_lef -bloat_occupied_layers [file join $::env(OUT) $level.lef]
 }
+
+# INSERTION DELAY
+# The top balances its own tree against the mean register arrival inside the partition, for each clock.
+set file [open [file join $::env(OUT) ${level}_$corner.latency] w]
+foreach clock [all_clocks] {
+  puts $file [format "%s %.4f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+close $file

@@ -5,6 +5,9 @@ export PLATFORM = ihp-sg13g2
 FLOW_SCRIPTS := $(abspath $(dir $(DESIGN_CONFIG))..)
 export FLOW_SCRIPTS
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Sign-off reads the platform's Liberty copies where the platform has them, so the flow times with the same.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+lib_file = $(firstword $(wildcard $(PLATFORM_LIB)/$(1).lib) $(KIT)/sg13g2_sram/lib/$(1).lib)
 MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # The netlist comes from synthesis and is copied into the results folder by the Makefile.
@@ -16,11 +19,11 @@ export FRE_SDC_FILE = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef) \
                          $(PARTITION_VIEWS)/fre_channel.lef
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(MACROS),$(call lib_file,$(macro)_slow_1p08V_125C)) \
                         $(PARTITION_VIEWS)/fre_channel_slow.lib
-export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib) \
+export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(MACROS),$(call lib_file,$(macro)_fast_1p32V_m55C)) \
                         $(PARTITION_VIEWS)/fre_channel_fast.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds) $(PARTITION_GDS)
@@ -63,6 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/post_cts.tcl
 # Hold into the SRAMs' address and data pins needs the wider margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off extracts the slow corner with 12% more capacitance than the flow estimates, which costs the long
+# wires across the strip up to 0.2 ns.
+export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING AND FILL
 # Antenna diodes go beside the partitions' pins before global routing.
