@@ -342,6 +342,98 @@ clean:
 
 FORCE:
 
+# HOLD-BUFFER AREA
+hold_lefs = $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_$1),--lef $(lef))
+
+.PHONY: check-hold-buffers check-hold-buffers-fails
+
+check-hold-buffers: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+	$(PYTHON) flow/check_hold_buffers.py --level fre_channel --def $(BUILD)/fre_channel/final.def $(call hold_lefs,fre_channel)
+	$(PYTHON) flow/check_hold_buffers.py --level swingle_fre --def $(BUILD)/swingle_fre/final.def $(call hold_lefs,swingle_fre)
+
+# The check must fail on a copy of the top with every buffer named as a hold cell.
+check-hold-buffers-fails: $(BUILD)/swingle_fre/final.def
+	mkdir -p $(BUILD)/swingle_fre/broken
+	$(PYTHON) tests/cases/break_hold.py $< $(BUILD)/swingle_fre/broken/final.def
+	! $(PYTHON) flow/check_hold_buffers.py --level swingle_fre --def $(BUILD)/swingle_fre/broken/final.def \
+	  $(call hold_lefs,swingle_fre) > $(BUILD)/swingle_fre/broken/hold.log
+	grep -q "^FAIL hold_buffers swingle_fre" $(BUILD)/swingle_fre/broken/hold.log
+	@echo "hold-buffer check fails on the broken copy as it must"
+
+# FLAT TIMING
+# Both levels' own netlists and parasitics in one session a mode and corner, from the folders of their sign-off.
+TOP_OUT ?= $(BUILD)/signoff/swingle_fre
+PARTITION_OUT ?= $(BUILD)/signoff/fre_channel
+FLAT_OUT ?= $(BUILD)/flat
+FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
+FLAT_LIBS_slow_1p08V_125C := $(SLOW_LIBS_fre_channel) \
+                             $(foreach m,$(MACROS_swingle_fre),$(call lib_file,$(m)_slow_1p08V_125C))
+FLAT_LIBS_fast_1p32V_m40C := $(FAST_LIBS_fre_channel) \
+                             $(foreach m,$(MACROS_swingle_fre),$(call lib_file,$(m)_fast_1p32V_m55C))
+FLAT_LIBS_typ_1p20V_25C := $(TYP_LIBS_fre_channel) \
+                           $(foreach m,$(MACROS_swingle_fre),$(call lib_file,$(m)_typ_1p20V_25C))
+FLAT_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)/$(corner)/result.txt))
+FLAT_CHECK = $(PYTHON) flow/check_flat.py --modes $(MODES) --corners $(FLAT_CORNERS)
+
+.PHONY: flat-timing flat-timing-fails
+
+$(FLAT_OUT)/%/result.txt: flow/flat_timing.tcl $(wildcard flow/constraints/swingle_fre*.sdc) \
+  $(TOP_OUT)/layout/final.v $(PARTITION_OUT)/layout/final.v \
+  $(wildcard $(TOP_OUT)/parasitics/*.spef $(PARTITION_OUT)/parasitics/*.spef)
+	mkdir -p $(@D)
+	MODE=$(word 1,$(subst /, ,$*)) CORNER=$(word 2,$(subst /, ,$*)) LIBS="$(FLAT_LIBS_$(word 2,$(subst /, ,$*)))" \
+	  TOP_OUT=$(TOP_OUT) PARTITION_OUT=$(PARTITION_OUT) RESULT=$@ \
+	  $(PNR) -exit -no_init -threads $(THREADS) flow/flat_timing.tcl > $(@D)/flat.log 2>&1 || { tail -5 $(@D)/flat.log; exit 1; }
+
+$(FLAT_OUT)/results.txt: $(FLAT_RESULTS)
+	cat $^ > $@
+
+flat-timing: $(FLAT_OUT)/results.txt
+	$(FLAT_CHECK) --results $< > $(FLAT_OUT)/check.txt; status=$$?; cat $(FLAT_OUT)/check.txt; exit $$status
+
+# The check must fail on results with a setup and a hold miss, a missing run, an unlisted unconstrained endpoint, a
+# spread over budget and a line that does not parse.
+flat-timing-fails:
+	mkdir -p $(FLAT_OUT)/broken
+	$(PYTHON) tests/cases/break_flat_results.py --modes $(MODES) --corners $(FLAT_CORNERS) > $(FLAT_OUT)/broken/results.txt
+	! $(FLAT_CHECK) --results $(FLAT_OUT)/broken/results.txt > $(FLAT_OUT)/broken/check.txt
+	grep "^FAIL" $(FLAT_OUT)/broken/check.txt
+	grep -q "^FAIL setup func/slow_1p08V_125C" $(FLAT_OUT)/broken/check.txt
+	grep -q "^FAIL hold shift/fast_1p32V_m40C" $(FLAT_OUT)/broken/check.txt
+	grep -q "^FAIL result bist/fast_1p32V_m40C: missing" $(FLAT_OUT)/broken/check.txt
+	grep -q "^FAIL unconstrained capture/slow_1p08V_125C: .*u_channel2/u_broken_reg/D" $(FLAT_OUT)/broken/check.txt
+	grep -q "^FAIL spread func/fast_1p32V_m40C" $(FLAT_OUT)/broken/check.txt
+	grep -q "^FAIL parse line" $(FLAT_OUT)/broken/check.txt
+	grep -q "^PASS setup capture/typ_1p20V_25C" $(FLAT_OUT)/broken/check.txt
+	@echo "flat timing check fails on the broken results as it must"
+
+# SIGN-OFF
+# Both levels from the committed files to GDS and views, the sign-off command on the partition and then on the top
+# (its check of levels reads the partition's run), and the project's own checks: floorplan and scan targets,
+# hold-buffer area, flat timing across the hierarchy, and the gate-level simulations on the routed netlists. Every
+# step runs, and the target fails at the end if any step failed.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_STEPS := signoff-fre_channel signoff-swingle_fre check-floorplan check-hold-buffers flat-timing gate-routed \
+                 check-floorplan-fails check-hold-buffers-fails flat-timing-fails gate-fails
+
+.PHONY: signoff signoff-fre_channel signoff-swingle_fre gate-routed
+
+signoff: gds views pictures
+	@rm -f $(SIGNOFF_OUT)/steps.txt
+	@mkdir -p $(SIGNOFF_OUT)
+	@for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then result=pass; else result=FAIL; fi; \
+	  echo "$$result $$step (log $(SIGNOFF_OUT)/$$step.log)" | tee -a $(SIGNOFF_OUT)/steps.txt; \
+	done
+	@! grep -q "^FAIL" $(SIGNOFF_OUT)/steps.txt
+
+signoff-fre_channel signoff-swingle_fre: signoff-%:
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+
+gate-routed:
+	$(MAKE) --no-print-directory gate GATE_NETLIST_fre_channel=$(BUILD)/fre_channel/final.v \
+	  GATE_NETLIST_swingle_fre=$(BUILD)/swingle_fre/final.v
+
 # CONTINUOUS INTEGRATION
 # The test command of the README: the model's unit tests, the testbench and its mutants under sign-off at both
 # levels, the partition through global placement with its checks, equivalence of the placed netlist with the
