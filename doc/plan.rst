@@ -252,11 +252,26 @@ Top
    least 840 um wide for the 784 um macros and their halos.
 
 Sizing
-   The outline is fixed at RTL freeze from the placed scan netlist: partition area = (cell area + macro area) /
-   0.52. The macros of a partition take 237,967 um2 (two 596.48 x 118.78 um list SRAMs and one 702.83 x
-   136.97 um queue SRAM). The plan's first estimate is 1,450 x 740 um with about 316,000 um2 of cells. The strip
-   height is the partition height plus the two bands, 740 + 20 + 110 = 870 um, and its length follows from the
-   partitions, the channels and the top region, 4 x 1,450 + 4 x 40 + 840 = 6,800 um, close to 8:1.
+   The outline was fixed at RTL freeze from the placed scan netlist: partition core area = (cell area + macro
+   area) / 0.52. The macros of a partition take 237,967 um2 (two 596.48 x 118.78 um list SRAMs and one 702.83 x
+   136.97 um queue SRAM). The scan netlist of the frozen RTL, placed in the first outline, held 18,099 cells of
+   333,220 um2, so the core needs (333,220 + 237,967) / 0.52 = 1,098,435 um2. The top macro row fixes the core
+   width at 1,449.6 um (list SRAM A, the 150 um ingest gap and the queue SRAM), which leaves a height of 757.8 um,
+   rounded up to 201 rows of 3.78 um.
+
+   ================================ ======================= ==========================
+   figure                           value                   from
+   ================================ ======================= ==========================
+   partition core                   1,449.6 x 759.78 um     201 rows, 51.9% utilized
+   partition die                    1,459.2 x 769.86 um     4.8 and 5.04 um margins
+   strip height                     about 904 um            20 um north band, partition,
+                                                            110 um south channel
+   strip length                     about 7,110 um          4 partitions, 3 channels of
+                                                            40 um, top region
+   ================================ ======================= ==========================
+
+   The strip comes out close to 8:1. Later RTL changes keep this outline, so the placed utilization moves with
+   them and is checked against 52% (1 point below to 4 above).
 
 Layers and power
    Partition signals use Metal1 to Metal5, with the partition grid on Metal5 and TopMetal1: followpins on

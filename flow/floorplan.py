@@ -13,6 +13,9 @@ MARGIN_X = 4.80
 MARGIN_Y = 5.04
 
 UTILIZATION = 0.52
+# Rows of the partition's core, fixed at RTL freeze: 18,099 placed cells of 333,220 um2 and the macros' 237,966 um2
+# at 52% over the 1,449.6 um macro row need 757.8 um, which rounds up to 201 rows.
+FROZEN_ROWS = 201
 HALO = 20.0
 
 # PARTITION
@@ -239,9 +242,13 @@ def plan_partition(args, lefs, ports, instances):
     macros = 2 * list_macro["width"] * list_macro["height"] + queue_macro["width"] * queue_macro["height"]
     core_area = (cells + macros) / args.utilization
 
-    # The top macro row fixes the width, the area the height.
+    # The top macro row fixes the width. The height was fixed at RTL freeze from the placed scan netlist, and
+    # --size-from-netlist sizes it from this netlist instead.
     width = snap(list_macro["width"] + INGEST_GAP + queue_macro["width"], SITE_W, up=True)
-    height = snap(core_area / width, ROW_H, up=True)
+    if args.size_from_netlist:
+        height = snap(core_area / width, ROW_H, up=True)
+    else:
+        height = round(FROZEN_ROWS * ROW_H, 3)
     stack = 2 * list_macro["height"] + 2 * HALO + MERGE_BAND + HALO + SOUTH_BAND_MIN
     if height < stack:
         sys.exit(f"floorplan: {height:.1f} um from the area is less than the macro stack of {stack:.1f} um")
@@ -419,6 +426,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=UTILIZATION)
+    parser.add_argument("--size-from-netlist", action="store_true")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
