@@ -128,3 +128,9 @@ scheme = "other"
 from = ["trst_n"]
 to = ["u_tap.*", "u_bist_regs.*"]
 reason = "trst_n resets the TAP and its data registers directly, with TMS held high while it rises, so its release changes no state"
+
+# DECKS
+# The kit's extra rules take most of an hour on one partition, and the top holds four of them besides its own
+# 6.3 mm2, so the top runs the main rule decks only, as a release does. The partition runs them all.
+[decks]
+extra_rules = false
