@@ -5,6 +5,7 @@
     "rtl/fre_sync.sv",
     "rtl/fre_reset_sync.sv",
     "rtl/fre_clock_gate.sv",
+    "rtl/fre_test_mux.sv",
     "rtl/fre_backend.sv",
     "rtl/fre_bist_engine.sv",
     "rtl/fre_channel_regs.sv",

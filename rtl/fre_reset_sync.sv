@@ -20,6 +20,11 @@ module fre_reset_sync (
   end
 
   // Scan and capture control the reset from the port, so the flops behind it stay controllable.
-  assign rst_sync_n = test_mode ? rst_n : held;
+  fre_test_mux u_bypass (
+    .functional (held),
+    .test       (rst_n),
+    .test_mode  (test_mode),
+    .selected   (rst_sync_n)
+  );
 
 endmodule
