@@ -58,10 +58,10 @@ set_design_rules -same_polarity
 
 link_design
 
-# The clock gates that the RTL places stay, including any whose enable is always on.
-set gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"]
-if {[llength $gates]} {
-    set_dont_touch $gates
+# The clock gates and test muxes that the RTL places stay, including any whose enable is always on.
+set kept [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_1"]
+if {[llength $kept]} {
+    set_dont_touch $kept
 }
 
 # CONSTRAINTS
