@@ -110,6 +110,8 @@ proc driver_of {net} {
   }
   return "NULL"
 }
+# A flop whose D comes, through buffers and inverters, straight from an input port samples an asynchronous level
+# (a reset of another domain) and is a first stage too.
 set first_stage {}
 foreach inst $cells {
   set d [[$inst findITerm D] getNet]
@@ -119,9 +121,13 @@ foreach inst $cells {
   set driver [driver_of $d]
   while {$driver ne "NULL" && [llength [[$driver getMaster] getMTerms]] <= 4
          && [regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-    set driver [driver_of [[$driver findITerm A] getNet]]
+    set d [[$driver findITerm A] getNet]
+    set driver [driver_of $d]
   }
   if {$driver eq "NULL"} {
+    if {[llength [$d getBTerms]]} {
+      dict set first_stage [$inst getName] 1
+    }
     continue
   }
   set driver_name [$driver getName]
