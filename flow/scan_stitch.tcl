@@ -110,8 +110,8 @@ proc driver_of {net} {
   }
   return "NULL"
 }
-# A flop whose D comes, through buffers and inverters, straight from an input port samples an asynchronous level
-# (a reset of another domain) and is a first stage too.
+# A flop whose D comes, through buffers and inverters, straight from an input port is taken as a first stage too,
+# since the port may carry an asynchronous level such as another domain's reset.
 set first_stage {}
 foreach inst $cells {
   set d [[$inst findITerm D] getNet]

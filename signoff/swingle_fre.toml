@@ -119,9 +119,9 @@ reason = "scan inputs reach the partitions' chains, which shift only with scan_e
 
 [[crossing]]
 scheme = "other"
-from = ["u_top_regs.u_node.flit_data", "u_top_regs.u_node.flit_valid", "u_top_regs.u_node.out_data"]
+from = ["*"]
 to = ["scan_out"]
-reason = "the last flops of the chains drive the scan outputs, which are read only in the shift mode"
+reason = "the last flop of each chain drives its scan output, which the tester reads only in the shift mode; the stitch picks those flops by placement"
 
 [[crossing]]
 scheme = "other"
