@@ -35,7 +35,8 @@ The three clocks are mutually asynchronous. Each reset is asserted asynchronousl
 every other domain that it reaches, its assertion and release pass through a two-flop synchronizer and clear the
 crossing halves and control copies there synchronously. ``trst_n`` resets the TAP controller and instruction
 register directly, without a release synchronizer, so TMS must be high while ``trst_n`` rises. In test mode
-(instruction SCAN_MODE) the reset synchronizers are bypassed to the reset ports.
+(instruction SCAN_MODE) the reset synchronizers are bypassed to the reset ports. ``rst_n`` then clears the
+datapath and its counters even when ``clk`` is stopped for the whole pulse.
 
 Minimum reset lengths, with ``clk`` and ``ring_clk`` running:
 
@@ -368,7 +369,8 @@ Flush
    input FIFO is empty, then ends the open row as an early row-start word would, and drops further words until
    the next row-start word. When the marker reaches the merge engine, every active rectangle closes in column
    order and the list becomes empty. STATUS.flush_done clears when a flush command is taken and sets when its
-   marker has passed the merge engine.
+   marker has passed the merge engine. A marker that the restart after BIST removes no longer counts as in
+   flight, and the next flush sets flush_done as usual.
 
 Status snapshot
    The ring side asks ``clk`` for a snapshot of the status and counters in a continuous four-phase loop, so a
@@ -438,6 +440,10 @@ The instruction register is 4 bits, captures 0001, and holds IDCODE after a rese
 
 Macro m = 3n + k is channel n's list A (k = 0), list B (k = 1) and interval queue (k = 2, port A then port B).
 Macros 12 and 13 are the top's even and odd queue banks.
+
+The first failing address is the first address at which March C- reads a value other than the one it wrote.
+The queue's test through port A comes first, and its field gives a port B address only when port A passed.
+Every answer replaces all fields, and a run started after another reports only its own result.
 
 Memory BIST
 -----------

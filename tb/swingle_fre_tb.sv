@@ -1,5 +1,323 @@
 `timescale 1ns/1ps
 
+// SRAM FAULTS
+// The SRAM modules below stand in for the kit's macro views. Each wraps the kit's behavioural core and can
+// return chosen read-data bits stuck at one address of one port, as a stuck-at cell or a faulty sense amplifier
+// would. The bench arms the faults through this package, because it may not reach into the design.
+package swingle_fre_tb_faults;
+
+  localparam int SLOTS = 8;
+  localparam int MACROS = 14;
+
+  bit       armed [SLOTS];
+  int       macro [SLOTS];
+  bit [1:0] ports [SLOTS];      // bit 0 port A, bit 1 port B
+  int       address [SLOTS];
+  int       position [SLOTS];
+  bit       value [SLOTS];
+
+  function automatic bit contains(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Macro m as BIST_STATUS numbers it: channel m / 3 (list A, list B, queue), then the top's banks 0 and 1. A
+  // netlist keeps a flattened hierarchy in escaped names, which simulators spell in their own ways, so the escapes
+  // and spaces go first and the macro's own instance names are sought after the channel's.
+  function automatic int macro_at(input string raw);
+    string path;
+    string name;
+    path = "";
+    for (int i = 0; i < raw.len(); i++)
+      if (raw[i] != "\\" && raw[i] != " ") path = {path, raw.substr(i, i)};
+    for (int m = 0; m < MACROS; m++) begin
+      if (m >= 12) begin
+        if (contains(path, $sformatf("u_bank%0d.u_macro.", m - 12))) return m;
+      end else begin
+        case (m % 3)
+          0: name = "u_list_a.u_macro.";
+          1: name = "u_list_b.u_macro.";
+          default: name = "u_queue.u_macro.";
+        endcase
+        if (contains(path, $sformatf(".u_channel%0d.", m / 3)) && contains(path, name)) return m;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void stuck(input int m, input int port, input int at, output logic [63:0] mask,
+                                output logic [63:0] bits);
+    mask = '0;
+    bits = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (armed[s] && macro[s] == m && ports[s][port] && address[s] == at) begin
+        mask[position[s]] = 1'b1;
+        bits[position[s]] = value[s];
+      end
+    end
+  endfunction
+
+endpackage
+
+// Read data of one port, with the stuck bits of the address last read
+module swingle_fre_tb_read_port #(
+  parameter int DATA = 48,
+  parameter int ADDRESS = 8,
+  parameter int PORT = 0
+) (
+  input  logic               clk,
+  input  logic               men,
+  input  logic               ren,
+  input  logic [ADDRESS-1:0] addr,
+  input  logic [DATA-1:0]    raw,
+  output logic [DATA-1:0]    dout
+);
+
+  import swingle_fre_tb_faults::*;
+
+  int macro_number = -1;
+  logic [DATA-1:0] mask = '0;
+  logic [DATA-1:0] bits = '0;
+
+  initial begin
+    macro_number = macro_at($sformatf("%m"));
+    if (macro_number < 0) $fatal(1, "BENCH FAIL: SRAM %m matches no macro of BIST_STATUS, so no fault can reach it");
+  end
+
+  always @(posedge clk) begin
+    if (men && ren) begin
+      logic [63:0] stuck_mask;
+      logic [63:0] stuck_bits;
+      stuck(macro_number, PORT, int'(addr), stuck_mask, stuck_bits);
+      mask <= stuck_mask[DATA-1:0];
+      bits <= stuck_bits[DATA-1:0];
+    end
+  end
+
+  assign dout = (raw & ~mask) | (bits & mask);
+
+endmodule
+
+module swingle_fre_tb_sram_1p #(
+  parameter int DATA = 48,
+  parameter int ADDRESS = 8
+) (
+  input  logic               A_CLK,
+  input  logic               A_MEN,
+  input  logic               A_WEN,
+  input  logic               A_REN,
+  input  logic [ADDRESS-1:0] A_ADDR,
+  input  logic [DATA-1:0]    A_DIN,
+  input  logic               A_DLY,
+  output logic [DATA-1:0]    A_DOUT,
+  input  logic [DATA-1:0]    A_BM,
+  input  logic               A_BIST_CLK,
+  input  logic               A_BIST_EN,
+  input  logic               A_BIST_MEN,
+  input  logic               A_BIST_WEN,
+  input  logic               A_BIST_REN,
+  input  logic [ADDRESS-1:0] A_BIST_ADDR,
+  input  logic [DATA-1:0]    A_BIST_DIN,
+  input  logic [DATA-1:0]    A_BIST_BM
+);
+
+  wire [DATA-1:0] read_data;
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (DATA),
+    .P_ADDR_WIDTH (ADDRESS)
+  ) u_core (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (read_data),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM)
+  );
+
+  swingle_fre_tb_read_port #(
+    .DATA    (DATA),
+    .ADDRESS (ADDRESS),
+    .PORT    (0)
+  ) u_port_a (
+    .clk  (A_BIST_EN ? A_BIST_CLK : A_CLK),
+    .men  (A_BIST_EN ? A_BIST_MEN : A_MEN),
+    .ren  (A_BIST_EN ? A_BIST_REN : A_REN),
+    .addr (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
+    .raw  (read_data),
+    .dout (A_DOUT)
+  );
+
+endmodule
+
+module RM_IHPSG13_1P_256x48_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [47:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [47:0] A_DOUT,
+  input  logic [47:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [47:0] A_BIST_DIN,
+  input  logic [47:0] A_BIST_BM
+);
+
+  swingle_fre_tb_sram_1p #(.DATA(48), .ADDRESS(8)) u_sram (.*);
+
+endmodule
+
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [8:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  swingle_fre_tb_sram_1p #(.DATA(64), .ADDRESS(9)) u_sram (.*);
+
+endmodule
+
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM,
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic        B_REN,
+  input  logic [7:0]  B_ADDR,
+  input  logic [31:0] B_DIN,
+  input  logic        B_DLY,
+  output logic [31:0] B_DOUT,
+  input  logic [31:0] B_BM,
+  input  logic        B_BIST_CLK,
+  input  logic        B_BIST_EN,
+  input  logic        B_BIST_MEN,
+  input  logic        B_BIST_WEN,
+  input  logic        B_BIST_REN,
+  input  logic [7:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN,
+  input  logic [31:0] B_BIST_BM
+);
+
+  wire [31:0] read_a;
+  wire [31:0] read_b;
+
+  SRAM_2P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (32),
+    .P_ADDR_WIDTH (8)
+  ) u_core (
+    .A_CLK       (A_CLK),
+    .A_DLY       (A_DLY),
+    .A_MEN       (A_MEN),
+    .A_ADDR      (A_ADDR),
+    .A_DIN       (A_DIN),
+    .A_BM        (A_BM),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_DOUT      (read_a),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .B_CLK       (B_CLK),
+    .B_DLY       (B_DLY),
+    .B_MEN       (B_MEN),
+    .B_ADDR      (B_ADDR),
+    .B_DIN       (B_DIN),
+    .B_BM        (B_BM),
+    .B_WEN       (B_WEN),
+    .B_REN       (B_REN),
+    .B_DOUT      (read_b),
+    .B_BIST_EN   (B_BIST_EN),
+    .B_BIST_ADDR (B_BIST_ADDR),
+    .B_BIST_DIN  (B_BIST_DIN),
+    .B_BIST_BM   (B_BIST_BM),
+    .B_BIST_MEN  (B_BIST_MEN),
+    .B_BIST_WEN  (B_BIST_WEN),
+    .B_BIST_REN  (B_BIST_REN),
+    .B_BIST_CLK  (B_BIST_CLK)
+  );
+
+  swingle_fre_tb_read_port #(
+    .DATA    (32),
+    .ADDRESS (8),
+    .PORT    (0)
+  ) u_port_a (
+    .clk  (A_BIST_EN ? A_BIST_CLK : A_CLK),
+    .men  (A_BIST_EN ? A_BIST_MEN : A_MEN),
+    .ren  (A_BIST_EN ? A_BIST_REN : A_REN),
+    .addr (A_BIST_EN ? A_BIST_ADDR : A_ADDR),
+    .raw  (read_a),
+    .dout (A_DOUT)
+  );
+
+  swingle_fre_tb_read_port #(
+    .DATA    (32),
+    .ADDRESS (8),
+    .PORT    (1)
+  ) u_port_b (
+    .clk  (B_BIST_EN ? B_BIST_CLK : B_CLK),
+    .men  (B_BIST_EN ? B_BIST_MEN : B_MEN),
+    .ren  (B_BIST_EN ? B_BIST_REN : B_REN),
+    .addr (B_BIST_EN ? B_BIST_ADDR : B_ADDR),
+    .raw  (read_b),
+    .dout (B_DOUT)
+  );
+
+endmodule
+
 module swingle_fre_tb;
 
   // RUN FILES AND OPERATIONS
@@ -27,6 +345,8 @@ module swingle_fre_tb;
   localparam logic [7:0] OP_END = 8'h10;
   localparam logic [7:0] OP_RING_IDLE = 8'h11;
   localparam logic [7:0] OP_ROTATION = 8'h12;
+  localparam logic [7:0] OP_FAULT = 8'h13;
+  localparam logic [7:0] OP_BIST_MACRO = 8'h14;
   localparam logic [7:0] OP_HEADER = 8'hFF;
 
   localparam logic [1:0] RING_WRITE = 2'b01;
@@ -60,12 +380,17 @@ module swingle_fre_tb;
   logic ring_clk = 1'b0;
   logic tck = 1'b0;
   logic tck_run = 1'b1;
+  logic clk_run = 1'b1;
   real clk_period = 8.695;
 
+  // CLK can be held low through a reset in test mode
   initial begin
     if ($value$plusargs("period_ns=%f", clk_period)) begin
     end
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period / 2.0);
+      clk = clk_run ? ~clk : 1'b0;
+    end
   end
 
   initial begin
@@ -197,6 +522,7 @@ module swingle_fre_tb;
   bit latency_seen = 1'b0;
   longint unsigned bist_start_cycle = 0;
   longint unsigned capture_cycle = 0;
+  logic [9:0] bist_expected [14];
 
   bit rotation_on = 1'b0;
   int rotation_from [4] = '{0, 0, 0, 0};
@@ -273,7 +599,7 @@ module swingle_fre_tb;
         fail_row[n] = 14'($urandom);
         fail_row_start[n] = 1'($urandom);
       end
-      if (core_checks && (!rst_n || since_release < 2) && fail_ready[n] !== 1'b0)
+      if (core_checks && (!rst_n || (since_release < 2 && !scan_mode)) && fail_ready[n] !== 1'b0)
         fail($sformatf("fail%0d_ready high while the datapath is in reset", n));
     end
   end
@@ -300,12 +626,13 @@ module swingle_fre_tb;
   // The count holds outside test mode only. Until the TAP has been reset, from a random start, test mode may be
   // on, and the reset synchronizers are then bypassed.
   bit tap_known = 1'b0;
+  bit scan_mode = 1'b0;
 
   always @(negedge trst_n) tap_known = 1'b1;
 
   // The edge count is exact only with the release well clear of a rising clk edge
   always @(posedge rst_n) begin
-    if (core_checks && tap_known) begin
+    if (core_checks && tap_known && !scan_mode) begin
       if ($realtime - clk_rise_at < 1.0 || clk_rise_at + clk_period - $realtime < 1.0)
         fail($sformatf("rst_n released %0.3f ns after a rising clk edge, too close to count edges",
                        $realtime - clk_rise_at));
@@ -394,7 +721,7 @@ module swingle_fre_tb;
     endcase
 
     if (core_checks) begin
-      if (!rst_n || since_release < 2) begin
+      if (!rst_n || (since_release < 2 && !scan_mode)) begin
         if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high while the datapath is in reset");
         hold_valid = 1'b0;
       end else if (m_axis_tvalid === 1'b1) begin
@@ -724,6 +1051,15 @@ module swingle_fre_tb;
         tap_dr(1, '0, value);
         if (value[0] !== 1'b0) fail("BIST_CTRL captures 1 with no request outstanding");
       end
+      6: begin
+        tap_ir(IR_SCAN_MODE);
+        scan_mode = 1'b1;
+      end
+      7: begin
+        tap_reset_tms();
+        scan_mode = 1'b0;
+        check_idcode("after test mode");
+      end
       default: fail($sformatf("unknown TAP check %0d", which));
     endcase
   endtask
@@ -756,6 +1092,7 @@ module swingle_fre_tb;
       tms = 1'b1;
       trst_n = 1'b0;
       tap_checks = 1'b1;
+      scan_mode = 1'b0;
     end
   endtask
 
@@ -830,7 +1167,8 @@ module swingle_fre_tb;
 
   // A start from an idle datapath is polled back to back, so its duration is known to one poll
   task automatic bist_wait(input int timeout, input logic [3:0] expect_bits, input logic [3:0] mask,
-                           input bit macros_pass, input longint unsigned least, input bit from_idle);
+                           input bit macros_pass, input longint unsigned least, input bit from_idle,
+                           input bit macros_listed);
     logic [143:0] value;
     logic [143:0] paused;
     longint unsigned elapsed;
@@ -867,6 +1205,16 @@ module swingle_fre_tb;
         if (value[4 + 10*m +: 10] !== '0)
           fail($sformatf("BIST macro %0d reports fail %b at address %0d", m, value[4 + 10*m],
                          value[5 + 10*m +: 9]));
+    end
+    if (macros_listed) begin
+      for (int m = 0; m < 14; m++) begin
+        if (value[4 + 10*m +: 10] !== bist_expected[m])
+          fail($sformatf("BIST macro %0d reports fail %b at address %0d, expected fail %b at address %0d", m,
+                         value[4 + 10*m], value[5 + 10*m +: 9], bist_expected[m][0], bist_expected[m][9:1]));
+        else if (bist_expected[m][0])
+          $display("BIST macro %0d fails at address %0d as expected", m, bist_expected[m][9:1]);
+        bist_expected[m] = '0;
+      end
     end
     if (elapsed < least) fail($sformatf("BIST answered after %0d clk cycles, before %0d", elapsed, least));
     if (value[1] === 1'b1) $display("FIGURE bist_refused_cycles %0d", elapsed);
@@ -911,9 +1259,18 @@ module swingle_fre_tb;
           if (a[4]) #(clk_period / 4.0);
           else #0.2;
         end
+        if (a[5]) begin
+          @(negedge clk);
+          clk_run = 1'b0;
+          #(clk_period / 4.0);
+        end
         if (a[3]) assert_resets(int'(unit));
         else if (a[4]) release_resets(int'(unit));
         else apply_resets(int'(unit), real'(d[15:0]), real'(d[31:16]), real'(d[47:32]));
+        if (a[5]) begin
+          #(2.0 * clk_period);
+          clk_run = 1'b1;
+        end
       end
       OP_TREADY: begin
         ready_mode = int'(a);
@@ -925,11 +1282,14 @@ module swingle_fre_tb;
       OP_RING_RAW: begin
         bit found;
         logic [71:0] packet;
+        // b further runs follow, each after one idle cycle
         ring_rx.delete();
         ring_tx.push_back(9'h000);
-        for (int i = 0; i < int'(a); i++)
-          ring_tx.push_back(i == 0 ? {1'b1, RING_WRITE, 3'd0, 3'd0} : (i == 1 ? 9'h101 : 9'h1EE));
-        ring_tx.push_back(9'h000);
+        for (int r = 0; r <= int'(b); r++) begin
+          for (int i = 0; i < int'(a); i++)
+            ring_tx.push_back(i == 0 ? {1'b1, RING_WRITE, 3'd0, 3'd0} : (i == 1 ? 9'h101 : 9'h1EE));
+          ring_tx.push_back(9'h000);
+        end
         ring_wait_driven();
         ring_receive(80, found, packet);
         if (found) fail($sformatf("a run of %0d flits came out of the ring as %0d flits", a, packet[71:64]));
@@ -990,7 +1350,22 @@ module swingle_fre_tb;
         if (!a[0]) sync_inputs();
         bist_start(a[1]);
       end
-      OP_BIST_WAIT: bist_wait(int'(a) * 1024, b[3:0], b[7:4], c[0], longint'(d), c[1]);
+      OP_BIST_WAIT: bist_wait(int'(a) * 1024, b[3:0], b[7:4], c[0], longint'(d), c[1], c[2]);
+      OP_BIST_MACRO: bist_expected[unit] = a[9:0];
+      OP_FAULT: begin
+        swingle_fre_tb_faults::armed[unit] = a[15];
+        swingle_fre_tb_faults::macro[unit] = int'(a[7:0]);
+        swingle_fre_tb_faults::address[unit] = int'(b);
+        swingle_fre_tb_faults::position[unit] = int'(c[7:0]);
+        swingle_fre_tb_faults::value[unit] = c[8];
+        swingle_fre_tb_faults::ports[unit] = c[13:12];
+        if (a[15]) begin
+          string port_text;
+          port_text = c[13:12] == 2'b11 ? "ports A and B" : "port A";
+          if (c[13:12] == 2'b10) port_text = "port B";
+          $display("macro %0d: bit %0d of address %0d reads %b on %s", a[7:0], c[7:0], b, c[8], port_text);
+        end
+      end
       OP_ROTATION: begin
         if (a[0]) begin
           for (int n = 0; n < 4; n++) begin
@@ -1092,6 +1467,8 @@ module swingle_fre_tb;
     end
     for (int i = 0; i < STIM_DEPTH; i++) stim[i] = '0;
     for (int i = 0; i < EXPECT_DEPTH; i++) expect_file[i] = '0;
+    for (int m = 0; m < 14; m++) bist_expected[m] = '0;
+    for (int s = 0; s < swingle_fre_tb_faults::SLOTS; s++) swingle_fre_tb_faults::armed[s] = 1'b0;
 
     if ($value$plusargs("test=%s", test_name)) begin
     end

@@ -37,6 +37,8 @@ OP_LATENCY = 0x0F
 OP_END = 0x10
 OP_RING_IDLE = 0x11
 OP_ROTATION = 0x12
+OP_FAULT = 0x13
+OP_BIST_MACRO = 0x14
 OP_HEADER = 0xFF
 
 # Reset selection and flags
@@ -48,6 +50,7 @@ FLAG_RING_ALIGN = 2
 FLAG_NOW = 4
 FLAG_ASSERT_ONLY = 8
 FLAG_RELEASE_ONLY = 16
+FLAG_CLOCK_STOPPED = 32
 
 # Stream ready modes
 READY_HIGH = 0
@@ -75,6 +78,8 @@ TAP_FROM_TRST = 2
 TAP_STATUS_ZERO = 3
 TAP_TRST_IN_SCAN = 4
 TAP_CTRL_IDLE = 5
+TAP_SCAN_MODE = 6
+TAP_LEAVE_SCAN_MODE = 7
 
 # Figure names, as the bench numbers them
 FIG_CYCLES_PER_ROW = 0
@@ -115,9 +120,52 @@ TRST_NS = 35
 # checked on the last words of each channel.
 ROTATION_TAIL = 24
 
+# Ports of a macro that a stuck read bit shows on
+PORT_A = 1
+PORT_B = 2
+
+# March C- elements: direction up, and the operations at each address
+MARCH_C = [(True, "w0"), (True, "r0 w1"), (True, "r1 w0"), (False, "r0 w1"), (False, "r1 w0"), (True, "r0")]
+
 # Write-with-reset kinds, above the reset length
 CUT_CORE = 1 << 16
 CUT_CHECK = 1 << 17
+
+
+def macro_words(macro):
+    return 512 if macro >= 12 else 256
+
+
+def macro_ports(macro):
+    return PORT_A | PORT_B if macro < 12 and macro % 3 == 2 else PORT_A
+
+
+def march_first_fail(words, stuck):
+    """The first address at which March C- reads other than the background it wrote. stuck maps an address
+    to the values of its stuck read bits."""
+    for up, operations in MARCH_C:
+        for address in range(words) if up else reversed(range(words)):
+            for operation in operations.split():
+                if operation[0] == "r" and any(value != int(operation[1]) for value in stuck.get(address, ())):
+                    return address
+    return None
+
+
+def bist_first_fails(faults):
+    """{macro: first failing address} for faults (macro, address, bit, value, ports). A queue is tested
+    through port A and then port B, so port A's first failure comes first."""
+    result = {}
+    for macro in sorted({fault[0] for fault in faults}):
+        for port in (PORT_A, PORT_B):
+            stuck = {}
+            for fault_macro, address, _, value, ports in faults:
+                if fault_macro == macro and ports & port:
+                    stuck.setdefault(address, []).append(value)
+            found = march_first_fail(macro_words(macro), stuck)
+            if found is not None:
+                result[macro] = found
+                break
+    return result
 
 
 def saturate(value):
@@ -251,11 +299,12 @@ class Run:
     # RESETS
 
     def reset(self, which, nosync=False, ring_align=False, offset=0, now=False, settle=True,
-              rst_ns=RST_NS, ring_ns=RING_RST_NS, trst_ns=TRST_NS):
+              rst_ns=RST_NS, ring_ns=RING_RST_NS, trst_ns=TRST_NS, clock_stopped=False):
         """Resets at their minimum length. After ring_rst_n the nodes get idle cycles to see, unless
-        the next access is the one in the first cycle."""
+        the next access is the one in the first cycle. With clock_stopped clk is held low from before the
+        assertion until two periods after the release."""
         flags = ((FLAG_NOSYNC if nosync or now else 0) | (FLAG_RING_ALIGN if ring_align else 0)
-                 | (FLAG_NOW if now else 0))
+                 | (FLAG_NOW if now else 0) | (FLAG_CLOCK_STOPPED if clock_stopped else 0))
         if which & RESET_CORE:
             self.close_segment()
         self.cmd(OP_RESET, which, flags, offset, 0, rst_ns | (ring_ns << 16) | (trst_ns << 32))
@@ -374,9 +423,27 @@ class Run:
             self.bist_model()
 
     def bist_wait(self, status, mask=0xF, macros_pass=True, timeout_cycles=300000, least_cycles=0,
-                  from_idle=False):
+                  from_idle=False, macros_listed=False):
         self.cmd(OP_BIST_WAIT, 0, min(0xFFFF, timeout_cycles // 1024 + 1), status | (mask << 4),
-                 int(macros_pass) | (int(from_idle) << 1), least_cycles)
+                 int(macros_pass) | (int(from_idle) << 1) | (int(macros_listed) << 2), least_cycles)
+
+    def bist_with_faults(self, faults, during=None):
+        """BIST with stuck read bits, each (macro, address, bit, value, ports). Every macro field of the status
+        is checked, against the first failing address of March C- for the macros with faults and zero for the
+        rest. during() adds commands while the test runs."""
+        assert len(faults) <= 8
+        assert all(ports and ports & ~macro_ports(macro) == 0 for macro, _, _, _, ports in faults)
+        for slot, (macro, address, bit, value, ports) in enumerate(faults):
+            self.cmd(OP_FAULT, slot, 0x8000 | macro, address, bit | (value << 8) | (ports << 12))
+        failing = bist_first_fails(faults)
+        for macro, address in failing.items():
+            self.cmd(OP_BIST_MACRO, macro, (address << 1) | 1)
+        self.bist_start()
+        if during:
+            during()
+        self.bist_wait(0b1001 if failing else 0b0001, macros_pass=False, macros_listed=True)
+        for slot in range(len(faults)):
+            self.cmd(OP_FAULT, slot)
 
     def bist_from_idle(self):
         self.quiesce(300)
@@ -950,6 +1017,13 @@ def run_crossing_resets(lanes):
     run.release_reset(RESET_RING)
     run.read(0, REG_ID, 0xFC01)
     run.read(0, REG_BAD_PACKETS, 0)
+
+    # seventeen discarded runs, all on the first node
+    for length, runs in ((1, 4), (2, 3), (3, 3), (5, 3), (7, 2), (8, 2)):
+        run.cmd(OP_RING_RAW, a=length, b=runs - 1)
+    run.read(0, REG_BAD_PACKETS, 17)
+    for node in range(1, 5):
+        run.read(node, REG_BAD_PACKETS, 0)
     run.end()
     return run
 
@@ -1009,6 +1083,27 @@ def run_resets_traffic(lanes):
     run.quiesce()
     for ch in range(4):
         run.check_counters(ch)
+
+    # in test mode rst_n reaches the registers directly, so it clears them with clk stopped through the
+    # reset, here while channel 0 closes a long series of rectangles
+    run.cmd(OP_TAP, a=TAP_SCAN_MODE)
+    for cycles in (40, 70, 100):
+        run.row(0, row_bits([(10 * k, 10 * k) for k in range(100)]))
+        run.empty_row(0)
+        run.wait(cycles)
+        run.reset(RESET_CORE, clock_stopped=True)
+        for ch, channel in enumerate(run.channels):
+            channel.clear_counters()
+            run.rects_base[ch] = len(channel.closed)
+            run.counters_known[ch] = True
+            run.flush_done[ch] = 0
+            run.flush_known[ch] = True
+        run.wait(40)
+        run.check_counters(0)
+    run.cmd(OP_TAP, a=TAP_LEAVE_SCAN_MODE)
+    traffic(run, 3, gaps=0)
+    run.quiesce()
+    run.check_counters(0)
     run.end()
     return run
 
@@ -1186,7 +1281,7 @@ def run_bist_registers(lanes):
 
 
 def run_tap_latency(lanes):
-    run = Run("tap_latency", 1010, lanes, watchdog_us=300)
+    run = Run("tap_latency", 1010, lanes, watchdog_us=600)
     run.cmd(OP_TAP, a=TAP_FROM_TRST)
     run.cmd(OP_TAP, a=TAP_IDCODE)
     run.cmd(OP_TAP, a=TAP_BYPASS)
@@ -1217,6 +1312,40 @@ def run_tap_latency(lanes):
                 run.empty_row(ch)
                 run.drain()
     run.bist_from_idle()
+
+    # faulty memories: only the macros with faults fail, each at the first address that March C- meets
+    run.bist_with_faults([
+        (0, 0x05, 17, 1, PORT_A),
+        (0, 0xC6, 40, 1, PORT_A),
+        (1, 0xB3, 2, 0, PORT_A),
+        (2, 0x35, 9, 1, PORT_A | PORT_B),
+        (4, 0x5A, 33, 1, PORT_A),
+        (8, 0x9A, 30, 1, PORT_B),
+        (13, 0x1F0, 63, 0, PORT_A),
+    ])
+
+    # twice more in a row, the first with faults that only port B or the high address bits show
+    run.bist_with_faults([
+        (0, 0x80, 47, 0, PORT_A),
+        (1, 0x7F, 0, 1, PORT_A),
+        (2, 0x2D, 0, 1, PORT_B),
+        (10, 0x40, 12, 1, PORT_A),
+        (12, 0x0FF, 5, 1, PORT_A),
+    ])
+
+    # a flush written while the test runs, then one on the idle channel
+    def flush_in_test():
+        run.wait(2000)
+        run.command(0, CMD_FLUSH)
+        run.flush_known[0] = False
+
+    run.bist_with_faults([], during=flush_in_test)
+    run.command(0, CMD_FLUSH)
+    run.quiesce(200)
+    run.read(0, REG_STATUS, 0x0003, 0x0003)
+    for ch in range(4):
+        run.row(ch, row_bits([(20 * ch, 20 * ch + 9), (700, 701)]))
+        run.empty_row(ch)
     run.end()
     return run
 
