@@ -132,7 +132,7 @@ $(BUILD)/$1/timing_modes.txt: $(BUILD)/$1/reports.inputs
 # Each stage starts from the database that the one before it saved, with that stage's constraints as written. Its
 # log is kept beside the database, since a new floorplan clears the work folder.
 $(BUILD)/$1/cts.inputs: FORCE $(BUILD)/$1/place.odb
-	$$(call stamp,$$@,$(BUILD)/$1/place.odb flow/$1/config.mk $(CTS_SCRIPTS))
+	$$(call stamp,$$@,$(BUILD)/$1/place.odb flow/$1/config.mk $(CTS_SCRIPTS) $(SDC_$1) flow/constraints/$1_shift.sdc)
 
 $(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.inputs
 	cp $(BUILD)/$1/place.odb $$($1_RESULTS)/3_place.odb

@@ -46,6 +46,12 @@ set_timing_derate -late -net_delay 1.05
 # CROSSINGS BETWEEN CLK AND RING_CLK
 # In shift both clocks come from the tester's shift clock and are timed as one, so the chains' crossings through
 # the lockup latches keep their hold checks. In every other mode they are unrelated.
+if {$shift} {
+    # The flow balances the two trees to within 0.1 ns before routing, and routing moves them apart by up to about
+    # 0.15 ns more, so hold across the two clocks keeps 0.25 ns for that skew.
+    set_clock_uncertainty -hold 0.25 -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_clock_uncertainty -hold 0.25 -from [get_clocks ring_clk] -to [get_clocks clk]
+}
 if {!$shift} {
     # Every crossing lands on a synchronizer or on a value that a four-phase handshake holds still for several
     # cycles, so one period of the faster clock bounds it.
