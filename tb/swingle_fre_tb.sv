@@ -40,7 +40,7 @@ package swingle_fre_tb_faults;
           1: name = "u_list_b.u_macro.";
           default: name = "u_queue.u_macro.";
         endcase
-        if (contains(path, $sformatf(".u_channel%0d.", m / 3)) && contains(path, name)) return m;
+        if (contains(path, $sformatf("u_channel%0d.", m / 3)) && contains(path, name)) return m;
       end
     end
     return -1;
