@@ -35,24 +35,41 @@ read_parasitics
 set ::clock_tree_built 1
 source flow/constraints/swingle_fre_${mode}.sdc
 set_propagated_clock [all_clocks]
+# In shift the mode keeps 0.25 ns of hold across clk and ring_clk for the skew that each level's own analysis
+# cannot see. That skew is timed here as it stands, so the clocks' own 0.05 ns applies.
+if {$mode eq "shift"} {
+  set_clock_uncertainty -hold 0.05 -from [get_clocks clk] -to [get_clocks ring_clk]
+  set_clock_uncertainty -hold 0.05 -from [get_clocks ring_clk] -to [get_clocks clk]
+}
 read_parasitics
-
-# SLACK
-set setup_wns [worst_slack -max]
-set setup_tns [total_negative_slack -max]
-set hold_wns [worst_slack -min]
-set hold_tns [total_negative_slack -min]
-
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 4 \
-  > $here/setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 4 \
-  > $here/hold.rpt
 
 # Slacks of the worst path of each path group that the search finds.
 proc path_slacks {args} {
   with_output_to_variable text { report_checks {*}$args -format end -digits 4 }
   regexp -all -inline -- {-?[0-9]+\.[0-9]+(?= \((?:MET|VIOLATED)\))} $text
 }
+
+# SLACK
+# The port delays count from the mean latency of every register here, partitions' too, while the top's own
+# sign-off counts them from its own registers and judges them there. The figures judged here are those of paths
+# between registers and macros, and from the asynchronous resets; port paths are reported apart.
+set sequential [concat [all_registers] [get_cells -hierarchical -filter "is_memory == 1"]]
+set sources [concat $sequential [get_ports {rst_n ring_rst_n trst_n}]]
+foreach {side name} {max setup min hold} {
+  set slacks [path_slacks -path_delay $side -from $sources -to $sequential -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {![llength $slacks]} {
+    error "no $name path between registers"
+  }
+  set ${name}_wns [tcl::mathfunc::min {*}$slacks]
+  set ${name}_tns [tcl::mathop::+ 0.0 {*}[lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]]
+  set ${name}_all [worst_slack -$side]
+}
+
+report_checks -path_delay max -from $sources -to $sequential -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 4 \
+  > $here/setup.rpt
+report_checks -path_delay min -from $sources -to $sequential -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 4 \
+  > $here/hold.rpt
 
 # PATHS ACROSS THE PARTITION PINS
 # Worst path each way through the pins of every partition, for setup and for hold, with the paths in full.
@@ -206,6 +223,7 @@ close $table
 set fields [list mode=$mode corner=$corner \
   setup_wns=[format %.4f $setup_wns] setup_tns=[format %.4f $setup_tns] \
   hold_wns=[format %.4f $hold_wns] hold_tns=[format %.4f $hold_tns] \
+  ports_setup_wns=[format %.4f $setup_all] ports_hold_wns=[format %.4f $hold_all] \
   {*}$crossings \
   unconstrained=[llength $unconstrained] unconstrained_pins=[join $unconstrained ,] \
   bounded=[llength $bounded] unannotated=[llength $unannotated] unannotated_pins=[join $unannotated ,] \
