@@ -41,10 +41,11 @@ set_timing_derate -late -net_delay 1.05
 # In shift both clocks come from the tester's shift clock and are timed as one, so the chains' crossings through
 # the lockup latches keep their hold checks. In every other mode they are unrelated.
 if {$shift} {
-    # The top balances the partition's clk and ring_clk pins to within 0.1 ns before routing, and routing moves
-    # them apart by up to about 0.15 ns more, so hold across the two clocks keeps 0.25 ns for that skew.
-    set_clock_uncertainty -hold 0.25 -from [get_clocks clk] -to [get_clocks ring_clk]
-    set_clock_uncertainty -hold 0.25 -from [get_clocks ring_clk] -to [get_clocks clk]
+    # The top balances the partition's clk and ring_clk pins to within 0.1 ns at the slow corner before routing.
+    # Routed, the two trees stood up to 0.2 ns apart either way, the ring_clk side early at the slow corner and
+    # late at the fast one, since its longer wires scale less. Hold across the two clocks keeps 0.4 ns for that.
+    set_clock_uncertainty -hold 0.4 -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_clock_uncertainty -hold 0.4 -from [get_clocks ring_clk] -to [get_clocks clk]
 }
 if {!$shift} {
     # Every crossing lands on a synchronizer or on a value that a four-phase handshake holds still for several
@@ -106,8 +107,9 @@ set_output_delay {*}$outside_clk -min 0.0 [get_ports scan_out[*]]
 
 # RESETS
 # rst_n and ring_rst_n are asserted asynchronously and released through synchronizers, or straight to the
-# registers in test mode. One period of clk bounds their spread.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n ring_rst_n}]
+# registers in test mode. One period of clk bounds their spread from the top's ports, and the partition takes
+# half of it, since the top needs the other half to bring them along the strip to its pins.
+set_max_delay -ignore_clock_latency [expr {0.5 * $clk_period}] -from [get_ports {rst_n ring_rst_n}]
 # Asynchronous inputs have no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -9,15 +9,23 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Buffers alone, since delay cells scale between corners unlike the tree's own buffers.
+proc delay_cell {gap} {
+  if {$gap > 0.3} {
+    return sg13g2_buf_1
+  }
+  return sg13g2_buf_2
+}
+
 # SHIFT CLOCK BALANCE
 # In shift mode clk and ring_clk come from one tester clock, and their crossings keep hold checks that the flow
-# does not see, because its constraints time the two clocks as unrelated. Delay cells at the root of the earlier
+# does not see, because its constraints time the two clocks as unrelated. Buffers at the root of the earlier
 # tree bring the two mean latencies within SHIFT_CLOCK_GAP at the slow corner.
 proc port_net {block clock} {
   return [[$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
 }
 set shift_clocks [lmap clock $::env(SHIFT_CLOCKS) {expr {[llength [get_clocks -quiet $clock]] ? $clock : [continue]}}]
-for {set step 0} {[llength $shift_clocks] == 2 && $step < 20} {incr step} {
+for {set step 0} {[llength $shift_clocks] == 2 && $step < 40} {incr step} {
   set latencies [lmap clock $shift_clocks {mean_clock_arrival $clock slow}]
   set gap [expr {abs([lindex $latencies 0] - [lindex $latencies 1])}]
   if {$gap < $::env(SHIFT_CLOCK_GAP)} {
@@ -27,7 +35,7 @@ for {set step 0} {[llength $shift_clocks] == 2 && $step < 20} {incr step} {
   set net [port_net $block $early]
   set box [[lindex [$net getBTerms] 0] getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu + 10.0}]]
-  set cell [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+  set cell [delay_cell $gap]
   set delay [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -location $location \
     -buffer_name ${early}_balance -net_name ${early}_balance]
   [sta::sta_to_db_inst $delay] setDoNotTouch 1
@@ -39,7 +47,7 @@ foreach clock $shift_clocks {
 
 # PARTITION CLOCK BALANCE
 # A partition's registers see a clock at its pin's arrival plus the partition's own insertion delay, which its
-# timing views state for each clock. Delay cells ahead of a partition's clk pin bring its registers to the top's
+# timing views state for each clock. Buffers ahead of a partition's clk pin bring its registers to the top's
 # own mean, and ahead of its ring_clk pin to its clk registers, because in shift the two clocks are one and the
 # partition closed its crossings with the two trees balanced. The figures are for the slow corner.
 proc slow_arrival {pin_name clock} {
@@ -62,14 +70,6 @@ proc delay_pin {block inst_name pin_name cell} {
   estimate_parasitics -placement
 }
 
-proc delay_cell {gap} {
-  if {$gap > 0.8} {
-    return sg13g2_dlygate4sd3_1
-  } elseif {$gap > 0.35} {
-    return sg13g2_dlygate4sd1_1
-  }
-  return sg13g2_buf_2
-}
 
 if {[info exists ::env(PARTITION_CELLS)]} {
   set latency {}
@@ -84,7 +84,7 @@ if {[info exists ::env(PARTITION_CELLS)]} {
   set gap_limit $::env(SHIFT_CLOCK_GAP)
   set top_mean [mean_clock_arrival clk slow]
   foreach inst_name $partitions {
-    for {set step 0} {$step < 20} {incr step} {
+    for {set step 0} {$step < 40} {incr step} {
       set gap [expr {$top_mean - [slow_arrival $inst_name/clk clk] - [dict get $latency clk]}]
       if {$gap < $gap_limit} {
         break
@@ -92,7 +92,7 @@ if {[info exists ::env(PARTITION_CELLS)]} {
       delay_pin $block $inst_name clk [delay_cell $gap]
     }
     set clk_at [expr {[slow_arrival $inst_name/clk clk] + [dict get $latency clk]}]
-    for {set step 0} {$step < 20} {incr step} {
+    for {set step 0} {$step < 40} {incr step} {
       set gap [expr {$clk_at - [slow_arrival $inst_name/ring_clk ring_clk] - [dict get $latency ring_clk]}]
       if {$gap < $gap_limit} {
         break
@@ -203,12 +203,17 @@ dict for {net_name pins} $by_net {
 
     # The nets within 300 um come first, latest estimate first, then those within 1 mm by distance. Each is
     # tried in turn until the lead as timed is within 50 ps of the aim.
+    # Where no net leaves the full lead, the earliest within 1 mm serves, with a warning.
     set near {}
     set far {}
+    set earliest {}
     foreach candidate $candidates {
       lassign $candidate net arrival x y
       set distance [expr {abs($x - $pin_x) + abs($y - $buffer_y)}]
       set estimate [expr {$arrival + $wire_delay * $distance / $dbu}]
+      if {$distance <= 1000 * $dbu} {
+        lappend earliest [list $net $estimate]
+      }
       if {$estimate > $target} {
         continue
       }
@@ -220,7 +225,11 @@ dict for {net_name pins} $by_net {
     }
     set tries [lrange [concat [lsort -real -decreasing -index 1 $near] [lsort -integer -index 1 $far]] 0 7]
     if {![llength $tries]} {
-      utl::error FLW 947 "no net of the $clock tree within 1 mm of $inst_name leaves it $lead ns ahead"
+      if {![llength $earliest]} {
+        utl::error FLW 947 "no net of the $clock tree within 1 mm of $inst_name"
+      }
+      set tries [lrange [lsort -real -index 1 $earliest] 0 0]
+      utl::warn FLW 948 "no net of the $clock tree within 1 mm of $inst_name leaves it $lead ns ahead"
     }
 
     set name "[string map {. _} $inst_name]_clock"
