@@ -196,11 +196,18 @@ reset          reaches                minimum
 ============== ====================== ==============================
 
 Clock structure
-   ``clk`` enters at the middle of the south edge. A placed trunk on Metal5 in the south channel, with double
-   width and spacing, feeds each partition's ``clk`` pin at the middle of its south edge and the top region.
-   The partitions' trees are built at their level, and the top tree is balanced against the insertion delay
-   that the partitions' timing views give. Paths between a partition and the top are one register stage each
-   way. The SRAM clock pins are taken ahead of the register tree.
+   ``clk`` enters at the middle of the south edge and reaches each partition's ``clk`` pin at the middle of its
+   south edge. The partitions' trees are built at their level. At the top the tree builder takes the
+   partitions' clock pins as sinks with the insertion delay of their timing views, and after the tree a chain
+   of delay cells and buffers ahead of each partition's ``clk`` pin brings its registers to the top's own mean latency,
+   and one ahead of its ``ring_clk`` pin brings them to its ``clk``, within 0.1 ns at the slow corner. Paths
+   between a partition and the top are one register stage each way. The SRAM clock pins are taken ahead of the
+   register tree.
+
+   The plan's first intent, a placed trunk on Metal5 in the south channel with double width and spacing, is not
+   built: the trunk is the tree builder's. Flat timing across the levels checks the result, and the mean
+   ``clk`` latencies of the four partitions' registers and the top's own must lie within 0.3 ns of each other
+   at every corner, the same 300 ps that sign-off allows a port register around the mean.
 
 Test
 ----
@@ -264,13 +271,12 @@ Sizing
    ================================ ======================= ==========================
    partition core                   1,449.6 x 759.78 um     201 rows, 51.9% utilized
    partition die                    1,459.2 x 769.86 um     4.8 and 5.04 um margins
-   strip height                     about 904 um            20 um north band, partition,
-                                                            110 um south channel
-   strip length                     about 7,110 um          4 partitions, 3 channels of
-                                                            40 um, top region
+   strip die                        7,086.2 x 913.5 um      north band, partition, south
+                                                            channel; 4 partitions, 3
+                                                            channels of 40 um, top region
    ================================ ======================= ==========================
 
-   The strip comes out close to 8:1. Later RTL changes keep this outline, so the placed utilization moves with
+   The strip comes out at 7.8:1. Later RTL changes keep this outline, so the placed utilization moves with
    them and is checked against 52% (1 point below to 4 above).
 
 Layers and power
@@ -291,6 +297,7 @@ stream, both directions                       50% of the ``clk`` period
 ring and TAP ports                            45% of their clock's period
 static IR drop at 1.25 x workload power       partition 0.6%, top 1.0%, together within 2%
 hold buffers                                  under 10% of cell area, per level
+``clk`` latency along the strip               group means of the partitions and the top within 0.3 ns
 cells                                         partition about 17,000, top about 12,000 of its own
 scan                                          full load at most 1,400 shift cycles, chains within 5%
 throughput                                    16 cycles per row per channel inside the bound

@@ -17,8 +17,15 @@ mutants                      a3d20f6           bench                  n/a     n/
 routing-first, partition     eafefcd           GDS, DRC and LVS       0       0      +0.076  0        0     1459.2 x 747.2 um die
 routing-first, top           eafefcd           GDS                    0       0      +0.111  0        0     7117.9 x 890.8 um die
 signoff-channel-first        eafefcd           whole sign-off         0       0      +0.076  0        0     1459.2 x 747.2 um die
+closure-second 1, top        061dd5c           GDS, timing            -0.166  -0.166 +0.097  n/r      0     7117.9 x 890.8 um die
+closure-second 2, top        17ef21f           GDS, timing, flat      0       0      +0.076  n/r      0     7117.9 x 890.8 um die
+closure-second 3, partition  724c21e           GDS, timing            0       0      +0.055  n/r      0     1459.2 x 769.9 um die
+closure-second 3, top        724c21e           GDS, timing, flat      0       0      +0.061  n/r      0     7086.2 x 913.5 um die
+closure-second 5, top        0d45329           GDS, timing, flat      0       0      +0.096  n/r      0     7086.2 x 913.5 um die
+closure-second 6, partition  0698fbb           GDS, timing, flat      0       0      +0.019  n/r      0     1459.2 x 769.9 um die
+closure-second 6, top        0698fbb           GDS, timing, flat      0       0      +0.089  n/r      0     7086.2 x 913.5 um die
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack
 over modes and corners, 0 where every endpoint meets. Overflow is the global-route
-estimate after placement (overflowing edges). DRC is counted from routing on.
+estimate after placement (overflowing edges), n/r where it was not read. DRC is counted from routing on.
