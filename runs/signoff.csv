@@ -1,13 +1,23 @@
 name,figure,value
-fre_channel,cell_area_um2,355383
-fre_channel,core_area_um2,1.06302e+06
-fre_channel,die_area_um2,1.09029e+06
-fre_channel,excepted_endpoints,3288
+fre_channel,bench_bist_idle_cycles,10357
+fre_channel,bench_bist_refused_cycles,65700
+fre_channel,bench_bound_cycles_per_row,16
+fre_channel,bench_capacity_cycles_per_row,32
+fre_channel,bench_cycles_per_row,16
+fre_channel,bench_lane_cycles_per_row_13,16.5
+fre_channel,bench_lane_cycles_per_row_5,16
+fre_channel,bench_lane_cycles_per_row_9,16.5
+fre_channel,bench_latency_cycles,16
+fre_channel,cell_area_um2,348338
+fre_channel,core_area_um2,1.0959e+06
+fre_channel,die_area_um2,1.12338e+06
+fre_channel,excepted_endpoints,3276
 fre_channel,exceptions,14
-fre_channel,hold_slack_ns,0.075598
-fre_channel,max_delays_ns,48.695
+fre_channel,hold_slack_ns,0.018968
+fre_channel,max_delays_ns,33.0425
 fre_channel,period_ns,8.695
-fre_channel,power_mw,17.3395
-fre_channel,setup_slack_ns,0.628645
-fre_channel,timed_endpoints,29792
-fre_channel,wire_length_um,1.17106e+06
+fre_channel,power_mw,16.6021
+fre_channel,setup_slack_ns,0.605707
+fre_channel,synth_cells,15655
+fre_channel,timed_endpoints,29788
+fre_channel,wire_length_um,1.26557e+06
