@@ -24,6 +24,8 @@ closure-second 3, top        724c21e           GDS, timing, flat      0       0 
 closure-second 5, top        0d45329           GDS, timing, flat      0       0      +0.096  n/r      0     7086.2 x 913.5 um die
 closure-second 6, partition  0698fbb           GDS, timing, flat      0       0      +0.019  n/r      0     1459.2 x 769.9 um die
 closure-second 6, top        0698fbb           GDS, timing, flat      0       0      +0.089  n/r      0     7086.2 x 913.5 um die
+signoff-second, partition    0698fbb           whole sign-off, PASS   0       0      +0.019  n/r      0     1459.2 x 769.9 um die
+signoff-second, top          0698fbb           whole sign-off, PASS   0       0      +0.089  n/r      0     7086.2 x 913.5 um die
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack
