@@ -110,7 +110,7 @@ gate-scan-swingle_fre-fails: $(GATE_TOP_NETLISTS)
 
 # FOUR-STATE RESET CHECK
 # The bad copy leaves the reset of the stream's valid register open.
-GATE_XCHECK_BREAK ?= u_datapath.u_axis_out.m_axis_tvalid$$_DFFE_PP0P_
+GATE_XCHECK_BREAK ?= u_datapath.u_axis_out.m_axis_tvalid$$_DFFE_PN0P_
 
 .PHONY: gate-xcheck gate-xcheck-fails
 gate-xcheck: $(GATE_TOP_NETLISTS)
