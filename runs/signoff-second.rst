@@ -81,6 +81,17 @@ The kit's antenna deck, with the diode test made strict so that a driver joined 
 does not count as a diode, ran once on the top's GDS (27 minutes in KLayout) and found no marker. That deck is
 derived from the kit's at run time and is not part of the repository or of ``make signoff``.
 
+make signoff
+------------
+
+``make signoff`` then ran end to end on commit ``51d9383`` (the layout was up to date): both sign-off runs
+passed again (partition 29 checks, now with ``record`` compared; top 31), and so did the floorplan,
+hold-buffer and flat-timing checks, the gate-level simulations on the routed netlists, and the fail tests of
+the floorplan, hold-buffer and flat-timing checks. ``gate-fails`` failed: its four-state test broke a flop by
+a register name that synthesis no longer gives (``$_DFFE_PP0P_``, now ``$_DFFE_PN0P_``), so that step could
+not run. With the name mended (``f6b51f1``), ``make gate-fails`` passed alone; ``make signoff`` was not run
+again.
+
 Not run
 -------
 
