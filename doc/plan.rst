@@ -279,6 +279,57 @@ Sizing
    The strip comes out at 7.8:1. Later RTL changes keep this outline, so the placed utilization moves with
    them and is checked against 52% (1 point below to 4 above).
 
+   The specification's limits hold the die to this outline as a goal (1,123,500 um2 for the partition and
+   6,474,000 um2 for the strip, neither of which allows another row) and cap each level's cells at twice its
+   estimate (34,000 and 24,000). The cap is a size ceiling, because synthesis settings alone move a count by
+   half, and the estimates themselves stand.
+
+Size
+   With ``LANES`` at its maximum of 8, both levels synthesize below the estimates of 17,000 and 12,000 cells.
+   The netlists name only registers by unit, so ``make synth-units`` synthesizes each level once more with its
+   first-level modules kept and counts the cells of each (logic cells leave out buffers and ties, as the size
+   check counts them; kept borders cost 0.7% in the partition and 0.25% at the top).
+
+   ==================== ==================== ============ ========== ===========
+   level                unit                 logic cells  registers  share
+   ==================== ==================== ============ ========== ===========
+   ``fre_channel``      ``u_ingest``         8,221        1,159      54%
+   ``fre_channel``      ``u_backend``        4,824        1,432      32%
+   ``fre_channel``      ``u_regs``           1,333        323        9%
+   ``fre_channel``      ``u_bist``           758          261        5%
+   ``fre_channel``      synchronizers        10           8
+   ``swingle_fre``      ``u_datapath``       5,111        2,785      67%
+   ``swingle_fre``      ``u_bist_ctrl``      1,046        351        14%
+   ``swingle_fre``      ``u_top_regs``       735          196        10%
+   ``swingle_fre``      ``u_bist_regs``      597          292        8%
+   ``swingle_fre``      ``u_tap``            176          47         2%
+   ``swingle_fre``      synchronizers        14           10
+   ==================== ==================== ============ ========== ===========
+
+   The specification estimates only whole levels, so the table shows where the cells are, not a miss per
+   unit. The partition comes out 11.5% under its estimate. Only the ingest grows with ``LANES`` (about 640
+   logic cells for every two lanes, runs/lanes.rst), so at the maximum the shortfall lies in the fixed units:
+   the backend, the register node and the BIST engine together take 6,915 logic cells. The top comes out 36%
+   under. Its datapath is mostly storage (the four input FIFOs and the queue's staging and output words), with
+   54% of its logic cells registers, and its BIST controller, ring node, BIST registers and TAP take 2,554
+   together. The corrected size is the synthesized count: 15,039 logic cells for the partition and 7,660 for
+   the top, 67,816 for the block.
+
+   Placement, scan, the clock trees and repairs add the rest. The whole sign-off runs count the cells as
+   placed, without fill and tap cells (``placed_cells``):
+
+   ======================================== ================ ===================
+   figure                                   cells            from
+   ======================================== ================ ===================
+   partition, as placed                     19,326           sign-off of the partition
+   top's own, as placed                     17,316           sign-off of the top
+   block, top and four partitions           94,620           both runs
+   block, logic cells (synthesis)           67,816           ``all_levels_cells``
+   ======================================== ================ ===================
+
+   The top's count holds about 9,000 cells of the trees, hold repair, antenna diodes and the repeaters along
+   the 7 mm strip on top of its 8,181 synthesized cells.
+
 Layers and power
    Partition signals use Metal1 to Metal5, with the partition grid on Metal5 and TopMetal1: followpins on
    Metal1, Metal5 straps over the macros crossing their Metal4 supply pins, Metal5 and TopMetal1 straps
@@ -298,7 +349,7 @@ ring and TAP ports                            45% of their clock's period
 static IR drop at 1.25 x workload power       partition 0.6%, top 1.0%, together within 2%
 hold buffers                                  under 10% of cell area, per level
 ``clk`` latency along the strip               group means of the partitions and the top within 0.3 ns
-cells                                         partition about 17,000, top about 12,000 of its own
+cells                                         partition about 17,000, top about 12,000 of its own (size ceiling twice that)
 scan                                          full load at most 1,400 shift cycles, chains within 5%
 throughput                                    16 cycles per row per channel inside the bound
 closed-rectangle latency                      11 cycles from the merge step, without contention

@@ -32,3 +32,7 @@ name = "ring_clk"
 modes = ["func", "capture", "bist"]
 period_ns = 33.333
 uncertainty_ns = [0.05, 1.0]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1123500.0

@@ -75,3 +75,7 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_row"
 max = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6474000.0
