@@ -150,3 +150,88 @@ ci-syn: eqcheck-fre_channel eqcheck-swingle_fre early-fre_channel early-swingle_
 .PHONY: equiv-fre_channel equiv-swingle_fre equiv-scan-fre_channel equiv-scan-swingle_fre
 equiv-fre_channel equiv-swingle_fre: equiv-%: eqcheck-%
 equiv-scan-fre_channel equiv-scan-swingle_fre: equiv-scan-%: eqcheck-scan-%
+
+# UNIT SIZES
+# The flat netlists name only registers by unit, and the synthesis tool groups cells only by kept modules. So each
+# level is synthesized again by its own script and words with its first-level modules kept, and every cell of a flat
+# netlist with paths is counted under the first-level instance that holds it. Units thus see the level's parameters,
+# constants and timing. Kept borders stop some optimisation, so the units add up to a little more than the flat
+# level, and the rest row gives the difference. All instances of a kept module stay, also those deeper down.
+units_fre_channel = fre_reset_sync fre_sync fre_ingest fre_backend fre_bist_engine fre_sram_1p256x48 \
+	fre_sram_2p256x32 fre_channel_regs
+units_swingle_fre = fre_reset_sync fre_sync fre_top_datapath fre_sram_1p512x64 fre_top_regs fre_tap fre_bist_regs \
+	fre_bist_ctrl
+UNIT_LEVELS = fre_channel swingle_fre
+
+# The script takes no list of kept modules, so it is sourced after set_keep_hierarchy, with its words read back from
+# a file.
+# Words: level, output folder.
+define run_units_synth
+printf '%s\n' $(call synth_words,$(1),$(2)) > $(2)/words.txt
+$(SYNTH) -e 'set_keep_hierarchy $(units_$(1))' 'set argv [split [string trim [read [open $(2)/words.txt]]] "\n"]' \
+	'source tools/synth.tcl' 'report_cell_usage -flat > $(2)/cells.txt' 'write_netlist -flat -paths $(2)/flat.v' \
+	> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+@grep -h "FLOW-040" $(2)/synth.log
+endef
+
+# A dotted cell name outside every kept instance belongs to a unit that was flattened, and the units and the top's
+# own cells must add up to the cell report of the same run; either stops the count.
+# Words: level, output folder.
+define count_units
+@awk -v level='$(1)' -v boxes='$(blackbox_$(1))' -v macros='$(macros_$(1))' -v hierarchy='$(2)/synth.v' \
+	-v flat='$(2)/flat.v' -v kept='$(2)/counts.txt' -v whole='build/syn/$(1)/counts.txt' ' \
+	function add(group, cell) { all[group]++; if (cell !~ /^sg13g2_(buf_|tie)/) logic[group]++; \
+		if (cell ~ /sg13g2_(s?df|dl)/) registers[group]++ } \
+	function line(instance, module, a, b, c) { \
+		printf "%-12s %-16s %-20s %11s %11s %9s\n", level, instance, module, a, b, c } \
+	BEGIN { split(boxes, list, " "); for (i in list) box[list[i]] = 1; \
+		split(macros, list, " "); for (i in list) macro[list[i]] = 1 } \
+	FILENAME == hierarchy && $$1 == "module" { name = $$2; sub(/\(.*/, "", name); in_top = name == level; next } \
+	FILENAME == hierarchy && in_top && $$3 == "(" && $$1 !~ /^sg13g2_/ && !($$1 in macro) { \
+		instance = $$2; sub(/^\\/, "", instance); name = $$1; sub(/(__[0-9a-f]+)?(\$$[0-9]+)?$$/, "", name); \
+		module[instance] = name; order[++units] = instance; next } \
+	FILENAME == flat && $$3 == "(" && $$1 ~ /^sg13g2_/ { name = $$2; sub(/^\\/, "", name); group = name; \
+		if (!sub(/\..*/, "", group)) group = "-"; \
+		else if (!(group in module) && !(group in unkept)) { unkept[group] = 1; failed = 1; \
+			print "count_units: " name " lies in " group ", which is not kept" > "/dev/stderr" } \
+		add(group, $$1) } \
+	FILENAME == kept { kept_logic = $$3; kept_all = $$5; kept_registers = $$7 } \
+	FILENAME == whole { whole_logic = $$3; whole_all = $$5; whole_registers = $$7 } \
+	END { if (failed || units == 0 || kept_all == "" || whole_all == "") exit 1; \
+		for (i = 2; i <= units; i++) for (j = i; j > 1 && logic[order[j]] > logic[order[j - 1]]; j--) { \
+			instance = order[j]; order[j] = order[j - 1]; order[j - 1] = instance } \
+		for (i = 1; i <= units; i++) { instance = order[i]; \
+			if (module[instance] in box) { line(instance, module[instance], "black box", "-", "-"); continue } \
+			line(instance, module[instance], logic[instance] + 0, all[instance] + 0, registers[instance] + 0); \
+			sum_logic += logic[instance]; sum_all += all[instance]; sum_registers += registers[instance] } \
+		line("(own logic)", level, logic["-"] + 0, all["-"] + 0, registers["-"] + 0); \
+		if (sum_logic + logic["-"] != kept_logic || sum_all + all["-"] != kept_all || \
+			sum_registers + registers["-"] != kept_registers) { \
+			print "count_units: the netlist and the cell report of " level " differ" > "/dev/stderr"; exit 1 } \
+		line("(units)", "sum", sum_logic, sum_all, sum_registers); \
+		line("(kept level)", level, kept_logic, kept_all, kept_registers); \
+		line("(flat level)", level, whole_logic, whole_all, whole_registers); \
+		line("(rest)", "flat - units", whole_logic - sum_logic, whole_all - sum_all, whole_registers - sum_registers) }' \
+	$(2)/synth.v $(2)/flat.v $(2)/counts.txt build/syn/$(1)/counts.txt > $(2)/units.txt.new
+@mv $(2)/units.txt.new $(2)/units.txt
+endef
+
+.PRECIOUS: build/syn/units/%/inputs.sha256
+$(foreach level,$(UNIT_LEVELS),build/syn/units/$(level)/inputs.sha256): build/syn/units/%/inputs.sha256: FORCE
+	$(call stamp_inputs,$@,$(call synth_words,$*,$(@D)) keep=$(units_$*),tools/synth.tcl tools/tools.mk \
+		flow/constraints/$*.sdc $(design_json_$*) $(call json_files,$(design_json_$*)))
+
+$(foreach level,$(UNIT_LEVELS),build/syn/units/$(level)/flat.v): build/syn/units/%/flat.v: \
+		build/syn/units/%/inputs.sha256
+	$(call run_units_synth,$*,$(@D))
+	$(call count_cells,$*,$(@D),$*)
+
+# The flat level's counts are read as they stand and are not remade here.
+$(foreach level,$(UNIT_LEVELS),build/syn/units/$(level)/units.txt): build/syn/units/%/units.txt: \
+		build/syn/units/%/flat.v build/syn/%/counts.txt
+	$(call count_units,$*,$(@D))
+
+.PHONY: synth-units
+synth-units: $(foreach level,$(UNIT_LEVELS),build/syn/units/$(level)/units.txt)
+	{ printf "%-12s %-16s %-20s %11s %11s %9s\n" level instance module logic_cells synth_cells registers; \
+		cat $^; } | tee build/syn/units.txt
