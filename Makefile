@@ -233,14 +233,19 @@ doc-images: $(foreach level,$(LEVELS),doc/img/$(level).png)
 # PARTITION VIEWS
 # One session a corner, so that each view carries its own corner's delays, from the routed and extracted
 # partition. Sign-off reads the typical one too.
+# Wire capacitance per corner, as sign-off times them: max at slow, min at fast, nominal at typical.
+CAP_SCALE_slow := 1.12
+CAP_SCALE_fast := 0.88
+CAP_SCALE_typ := 1
+VIEW_CORNER = LIBS="$(1)" CORNER=$(2) CAP_SCALE=$(CAP_SCALE_$(2)) TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef
 VIEW_RUN = ODB=$(BUILD)/fre_channel/final.odb SDC=$(SDC_fre_channel) OUT=$(BUILD)/fre_channel/views RCX_RULES=$(RCX_RULES) \
            $(fre_channel_RUN) flow/hooks/write_views.tcl
 
 $(BUILD)/fre_channel/views/fre_channel.lef: $(BUILD)/fre_channel/final.def flow/hooks/write_views.tcl
 	mkdir -p $(dir $@)
-	LIBS="$(SLOW_LIBS_fre_channel)" CORNER=slow $(VIEW_RUN) > $(dir $@)views_slow.log
-	LIBS="$(FAST_LIBS_fre_channel)" CORNER=fast $(VIEW_RUN) > $(dir $@)views_fast.log
-	LIBS="$(TYP_LIBS_fre_channel)" CORNER=typ $(VIEW_RUN) > $(dir $@)views_typ.log
+	$(call VIEW_CORNER,$(SLOW_LIBS_fre_channel),slow) $(VIEW_RUN) > $(dir $@)views_slow.log
+	$(call VIEW_CORNER,$(FAST_LIBS_fre_channel),fast) $(VIEW_RUN) > $(dir $@)views_fast.log
+	$(call VIEW_CORNER,$(TYP_LIBS_fre_channel),typ) $(VIEW_RUN) > $(dir $@)views_typ.log
 
 $(BUILD)/fre_channel/views/fre_channel_slow.lib $(BUILD)/fre_channel/views/fre_channel_fast.lib \
   $(BUILD)/fre_channel/views/fre_channel_typ.lib $(BUILD)/fre_channel/views/fre_channel_slow.latency \
@@ -250,32 +255,42 @@ $(BUILD)/fre_channel/views/fre_channel_slow.lib $(BUILD)/fre_channel/views/fre_c
 # For each level: GDS, abstract LEF, Liberty and SPEF for each corner, netlist, the constraints of every mode and
 # the scan chain order. The constraints keep their folder, since the mode files source the level's file by that
 # path. The top's views come from its routed database as the partition's do, and its GDS holds the
-# partitions.
-HANDOFF := $(BUILD)/handoff
+# partitions. The reports are those of the whole sign-off runs of make signoff and of its gate-level runs on the
+# routed netlists. They are never rerun here: flow/handoff.py fails on any that is missing, empty or made from
+# another layout, and writes nothing then.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_BROKEN ?= $(BUILD)/handoff-broken
+HANDOFF_RUN = $(PYTHON) flow/handoff.py --levels $(LEVELS) --modes $(MODES) --corners $(FLAT_CORNERS) --build $(BUILD)
 TOP_VIEWS := $(BUILD)/swingle_fre/views
 TOP_VIEW_RUN = LEVEL=swingle_fre ODB=$(BUILD)/swingle_fre/final.odb SDC=$(SDC_swingle_fre) OUT=$(TOP_VIEWS) \
                RCX_RULES=$(RCX_RULES) $(swingle_fre_RUN) flow/hooks/write_views.tcl
 
-.PHONY: handoff
+.PHONY: handoff handoff-fails
 
 $(TOP_VIEWS)/swingle_fre.lef: $(BUILD)/swingle_fre/final.def flow/hooks/write_views.tcl
 	mkdir -p $(dir $@)
-	LIBS="$(SLOW_LIBS_swingle_fre)" CORNER=slow $(TOP_VIEW_RUN) > $(dir $@)views_slow.log
-	LIBS="$(FAST_LIBS_swingle_fre)" CORNER=fast $(TOP_VIEW_RUN) > $(dir $@)views_fast.log
-	LIBS="$(TYP_LIBS_swingle_fre)" CORNER=typ $(TOP_VIEW_RUN) > $(dir $@)views_typ.log
+	$(call VIEW_CORNER,$(SLOW_LIBS_swingle_fre),slow) $(TOP_VIEW_RUN) > $(dir $@)views_slow.log
+	$(call VIEW_CORNER,$(FAST_LIBS_swingle_fre),fast) $(TOP_VIEW_RUN) > $(dir $@)views_fast.log
+	$(call VIEW_CORNER,$(TYP_LIBS_swingle_fre),typ) $(TOP_VIEW_RUN) > $(dir $@)views_typ.log
 
 handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEWS) $(TOP_VIEWS)/swingle_fre.lef
-	rm -rf $(HANDOFF)
-	$(foreach level,$(LEVELS),mkdir -p $(HANDOFF)/$(level)/flow/constraints && \
-	  cp $(BUILD)/$(level)/final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	  cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level)/$(level).v && \
-	  cp $(BUILD)/$(level)/scan_chains.txt $(HANDOFF)/$(level)/$(level)_scan_chains.txt && \
-	  cp $(BUILD)/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level)_*.lib \
-	    $(BUILD)/$(level)/views/$(level)_*.spef $(HANDOFF)/$(level)/ && \
-	  cp flow/constraints/$(level).sdc $(foreach mode,$(MODES),flow/constraints/$(level)_$(mode).sdc) \
-	    $(HANDOFF)/$(level)/flow/constraints/ &&) true
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
-	@echo "hand-off views in $(HANDOFF)"
+	$(HANDOFF_RUN) --signoff $(SIGNOFF_OUT) --gate $(GATE) --out $(HANDOFF)
+
+# The hand-off must fail on copies of the sign-off and gate folders in which the partition's run read another
+# GDS, a hold report of the top is missing and the BIST log is older than the top's netlist.
+handoff-fails:
+	rm -rf $(HANDOFF_BROKEN)
+	$(PYTHON) tests/cases/break_handoff.py --signoff $(SIGNOFF_OUT) --gate $(GATE) \
+	  --netlist $(BUILD)/swingle_fre/final.v --out $(HANDOFF_BROKEN)
+	! $(HANDOFF_RUN) --signoff $(HANDOFF_BROKEN)/signoff --gate $(HANDOFF_BROKEN)/gate \
+	  --out $(HANDOFF_BROKEN)/handoff > $(HANDOFF_BROKEN)/check.log
+	grep "^FAIL" $(HANDOFF_BROKEN)/check.log
+	grep -q "^FAIL layout fre_channel: .*final.gds .* is not the file signoff/fre_channel read" $(HANDOFF_BROKEN)/check.log
+	grep -q "^FAIL timing swingle_fre: .*func/fast_1p32V_m40C/hold.rpt is missing" $(HANDOFF_BROKEN)/check.log
+	grep -q "^FAIL gate: .*bist/sim.log is older than the netlist" $(HANDOFF_BROKEN)/check.log
+	grep -q "^HAND-OFF FAILED" $(HANDOFF_BROKEN)/check.log
+	test ! -e $(HANDOFF_BROKEN)/handoff
+	@echo "hand-off fails on the broken inputs as it must"
 
 # FLOORPLAN CHECK
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
@@ -391,6 +406,27 @@ $(FLAT_OUT)/results.txt: $(FLAT_RESULTS)
 flat-timing: $(FLAT_OUT)/results.txt
 	$(FLAT_CHECK) --results $< > $(FLAT_OUT)/check.txt; status=$$?; cat $(FLAT_OUT)/check.txt; exit $$status
 
+# PATHS ACROSS THE PARTITION PINS
+# The top's netlist and parasitics with the partition's timing views, against flat timing on the same pins.
+BOUNDARY_OUT ?= $(BUILD)/boundary
+BOUNDARY_VIEWS ?= $(BUILD)/fre_channel/views
+BOUNDARY_LIBS_slow_1p08V_125C := $(subst $(BUILD)/fre_channel/views,$(BOUNDARY_VIEWS),$(SLOW_LIBS_swingle_fre))
+BOUNDARY_LIBS_fast_1p32V_m40C := $(subst $(BUILD)/fre_channel/views,$(BOUNDARY_VIEWS),$(FAST_LIBS_swingle_fre))
+BOUNDARY_LIBS_typ_1p20V_25C := $(subst $(BUILD)/fre_channel/views,$(BOUNDARY_VIEWS),$(TYP_LIBS_swingle_fre))
+BOUNDARY_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(BOUNDARY_OUT)/$(mode)/$(corner)/result.txt))
+
+.PHONY: boundary-timing
+
+$(BOUNDARY_OUT)/%/result.txt: flow/boundary_timing.tcl $(TOP_OUT)/layout/final.v $(wildcard $(BOUNDARY_VIEWS)/*.lib)
+	mkdir -p $(@D)
+	MODE=$(word 1,$(subst /, ,$*)) CORNER=$(word 2,$(subst /, ,$*)) LIBS="$(BOUNDARY_LIBS_$(word 2,$(subst /, ,$*)))" \
+	  TOP_OUT=$(TOP_OUT) RESULT=$@ \
+	  $(PNR) -exit -no_init -threads $(THREADS) flow/boundary_timing.tcl > $(@D)/boundary.log 2>&1 || { tail -5 $(@D)/boundary.log; exit 1; }
+
+boundary-timing: $(BOUNDARY_RESULTS) $(FLAT_OUT)/results.txt
+	cat $(BOUNDARY_RESULTS) > $(BOUNDARY_OUT)/results.txt
+	$(PYTHON) flow/boundary_table.py --boundary $(BOUNDARY_OUT)/results.txt --flat $(FLAT_OUT)/results.txt | tee $(BOUNDARY_OUT)/table.txt
+
 # The check must fail on results with a setup and a hold miss, a missing run, an unlisted unconstrained endpoint, a
 # spread over budget and a line that does not parse.
 flat-timing-fails:
@@ -407,6 +443,29 @@ flat-timing-fails:
 	grep -q "^PASS setup capture/typ_1p20V_25C" $(FLAT_OUT)/broken/check.txt
 	@echo "flat timing check fails on the broken results as it must"
 
+# TIMING TRIAGE
+# Worst paths of each level's sign-off run by class, and a broken copy of the partition's reports that must fail.
+TRIAGE_OUT ?= $(BUILD)/triage
+
+.PHONY: triage triage-fails
+
+triage:
+	mkdir -p $(TRIAGE_OUT)
+	for level in $(LEVELS); do \
+	  $(PYTHON) flow/timing_triage.py --level $$level --run $(SIGNOFF_OUT)/$$level > $(TRIAGE_OUT)/$$level.txt \
+	    || { cat $(TRIAGE_OUT)/$$level.txt; exit 1; }; \
+	done
+
+triage-fails:
+	$(PYTHON) tests/cases/break_triage.py --run $(SIGNOFF_OUT)/fre_channel --out $(TRIAGE_OUT)/broken
+	! $(PYTHON) flow/timing_triage.py --level fre_channel --run $(TRIAGE_OUT)/broken > $(TRIAGE_OUT)/broken.txt
+	cat $(TRIAGE_OUT)/broken.txt
+	grep -q "^FAIL report shift/fast_1p32V_m40C setup: missing" $(TRIAGE_OUT)/broken.txt
+	grep -q "^FAIL report shift/fast_1p32V_m40C hold: missing" $(TRIAGE_OUT)/broken.txt
+	grep -q "^FAIL parse .*/func/slow_1p08V_125C/setup.rpt line [0-9]*: cannot parse" $(TRIAGE_OUT)/broken.txt
+	grep -q "^FAIL parse .*/bist/typ_1p20V_25C/hold.rpt: no path" $(TRIAGE_OUT)/broken.txt
+	@echo "timing triage fails on the broken reports as it must"
+
 # SIGN-OFF
 # Both levels from the committed files to GDS and views, the sign-off command on the partition and then on the top
 # (its check of levels reads the partition's run), and the project's own checks: floorplan and scan targets,
@@ -414,7 +473,8 @@ flat-timing-fails:
 # step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-fre_channel signoff-swingle_fre check-floorplan check-hold-buffers flat-timing gate-routed \
-                 check-floorplan-fails check-hold-buffers-fails flat-timing-fails gate-fails
+                 triage boundary-timing check-floorplan-fails check-hold-buffers-fails flat-timing-fails gate-fails \
+                 triage-fails
 
 .PHONY: signoff signoff-fre_channel signoff-swingle_fre gate-routed
 

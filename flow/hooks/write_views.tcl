@@ -18,12 +18,40 @@ foreach line [split $text "\n"] {
 }
 close $target
 
-# The tree is built, so the port delays take their reference pins and the views carry the insertion delay.
-set ::clock_tree_built 1
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# EXTRACTION
+# The flow's database carries a tenth of the kit's via resistance, so each cut layer takes the technology LEF's
+# value again before extraction. Each corner's wires then carry its own capacitance scale (max at slow, min at
+# fast), which the SPEF states in its capacitance unit, as sign-off reads them.
+set tech [ord::get_db_tech]
+set lef [open $::env(TECH_LEF)]
+set layer ""
+foreach line [split [read $lef] "\n"] {
+  if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+    set layer [$tech findLayer $name]
+  } elseif {[regexp {^END\s} $line]} {
+    set layer ""
+  } elseif {$layer ne "NULL" && $layer ne "" && [$layer getType] eq "CUT" &&
+            [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    $layer setResistance $ohms
+  }
+}
+close $lef
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file join $::env(OUT) ${level}_$corner.spef]
 write_spef $spef
+set source [open $spef]
+set text [read $source]
+close $source
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(CAP_SCALE) PF" text]} {
+  utl::error FLW 953 "no capacitance unit in $spef"
+}
+set target [open $spef w]
+puts -nonewline $target $text
+close $target
+
+# The tree is built, so the port delays take their reference pins and the views carry the insertion delay.
+set ::clock_tree_built 1
 read_spef $spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
