@@ -18,8 +18,8 @@ output_pct = [0.0, 50.0]
 # The chip grid's TopMetal2 feed points, five a rail spread along the strip, as the flow's power grid step writes
 # them (power_sources.toml in the level's build folder).
 [power]
-sources.VDD = [["TopMetal2", 715.632, 443.560], ["TopMetal2", 2137.296, 443.560], ["TopMetal2", 3558.960, 443.560], ["TopMetal2", 4980.624, 443.560], ["TopMetal2", 6402.288, 443.560]]
-sources.VSS = [["TopMetal2", 715.632, 427.560], ["TopMetal2", 2137.296, 427.560], ["TopMetal2", 3558.960, 427.560], ["TopMetal2", 4980.624, 427.560], ["TopMetal2", 6402.288, 427.560]]
+sources.VDD = [["TopMetal2", 712.464, 443.560], ["TopMetal2", 2127.792, 443.560], ["TopMetal2", 3543.120, 443.560], ["TopMetal2", 4958.448, 443.560], ["TopMetal2", 6373.776, 443.560]]
+sources.VSS = [["TopMetal2", 712.464, 427.560], ["TopMetal2", 2127.792, 427.560], ["TopMetal2", 3543.120, 427.560], ["TopMetal2", 4958.448, 427.560], ["TopMetal2", 6373.776, 427.560]]
 
 [[mode]]
 name = "func"
