@@ -50,6 +50,11 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/post_resize.tcl
 # The fanout limit of 8 in the kit's Liberty binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The tree builder spends skew on timing unless a limit bounds it, and the unbounded tree left shift hold across
+# clk and ring_clk 0.019 ns. The flags repeat the two settings above, since CTS_ARGS replaces them.
+export CTS_MAX_SKEW ?= 0.2
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/pre_cts.tcl
 export SRAM_CLOCK_LEAD = 0.5
 export SHIFT_CLOCKS = clk ring_clk

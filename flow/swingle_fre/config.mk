@@ -58,6 +58,8 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/post_resize.tcl
 # registers against the partitions' own trees.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# The top's tree is not bounded: 0.2 ns was out of the tree builder's reach at this length, and the bounded tree
+# set the top's registers 0.33 ns after the partitions' at the slow corner.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/pre_cts.tcl
 export SRAM_CLOCK_LEAD = 0.5
 export SHIFT_CLOCKS = clk ring_clk
