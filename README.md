@@ -20,13 +20,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 The RTL is **frozen** at commit `dff0f05`: its last change put the reset bypass behind one kit mux cell, for the
 top's crossings check (runs/closure-second.rst). Later RTL changes need a reason from a report, a review or a
 failing test. The outline was fixed at the freeze from the placed scan netlist at 52% utilization: partition
-1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing).
+1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
+both dies to it as a goal.
 
-Figures below come from the layout of commit `0698fbb`, built by `make gds-fre_channel views gds-swingle_fre`,
-and its whole sign-off runs, each from the run named in the last column; `runs/` holds the records.
-Both levels are **signed off**: the whole `signoff` run ended SIGNOFF PASS on the partition (28 checks, DRC with
-the kit's extra rules and LVS among them) and then on the top (30 checks, its DRC on the kit's main decks only),
-runs/signoff-second.rst.
+The last whole sign-off is that of the layout of commit `0698fbb`: the whole `signoff` run ended SIGNOFF PASS
+on the partition (28 checks, DRC with the kit's extra rules and LVS among them) and then on the top (30 checks,
+its DRC on the kit's main decks only), runs/signoff-second.rst. The figures in the table come from those runs
+unless the last column names another. Since then (runs/closure-third.rst) the views are extracted with each
+corner's own RC and the partition's clock tree is bounded to 0.2 ns of skew, which changes both layouts. The
+layout of `1a17873` with these changes passed sign-off's timing group at both levels and flat timing on a
+trial build; its whole `make signoff` has not been recorded, so **the layout of the current commit is not
+signed off**.
 
 Closed:
 - RTL of both levels, complete and at full size; the twelve-run self-checking testbench passes, with coverage
@@ -39,43 +43,44 @@ Closed:
 - Hold cells take 0.78% (partition) and 2.46% (top) of the cell area.
 - Flat timing across the hierarchy (`make flat-timing`) passes setup and hold in every mode and corner, and the
   `clk` latency of the partitions' and the top's registers stays within 0.3 ns along the strip.
-- The kit's antenna deck, made stricter so that a driver that only a higher metal joins does not count as a
-  diode, found no marker on the top's GDS with the partitions in it (one run, 27 minutes, not part of
-  `make signoff`).
+- The partition's and the top's timing views and SPEF carry each corner's own capacitance and the kit's via
+  resistance; on paths out of a partition they agree with flat timing within 0.02 ns (`make boundary-timing`).
 - Gate-level simulations of the routed netlists (`make gate-routed`): scan shift through all 15 chains, no
   unknown control output after reset, BIST passing on all 14 macros and reporting an injected fault.
 
 Open:
-- The top's DRC ran without the kit's extra rules (the partition's with them), and the density rules were not
-  checked at either level (runs/signoff-second.rst).
+- The whole `make signoff` of the current commit, with its new views and partition tree, is not recorded.
+- The top's DRC runs the kit's main decks only. A run with the extra rules on the top's GDS ended four of six
+  parts with no marker and was stopped after 4 h 11 min with two parts unfinished; `signoff/pending` lists it.
+  Density is not checked at either level and is left to chip integration, which fills the die.
 - The plan's placed Metal5 trunk for `clk` is not built: the trunk is the tree builder's, with buffers ahead of
   each partition's `clk` and `ring_clk` pins balancing them after the tree (doc/plan.rst, Clock structure).
-  The tree builder's skew is not bounded by an option (0.37 ns in the partition, 0.67 ns at the top).
-- The partition's timing views and the hand-off SPEF use the nominal wire RC at every corner; sign-off scales
-  capacitance by 1.12 and 0.88. Flat timing reads sign-off's own parasitics.
+  The partition's tree is bounded to 0.2 ns at the tree stage, but its routed registers still spread over
+  0.36 ns; the top's tree is unbounded (0.6 to 0.8 ns), since the bound was out of reach there.
+- On paths into a partition the views differ from flat timing by up to 0.15 ns at the slow corner and 0.03 ns
+  at the fast one; flat timing is the check of those paths.
 - Surviving mutants, each with its reason, are listed in runs/mutants.rst: 2 of 30 and 3 of 20 in the
   partition's draw, 1 of 30 and 3 of 20 at the top.
-- The locked cell counts are twice the requirements' estimates (34,000 and 24,000 against 17,000 and 12,000);
-  both levels lie within either, and `signoff/pending` lists the two rows.
-- The strict antenna check of the top ran once by hand (no marker) and is not part of `make signoff`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, every mode, slow corner | 115 MHz (8.695 ns) | worst setup slack +0.606 ns (partition), +0.397 ns (top) | runs/signoff-second.rst |
-| hold, slow and fast corners | no violation | worst +0.019 ns (partition, shift with its 0.4 ns margin across clocks), +0.089 ns (top), fast corner | runs/signoff-second.rst |
-| flat timing across the hierarchy | no violation | worst setup +0.397 ns (slow), hold +0.089 ns (fast) | `make flat-timing` on the whole runs |
-| `clk` latency along the strip | group means within 0.3 ns | 0.178 ns (slow) | `make flat-timing` on the whole runs |
+| clock, every mode, slow corner | 115 MHz (8.695 ns) | worst setup slack +0.606 ns (partition), +0.397 ns (top); trial layout of `1a17873`: +0.572 ns, +0.307 ns | runs/signoff-second.rst, runs/closure-third.rst |
+| hold, slow and fast corners | no violation | worst +0.019 ns (partition, shift with its 0.4 ns margin across clocks), +0.089 ns (top), fast corner; trial layout: +0.060 ns, +0.083 ns | runs/signoff-second.rst, runs/closure-third.rst |
+| flat timing across the hierarchy | no violation | worst setup +0.397 ns (slow), hold +0.089 ns (fast); trial layout +0.307 ns, +0.083 ns | `make flat-timing` on the whole runs and on the trial |
+| `clk` latency along the strip | group means within 0.3 ns | 0.178 ns (slow); trial layout 0.212 ns | `make flat-timing` |
 | throughput | 16 cycles per row per channel | `cycles_per_row` 16.00 (dense workload) | bench `workload` |
 | closed-rectangle latency | 11 cycles from the merge step | 2 cycles in the partition and 7 from `rect_valid` to the stream; 16 cycles from the closing row's last word (bench limit 23) | bench `tap_latency` |
-| partition cells | about 17,000 | 15,039 logic cells, 15,655 in all (synthesis, before scan) | `make synth` |
-| top's own cells | about 12,000 | 7,660 logic cells, 8,181 in all | `make synth` |
+| partition cells | about 17,000 (ceiling 34,000) | 15,039 logic cells synthesized; 19,326 placed | `make synth`; runs/signoff-second.rst |
+| top's own cells | about 12,000 (ceiling 24,000) | 7,660 logic cells synthesized; 17,316 placed | `make synth`; runs/signoff-second.rst |
+| whole block | about 80,000 cells as placed | 94,620 placed (top and four partitions), 67,816 logic cells | runs/signoff-second.rst (doc/plan.rst, Size) |
+| die area (goal) | 1,123,500 um2 partition, 6,474,000 um2 top | 1,123,380 um2, 6,473,280 um2 | runs/signoff-second.rst |
 | partition utilization | 52% | 51.7% placed (outline fixed at 51.9%) | `make check-floorplan` |
 | channel width | 40 um at most | 39.8 um | `make check-floorplan` |
 | scan load | 1,400 shift cycles, chains within 5% | 12 chains of 1,333 to 1,346, shifted on the routed netlist | `make check-floorplan`, `make gate-routed` |
-| static IR drop | 0.6% partition, 1.0% top | 0.023% partition, 0.744% top | runs/signoff-second.rst |
-| hold buffers | under 10% of cell area | 0.78% partition, 2.46% top | `make check-hold-buffers` |
+| static IR drop | 2% per rail at 1.25 x dense-workload power (locked: 0.6% partition, 1.0% top at the workload) | at the workload: partition VDD 0.022%, VSS 0.023%; top VDD 0.744%, VSS 0.268%; both levels together x 1.25: VDD 0.957%, VSS 0.363% | runs/signoff-second.rst |
+| hold buffers | under 10% of cell area | 0.78% partition, 2.46% top; trial layout 0.96%, 3.15% | `make check-hold-buffers` |
 | coverage | 90% lines and branches | passes at both levels | runs/signoff-second.rst |
 | mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 17 of 20, top 29 of 30 and 17 of 20 | runs/mutants.rst |
 | DRC, LVS | clean | both levels clean (top on the main decks) | runs/signoff-second.rst |
@@ -108,14 +113,22 @@ checks of what `signoff` does not measure, each also on a broken input:
   corner, and the `clk` latency of the partitions' and the top's registers along the strip;
 - `make gate-routed`: scan shift through every chain, the four-state reset check and BIST with and without an
   injected SRAM fault, on the routed netlists.
+- `make triage` (flow/timing_triage.py): the worst paths of every mode and corner of both sign-off runs,
+  grouped by unit, port, crossing, SRAM pin, scan and reset class, with their hold cells and repeaters;
+- `make boundary-timing`: the top timed with the partition's views against flat timing on every path through
+  the partitions' pins (a report, not a pass or fail).
 
 The constraints set no clock-path slew limit (`set_max_transition -clock_path`), so no own check measures one;
 sign-off holds clock pins to its own 150 ps at the typical corner.
 
 Other targets: `make synth`, `make place`, `make all` (both levels to GDS, views, reports, pictures and the
-floorplan check), `make handoff` (GDS, abstract LEF, Liberty and SPEF per corner, netlist, constraints of every
-mode and the scan chain order of both levels, in `build/handoff`), `make gate` (gate-level simulations on the
-placed netlists), `make synth-lanes`. Results go to `build/`.
+floorplan check), `make gate` (gate-level simulations on the placed netlists), `make synth-lanes`,
+`make synth-units` (cells per first-level unit). `make handoff`, after `make signoff`, writes what chip
+integration receives into `build/handoff`: for each level the GDS, abstract LEF, Liberty and SPEF per corner,
+netlist, constraints of every mode, scan chain order, and the reports of the whole sign-off runs (timing per
+mode and corner, power, IR drop per rail with the feed points) and of the routed gate-level simulations, with
+a manifest naming each file's run and commit. It fails and writes nothing if a report is missing or was made
+from another layout. Results go to `build/`.
 
 ## Layout of the repository
 
