@@ -130,6 +130,26 @@ Ready may fall in any cycle. A channel sustains one word a cycle as long as each
 fragments (maximal runs of ones inside the word) and the throughput bound of the plan holds. A word with more
 fragments takes one more cycle for each further ``LANES`` fragments, which shows as ready low.
 
+Only words that the channel keeps wait for these further cycles. The word after the one with more fragments
+is taken in the next cycle, and the further cycles come after it. In each of them the channel takes a word
+that it drops (a seventeenth or later word, a word before a row-start word, a word of a row dropped whole) and
+holds back a word that it keeps. The row-start word of a row dropped whole counts as kept when it ends an
+unfinished row. Words offered back to back therefore take one cycle each, plus each further cycle in which the
+word offered is kept. The input FIFO hides the first few further cycles, and ready shows the rest. With
+``LANES`` = 8, rows of 19 words with nine fragments in one word take these cycles a row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word with nine fragments
+     - Cycles a row
+   * - 0 to 13
+     - 20
+   * - 14 or 15
+     - 19
+   * - 16 to 18 (dropped)
+     - 19
+
 Stream output
 -------------
 

@@ -49,10 +49,12 @@ class Rect:
 
 
 class Channel:
-    """One channel, word by word. Closed rectangles collect in self.closed as packed rect_data."""
+    """One channel, word by word. Closed rectangles collect in self.closed as packed rect_data, and self.cycles
+    counts the input cycles of words offered back to back while the rest of the channel keeps up."""
 
     def __init__(self, lanes=4):
         self.lanes = lanes
+        self.cycles = 0
         self.closed = []
         self.active = []
         self.prev_row = None
@@ -75,8 +77,19 @@ class Channel:
         self.row_bits = 0
         self.row_words = 0
         self.pending_flushes = 0
+        self.loaded_extra = None
+        self.stall_left = 0
 
     def word(self, data, row=0, row_start=False):
+        unfinished = self.row_open and self.row_captured and self.row_words < ROW_WORDS
+        if row_start:
+            present = bool(self.capture_en)
+            kept = present or unfinished
+        else:
+            present = kept = unfinished
+        extra = max(0, (fragments(data) + self.lanes - 1) // self.lanes - 1) if present else 0
+        self._take(kept, extra)
+
         if row_start:
             self._end_row()
             self.row_open = True
@@ -92,13 +105,28 @@ class Channel:
         if self.row_words >= ROW_WORDS:
             self.dropped_words += 1
             return
-        frags = fragments(data)
-        if frags > self.lanes:
-            self.lane_stalls += (frags + self.lanes - 1) // self.lanes - 1
+        self.lane_stalls += extra
         self.row_bits |= data << (WORD_BITS * self.row_words)
         self.row_words += 1
         if self.row_words == ROW_WORDS:
             self._process_row()
+
+    # INPUT TIMING
+    # A kept word enters the extractor's first stage and moves on to the lanes in the next cycle that does
+    # not stall. There it stalls the extractor for its extra cycles, in which only dropped words are taken.
+
+    def _take(self, kept, extra):
+        while True:
+            self.cycles += 1
+            stalled = self.stall_left > 0
+            taken = not kept or not stalled
+            if stalled:
+                self.stall_left -= 1
+            else:
+                self.stall_left = self.loaded_extra or 0
+                self.loaded_extra = extra if kept else None
+            if taken:
+                return
 
     def flush(self, end_row=False):
         """A flush command. With end_row the open row ends first and later words drop."""

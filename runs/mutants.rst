@@ -101,3 +101,78 @@ in-flight flag, and the compaction FIFO's empty flag stuck at 1.
 
 The row ``fre_channel:mutants:all`` in ``signoff/pending`` now fails as a row under which nothing fails, and
 must be removed.
+
+Third pass: flush at the restart and dropped words
+--------------------------------------------------
+
+Runs: ``signoff run signoff/fre_channel.toml --only bench,mutants -j 4`` and
+``signoff run signoff/swingle_fre.toml --only lock,design,bench,coverage,mutants -j 4``, each before and after
+the change, and ``python3 -m pytest -q tests/test_model.py`` (39 passed). The RTL was that of 4623fe8, which the
+commits up to 1a17873 leave unchanged. Both sign-off runs said PARTIAL, with every check that ran passing.
+
+========================= ============ ============ ============ ============
+bench                     partition    partition    top          top
+                          all draw     control      all draw     control
+========================= ============ ============ ============ ============
+before                    28 of 30     17 of 20     29 of 30     17 of 20
+after                     28 of 30     19 of 20     29 of 30     17 of 20
+bar                       26 of 30     14 of 20     26 of 30     14 of 20
+========================= ============ ============ ============ ============
+
+The bench still has twelve runs. Two of them grow at their ends, which adds 172 us of simulated time (lane_stalls
+from 159 to 207 us, tap_latency from 527 to 651 us, with its watchdog raised from 600 to 750 us). Sign-off's
+simulation time went from 19.9 to 19.1 s at the partition and from 18.9 to 18.7 s at the top, so the change is
+below the machine's run-to-run spread.
+
+``tap_latency`` ends with a fourth BIST from idle and a flush to channel 0 taken in the four cycles before that
+channel's restart. The restart clears the channel 5,147 cycles after the start, and only the four cycles before
+it leave a marker in flight that the restart removes. The ring write lands on one clk cycle in about four, so the
+wait (5,105 cycles) was found by a sweep on the bench with probes, which hit for waits of 5,104 to 5,107. The
+bench then reads STATUS.flush_done as 0, which shows that the marker was removed and so fails if the timing
+moves, and after a further flush as 1. The mutant that never drops the count after four idle cycles kept the
+removed marker counted, and read:
+
+::
+
+   BENCH FAIL ... ring read node 0 address 10: node 0 register 10 reads 0009, expected 0003 (mask 0003)
+
+The interface note now gives the throughput of dropped words behind a word with more than ``LANES`` fragments
+(Fail input): the extra cycles hold back kept words only, and a dropped word is taken in each of them. The model
+counts input cycles with the same rule (``Channel.cycles``), and its unit tests cover rows of 19 and 16 words with
+the heavy word in several places and at four and eight lanes. ``lane_stalls`` ends with 24 rows of 19 words on
+each channel, nine fragments in word 15 on channels 0 and 1, 14 on channel 2 and 13 on channel 3. The bench
+holds the measured cycles a row to the model's, 19 for the first three channels and 20 for the last. The design
+gave 19.000 and 20.000. The mutant with ``take_end`` stuck at 1 gave 20.000 on all four and failed with
+``lane_drop_cycles_per_row is 20.000, over 19.00``.
+
+For every other survivor we looked again for a sequence at the ports and found none. The reasons:
+
+- The merge engine's list B write select with its buffer term stuck (partition, all draw). It writes list B's
+  SRAM at addresses 0 to 2 when one of the first three entries of a list goes into the buffer. The engine reads
+  the SRAM from address 3 on, BIST writes every address before it reads, and the extra write never meets a read
+  of list B, because a list shorter than four entries has no SRAM reads. No output changes.
+- The BIST engine's state after its answer (partition, all draw). The engine passes one cycle through the hold
+  state, with hold low, on its way to idle. It would stay there only if ``bist_req`` rose again in the cycle after
+  the engine saw it low. The top raises it only after it has seen ``bist_ack`` low through its own input
+  register, and ``bist_ack`` falls in that same cycle, so the request returns two cycles too late at the
+  earliest. At the partition's own ports the bench can't drive ``bist_req``, since it stands under the top.
+- The interval queue's idle flag stuck at 1 (partition, control draw), and the compaction FIFO's empty flag stuck
+  at 1 (top, control draw). Both hold intervals only of a row whose descriptor has already been pushed, which is
+  then in the descriptor stage or FIFO, or whose merge pass is under way. The pass ends only when it has taken the
+  row's end from the queue, so the channel's idle flag is low whenever either holds an entry.
+- The row descriptor FIFO's ready register without reset (top, all draw). It takes ``count_next != 8`` at every
+  clk edge, reset or not, and the count is reset, so it reads 1 after the first edge. That edge comes before any
+  descriptor can be offered, also in test mode with clk stopped through the reset, because a row-start word
+  needs at least two edges to pass the input FIFO and the framing.
+- The merge engine's refusal flag without reset (top, control draw). It holds its value through a reset, and the
+  first pass after the reset copies it into the refusal flag of the old list. That flag is read only in a pass
+  that continues the previous pass's open group, which the first pass after a reset never does, and the second
+  pass overwrites it.
+- The BIST clear of the merge engine's in-flight flag for list A (top, control draw). The flag follows a read of
+  the old list, and the list is empty from the drain before the test until the restart: the marker that the drain
+  pushes closes every rectangle, and a flush during the test finds the list empty too. The flag is therefore
+  already 0 in the cycle of the clear.
+
+Nothing failed in these runs. The sweep for the flush timing used a copy of the bench with probes inside the
+design, built under the build folder and not kept, and so did two hand-made copies of the two mutants, which
+failed as above before the sign-off runs confirmed them. Gate-level simulation was not run.

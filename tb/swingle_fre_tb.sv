@@ -1394,6 +1394,8 @@ module swingle_fre_tb;
           3: name = "lane_cycles_per_row_9";
           4: name = "lane_cycles_per_row_13";
           5: name = "bound_cycles_per_row";
+          6: name = "lane_drop_cycles_per_row";
+          7: name = "lane_keep_cycles_per_row";
           default: name = "unnamed";
         endcase
         worst = 0.0;

@@ -88,6 +88,8 @@ FIG_LANE_A = 2
 FIG_LANE_B = 3
 FIG_LANE_C = 4
 FIG_BOUND = 5
+FIG_LANE_DROP = 6
+FIG_LANE_KEEP = 7
 
 # Register addresses
 REG_ID = 0x00
@@ -119,6 +121,12 @@ TRST_NS = 35
 # before the arbiter (packer, the two port registers and the top's input FIFO), so the turn is not
 # checked on the last words of each channel.
 ROTATION_TAIL = 24
+
+# Wait from the BIST start in tap_latency to the flush whose marker channel 0's restart removes. The restart
+# clears the channel 5,147 clk cycles after the start, and only a flush taken in the four cycles before it is
+# removed. A ring write is taken at one of every four clk cycles or so, so the waits that hit (5,104 to 5,107)
+# hold for the clock phases at that point of the run only. The STATUS read after the test fails if they move.
+RESTART_FLUSH_WAIT = 5105
 
 # Ports of a macro that a stuck read bit shows on
 PORT_A = 1
@@ -200,6 +208,7 @@ class Run:
         self.segment = None
         self.next_row = [0, 0, 0, 0]
         self.next_mark = 1
+        self.mark_cycles = {}
         self.counters_known = [True] * 4
         self.rects_base = [0] * 4
         self.flush_done = [0] * 4
@@ -231,6 +240,8 @@ class Run:
     def word(self, ch, data, row=None, start=False, gap=0, mark=0):
         row_field = row % ROW_MOD if row is not None else self.rng.getrandbits(14)
         self.channels[ch].word(data, row_field, start)
+        if mark:
+            self.mark_cycles[mark] = self.channels[ch].cycles
         self.cmd(OP_WORD, ch, (int(start) << 15) | row_field, gap, mark, data)
 
     def row(self, ch, bits, index=None, words=ROW_WORDS, gaps=None, first_mark=0, last_mark=0):
@@ -758,6 +769,26 @@ def run_lane_stalls(lanes):
     run.quiesce()
     for ch in range(4):
         run.check_counters(ch)
+
+    # rows of 19 words with nine fragments in word 15, 15, 14 and 13: dropped words pass in the extra cycle,
+    # kept words wait for it
+    heavy_word = [15, 15, 14, 13]
+    first = run.marks4()
+    last = run.marks4()
+    for ch in range(4):
+        for r in range(24):
+            run.row(ch, nine << (WORD_BITS * heavy_word[ch]), words=19,
+                    first_mark=first[ch] if r == 10 else (last[ch] if r == 22 else 0))
+        run.empty_row(ch)
+    for fig, channels in ((FIG_LANE_DROP, (0, 1, 2)), (FIG_LANE_KEEP, (3,))):
+        per_row = {(run.mark_cycles[last[ch]] - run.mark_cycles[first[ch]]) / 12 for ch in channels}
+        assert len(per_row) == 1
+        per_row = per_row.pop()
+        run.figure(fig, [first[n] if n in channels else 0 for n in range(4)],
+                   [last[n] if n in channels else 0 for n in range(4)], 12, most=per_row, least=per_row)
+    run.quiesce()
+    for ch in range(4):
+        run.check_counters(ch)
     run.end()
     return run
 
@@ -1281,7 +1312,7 @@ def run_bist_registers(lanes):
 
 
 def run_tap_latency(lanes):
-    run = Run("tap_latency", 1010, lanes, watchdog_us=600)
+    run = Run("tap_latency", 1010, lanes, watchdog_us=750)
     run.cmd(OP_TAP, a=TAP_FROM_TRST)
     run.cmd(OP_TAP, a=TAP_IDCODE)
     run.cmd(OP_TAP, a=TAP_BYPASS)
@@ -1346,6 +1377,19 @@ def run_tap_latency(lanes):
     for ch in range(4):
         run.row(ch, row_bits([(20 * ch, 20 * ch + 9), (700, 701)]))
         run.empty_row(ch)
+
+    # a flush taken just before channel 0 restarts after its test: the restart removes the marker, so
+    # flush_done stays low, and the next flush must set it again
+    run.quiesce(300)
+    run.bist_start()
+    run.wait(RESTART_FLUSH_WAIT)
+    run.command(0, CMD_FLUSH)
+    run.flush_done[0] = 0
+    run.bist_wait(0b0001)
+    run.read(0, REG_STATUS, 0x0001, 0x0003)
+    run.command(0, CMD_FLUSH)
+    run.quiesce(200)
+    run.read(0, REG_STATUS, 0x0003, 0x0003)
     run.end()
     return run
 

@@ -206,6 +206,44 @@ def test_lane_stall_count():
     assert channel.lane_stalls == 2 + 7
 
 
+# INPUT CYCLES
+
+NINE = int("10" * 9, 2) >> 1
+
+
+def cycles_per_row(lanes, heavy_word, words=19, rows=12):
+    channel = Channel(lanes=lanes)
+    marks = []
+    for index in range(rows + 4):
+        for w in range(words):
+            channel.word(NINE if w == heavy_word else 0, index, w == 0)
+            if w == 0:
+                marks.append(channel.cycles)
+    return (marks[-1] - marks[3]) / rows
+
+
+@pytest.mark.parametrize("lanes, heavy_word, cycles", [
+    (8, 15, 19), (8, 14, 19), (8, 13, 20), (8, 0, 20), (8, 17, 19),
+    (4, 15, 19), (4, 14, 19), (4, 13, 21), (4, 0, 21),
+])
+def test_dropped_words_pass_in_the_extra_cycles(lanes, heavy_word, cycles):
+    assert cycles_per_row(lanes, heavy_word) == cycles
+
+
+def test_sixteen_word_rows_pay_every_extra_cycle():
+    assert cycles_per_row(8, 15, words=16) == 17
+    assert cycles_per_row(8, None, words=16) == 16
+
+
+def test_row_dropped_whole_waits_for_nothing():
+    channel = Channel(lanes=8)
+    channel.capture_en = 0
+    for w in range(18):
+        channel.word(NINE, 0, w == 0)
+    assert channel.cycles == 18
+    assert channel.lane_stalls == 0
+
+
 # FULL LIST
 
 def test_full_list_with_splitting_group():
