@@ -34,7 +34,8 @@ signed off**.
 
 Closed:
 - RTL of both levels, complete and at full size; the twelve-run self-checking testbench passes, with coverage
-  and the mutant bars met at both levels (partition 28 of 30 and 17 of 20, top 29 of 30 and 17 of 20).
+  and the mutant bars met at both levels (partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20, from the
+  sign-off bench and mutant checks of runs/mutants.rst, third pass).
 - Synthesis of both levels; netlists and the placed partition proved equal to the RTL.
 - Both levels routed to GDS with scan (3 chains per partition, 12 at the top, 1,333 to 1,346 shift cycles),
   lockup latches, clock gates and the SRAM clock pins ahead of the register trees.
@@ -59,8 +60,9 @@ Open:
   0.36 ns; the top's tree is unbounded (0.6 to 0.8 ns), since the bound was out of reach there.
 - On paths into a partition the views differ from flat timing by up to 0.15 ns at the slow corner and 0.03 ns
   at the fast one; flat timing is the check of those paths.
-- Surviving mutants, each with its reason, are listed in runs/mutants.rst: 2 of 30 and 3 of 20 in the
-  partition's draw, 1 of 30 and 3 of 20 at the top.
+- Surviving mutants, each with its reason, are listed in runs/mutants.rst: 2 of 30 and 1 of 20 in the
+  partition's draw, 1 of 30 and 3 of 20 at the top. The bench of the current commit (two runs extended) is
+  newer than the last whole sign-off.
 
 ## Targets and results
 
@@ -82,7 +84,7 @@ Open:
 | static IR drop | 2% per rail at 1.25 x dense-workload power (locked: 0.6% partition, 1.0% top at the workload) | at the workload: partition VDD 0.022%, VSS 0.023%; top VDD 0.744%, VSS 0.268%; both levels together x 1.25: VDD 0.957%, VSS 0.363% | runs/signoff-second.rst |
 | hold buffers | under 10% of cell area | 0.78% partition, 2.46% top; trial layout 0.96%, 3.15% | `make check-hold-buffers` |
 | coverage | 90% lines and branches | passes at both levels | runs/signoff-second.rst |
-| mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 17 of 20, top 29 of 30 and 17 of 20 | runs/mutants.rst |
+| mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | runs/mutants.rst, third pass |
 | DRC, LVS | clean | both levels clean (top on the main decks) | runs/signoff-second.rst |
 
 ## Running
