@@ -199,15 +199,32 @@ Clock structure
    ``clk`` enters at the middle of the south edge and reaches each partition's ``clk`` pin at the middle of its
    south edge. The partitions' trees are built at their level. At the top the tree builder takes the
    partitions' clock pins as sinks with the insertion delay of their timing views, and after the tree a chain
-   of delay cells and buffers ahead of each partition's ``clk`` pin brings its registers to the top's own mean latency,
+   of buffers ahead of each partition's ``clk`` pin brings its registers to the top's own mean latency,
    and one ahead of its ``ring_clk`` pin brings them to its ``clk``, within 0.1 ns at the slow corner. Paths
    between a partition and the top are one register stage each way. The SRAM clock pins are taken ahead of the
    register tree.
 
+   The partition's tree is built with a skew limit of 0.2 ns, which lifted its shift hold across ``clk`` and
+   ``ring_clk`` from +0.019 to +0.060 ns. The top's tree has no limit, because 0.2 ns was out of the tree
+   builder's reach over the strip and the bounded tree set the top's registers 0.33 ns after the partitions'.
+
    The plan's first intent, a placed trunk on Metal5 in the south channel with double width and spacing, is not
    built: the trunk is the tree builder's. Flat timing across the levels checks the result, and the mean
    ``clk`` latencies of the four partitions' registers and the top's own must lie within 0.3 ns of each other
-   at every corner, the same 300 ps that sign-off allows a port register around the mean.
+   at every corner, the same 300 ps that sign-off allows a port register around the mean. Measured by flat
+   timing on the trial layout of the current settings (runs/closure-third.rst), slow corner:
+
+   ================================ ============ ============
+   figure                           ``clk``      ``ring_clk``
+   ================================ ============ ============
+   top, mean latency from the port  5.01 ns      4.77 ns
+   top, register spread             0.82 ns      0.09 ns
+   partition, mean latency          4.80-4.84 ns 4.52-4.70 ns
+   partition, register spread       0.36 ns      0.09 ns
+   means along the strip            0.21 ns
+   ================================ ============ ============
+
+   At the fast corner the ``clk`` means lie within 0.03 ns, with the top's own registers at 2.02 ns.
 
 Test
 ----
