@@ -1,0 +1,685 @@
+Swingle-FRE integration notes
+=============================
+
+Swingle-FRE is delivered as one hard block, ``swingle_fre``, that holds its four channel partitions
+(``fre_channel``, instances ``u_channel0`` to ``u_channel3``, west to east) and the top region with the two queue
+banks at the east end. The chip places it as a strip between the compare block (north) and the fail-memory
+controller (south). This note gives what the chip team needs to place, power, clock, time and test the block, and
+lists what the block's own runs did not check.
+
+The figures come from the layout of commit ``0698fbb``, the last one signed off whole, and from the runs named
+with each table. They will be replaced after the next release run, so they are kept in tables wherever
+possible. The layout of the current commit differs: its partition tree is bounded to 0.2 ns of skew and its
+views carry each corner's own RC (run record Third closure pass, Clock structure and Timing views), and it has
+not been signed off whole. The runs are described at the end (Sources of the figures). Corners are slow
+(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+
+After ``make signoff``, ``make handoff`` collects for each level the GDS, the abstract view, Liberty and SPEF for
+each corner, the netlist, the constraints of every mode, the scan chain order and the reports of the whole
+sign-off runs.
+
+Outline
+-------
+
+.. list-table:: Outline, layout of 0698fbb
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Origin in the top (um)
+   * - ``swingle_fre``
+     - 7,086.24 x 913.5
+     - 0, 0
+   * - ``fre_channel``
+     - 1,459.2 x 769.86
+     - ``u_channel0`` to ``u_channel3`` at x = 4.8, 1,503.84, 3,002.88 and 4,501.92, y = 114.66, all R0
+
+The derivation of both outlines is in the plan (Floorplan, under Sizing). The two 512x64 banks sit at x = 6,148.8 in
+the top region, ``u_bank0`` at y = 696.78 (R0) and ``u_bank1`` at y = 118.44 (MX).
+
+The block's abstract view obstructs every metal layer from Metal1 to TopMetal2 over the whole outline, so the
+chip routes nothing across it. Its pins lie on the die edge only.
+
+Pins
+----
+
+Every signal pin is 0.28 x 1.2 um, on Metal4 on the north and south edges and on Metal3 on the west edge. The
+east edge has no pins. Positions are pin centres along the edge, in um from the block's origin, as placed by the
+floorplan step and found unchanged in the routed DEF of 0698fbb.
+
+.. list-table:: Top-level pins, layout of 0698fbb
+   :header-rows: 1
+
+   * - Port group
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``fail0_*`` (data, ready, row, row_start, valid in that order)
+     - north
+     - Metal4
+     - x = 626.40 to 734.88
+   * - ``fail1_*``
+     - north
+     - Metal4
+     - x = 2,125.44 to 2,233.92
+   * - ``fail2_*``
+     - north
+     - Metal4
+     - x = 3,624.48 to 3,732.96
+   * - ``fail3_*``
+     - north
+     - Metal4
+     - x = 5,123.52 to 5,232.00
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - west
+     - Metal3
+     - y = 8.40, 10.92, 13.86, 16.38, 19.32
+   * - ``ring_clk``, ``ring_rst_n``
+     - west
+     - Metal3
+     - y = 22.26, 24.78
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - west
+     - Metal3
+     - y = 27.72, then 30.66 to 49.98
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - west
+     - Metal3
+     - y = 52.50, then 55.44 to 74.76
+   * - ``scan_en``, ``scan_in[11:0]``
+     - west
+     - Metal3
+     - y = 77.70, then 80.64 to 110.88
+   * - ``rst_n``, ``clk``
+     - south
+     - Metal4
+     - x = 3,533.28, 3,542.88
+   * - ``scan_out[11:0]``
+     - south
+     - Metal4
+     - x = 6,012.00 to 6,259.68
+   * - ``m_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata[63:0]``
+     - south
+     - Metal4
+     - x = 6,384.00, 6,394.56, then 6,405.12 to 7,070.88
+
+Buses run in bit order from bit 0 at the lower coordinate. Each ``fail<n>_*`` group lies straight above the same
+pins of partition n. The west pins sit within the south channel's height, because ``u_channel0`` fills the west
+edge above it.
+
+Inside the block the partitions take ``fail_*`` on their north edge (Metal4, x = 621.60 to 730.08 in the
+partition) and every other port on the south edge (Metal4), with ``clk`` at its middle (x = 729.60), the ring
+input, resets, scan inputs and test controls west of it and the BIST, ``rect_*``, scan outputs and ring output
+east of it.
+
+Layers and blockages
+--------------------
+
+.. list-table:: Layer use, layout of 0698fbb (signal wire length from the top's sign-off, signoff-second)
+   :header-rows: 1
+
+   * - Layer
+     - Top-level signals
+     - Partition signals
+     - Supply
+   * - Metal1
+     - none
+     - none
+     - followpins at both levels
+   * - Metal2 to Metal4
+     - 213,088 / 710,283 / 219,879 um
+     - 265,557 / 431,026 / 282,244 um
+     - SRAM supply pins on Metal4
+   * - Metal5
+     - 631,603 um
+     - 286,745 um
+     - straps over the SRAMs at both levels, core straps in the partition
+   * - TopMetal1
+     - 26,479 um
+     - none
+     - straps 4 um wide at a 60 um pitch at both levels, which are the partition's supply pins
+   * - TopMetal2
+     - none
+     - none (not drawn in the partition)
+     - the top's straps, which are the block's supply pins
+
+The partition is limited to Metal5 for signals and TopMetal1 for its supply, and the top to TopMetal1 for signals
+and TopMetal2 for its supply. No layer is left free over the block.
+
+The blockages inside the block concern its own placement only:
+
+- Hard halos of 20 um around the two banks and around the three SRAMs of each partition.
+- Soft placement blockages over the four 40 um channels east of each partition (x = 1,464.0 to 1,503.84,
+  2,963.04 to 3,002.88, 4,462.08 to 4,501.92 and 5,961.12 to 6,000.96, y = 114.66 to 884.52).
+- A fence (x = 4.8 to 204.8, y = 5.04 to 115.04) that holds the TAP's state and TDO flops at the west end of the
+  south channel, beside their pins.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 1.2 V, and the SRAMs' array supply is joined to VDD. Its supply pins are
+its TopMetal2 straps, which run east to west over the whole core and form the chip grid over the block:
+
+.. list-table:: TopMetal2 supply pins, layout of 0698fbb
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centre lines (y, um)
+     - x extent (um)
+   * - VDD
+     - 11 straps 8 um wide, 80 um pitch
+     - 43.56 + 80 k, k = 0 to 10 (43.56 to 843.56)
+     - 4.8 to 7,081.44
+   * - VDD
+     - 1 strap 4 um wide
+     - 894.0
+     - 4.8 to 6,024.8
+   * - VSS
+     - 11 straps 8 um wide, 80 um pitch
+     - 27.56 + 80 k, k = 0 to 10 (27.56 to 827.56)
+     - 4.8 to 7,081.44
+   * - VSS
+     - 1 strap 4 um wide
+     - 902.0
+     - 4.8 to 6,024.8
+
+The chip feeds each rail at five points on the strap nearest the middle of the strip, spread evenly along it.
+Sign-off's IR run took ideal supplies at 8 x 8 um squares centred on the points below and the power of the
+bench's dense workload. The current at each point is the sum of the currents in the grid segments that leave
+its square, read from the run's current files. They add up to 61.57 mA a rail, which is the 73.88 mW of the run at
+1.2 V.
+
+.. list-table:: Feed points and current at the dense workload (top's sign-off, signoff-second)
+   :header-rows: 1
+
+   * - Point
+     - x in the IR run (um)
+     - x written by the grid step (um)
+     - VDD current (mA), y = 443.56
+     - VSS current (mA), y = 427.56
+   * - 1
+     - 715.632
+     - 712.464
+     - 13.80
+     - 13.99
+   * - 2
+     - 2,137.296
+     - 2,127.792
+     - 13.91
+     - 13.93
+   * - 3
+     - 3,558.960
+     - 3,543.120
+     - 13.57
+     - 13.83
+   * - 4
+     - 4,980.624
+     - 4,958.448
+     - 12.27
+     - 12.05
+   * - 5
+     - 6,402.288
+     - 6,373.776
+     - 8.03
+     - 7.76
+
+The two sets of x differ. The grid step of the flow writes the points for the frozen outline, evenly spread
+along the 7,076.64 um core. The IR run of signoff-second read the points of the earlier 7,117.9 um outline
+from the top's sign-off configuration, 3.2 to 28.5 um further east on the same straps, and the IR figures below
+are for those. The configuration has since taken the grid step's points, but no IR run with them is recorded,
+nor one that feeds the block at the ends of the straps.
+
+.. list-table:: Power and static IR drop at the dense workload (signoff-second)
+   :header-rows: 1
+
+   * - Figure
+     - ``swingle_fre``
+     - ``fre_channel``
+   * - power
+     - 73.88 mW, each partition counted with its own run's figure
+     - 16.60 mW
+   * - worst IR drop, VDD
+     - 8.93 mV, 0.744% (limit 1.0%)
+     - 0.259 mV, 0.022% (limit 0.6%), fed at all its TopMetal1 pins
+   * - worst IR drop, VSS
+     - 3.21 mV, 0.268%
+     - 0.271 mV, 0.023%
+   * - largest current in one grid segment
+     - 7.99 mA (VDD), 7.56 mA (VSS)
+     - 0.030 mA (VDD), 0.027 mA (VSS)
+
+The plan states the IR limits at 1.25 times the workload's power. The runs used the workload's power itself, and
+no run at 1.25 times it was made.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in func, capture, bist
+     - Period in shift
+     - Setup uncertainty
+     - Driver assumed
+   * - ``clk``
+     - south, x = 3,542.88
+     - 8.695 ns (115 MHz)
+     - 40 ns (25 MHz)
+     - 0.261 ns, 1.2 ns in shift
+     - ``sg13g2_buf_8``
+   * - ``ring_clk``
+     - west, y = 22.26
+     - 33.333 ns (30 MHz)
+     - 40 ns (25 MHz), the same tester clock as ``clk``
+     - 1.0 ns, 1.2 ns in shift
+     - ``sg13g2_buf_8``
+   * - ``tck``
+     - west, y = 8.40
+     - 66.666 ns (15 MHz)
+     - 66.666 ns
+     - 2.0 ns
+     - ``sg13g2_buf_8``
+
+Hold uncertainty is 0.05 ns on every clock, and the constraints derate cells and wires by 5% early and late.
+
+The insertion delay that chip clock-tree balancing needs is the mean latency from the clock port to the
+registers' clock pins. The port budgets below count from the mean over the top's own registers, which the top's
+sign-off reports. Flat timing gives the spread over all registers, the partitions' included. Both are the same
+in every mode.
+
+.. list-table:: Insertion delay from the clock port in ns (mean of the top's own registers from the top's
+   sign-off, the rest from flat timing, both on signoff-second)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Top's own mean (budget reference)
+     - Mean of all registers
+     - Earliest and latest register
+     - Spread of the five group means
+   * - ``clk``
+     - slow
+     - 4.393
+     - 4.289
+     - 4.055, 4.690
+     - 0.178
+   * - ``clk``
+     - typical
+     - 2.709
+     - 2.657
+     - 2.521, 2.852
+     - 0.091
+   * - ``clk``
+     - fast
+     - 1.779
+     - 1.755
+     - 1.663, 1.878
+     - 0.064
+   * - ``ring_clk``
+     - slow
+     - 3.986
+     - 3.987
+     - 3.883, 4.176
+     - 0.229
+   * - ``ring_clk``
+     - typical
+     - 2.576
+     - 2.579
+     - 2.529, 2.685
+     - 0.132
+   * - ``ring_clk``
+     - fast
+     - 1.793
+     - 1.805
+     - 1.758, 1.884
+     - 0.103
+   * - ``tck``
+     - slow, typical, fast
+     - 3.396, 2.174, 1.501
+     - not reported
+     - not reported
+     - not reported
+
+The mean of all registers is weighted by count (15,252 on ``clk``, 847 on ``ring_clk``). The budget of 0.3 ns
+applies to the spread of the ``clk`` group means only. In the top's sign-off the skew of its own registers is
+0.67 ns, the registers on port paths lie within 0.27 ns of the mean, and the clock pin slew is 56 ps at the
+typical corner. The SRAM clock pins are taken ahead of the register trees and are not in these figures. The
+insertion delay will move with the next layout: on the trial layout of ``1a17873`` the top's own mean ``clk``
+latency at the slow corner was 5.014 ns (run record Third closure pass), so chip balancing must take it from the
+release run.
+
+.. list-table:: Clock relations by mode
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - Relation
+   * - func
+     - 0, 0
+     - ``clk``, ``ring_clk`` and ``tck`` are mutually asynchronous. Every crossing is bounded by one ``clk``
+       period (8.695 ns) without clock latency and has no hold check.
+   * - shift
+     - 1, 1
+     - ``clk`` and ``ring_clk`` come from one tester clock at 25 MHz and are timed as one clock, with their edges
+       together at the two ports. Hold across them keeps 0.25 ns of margin at the top and 0.4 ns in the
+       partitions for the skew between the two trees, so any skew between the two ports takes from that margin.
+       ``tck`` stays asynchronous, bounded by 40 ns.
+   * - capture
+     - 1, 0
+     - Periods and relations as in func. Patterns that launch on one clock and capture on another are not timed.
+       The reset synchronizers are bypassed, and the resets must be held static.
+   * - bist
+     - 0, 0
+     - As in func. The March tests run on ``clk`` at 115 MHz. The start and status cross between ``tck`` and
+       ``clk`` through four-phase handshakes bounded by one ``clk`` period.
+
+Resets
+------
+
+All three resets are active low and asserted asynchronously. Each is released through a two-flop synchronizer in
+its own domain, except ``trst_n``, which resets the TAP directly, so TMS must be high while it rises. The chip
+must reset the TAP after power-up, with ``trst_n`` or five ``tck`` cycles with TMS high, because test mode may be
+on until then. Inside the block one ``clk`` period bounds the spread of each reset from its port to every
+register (40 ns in shift), with no hold check.
+
+.. list-table:: Resets (Swingle-FRE interface, Clocks and resets)
+   :header-rows: 1
+
+   * - Reset
+     - Port
+     - Minimum low time, clocks running
+     - Alone, it
+   * - ``rst_n``
+     - south, x = 3,533.28
+     - 4 ``ring_clk`` periods (134 ns)
+     - Clears the datapath of every channel and the top, the BIST controller and the ``clk`` copies of the
+       control registers. Closed rectangles not yet sent are lost, and the ring registers keep their values.
+   * - ``ring_rst_n``
+     - west, y = 24.78
+     - 4 ``ring_clk`` periods (134 ns)
+     - Returns the ring registers and, within four ``clk`` cycles, the control copies in ``clk`` to reset. The
+       datapath keeps running, and a packet must start at least three ``ring_clk`` cycles after the release.
+   * - ``trst_n``
+     - west, y = 10.92
+     - 4 ``clk`` periods (35 ns)
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected, which ends test mode. A BIST run in progress
+       finishes and its result is dropped.
+
+The interface note gives the full behaviour, including the port states during reset and the release count of
+``fail<n>_ready`` (four ``clk`` edges outside test mode, for a release at least 1 ns clear of a ``clk`` edge).
+In test mode ``rst_n`` and ``ring_rst_n`` reach the registers directly, so ``rst_n`` clears the datapath even
+with ``clk`` stopped.
+
+Port timing
+-----------
+
+A budget is the share of the clock period left outside the block. It counts from the mean clock arrival at the
+top's own registers (the budget reference above): an input may arrive that long after the reference edge, and
+an output is valid that long before the next one. Every minimum delay is 0 ns, so the chip's paths into and out
+of the block must cover its own hold against the reference edge. The figures are those of the top's constraints
+and were met by the top's sign-off in every mode and corner (signoff-second).
+
+.. list-table:: Port budgets of ``swingle_fre``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - func, capture, bist
+     - shift
+   * - ``fail<n>_valid``, ``fail<n>_data``, ``fail<n>_row``, ``fail<n>_row_start`` (in), ``fail<n>_ready`` (out)
+     - ``clk``
+     - 40%
+     - 3.478 ns
+     - 16.000 ns
+   * - ``m_axis_tready`` (in), ``m_axis_tvalid``, ``m_axis_tdata`` (out)
+     - ``clk``
+     - 50%
+     - 4.348 ns
+     - 20.000 ns
+   * - ``ring_in_*`` (in), ``ring_out_*`` (out)
+     - ``ring_clk``
+     - 45%
+     - 15.000 ns
+     - 18.000 ns
+   * - ``tms``, ``tdi`` (in), ``tdo`` (out)
+     - ``tck``
+     - 45%
+     - 30.000 ns
+     - 30.000 ns
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - ``clk``
+     - 50%
+     - 4.348 ns
+     - 20.000 ns
+   * - ``rst_n``, ``ring_rst_n``, ``trst_n``
+     - none
+     - spread bound only
+     - 8.695 ns
+     - 40 ns
+   * - ``scan_en``
+     - none
+     - not timed by sign-off
+     - held at 0
+     - held at 1
+
+``tdo`` changes on the falling edge of ``tck`` and is low whenever the TAP is not shifting. It is never
+released to high impedance.
+
+Outside shift a scan input is also bounded by two ``clk`` periods to the ``ring_clk`` flops at the start of the
+partitions' chains. No sign-off mode times a change of ``scan_en``. The flow timed it as a ``clk`` input with the
+whole period from the reference edge, so a change must reach the port at least one ``clk`` period before the
+edge that first uses it.
+
+The constraints assume that a ``sg13g2_buf_2`` drives every input that is not a clock, that a ``sg13g2_buf_8``
+drives ``clk``, ``ring_clk`` and ``tck``, and that every output drives 20 fF. The partition's own constraints
+assume the same at its pins. Pin capacitances are in the block's Liberty views and are not quoted here.
+
+Registered ports
+   Every output is driven by a register through one port buffer: ``fail<n>_ready`` from the partition's input
+   stage, ``m_axis_tvalid`` and ``m_axis_tdata`` from the stream output register, ``ring_out_*`` from the top
+   node, ``tdo`` from its falling-edge flop, and ``scan_out`` from the last flop of each chain. Every input is
+   taken into a register at the first edge: the fail inputs into the partition's port register (``fail<n>_valid``
+   with ``fail<n>_ready`` enables its clock gate), ``ring_in_*`` into the first node's flit registers, and
+   ``tms`` and ``tdi`` into the TAP's state and shift registers through their next-state logic. The one
+   exception is ``m_axis_tready``, which, as AXI4-Stream allows, reaches the stream output register's load and
+   the queue's output buffer through logic in the same cycle. Its 50% budget was timed with that logic.
+
+Test
+----
+
+The block has full scan with the kit's scan flops and memory BIST on all 14 SRAMs, both run from the IEEE 1149.1
+TAP on the west edge. The TAP and its data registers are not on any chain.
+
+Entering test mode
+   The instruction register is 4 bits, shifted in least significant bit first. From Run-Test/Idle, TMS 1, 1, 0, 0
+   reaches Shift-IR. TDI 0, 1, 0, 0 with TMS 0, 0, 0, 1 loads SCAN_MODE (0010), and TMS 1, 0 passes Update-IR back
+   to Run-Test/Idle. ``test_mode`` rises on the falling ``tck`` edge inside Update-IR and stays high while the
+   instruction is held, with ``tck`` running or stopped. Any other instruction or a TAP reset ends it.
+
+.. list-table:: Instructions (Swingle-FRE interface, TAP)
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Use
+   * - 0001
+     - IDCODE
+     - 32 bits, 0x1F4E0001, with the manufacturer field at 0
+   * - 0010
+     - SCAN_MODE
+     - holds ``test_mode`` for shift and capture
+   * - 0011
+     - BIST_CTRL
+     - Update-DR with 1 starts BIST, and Capture-DR reads 1 while a request is outstanding
+   * - 0100
+     - BIST_STATUS
+     - 144 bits, bit 0 first
+   * - 1111, others
+     - BYPASS
+     - bypass bit
+
+Scan
+   With SCAN_MODE held, ``scan_en`` high shifts every chain by one flop per edge of ``clk`` and ``ring_clk``,
+   which the tester drives together at 25 MHz. Chain 3n + k enters partition n at its ``scan_in[k]``, leaves it
+   through a lockup latch into a share of the top's flops and ends at ``scan_out[3n + k]``. Capture runs with
+   ``scan_en`` low at the func periods, with the resets held static.
+
+.. list-table:: Scan chains, layout of 0698fbb (chain lists of both levels)
+   :header-rows: 1
+
+   * - Chain
+     - Partition, chain
+     - Flops in the partition
+     - Flops at the top
+     - Shift cycles
+     - Lockup latches
+   * - 0, 1, 2
+     - ``u_channel0``, 0 to 2
+     - 1,055, 1,067, 1,061
+     - 278, 279, 278
+     - 1,333, 1,346, 1,339
+     - 2, 3, 3
+   * - 3, 4, 5
+     - ``u_channel1``, 0 to 2
+     - 1,055, 1,067, 1,061
+     - 279, 278, 279
+     - 1,334, 1,345, 1,340
+     - 2, 3, 2
+   * - 6, 7, 8
+     - ``u_channel2``, 0 to 2
+     - 1,055, 1,067, 1,061
+     - 278, 279, 278
+     - 1,333, 1,346, 1,339
+     - 1, 2, 2
+   * - 9, 10, 11
+     - ``u_channel3``, 0 to 2
+     - 1,055, 1,067, 1,061
+     - 279, 278, 279
+     - 1,334, 1,345, 1,340
+     - 1, 2, 2
+
+A full load takes 1,346 shift cycles (limit 1,400). The 25 ``sg13g2_dllrq_1`` lockup latches sit at every
+chain's entry into the top and at every step between ``clk`` and ``ring_clk`` flops. They add no shift cycle.
+The flop order of every chain is in the hand-off. The gate-level simulation of the routed netlists in
+``make signoff`` shifted all 12 chains at 25 MHz and found every flop in its listed place.
+
+Memory BIST
+   BIST runs outside test mode. Load BIST_CTRL, then shift a 1 through Shift-DR. The start acts at the rising
+   ``tck`` edge that leaves Update-DR, unless a request is already outstanding. Poll with Capture-DR of
+   BIST_CTRL until it reads 0, then load BIST_STATUS and shift its 144 bits out. Each channel first drains its
+   datapath, so the stream must keep accepting words while BIST starts. The run and its refusal are described in
+   the interface note (Memory BIST).
+
+.. list-table:: BIST run time in ``clk`` cycles
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+     - From
+   * - start from an idle design until BIST_CTRL reads 0
+     - 10,357
+     - bench in signoff-second
+   * - the same on the routed netlists, polled
+     - 10,374
+     - gate-level run in ``make signoff``
+   * - refusal when the datapath does not drain
+     - 65,536 by design, 65,700 from the start to the polled answer
+     - interface note, bench in signoff-second
+
+BIST_STATUS holds bit 0 done, bit 1 refused, bit 2 aborted and bit 3 fail, then for each macro m a fail bit at
+4 + 10m and its first failing address at 5 + 10m to 13 + 10m. Macro m = 3n + k is channel n's list A (k = 0),
+list B (k = 1) and interval queue (k = 2), and macros 12 and 13 are the top's even and odd banks. The field
+definitions are in the interface note (TAP).
+
+What integration must still do
+------------------------------
+
+The block's sign-off of 0698fbb passed at both levels. The items below were not checked there or remain open,
+and the first three are left to the chip:
+
+- Fill and density. The block's GDS holds no metal or active fill, and the density rules were not run at either
+  level. Chip integration fills the die and must check density over the block's area, for which the block gives no
+  density figure.
+
+.. The item below states which DRC rule decks the top's sign-off runs. Update it when that setting changes.
+
+- DRC rule decks (as of signoff-second). The top's DRC ran the kit's main rule decks only, without the kit's
+  extra rules, because the top's sign-off configuration sets ``extra_rules = false``. The partition's DRC ran
+  them all. The extra rules have therefore been applied inside each partition's outline, but not to the top's
+  own cells and wires nor across the partitions' edges. One separate run with the extra rules on the top's GDS
+  of 0698fbb ended four of their six parts with no marker and was stopped after 4 h 11 min with the other two
+  unfinished (run record Third closure pass), so those two parts are unchecked on the top.
+
+- Antenna. Sign-off's antenna check passed at both levels. A stricter form of the kit's deck, in which a driver
+  joined only through a higher metal does not count as a diode, ran once by hand on the top's GDS and found no
+  marker. It is not part of ``make signoff``. The chip's wires into the block's pins are for the chip's own
+  check, with the gate and diode areas that the abstract view gives for each pin.
+
+- Feed points. The IR figure of signoff-second is for the earlier outline's feed points (Power, above), and
+  the chip grid's real connection to the TopMetal2 straps was not analysed.
+
+- Partition views. The partition's timing views and SPEF of the layout of 0698fbb were extracted with the
+  nominal wire RC at every corner, while sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the
+  fast one. Their register latencies sit below sign-off's at every corner, the typical one included, where both
+  use the nominal RC, so the scale is not the only difference. The top's sign-off timed the partitions through
+  these views. Flat timing reads sign-off's own parasitics of both levels and passed every mode and corner. The
+  current commit extracts each corner with its own scale and the kit's via resistance, and on the 0698fbb
+  layout its views still differ from flat timing by up to 0.104 ns (run record Third closure pass, Timing
+  views).
+
+.. list-table:: Partition register latency in ns: views against the partition's sign-off (signoff-second)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Views (nominal RC)
+     - Sign-off
+   * - ``clk``
+     - slow, typical, fast
+     - 1.296, 0.827, 0.560
+     - 1.400, 0.878, 0.590
+   * - ``ring_clk``
+     - slow, typical, fast
+     - 1.199, 0.770, 0.530
+     - 1.255, 0.808, 0.560
+
+- Pending rows. One row stays open in sign-off's pending list, ``drc_extra_rules_swingle_fre``. The top runs
+  the kit's main decks only, and the run with the extra rules left two of six parts unfinished (the DRC item
+  above). The partition runs them all.
+
+- ``scan_en`` changes are not timed by sign-off (Port timing, above).
+
+- Not reported by the block's runs: pin capacitance and output slew at the ports (the Liberty views carry them,
+  and they were not read for this note), IR drop at 1.25 times the workload's power, and ``tck`` latency over
+  the partitions (they have no ``tck``).
+
+Sources of the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name used above
+     - Run
+     - Read from
+   * - layout of 0698fbb
+     - ``make gds-fre_channel views gds-swingle_fre`` on ``0698fbb``
+     - floorplan step output, routed DEF, abstract views, partition views and their latencies, chain lists of
+       both levels, the grid step's feed points
+   * - signoff-second
+     - whole sign-off of both levels on the layout of 0698fbb (run record Whole sign-off of both levels), as
+       repeated by ``make signoff`` on ``51d9383``, whose record check matched every recorded figure
+     - each level's report, timing results, constraints as read, power and IR results, bench figures
+   * - flat timing on signoff-second
+     - ``make flat-timing`` on both levels' netlists and the sign-off parasitics of those runs
+     - per mode and corner: register latency by group (earliest, mean, latest, count), slack and spread
+   * - gate-level run
+     - ``make gate-routed`` within that ``make signoff``
+     - scan shift of every chain, BIST duration
+
+The current per feed point was summed from the top's IR current files by a one-off script. It is not a figure of
+sign-off's report, and it must be summed again after each IR run.
