@@ -12,7 +12,8 @@ The pictures in `doc/img/` (this one and [the partition](doc/img/fre_channel.png
 `make doc-images` from the routed layouts.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review of the plan is in
+[doc/interface.rst](doc/interface.rst), the notes for chip integration in
+[doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). The Python model in `model/` executes the rectangle rule.
 
 ## Status
@@ -60,6 +61,9 @@ Open:
   0.36 ns; the top's tree is unbounded (0.6 to 0.8 ns), since the bound was out of reach there.
 - On paths into a partition the views differ from flat timing by up to 0.15 ns at the slow corner and 0.03 ns
   at the fast one; flat timing is the check of those paths.
+- `m_axis_tready` is the one data input that is not registered: it reaches the stream's output register and
+  the queue's output buffer in the same cycle, as in a plain AXI4-Stream register slice, within its 50% budget
+  (doc/integration.rst, Port timing).
 - Surviving mutants, each with its reason, are listed in runs/mutants.rst: 2 of 30 and 1 of 20 in the
   partition's draw, 1 of 30 and 3 of 20 at the top. The bench of the current commit (two runs extended) is
   newer than the last whole sign-off.
