@@ -332,15 +332,15 @@ Size
    together. The corrected size is the synthesized count: 15,039 logic cells for the partition and 7,660 for
    the top, 67,816 for the block.
 
-   Placement, scan, the clock trees and repairs add the rest. The whole sign-off runs count the cells as
-   placed, without fill and tap cells (``placed_cells``):
+   Placement, scan, the clock trees and repairs add the rest. The whole sign-off runs of the layout of
+   ``7319821`` (runs/signoff-third.rst) count the cells as placed, without fill and tap cells (``placed_cells``):
 
    ======================================== ================ ===================
    figure                                   cells            from
    ======================================== ================ ===================
-   partition, as placed                     19,326           sign-off of the partition
-   top's own, as placed                     17,316           sign-off of the top
-   block, top and four partitions           94,620           both runs
+   partition, as placed                     19,425           sign-off of the partition
+   top's own, as placed                     17,267           sign-off of the top
+   block, top and four partitions           94,967           both runs
    block, logic cells (synthesis)           67,816           ``all_levels_cells``
    ======================================== ================ ===================
 

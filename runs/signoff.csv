@@ -7,20 +7,22 @@ fre_channel,bench_cycles_per_row,16
 fre_channel,bench_lane_cycles_per_row_13,16.5
 fre_channel,bench_lane_cycles_per_row_5,16
 fre_channel,bench_lane_cycles_per_row_9,16.5
+fre_channel,bench_lane_drop_cycles_per_row,19
+fre_channel,bench_lane_keep_cycles_per_row,20
 fre_channel,bench_latency_cycles,16
-fre_channel,cell_area_um2,348338
+fre_channel,cell_area_um2,355254
 fre_channel,core_area_um2,1.0959e+06
 fre_channel,die_area_um2,1.12338e+06
 fre_channel,excepted_endpoints,3276
 fre_channel,exceptions,14
-fre_channel,hold_slack_ns,0.018968
+fre_channel,hold_slack_ns,0.060408
 fre_channel,max_delays_ns,33.0425
 fre_channel,period_ns,8.695
-fre_channel,power_mw,16.6021
-fre_channel,setup_slack_ns,0.605707
+fre_channel,power_mw,17.3568
+fre_channel,setup_slack_ns,0.571749
 fre_channel,synth_cells,15655
 fre_channel,timed_endpoints,29788
-fre_channel,wire_length_um,1.26557e+06
+fre_channel,wire_length_um,1.27398e+06
 swingle_fre,bench_bist_idle_cycles,10357
 swingle_fre,bench_bist_refused_cycles,65700
 swingle_fre,bench_bound_cycles_per_row,16
@@ -29,17 +31,19 @@ swingle_fre,bench_cycles_per_row,16
 swingle_fre,bench_lane_cycles_per_row_13,16.5
 swingle_fre,bench_lane_cycles_per_row_5,16
 swingle_fre,bench_lane_cycles_per_row_9,16.5
+swingle_fre,bench_lane_drop_cycles_per_row,19
+swingle_fre,bench_lane_keep_cycles_per_row,20
 swingle_fre,bench_latency_cycles,16
-swingle_fre,cell_area_um2,365792
+swingle_fre,cell_area_um2,366841
 swingle_fre,core_area_um2,6.36643e+06
 swingle_fre,die_area_um2,6.47328e+06
 swingle_fre,excepted_endpoints,4994
 swingle_fre,exceptions,19
-swingle_fre,hold_slack_ns,0.088517
+swingle_fre,hold_slack_ns,0.082656
 swingle_fre,max_delays_ns,66.085
 swingle_fre,period_ns,8.695
-swingle_fre,power_mw,73.8801
-swingle_fre,setup_slack_ns,0.397111
+swingle_fre,power_mw,77.1531
+swingle_fre,setup_slack_ns,0.306876
 swingle_fre,synth_cells,8181
 swingle_fre,timed_endpoints,34068
-swingle_fre,wire_length_um,1.80133e+06
+swingle_fre,wire_length_um,1.81202e+06
