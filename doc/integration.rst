@@ -7,12 +7,14 @@ banks at the east end. The chip places it as a strip between the compare block (
 controller (south). This note gives what the chip team needs to place, power, clock, time and test the block, and
 lists what the block's own runs did not check.
 
-The figures come from the layout of commit ``0698fbb``, the last one signed off whole, and from the runs named
-with each table. They will be replaced after the next release run, so they are kept in tables wherever
-possible. The layout of the current commit differs: its partition tree is bounded to 0.2 ns of skew and its
-views carry each corner's own RC (run record Third closure pass, Clock structure and Timing views), and it has
-not been signed off whole. The runs are described at the end (Sources of the figures). Corners are slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+The clock insertion delays come from the signed-off layout of commit ``7319821`` (run record Third whole
+sign-off). The other figures come from the layout of commit ``0698fbb``, signed off before it, and from the runs
+named with each table; the hand-off's reports hold the figures of ``7319821``. Its layout differs from that of
+``0698fbb`` in the partition's clock tree, bounded to 0.2 ns of skew, and in the views, which carry each corner's
+own RC (run record Third closure pass), so power (17.36 mW a partition, 77.15 mW at the top), IR drop (top VDD
+0.812%, VSS 0.275%) and slack moved a little; the outline, pins and power grid are the same. The runs are
+described at the end (Sources of the figures). Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C).
 
 After ``make signoff``, ``make handoff`` collects for each level the GDS, the abstract view, Liberty and SPEF for
 each corner, the netlist, the constraints of every mode, the scan chain order and the reports of the whole
@@ -290,8 +292,8 @@ registers' clock pins. The port budgets below count from the mean over the top's
 sign-off reports. Flat timing gives the spread over all registers, the partitions' included. Both are the same
 in every mode.
 
-.. list-table:: Insertion delay from the clock port in ns (mean of the top's own registers from the top's
-   sign-off, the rest from flat timing, both on signoff-second)
+.. list-table:: Insertion delay from the clock port in ns (flat timing in the whole sign-off of the layout of
+   7319821, run record Third whole sign-off; ``tck`` from the top's sign-off of 0698fbb)
    :header-rows: 1
 
    * - Clock
@@ -302,40 +304,40 @@ in every mode.
      - Spread of the five group means
    * - ``clk``
      - slow
-     - 4.393
-     - 4.289
-     - 4.055, 4.690
-     - 0.178
+     - 5.014
+     - 4.865
+     - 4.680, 5.501
+     - 0.212
    * - ``clk``
      - typical
-     - 2.709
-     - 2.657
-     - 2.521, 2.852
-     - 0.091
+     - 3.086
+     - 3.013
+     - 2.881, 3.344
+     - 0.102
    * - ``clk``
      - fast
-     - 1.779
-     - 1.755
-     - 1.663, 1.878
-     - 0.064
+     - 2.022
+     - 2.001
+     - 1.898, 2.159
+     - 0.034
    * - ``ring_clk``
      - slow
-     - 3.986
-     - 3.987
-     - 3.883, 4.176
-     - 0.229
+     - 4.769
+     - 4.633
+     - 4.469, 4.830
+     - 0.248
    * - ``ring_clk``
      - typical
-     - 2.576
-     - 2.579
-     - 2.529, 2.685
-     - 0.132
+     - 3.021
+     - 2.943
+     - 2.857, 3.047
+     - 0.134
    * - ``ring_clk``
      - fast
-     - 1.793
-     - 1.805
-     - 1.758, 1.884
-     - 0.103
+     - 2.078
+     - 2.025
+     - 1.949, 2.086
+     - 0.106
    * - ``tck``
      - slow, typical, fast
      - 3.396, 2.174, 1.501
@@ -344,12 +346,9 @@ in every mode.
      - not reported
 
 The mean of all registers is weighted by count (15,252 on ``clk``, 847 on ``ring_clk``). The budget of 0.3 ns
-applies to the spread of the ``clk`` group means only. In the top's sign-off the skew of its own registers is
-0.67 ns, the registers on port paths lie within 0.27 ns of the mean, and the clock pin slew is 56 ps at the
-typical corner. The SRAM clock pins are taken ahead of the register trees and are not in these figures. The
-insertion delay will move with the next layout: on the trial layout of ``1a17873`` the top's own mean ``clk``
-latency at the slow corner was 5.014 ns (run record Third closure pass), so chip balancing must take it from the
-release run.
+applies to the spread of the ``clk`` group means only. The SRAM clock pins are taken ahead of the register trees
+and are not in these figures. The ``tck`` figures are those of the layout of 0698fbb and were not read again on
+the signed-off layout; the hand-off's timing reports of the top hold them.
 
 .. list-table:: Clock relations by mode
    :header-rows: 1
@@ -598,7 +597,7 @@ definitions are in the interface note (TAP).
 What integration must still do
 ------------------------------
 
-The block's sign-off of 0698fbb passed at both levels. The items below were not checked there or remain open,
+The block's sign-off of 0698fbb, and again of 7319821, passed at both levels. The items below were not checked there or remain open,
 and the first three are left to the chip:
 
 - Fill and density. The block's GDS holds no metal or active fill, and the density rules were not run at either
