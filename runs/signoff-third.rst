@@ -49,7 +49,9 @@ every figure of the trial (slacks, flat timing, hold cells) came out the same.
 Open
 ----
 
-- A whole run that compares the recorded figures (``record`` applied) has not been made.
+- A whole run that compares the recorded figures was made at the partition only: ``signoff run
+  signoff/fre_channel.toml`` on the same build and ``7319821`` ended ``SIGNOFF PASS fre_channel: 30 passed``,
+  with ``record 26 of 26 items passed``. The top's has not been made.
 - The top's DRC ran on the kit's main decks only (``signoff/pending``).
 - The layout was built by ``make signoff`` on ``1a17873`` and signed off on ``7319821``, not in one
   ``make signoff`` of a single commit.

@@ -29,7 +29,8 @@ folder on `1a17873`, whose layout inputs `7319821` keeps): the whole `signoff` r
 partition (29 checks, DRC with the kit's extra rules and LVS among them) and then on the top (30 checks, its
 DRC on the kit's main decks only), with the die-area goals applied, and every own step of `make signoff` and
 `make handoff` passed (runs/signoff-third.rst). Both runs wrote their figures to `runs/signoff.csv` with
-`--record`, so their `record` check compared nothing; a whole run that compares them is still to be made. The
+`--record`, so their `record` check compared nothing. A second whole run of the partition then passed with
+`record` applied (30 checks); the top's is still to be made. The
 figures below come from those runs unless the last column names another.
 
 Closed:
@@ -51,8 +52,8 @@ Closed:
 
 Open:
 - The sign-off runs were made with `--record` after a first `make signoff` failed only the `record` check
-  (the bounded tree raised the partition's power from 16.60 to 17.36 mW); a run with `record` applied and
-  one `make signoff` of a single commit are still to be made.
+  (the bounded tree raised the partition's power from 16.60 to 17.36 mW); the top's run with `record` applied
+  and one `make signoff` of a single commit are still to be made.
 - The top's DRC runs the kit's main decks only. A run with the extra rules on the top's GDS ended four of six
   parts with no marker and was stopped after 4 h 11 min with two parts unfinished; `signoff/pending` lists it.
   Density is not checked at either level and is left to chip integration, which fills the die.
