@@ -277,7 +277,8 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEW
 	$(HANDOFF_RUN) --signoff $(SIGNOFF_OUT) --gate $(GATE) --out $(HANDOFF)
 
 # The hand-off must fail on copies of the sign-off and gate folders in which the partition's run read another
-# GDS, a hold report of the top is missing and the BIST log is older than the top's netlist.
+# GDS, a hold report of the top is missing, the top's VSS current file is empty and the BIST log is older than
+# the top's netlist.
 handoff-fails:
 	rm -rf $(HANDOFF_BROKEN)
 	$(PYTHON) tests/cases/break_handoff.py --signoff $(SIGNOFF_OUT) --gate $(GATE) \
@@ -288,6 +289,7 @@ handoff-fails:
 	grep -q "^FAIL layout fre_channel: .*final.gds .* is not the file signoff/fre_channel read" $(HANDOFF_BROKEN)/check.log
 	grep -q "^FAIL timing swingle_fre: .*func/fast_1p32V_m40C/hold.rpt is missing" $(HANDOFF_BROKEN)/check.log
 	grep -q "^FAIL gate: .*bist/sim.log is older than the netlist" $(HANDOFF_BROKEN)/check.log
+	grep -q "^FAIL ir swingle_fre: VSS.current.csv of the run could not be read" $(HANDOFF_BROKEN)/check.log
 	grep -q "^HAND-OFF FAILED" $(HANDOFF_BROKEN)/check.log
 	test ! -e $(HANDOFF_BROKEN)/handoff
 	@echo "hand-off fails on the broken inputs as it must"

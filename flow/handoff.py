@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import hashlib
 import json
 import os
@@ -342,12 +343,13 @@ class Handoff:
         text += [""] + table(("rail", "status", "drop"), [(rail, item["status"], item["text"])
                                                           for rail, item in drops.items()])
         for rail in drops:
-            for suffix in ("log", "voltage.csv", "tcl"):
+            for suffix in ("log", "voltage.csv", "current.csv", "tcl"):
                 path = run["folder"] / "ir" / f"{rail}.{suffix}"
                 if not (self.present(what, path) and self.in_run(what, path, run)):
                     return
             self.add(level, f"reports/ir/{rail}.rpt", run["run"], run["folder"] / "ir" / f"{rail}.log")
             self.add(level, f"reports/ir/{rail}.voltage.csv", run["run"], run["folder"] / "ir" / f"{rail}.voltage.csv")
+            self.add(level, f"reports/ir/{rail}.current.csv", run["run"], run["folder"] / "ir" / f"{rail}.current.csv")
             boxes = feed_boxes((run["folder"] / "ir" / f"{rail}.tcl").read_text(), unit)
             points = centres(boxes)
             if not points:
@@ -371,9 +373,18 @@ class Handoff:
                                     f"from those the run used")
                     text += ["", f"Note that {flow_file} of the layout places the {rail} feed points up to "
                                  f"{offset:.3f} um from those below."]
-            text += ["", f"Feed points of {rail} as the run used them, from {source} (um):", ""]
-            text += table(("layer", "x0", "y0", "x1", "y1"),
-                          [(box[0], *(f"{value:.3f}" for value in box[1:])) for box in sorted(boxes)])
+            currents = feed_currents(boxes, run["folder"] / "ir" / f"{rail}.current.csv")
+            if currents is None:
+                self.fail(what, f"{rail}.current.csv of the run could not be read, or a feed point carries no current")
+                continue
+            total = sum(currents.values())
+            self.passed(what, f"{rail} feed points carry {total * 1000:.2f} mA together")
+            text += ["", f"Feed points of {rail} as the run used them, from {source} (um), with the current that "
+                         f"leaves each through the grid (the segments from inside its box to outside):", ""]
+            text += table(("layer", "x0", "y0", "x1", "y1", "mA"),
+                          [(box[0], *(f"{value:.3f}" for value in box[1:]), f"{currents[box] * 1000:.3f}")
+                           for box in sorted(boxes)])
+            text += ["", f"Total {total * 1000:.2f} mA."]
         self.add(level, "reports/ir/summary.txt", run["run"], text="\n".join(text) + "\n")
 
     def signoff_record(self, level, run):
@@ -555,6 +566,29 @@ def feed_boxes(script, unit):
     for layer, *box in re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', script):
         boxes.append((layer, *(int(value) / unit for value in box)))
     return boxes
+
+
+def feed_currents(boxes, path):
+    currents = {box: 0.0 for box in boxes}
+
+    def inside(box, layer, x, y):
+        return layer == box[0] and box[1] <= x <= box[3] and box[2] <= y <= box[4]
+
+    try:
+        with open(path, newline="") as handle:
+            rows = csv.reader(handle)
+            next(rows)
+            for row in rows:
+                first = (row[0], float(row[1]), float(row[2]))
+                second = (row[3], float(row[4]), float(row[5]))
+                for box in boxes:
+                    if inside(box, *first) != inside(box, *second):
+                        currents[box] += abs(float(row[6]))
+    except (OSError, StopIteration, IndexError, ValueError):
+        return None
+    if not all(currents.values()):
+        return None
+    return currents
 
 
 def centres(boxes):

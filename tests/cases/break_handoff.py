@@ -5,8 +5,9 @@ import os
 import shutil
 from pathlib import Path
 
-# Mirrors the sign-off and gate folders by links, then breaks three items: the partition's run keeps another
-# GDS checksum, one hold report of the top is gone, and the BIST log predates the top's netlist.
+# Mirrors the sign-off and gate folders by links, then breaks four items: the partition's run keeps another
+# GDS checksum, one hold report of the top is gone, the top's VSS current file holds no segment, and the BIST
+# log predates the top's netlist.
 parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", required=True)
 parser.add_argument("--gate", required=True)
@@ -16,6 +17,7 @@ args = parser.parse_args()
 
 signoff, gate, out = Path(args.signoff), Path(args.gate), Path(args.out)
 missing = Path("timing/func/fast_1p32V_m40C/hold.rpt")
+currents = Path("swingle_fre/ir/VSS.current.csv")
 
 
 def mirror(source, target, keep=()):
@@ -30,7 +32,7 @@ def mirror(source, target, keep=()):
 
 
 # PARTITION RUN WITH ANOTHER GDS
-mirror(signoff, out / "signoff", keep=[Path("fre_channel/report.json"), Path("swingle_fre") / missing])
+mirror(signoff, out / "signoff", keep=[Path("fre_channel/report.json"), Path("swingle_fre") / missing, currents])
 report_path = signoff / "fre_channel" / "report.json"
 report = json.loads(report_path.read_text())
 gds = "build/fre_channel/final.gds"
@@ -40,6 +42,14 @@ broken.write_text(json.dumps(report, indent=1))
 shutil.copystat(report_path, broken)
 print(f"{broken}: {gds} recorded as {'0' * 64}")
 print(f"{out / 'signoff' / 'swingle_fre' / missing}: left out")
+
+# CURRENT FILE WITHOUT SEGMENTS
+source = signoff / currents
+with open(source) as handle:
+    header = handle.readline()
+(out / "signoff" / currents).write_text(header)
+shutil.copystat(source, out / "signoff" / currents)
+print(f"{out / 'signoff' / currents}: header only")
 
 # BIST LOG OLDER THAN THE NETLIST
 mirror(gate, out / "gate", keep=[Path("bist/sim.log")])
