@@ -122,19 +122,28 @@ Minor findings
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 32 40 28
 
    * - Finding
      - Fix
+     - Covered by
    * - The 512x64 SRAM's clock-to-output is 6.5 ns, not 5.3 ns.
      - The plan gives it per macro, and its read data go straight into a capture register.
+     - the top's sign-off timing at the slow corner, every mode (runs/signoff-third.rst)
    * - The SRAM hold figures reach 1.38 ns at the slow corner only at the slowest slews.
      - The plan gives the range and derives the macro clock lead from the real slews.
+     - sign-off hold at the slow and fast corners of both levels, and flat timing (runs/signoff-third.rst)
    * - A fragment carried at bit 63 could cross into the next row.
      - It ends at word 15 and at every row end.
+     - bench run ``columns_lists`` (fails at columns 63 and 1023, and rows with columns 1023 and 0 back to back)
    * - Words after a mid-row ``rst_n``, and a 17th word, were placed wrongly.
      - They are dropped and counted.
+     - bench runs ``malformed_flush`` (a seventeenth word, words before a row start) and ``resets_traffic``
+       (a word right after ``rst_n`` with no row start)
    * - A flush from the ring could pass rows still queued.
      - It is a marker in the row descriptor FIFO.
+     - bench run ``malformed_flush`` (flush behind queued rows)
    * - Registering every partition port would have delayed resets and ``scan_en``.
      - Clocks, resets and scan ports are not registered.
+     - sign-off timing of both levels, which holds the reset ports to half a period, the flow's constraints,
+       which time ``scan_en`` at half a period, and bench run ``reset_min``

@@ -7,23 +7,20 @@ banks at the east end. The chip places it as a strip between the compare block (
 controller (south). This note gives what the chip team needs to place, power, clock, time and test the block, and
 lists what the block's own runs did not check.
 
-The clock insertion delays come from the signed-off layout of commit ``7319821`` (run record Third whole
-sign-off). The other figures come from the layout of commit ``0698fbb``, signed off before it, and from the runs
-named with each table; the hand-off's reports hold the figures of ``7319821``. Its layout differs from that of
-``0698fbb`` in the partition's clock tree, bounded to 0.2 ns of skew, and in the views, which carry each corner's
-own RC (run record Third closure pass), so power (17.36 mW a partition, 77.15 mW at the top), IR drop (top VDD
-0.812%, VSS 0.275%) and slack moved a little; the outline, pins and power grid are the same. The runs are
-described at the end (Sources of the figures). Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C).
+The figures come from the layout of commit ``7319821`` and its whole sign-off at both levels (run record Third
+whole sign-off), which passed, and from the runs named with each table. Two results of extra checks on the top
+were made on the GDS of the earlier layout of ``0698fbb`` and were not repeated. They are marked where they
+appear (What integration must still do). The runs are described at the end (Sources of the figures). Corners are
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 After ``make signoff``, ``make handoff`` collects for each level the GDS, the abstract view, Liberty and SPEF for
 each corner, the netlist, the constraints of every mode, the scan chain order and the reports of the whole
-sign-off runs.
+sign-off runs, among them each rail's node voltages and grid-segment currents from the IR run.
 
 Outline
 -------
 
-.. list-table:: Outline, layout of 0698fbb
+.. list-table:: Outline, routed DEF of the layout of 7319821
    :header-rows: 1
 
    * - Level
@@ -36,8 +33,10 @@ Outline
      - 1,459.2 x 769.86
      - ``u_channel0`` to ``u_channel3`` at x = 4.8, 1,503.84, 3,002.88 and 4,501.92, y = 114.66, all R0
 
-The derivation of both outlines is in the plan (Floorplan, under Sizing). The two 512x64 banks sit at x = 6,148.8 in
-the top region, ``u_bank0`` at y = 696.78 (R0) and ``u_bank1`` at y = 118.44 (MX).
+The derivation of both outlines is in the plan (Floorplan, under Sizing). The two 512x64 banks sit at x = 6,149.22
+in the top region, ``u_bank0`` at y = 696.78 (R0) and ``u_bank1`` at y = 118.44 (MX). The floorplan asks for
+x = 6,148.8. Macro placement shifted both banks 0.42 um east, as it does to align a macro's pins with the
+routing tracks.
 
 The block's abstract view obstructs every metal layer from Metal1 to TopMetal2 over the whole outline, so the
 chip routes nothing across it. Its pins lie on the die edge only.
@@ -47,9 +46,9 @@ Pins
 
 Every signal pin is 0.28 x 1.2 um, on Metal4 on the north and south edges and on Metal3 on the west edge. The
 east edge has no pins. Positions are pin centres along the edge, in um from the block's origin, as placed by the
-floorplan step and found unchanged in the routed DEF of 0698fbb.
+floorplan step and found unchanged at all 442 signal pins in the routed DEF of 7319821.
 
-.. list-table:: Top-level pins, layout of 0698fbb
+.. list-table:: Top-level pins, routed DEF of the layout of 7319821
    :header-rows: 1
 
    * - Port group
@@ -117,7 +116,8 @@ east of it.
 Layers and blockages
 --------------------
 
-.. list-table:: Layer use, layout of 0698fbb (signal wire length from the top's sign-off, signoff-second)
+.. list-table:: Layer use, layout of 7319821 (signal wire length from each level's report in the Third whole
+   sign-off)
    :header-rows: 1
 
    * - Layer
@@ -129,15 +129,15 @@ Layers and blockages
      - none
      - followpins at both levels
    * - Metal2 to Metal4
-     - 213,088 / 710,283 / 219,879 um
-     - 265,557 / 431,026 / 282,244 um
+     - 207,823 / 697,757 / 227,434 um
+     - 264,777 / 428,417 / 284,546 um
      - SRAM supply pins on Metal4
    * - Metal5
-     - 631,603 um
-     - 286,745 um
+     - 651,938 um
+     - 296,241 um
      - straps over the SRAMs at both levels, core straps in the partition
    * - TopMetal1
-     - 26,479 um
+     - 27,067 um
      - none
      - straps 4 um wide at a 60 um pitch at both levels, which are the partition's supply pins
    * - TopMetal2
@@ -162,7 +162,7 @@ Power
 The block has one supply, VDD and VSS at 1.2 V, and the SRAMs' array supply is joined to VDD. Its supply pins are
 its TopMetal2 straps, which run east to west over the whole core and form the chip grid over the block:
 
-.. list-table:: TopMetal2 supply pins, layout of 0698fbb
+.. list-table:: TopMetal2 supply pins, routed DEF of the layout of 7319821
    :header-rows: 1
 
    * - Net
@@ -186,70 +186,59 @@ its TopMetal2 straps, which run east to west over the whole core and form the ch
      - 902.0
      - 4.8 to 6,024.8
 
-The chip feeds each rail at five points on the strap nearest the middle of the strip, spread evenly along it.
-Sign-off's IR run took ideal supplies at 8 x 8 um squares centred on the points below and the power of the
-bench's dense workload. The current at each point is the sum of the currents in the grid segments that leave
-its square, read from the run's current files. They add up to 61.57 mA a rail, which is the 73.88 mW of the run at
-1.2 V.
+The chip feeds each rail at five points on the strap nearest the middle of the strip. The grid step of the flow
+writes them at the middles of five equal parts of the 7,076.64 um core, and the top's sign-off configuration takes
+the same points. Sign-off's IR run took ideal supplies at 8 x 8 um squares centred on these points and the power
+of the bench's dense workload. The current at each point is the sum of the currents in the grid segments that
+leave its square, read from the run's current files by ``make handoff``. They add up to 64.3 mA a rail, which is
+the 77.15 mW of the run at 1.2 V.
 
-.. list-table:: Feed points and current at the dense workload (top's sign-off, signoff-second)
+.. list-table:: Feed points and current at the dense workload (top's IR run in the Third whole sign-off)
    :header-rows: 1
 
    * - Point
-     - x in the IR run (um)
-     - x written by the grid step (um)
+     - x (um)
      - VDD current (mA), y = 443.56
      - VSS current (mA), y = 427.56
    * - 1
-     - 715.632
      - 712.464
-     - 13.80
-     - 13.99
+     - 14.35
+     - 14.60
    * - 2
-     - 2,137.296
      - 2,127.792
-     - 13.91
-     - 13.93
+     - 14.83
+     - 14.80
    * - 3
-     - 3,558.960
      - 3,543.120
-     - 13.57
-     - 13.83
+     - 13.82
+     - 14.05
    * - 4
-     - 4,980.624
      - 4,958.448
-     - 12.27
-     - 12.05
+     - 12.80
+     - 12.52
    * - 5
-     - 6,402.288
      - 6,373.776
-     - 8.03
-     - 7.76
+     - 8.49
+     - 8.33
 
-The two sets of x differ. The grid step of the flow writes the points for the frozen outline, evenly spread
-along the 7,076.64 um core. The IR run of signoff-second read the points of the earlier 7,117.9 um outline
-from the top's sign-off configuration, 3.2 to 28.5 um further east on the same straps, and the IR figures below
-are for those. The configuration has since taken the grid step's points, but no IR run with them is recorded,
-nor one that feeds the block at the ends of the straps.
-
-.. list-table:: Power and static IR drop at the dense workload (signoff-second)
+.. list-table:: Power and static IR drop at the dense workload (Third whole sign-off)
    :header-rows: 1
 
    * - Figure
      - ``swingle_fre``
      - ``fre_channel``
    * - power
-     - 73.88 mW, each partition counted with its own run's figure
-     - 16.60 mW
+     - 77.15 mW, each partition counted with the 17.36 mW of its own run
+     - 17.36 mW
    * - worst IR drop, VDD
-     - 8.93 mV, 0.744% (limit 1.0%)
-     - 0.259 mV, 0.022% (limit 0.6%), fed at all its TopMetal1 pins
+     - 9.75 mV, 0.812% (limit 1.0%)
+     - 0.331 mV, 0.028% (limit 0.6%), fed at its 24 TopMetal1 pins
    * - worst IR drop, VSS
-     - 3.21 mV, 0.268%
-     - 0.271 mV, 0.023%
+     - 3.30 mV, 0.275%
+     - 0.318 mV, 0.027%, fed at its 24 TopMetal1 pins
    * - largest current in one grid segment
-     - 7.99 mA (VDD), 7.56 mA (VSS)
-     - 0.030 mA (VDD), 0.027 mA (VSS)
+     - 7.60 mA (VDD), 8.54 mA (VSS)
+     - 0.033 mA (VDD), 0.036 mA (VSS)
 
 The plan states the IR limits at 1.25 times the workload's power. The runs used the workload's power itself, and
 no run at 1.25 times it was made.
@@ -292,8 +281,8 @@ registers' clock pins. The port budgets below count from the mean over the top's
 sign-off reports. Flat timing gives the spread over all registers, the partitions' included. Both are the same
 in every mode.
 
-.. list-table:: Insertion delay from the clock port in ns (flat timing in the whole sign-off of the layout of
-   7319821, run record Third whole sign-off; ``tck`` from the top's sign-off of 0698fbb)
+.. list-table:: Insertion delay from the clock port in ns (flat timing on the Third whole sign-off of the layout
+   of 7319821; ``tck`` from the top's report of the same run)
    :header-rows: 1
 
    * - Clock
@@ -340,15 +329,15 @@ in every mode.
      - 0.106
    * - ``tck``
      - slow, typical, fast
-     - 3.396, 2.174, 1.501
+     - 2.873, 1.889, 1.347
      - not reported
      - not reported
      - not reported
 
 The mean of all registers is weighted by count (15,252 on ``clk``, 847 on ``ring_clk``). The budget of 0.3 ns
 applies to the spread of the ``clk`` group means only. The SRAM clock pins are taken ahead of the register trees
-and are not in these figures. The ``tck`` figures are those of the layout of 0698fbb and were not read again on
-the signed-off layout; the hand-off's timing reports of the top hold them.
+and are not in these figures. Only the top has ``tck`` registers. Their mean is the top's sign-off figure, and
+flat timing does not report ``tck``, so its earliest and latest register are not known.
 
 .. list-table:: Clock relations by mode
    :header-rows: 1
@@ -419,7 +408,7 @@ A budget is the share of the clock period left outside the block. It counts from
 top's own registers (the budget reference above): an input may arrive that long after the reference edge, and
 an output is valid that long before the next one. Every minimum delay is 0 ns, so the chip's paths into and out
 of the block must cover its own hold against the reference edge. The figures are those of the top's constraints
-and were met by the top's sign-off in every mode and corner (signoff-second).
+and were met by the top's sign-off in every mode and corner (Third whole sign-off).
 
 .. list-table:: Port budgets of ``swingle_fre``
    :header-rows: 1
@@ -527,7 +516,7 @@ Scan
    through a lockup latch into a share of the top's flops and ends at ``scan_out[3n + k]``. Capture runs with
    ``scan_en`` low at the func periods, with the resets held static.
 
-.. list-table:: Scan chains, layout of 0698fbb (chain lists of both levels)
+.. list-table:: Scan chains, layout of 7319821 (chain lists of both levels)
    :header-rows: 1
 
    * - Chain
@@ -563,8 +552,9 @@ Scan
 
 A full load takes 1,346 shift cycles (limit 1,400). The 25 ``sg13g2_dllrq_1`` lockup latches sit at every
 chain's entry into the top and at every step between ``clk`` and ``ring_clk`` flops. They add no shift cycle.
-The flop order of every chain is in the hand-off. The gate-level simulation of the routed netlists in
-``make signoff`` shifted all 12 chains at 25 MHz and found every flop in its listed place.
+The flop order of every chain is in the hand-off. The gate-level simulation of the routed netlists of 7319821
+(``make gate-routed``) shifted the partition's 3 chains and all 12 chains of the block at 25 MHz and found every
+flop in its listed place.
 
 Memory BIST
    BIST runs outside test mode. Load BIST_CTRL, then shift a 1 through Shift-DR. The start acts at the rising
@@ -581,13 +571,13 @@ Memory BIST
      - From
    * - start from an idle design until BIST_CTRL reads 0
      - 10,357
-     - bench in signoff-second
+     - bench in the Third whole sign-off
    * - the same on the routed netlists, polled
      - 10,374
-     - gate-level run in ``make signoff``
+     - gate-level run of the routed netlists of 7319821
    * - refusal when the datapath does not drain
      - 65,536 by design, 65,700 from the start to the polled answer
-     - interface note, bench in signoff-second
+     - interface note, bench in the Third whole sign-off
 
 BIST_STATUS holds bit 0 done, bit 1 refused, bit 2 aborted and bit 3 fail, then for each macro m a fail bit at
 4 + 10m and its first failing address at 5 + 10m to 13 + 10m. Macro m = 3n + k is channel n's list A (k = 0),
@@ -597,64 +587,73 @@ definitions are in the interface note (TAP).
 What integration must still do
 ------------------------------
 
-The block's sign-off of 0698fbb, and again of 7319821, passed at both levels. The items below were not checked there or remain open,
-and the first three are left to the chip:
+The whole sign-off of the layout of 7319821 passed at both levels. The items below were not checked there or
+remain open, and the first three are left to the chip:
 
 - Fill and density. The block's GDS holds no metal or active fill, and the density rules were not run at either
   level. Chip integration fills the die and must check density over the block's area, for which the block gives no
   density figure.
 
-.. The item below states which DRC rule decks the top's sign-off runs. Update it when that setting changes.
-
-- DRC rule decks (as of signoff-second). The top's DRC ran the kit's main rule decks only, without the kit's
-  extra rules, because the top's sign-off configuration sets ``extra_rules = false``. The partition's DRC ran
-  them all. The extra rules have therefore been applied inside each partition's outline, but not to the top's
-  own cells and wires nor across the partitions' edges. One separate run with the extra rules on the top's GDS
-  of 0698fbb ended four of their six parts with no marker and was stopped after 4 h 11 min with the other two
-  unfinished (run record Third closure pass), so those two parts are unchecked on the top.
-
 - Antenna. Sign-off's antenna check passed at both levels. A stricter form of the kit's deck, in which a driver
-  joined only through a higher metal does not count as a diode, ran once by hand on the top's GDS and found no
-  marker. It is not part of ``make signoff``. The chip's wires into the block's pins are for the chip's own
+  joined only through a higher metal does not count as a diode, ran once by hand on the top's GDS of the earlier
+  layout of 0698fbb and found no marker (run record Whole sign-off of both levels). It was not repeated on
+  7319821 and is not part of ``make signoff``. The chip's wires into the block's pins are for the chip's own
   check, with the gate and diode areas that the abstract view gives for each pin.
 
-- Feed points. The IR figure of signoff-second is for the earlier outline's feed points (Power, above), and
-  the chip grid's real connection to the TopMetal2 straps was not analysed.
+- Feed points. The IR figures hold for ideal supplies at the five points a rail given under Power. No run fed
+  the block at the ends of the straps, and the chip grid's real connection to the TopMetal2 straps was not
+  analysed.
 
-- Partition views. The partition's timing views and SPEF of the layout of 0698fbb were extracted with the
-  nominal wire RC at every corner, while sign-off scales capacitance by 1.12 at the slow corner and 0.88 at the
-  fast one. Their register latencies sit below sign-off's at every corner, the typical one included, where both
-  use the nominal RC, so the scale is not the only difference. The top's sign-off timed the partitions through
-  these views. Flat timing reads sign-off's own parasitics of both levels and passed every mode and corner. The
-  current commit extracts each corner with its own scale and the kit's via resistance, and on the 0698fbb
-  layout its views still differ from flat timing by up to 0.104 ns (run record Third closure pass, Timing
-  views).
+.. The item below states which DRC rule decks the top's sign-off runs. Update it when that setting changes.
 
-.. list-table:: Partition register latency in ns: views against the partition's sign-off (signoff-second)
+- DRC rule decks (as of the Third whole sign-off). The top's DRC ran the kit's main rule decks only, without the
+  kit's extra rules, because the top's sign-off configuration sets ``extra_rules = false``. The partition's DRC
+  ran them all. The top's DRC takes each partition as a black box that passed its own run, so the extra rules
+  have been applied inside each partition's outline, but not to the top's own cells and wires nor across the
+  partitions' edges. One separate run with the extra rules on the top's GDS of the earlier layout of 0698fbb
+  ended four of their six parts with no marker and was stopped after 4 h 11 min with the other two unfinished
+  (run record Third closure pass), so those two parts are unchecked on the top. No run with the extra rules on
+  the top's GDS of 7319821 is recorded.
+
+- Pending rows. One row stays open in sign-off's pending list, ``drc_extra_rules_swingle_fre``, for the DRC item
+  above.
+
+- Recorded figures. Both runs of the Third whole sign-off were made with ``--record``. One ``make signoff`` of
+  ``8cbbf39`` on a clean clone then rebuilt the same routed DEFs, netlists and views, and both levels passed
+  with the recorded figures compared (run record Release sign-off).
+
+- Partition views. The partition's timing views and SPEF are extracted for each corner with that corner's
+  capacitance scale and the kit's via resistance, and the top's sign-off timed the partitions through them.
+  Their register latencies agree with the partition's sign-off within 0.024 ns (table below). On paths into a
+  partition they still differ from flat timing at the slow corner, where their input setup is pessimistic by up
+  to 0.146 ns and their input hold optimistic by up to 0.137 ns. At the fast corner, where hold is decided, their
+  input hold is 0.027 ns optimistic. Paths out of a partition agree within 0.007 ns (``make boundary-timing``).
+  Flat timing reads sign-off's own parasitics of both levels and passed every mode and corner, so it is the
+  check of the paths through the partitions' pins.
+
+.. list-table:: Partition register latency in ns: views of 7319821 against the partition's report in the Third
+   whole sign-off
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Views (nominal RC)
+     - Views
      - Sign-off
    * - ``clk``
      - slow, typical, fast
-     - 1.296, 0.827, 0.560
-     - 1.400, 0.878, 0.590
+     - 2.053, 1.286, 0.867
+     - 2.077, 1.299, 0.875
    * - ``ring_clk``
      - slow, typical, fast
-     - 1.199, 0.770, 0.530
-     - 1.255, 0.808, 0.560
-
-- Pending rows. One row stays open in sign-off's pending list, ``drc_extra_rules_swingle_fre``. The top runs
-  the kit's main decks only, and the run with the extra rules left two of six parts unfinished (the DRC item
-  above). The partition runs them all.
+     - 2.048, 1.291, 0.878
+     - 2.052, 1.292, 0.879
 
 - ``scan_en`` changes are not timed by sign-off (Port timing, above).
 
 - Not reported by the block's runs: pin capacitance and output slew at the ports (the Liberty views carry them,
-  and they were not read for this note), IR drop at 1.25 times the workload's power, and ``tck`` latency over
-  the partitions (they have no ``tck``).
+  and they were not read for this note), IR drop at 1.25 times the workload's power, the earliest and latest
+  ``tck`` register (flat timing does not report ``tck``), and ``tck`` latency over the partitions (they have no
+  ``tck``).
 
 Sources of the figures
 ----------------------
@@ -665,20 +664,31 @@ Sources of the figures
    * - Name used above
      - Run
      - Read from
-   * - layout of 0698fbb
-     - ``make gds-fre_channel views gds-swingle_fre`` on ``0698fbb``
+   * - layout of 7319821
+     - ``make gds views`` within ``make signoff`` on ``1a17873``, whose layout inputs ``7319821`` keeps (run
+       record Third whole sign-off)
      - floorplan step output, routed DEF, abstract views, partition views and their latencies, chain lists of
        both levels, the grid step's feed points
-   * - signoff-second
-     - whole sign-off of both levels on the layout of 0698fbb (run record Whole sign-off of both levels), as
-       repeated by ``make signoff`` on ``51d9383``, whose record check matched every recorded figure
-     - each level's report, timing results, constraints as read, power and IR results, bench figures
-   * - flat timing on signoff-second
-     - ``make flat-timing`` on both levels' netlists and the sign-off parasitics of those runs
+   * - Third whole sign-off
+     - ``signoff run`` with ``--record`` on the partition and then on the top, on ``7319821`` with that layout,
+       both ending SIGNOFF PASS (run record Third whole sign-off)
+     - each level's report, timing results, constraints as read, power and IR results with the IR run's current
+       files, bench figures
+   * - flat timing
+     - ``make flat-timing`` on ``7319821``, on both levels' netlists and the sign-off parasitics of those runs
      - per mode and corner: register latency by group (earliest, mean, latest, count), slack and spread
+   * - ``make boundary-timing``
+     - the top timed with the partition's views against flat timing, on the same runs
+     - worst slack through each partition's input and output pins, per mode and corner
    * - gate-level run
-     - ``make gate-routed`` within that ``make signoff``
+     - ``make gate-routed`` on the routed netlists of 7319821, among the project's own steps of ``make signoff``
+       run after the two sign-off runs
      - scan shift of every chain, BIST duration
+   * - layout of 0698fbb
+     - the earlier signed-off layout (run record Whole sign-off of both levels)
+     - the top's GDS for the strict antenna run and for the DRC run with the extra rules (run record Third
+       closure pass)
 
-The current per feed point was summed from the top's IR current files by a one-off script. It is not a figure of
-sign-off's report, and it must be summed again after each IR run.
+The current per feed point is summed from the current files of the top's IR run by ``make handoff``
+(flow/handoff.py), which writes it for each rail into the hand-off's IR summary of each level. It is not a
+figure of sign-off's report. The table gives the sums over the IR run of the Third whole sign-off.
