@@ -212,7 +212,7 @@ Clock structure
    built: the trunk is the tree builder's. Flat timing across the levels checks the result, and the mean
    ``clk`` latencies of the four partitions' registers and the top's own must lie within 0.3 ns of each other
    at every corner, the same 300 ps that sign-off allows a port register around the mean. Measured by flat
-   timing on the trial layout of the current settings (runs/closure-third.rst), slow corner:
+   timing in the ``make signoff`` run of ``8cbbf39`` (runs/signoff-release.rst), slow corner:
 
    ================================ ============ ============
    figure                           ``clk``      ``ring_clk``

@@ -31,6 +31,8 @@ closure-third, top           1a17873 (trial)   GDS, timing, flat      0       0 
 closure-third, top DRC extra 0698fbb           4 of 6 extra parts     n/a     n/a    n/a     n/a      0     stopped at 4 h 11 min
 signoff-third, partition     7319821           whole sign-off, PASS   0       0      +0.060  n/r      0     1459.2 x 769.9 um die
 signoff-third, top           7319821           whole sign-off, PASS   0       0      +0.083  n/r      0     7086.2 x 913.5 um die
+signoff-release 1, partition 8cbbf39           make signoff, PASS     0       0      +0.060  n/r      0     1459.2 x 769.9 um die
+signoff-release 1, top       8cbbf39           make signoff, PASS     0       0      +0.083  n/r      0     7086.2 x 913.5 um die
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack

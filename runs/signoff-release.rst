@@ -1,0 +1,49 @@
+Release sign-off: one make signoff of a single commit, with the recorded figures compared
+==========================================================================================
+
+Each run below is ``make signoff`` and then ``make handoff`` on a clean clone with an empty build folder and
+``THREADS=4``, so that the layout is rebuilt from the committed files and both ``signoff`` runs compare their
+figures with runs/signoff.csv (``record`` applied).
+
+Run 1: ``8cbbf39``
+------------------
+
+``make signoff`` ran from 17:39 to 19:18 and ended with exit 0. The layout of both levels, with views and
+pictures, was built by 17:44, the partition's whole sign-off ended at 18:43 (DRC with the kit's extra rules
+3,531 s, LVS 566 s, mutants 483 s), the top's at 19:13 (DRC on the main decks 1,820 s, mutants 1,211 s), and
+the project's own steps took five minutes. ``make handoff`` then wrote 106 files with a manifest naming
+``8cbbf39``. The step list::
+
+   pass signoff-fre_channel, signoff-swingle_fre
+   pass check-floorplan, check-hold-buffers, flat-timing, gate-routed, triage, boundary-timing
+   pass check-floorplan-fails, check-hold-buffers-fails, flat-timing-fails, gate-fails, triage-fails
+
+The two verdicts, with ``goals`` and ``record`` among the checks::
+
+   SIGNOFF PASS fre_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS swingle_fre: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  record       26 of 26 items passed (each level)
+
+The routed DEFs, netlists and partition views are byte for byte those of the layout of ``7319821``
+(runs/signoff-third.rst), and every figure of both sign-off reports is the same except the bench's simulation
+time, so the figures of that record stand for this run:
+
+============================== ================================ ================================
+figure                         ``fre_channel``                  ``swingle_fre``
+============================== ================================ ================================
+setup slack, slow              +0.572 ns                        +0.307 ns
+hold slack, worst corner       +0.060 ns                        +0.083 ns
+power at the workload          17.36 mW                         77.15 mW
+IR drop VDD / VSS              0.028% / 0.027%                  0.812% / 0.275%
+placed cells                   19,425                           17,267
+die area (goal)                1,123,380 um2                    6,473,280 um2
+============================== ================================ ================================
+
+Flat timing passed 72 of 72 mode and corner checks, with the ``clk`` means along the strip within 0.212 ns
+(slow) and 0.034 ns (fast). The largest difference between the views and flat timing was 0.146 ns. The
+partition's 3 chains and the top's 12 shifted on the routed netlists.
+
+Open
+----
+
+- The top's DRC ran on the kit's main decks only (``signoff/pending``).

@@ -24,14 +24,13 @@ failing test. The outline was fixed at the freeze from the placed scan netlist a
 1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
 both dies to it as a goal.
 
-Both levels are **signed off** on the layout of commit `7319821` (built by `make signoff` from an empty build
-folder on `1a17873`, whose layout inputs `7319821` keeps): the whole `signoff` run ended SIGNOFF PASS on the
-partition (29 checks, DRC with the kit's extra rules and LVS among them) and then on the top (30 checks, its
-DRC on the kit's main decks only), with the die-area goals applied, and every own step of `make signoff` and
-`make handoff` passed (runs/signoff-third.rst). Both runs wrote their figures to `runs/signoff.csv` with
-`--record`, so their `record` check compared nothing. A second whole run of the partition then passed with
-`record` applied (30 checks); the top's is still to be made. The
-figures below come from those runs unless the last column names another.
+Both levels are **signed off** by one `make signoff` of commit `8cbbf39` on a clean clone with an empty build
+folder (runs/signoff-release.rst): it rebuilt both levels from the committed files, the whole `signoff` run
+ended SIGNOFF PASS on the partition (30 checks, DRC with the kit's extra rules and LVS among them) and then on
+the top (31 checks, its DRC on the kit's main decks only), with the die-area goals and the recorded figures of
+runs/signoff.csv compared at both levels, and every own step of `make signoff` and then `make handoff` passed.
+That run rebuilt the routed DEFs, netlists and views of `7319821` unchanged, and its reports carry the
+figures of the whole sign-off of `7319821` (runs/signoff-third.rst), which the table below gives.
 
 Closed:
 - RTL of both levels, complete and at full size; the twelve-run self-checking testbench passes, with coverage
@@ -51,9 +50,6 @@ Closed:
   unknown control output after reset, BIST passing on all 14 macros and reporting an injected fault.
 
 Open:
-- The sign-off runs were made with `--record` after a first `make signoff` failed only the `record` check
-  (the bounded tree raised the partition's power from 16.60 to 17.36 mW); the top's run with `record` applied
-  and one `make signoff` of a single commit are still to be made.
 - The top's DRC runs the kit's main decks only. A run with the extra rules on the top's GDS ended four of six
   parts with no marker and was stopped after 4 h 11 min with two parts unfinished; `signoff/pending` lists it.
   Density is not checked at either level and is left to chip integration, which fills the die.
@@ -133,7 +129,7 @@ floorplan check), `make gate` (gate-level simulations on the placed netlists), `
 `make synth-units` (cells per first-level unit). `make handoff`, after `make signoff`, writes what chip
 integration receives into `build/handoff`: for each level the GDS, abstract LEF, Liberty and SPEF per corner,
 netlist, constraints of every mode, scan chain order, and the reports of the whole sign-off runs (timing per
-mode and corner, power, IR drop per rail with the feed points) and of the routed gate-level simulations, with
+mode and corner, power, IR drop per rail with the feed points and the current through each) and of the routed gate-level simulations, with
 a manifest naming each file's run and commit. It fails and writes nothing if a report is missing or was made
 from another layout. Results go to `build/`.
 
