@@ -129,10 +129,10 @@ Minor findings
      - Covered by
    * - The 512x64 SRAM's clock-to-output is 6.5 ns, not 5.3 ns.
      - The plan gives it per macro, and its read data go straight into a capture register.
-     - the top's sign-off timing at the slow corner, every mode (runs/signoff-third.rst)
+     - the top's sign-off timing at the slow corner, every mode (runs/signoff-release.rst)
    * - The SRAM hold figures reach 1.38 ns at the slow corner only at the slowest slews.
      - The plan gives the range and derives the macro clock lead from the real slews.
-     - sign-off hold at the slow and fast corners of both levels, and flat timing (runs/signoff-third.rst)
+     - sign-off hold at the slow and fast corners of both levels, and flat timing (runs/signoff-release.rst)
    * - A fragment carried at bit 63 could cross into the next row.
      - It ends at word 15 and at every row end.
      - bench run ``columns_lists`` (fails at columns 63 and 1023, and rows with columns 1023 and 0 back to back)

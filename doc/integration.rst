@@ -7,8 +7,10 @@ banks at the east end. The chip places it as a strip between the compare block (
 controller (south). This note gives what the chip team needs to place, power, clock, time and test the block, and
 lists what the block's own runs did not check.
 
-The figures come from the layout of commit ``7319821`` and its whole sign-off at both levels (run record Third
-whole sign-off), which passed, and from the runs named with each table. Two results of extra checks on the top
+The figures are those of release 1.0, commit ``c736246``, and of its ``make signoff`` run on a clean clone (run
+record Release sign-off, run 2), called the release run below. That run rebuilt the layout first signed off on
+commit ``7319821`` (run record Third whole sign-off), with the same routed DEFs, netlists and views, and its
+reports carry the same figures, so the note calls it the release layout. Two results of extra checks on the top
 were made on the GDS of the earlier layout of ``0698fbb`` and were not repeated. They are marked where they
 appear (What integration must still do). The runs are described at the end (Sources of the figures). Corners are
 slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
@@ -20,7 +22,7 @@ sign-off runs, among them each rail's node voltages and grid-segment currents fr
 Outline
 -------
 
-.. list-table:: Outline, routed DEF of the layout of 7319821
+.. list-table:: Outline, routed DEF of the release layout
    :header-rows: 1
 
    * - Level
@@ -46,9 +48,9 @@ Pins
 
 Every signal pin is 0.28 x 1.2 um, on Metal4 on the north and south edges and on Metal3 on the west edge. The
 east edge has no pins. Positions are pin centres along the edge, in um from the block's origin, as placed by the
-floorplan step and found unchanged at all 442 signal pins in the routed DEF of 7319821.
+floorplan step and found unchanged at all 442 signal pins in the routed DEF of the release layout.
 
-.. list-table:: Top-level pins, routed DEF of the layout of 7319821
+.. list-table:: Top-level pins, routed DEF of the release layout
    :header-rows: 1
 
    * - Port group
@@ -116,7 +118,7 @@ east of it.
 Layers and blockages
 --------------------
 
-.. list-table:: Layer use, layout of 7319821 (signal wire length from each level's report in the Third whole
+.. list-table:: Layer use, release layout (signal wire length from each level's report in the release run
    sign-off)
    :header-rows: 1
 
@@ -162,7 +164,7 @@ Power
 The block has one supply, VDD and VSS at 1.2 V, and the SRAMs' array supply is joined to VDD. Its supply pins are
 its TopMetal2 straps, which run east to west over the whole core and form the chip grid over the block:
 
-.. list-table:: TopMetal2 supply pins, routed DEF of the layout of 7319821
+.. list-table:: TopMetal2 supply pins, routed DEF of the release layout
    :header-rows: 1
 
    * - Net
@@ -193,7 +195,7 @@ of the bench's dense workload. The current at each point is the sum of the curre
 leave its square, read from the run's current files by ``make handoff``. They add up to 64.3 mA a rail, which is
 the 77.15 mW of the run at 1.2 V.
 
-.. list-table:: Feed points and current at the dense workload (top's IR run in the Third whole sign-off)
+.. list-table:: Feed points and current at the dense workload (top's IR run in the release run)
    :header-rows: 1
 
    * - Point
@@ -221,7 +223,7 @@ the 77.15 mW of the run at 1.2 V.
      - 8.49
      - 8.33
 
-.. list-table:: Power and static IR drop at the dense workload (Third whole sign-off)
+.. list-table:: Power and static IR drop at the dense workload (release run)
    :header-rows: 1
 
    * - Figure
@@ -281,8 +283,8 @@ registers' clock pins. The port budgets below count from the mean over the top's
 sign-off reports. Flat timing gives the spread over all registers, the partitions' included. Both are the same
 in every mode.
 
-.. list-table:: Insertion delay from the clock port in ns (flat timing on the Third whole sign-off of the layout
-   of 7319821; ``tck`` from the top's report of the same run)
+.. list-table:: Insertion delay from the clock port in ns (flat timing in the release run, ``tck`` from the top's
+   report of the same run)
    :header-rows: 1
 
    * - Clock
@@ -408,7 +410,7 @@ A budget is the share of the clock period left outside the block. It counts from
 top's own registers (the budget reference above): an input may arrive that long after the reference edge, and
 an output is valid that long before the next one. Every minimum delay is 0 ns, so the chip's paths into and out
 of the block must cover its own hold against the reference edge. The figures are those of the top's constraints
-and were met by the top's sign-off in every mode and corner (Third whole sign-off).
+and were met by the top's sign-off in every mode and corner (release run).
 
 .. list-table:: Port budgets of ``swingle_fre``
    :header-rows: 1
@@ -516,7 +518,7 @@ Scan
    through a lockup latch into a share of the top's flops and ends at ``scan_out[3n + k]``. Capture runs with
    ``scan_en`` low at the func periods, with the resets held static.
 
-.. list-table:: Scan chains, layout of 7319821 (chain lists of both levels)
+.. list-table:: Scan chains, release layout (chain lists of both levels)
    :header-rows: 1
 
    * - Chain
@@ -552,9 +554,9 @@ Scan
 
 A full load takes 1,346 shift cycles (limit 1,400). The 25 ``sg13g2_dllrq_1`` lockup latches sit at every
 chain's entry into the top and at every step between ``clk`` and ``ring_clk`` flops. They add no shift cycle.
-The flop order of every chain is in the hand-off. The gate-level simulation of the routed netlists of 7319821
-(``make gate-routed``) shifted the partition's 3 chains and all 12 chains of the block at 25 MHz and found every
-flop in its listed place.
+The flop order of every chain is in the hand-off. The gate-level simulation of the routed netlists of the
+release layout (``make gate-routed``) shifted the partition's 3 chains and all 12 chains of the block at
+25 MHz and found every flop in its listed place.
 
 Memory BIST
    BIST runs outside test mode. Load BIST_CTRL, then shift a 1 through Shift-DR. The start acts at the rising
@@ -571,13 +573,13 @@ Memory BIST
      - From
    * - start from an idle design until BIST_CTRL reads 0
      - 10,357
-     - bench in the Third whole sign-off
+     - bench in the release run
    * - the same on the routed netlists, polled
      - 10,374
-     - gate-level run of the routed netlists of 7319821
+     - gate-level run of the routed netlists of the release layout
    * - refusal when the datapath does not drain
      - 65,536 by design, 65,700 from the start to the polled answer
-     - interface note, bench in the Third whole sign-off
+     - interface note, bench in the release run
 
 BIST_STATUS holds bit 0 done, bit 1 refused, bit 2 aborted and bit 3 fail, then for each macro m a fail bit at
 4 + 10m and its first failing address at 5 + 10m to 13 + 10m. Macro m = 3n + k is channel n's list A (k = 0),
@@ -587,7 +589,7 @@ definitions are in the interface note (TAP).
 What integration must still do
 ------------------------------
 
-The whole sign-off of the layout of 7319821 passed at both levels. The items below were not checked there or
+The release run passed at both levels. The items below were not checked there or
 remain open, and the first three are left to the chip:
 
 - Fill and density. The block's GDS holds no metal or active fill, and the density rules were not run at either
@@ -597,8 +599,8 @@ remain open, and the first three are left to the chip:
 - Antenna. Sign-off's antenna check passed at both levels. A stricter form of the kit's deck, in which a driver
   joined only through a higher metal does not count as a diode, ran once by hand on the top's GDS of the earlier
   layout of 0698fbb and found no marker (run record Whole sign-off of both levels). It was not repeated on
-  7319821 and is not part of ``make signoff``. The chip's wires into the block's pins are for the chip's own
-  check, with the gate and diode areas that the abstract view gives for each pin.
+  the release layout and is not part of ``make signoff``. The chip's wires into the block's pins are for the
+  chip's own check, with the gate and diode areas that the abstract view gives for each pin.
 
 - Feed points. The IR figures hold for ideal supplies at the five points a rail given under Power. No run fed
   the block at the ends of the straps, and the chip grid's real connection to the TopMetal2 straps was not
@@ -606,21 +608,17 @@ remain open, and the first three are left to the chip:
 
 .. The item below states which DRC rule decks the top's sign-off runs. Update it when that setting changes.
 
-- DRC rule decks (as of the Third whole sign-off). The top's DRC ran the kit's main rule decks only, without the
+- DRC rule decks (as of the release run). The top's DRC ran the kit's main rule decks only, without the
   kit's extra rules, because the top's sign-off configuration sets ``extra_rules = false``. The partition's DRC
   ran them all. The top's DRC takes each partition as a black box that passed its own run, so the extra rules
   have been applied inside each partition's outline, but not to the top's own cells and wires nor across the
   partitions' edges. One separate run with the extra rules on the top's GDS of the earlier layout of 0698fbb
   ended four of their six parts with no marker and was stopped after 4 h 11 min with the other two unfinished
   (run record Third closure pass), so those two parts are unchecked on the top. No run with the extra rules on
-  the top's GDS of 7319821 is recorded.
+  the top's release GDS is recorded.
 
 - Pending rows. One row stays open in sign-off's pending list, ``drc_extra_rules_swingle_fre``, for the DRC item
   above.
-
-- Recorded figures. Both runs of the Third whole sign-off were made with ``--record``. One ``make signoff`` of
-  ``8cbbf39`` on a clean clone then rebuilt the same routed DEFs, netlists and views, and both levels passed
-  with the recorded figures compared (run record Release sign-off).
 
 - Partition views. The partition's timing views and SPEF are extracted for each corner with that corner's
   capacitance scale and the kit's via resistance, and the top's sign-off timed the partitions through them.
@@ -631,8 +629,8 @@ remain open, and the first three are left to the chip:
   Flat timing reads sign-off's own parasitics of both levels and passed every mode and corner, so it is the
   check of the paths through the partitions' pins.
 
-.. list-table:: Partition register latency in ns: views of 7319821 against the partition's report in the Third
-   whole sign-off
+.. list-table:: Partition register latency in ns: release views against the partition's report in the release
+   run
    :header-rows: 1
 
    * - Clock
@@ -658,31 +656,34 @@ remain open, and the first three are left to the chip:
 Sources of the figures
 ----------------------
 
+The figures were read from the outputs of the Third whole sign-off on ``7319821`` and compared with those of the
+release run: the routed DEFs, netlists, views, chain lists, flat-timing results and the figures of both sign-off
+reports are the same, apart from the bench's simulation time.
+
 .. list-table::
    :header-rows: 1
 
    * - Name used above
      - Run
      - Read from
-   * - layout of 7319821
-     - ``make gds views`` within ``make signoff`` on ``1a17873``, whose layout inputs ``7319821`` keeps (run
-       record Third whole sign-off)
+   * - release layout
+     - ``make gds views`` within ``make signoff`` on ``c736246`` (run record Release sign-off, run 2)
      - floorplan step output, routed DEF, abstract views, partition views and their latencies, chain lists of
        both levels, the grid step's feed points
-   * - Third whole sign-off
-     - ``signoff run`` with ``--record`` on the partition and then on the top, on ``7319821`` with that layout,
-       both ending SIGNOFF PASS (run record Third whole sign-off)
+   * - release run
+     - ``make signoff`` on ``c736246`` on a clean clone: ``signoff run`` on the partition and then on the top, both
+       ending SIGNOFF PASS with the recorded figures compared, and the project's own steps, then ``make
+       handoff`` (run record Release sign-off, run 2)
      - each level's report, timing results, constraints as read, power and IR results with the IR run's current
        files, bench figures
    * - flat timing
-     - ``make flat-timing`` on ``7319821``, on both levels' netlists and the sign-off parasitics of those runs
+     - ``make flat-timing`` within the release run, on both levels' netlists and the sign-off parasitics
      - per mode and corner: register latency by group (earliest, mean, latest, count), slack and spread
    * - ``make boundary-timing``
-     - the top timed with the partition's views against flat timing, on the same runs
+     - the top timed with the partition's views against flat timing, within the release run
      - worst slack through each partition's input and output pins, per mode and corner
    * - gate-level run
-     - ``make gate-routed`` on the routed netlists of 7319821, among the project's own steps of ``make signoff``
-       run after the two sign-off runs
+     - ``make gate-routed`` on the routed netlists, within the release run
      - scan shift of every chain, BIST duration
    * - layout of 0698fbb
      - the earlier signed-off layout (run record Whole sign-off of both levels)
@@ -691,4 +692,4 @@ Sources of the figures
 
 The current per feed point is summed from the current files of the top's IR run by ``make handoff``
 (flow/handoff.py), which writes it for each rail into the hand-off's IR summary of each level. It is not a
-figure of sign-off's report. The table gives the sums over the IR run of the Third whole sign-off.
+figure of sign-off's report. The table gives the sums of the release run.

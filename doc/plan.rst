@@ -212,7 +212,7 @@ Clock structure
    built: the trunk is the tree builder's. Flat timing across the levels checks the result, and the mean
    ``clk`` latencies of the four partitions' registers and the top's own must lie within 0.3 ns of each other
    at every corner, the same 300 ps that sign-off allows a port register around the mean. Measured by flat
-   timing in the ``make signoff`` run of ``8cbbf39`` (runs/signoff-release.rst), slow corner:
+   timing in the release run of ``c736246`` (runs/signoff-release.rst), slow corner:
 
    ================================ ============ ============
    figure                           ``clk``      ``ring_clk``
@@ -332,8 +332,8 @@ Size
    together. The corrected size is the synthesized count: 15,039 logic cells for the partition and 7,660 for
    the top, 67,816 for the block.
 
-   Placement, scan, the clock trees and repairs add the rest. The whole sign-off runs of the layout of
-   ``7319821`` (runs/signoff-third.rst) count the cells as placed, without fill and tap cells (``placed_cells``):
+   Placement, scan, the clock trees and repairs add the rest. The sign-off runs of the release run of
+   ``c736246`` (runs/signoff-release.rst) count the cells as placed, without fill and tap cells (``placed_cells``):
 
    ======================================== ================ ===================
    figure                                   cells            from

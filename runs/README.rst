@@ -33,6 +33,8 @@ signoff-third, partition     7319821           whole sign-off, PASS   0       0 
 signoff-third, top           7319821           whole sign-off, PASS   0       0      +0.083  n/r      0     7086.2 x 913.5 um die
 signoff-release 1, partition 8cbbf39           make signoff, PASS     0       0      +0.060  n/r      0     1459.2 x 769.9 um die
 signoff-release 1, top       8cbbf39           make signoff, PASS     0       0      +0.083  n/r      0     7086.2 x 913.5 um die
+signoff-release 2, partition c736246 (1.0)     make signoff, PASS     0       0      +0.060  n/r      0     1459.2 x 769.9 um die
+signoff-release 2, top       c736246 (1.0)     make signoff, PASS     0       0      +0.083  n/r      0     7086.2 x 913.5 um die
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack

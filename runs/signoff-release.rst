@@ -43,6 +43,27 @@ Flat timing passed 72 of 72 mode and corner checks, with the ``clk`` means along
 (slow) and 0.034 ns (fast). The largest difference between the views and flat timing was 0.146 ns. The
 partition's 3 chains and the top's 12 shifted on the routed netlists.
 
+Run 2: ``c736246``, release 1.0
+-------------------------------
+
+``c736246`` adds to ``8cbbf39`` the feed-point currents of ``make handoff`` with a case for them in its fail
+test, the integration notes read again on the layout, and documents. None of it is an input of the layout.
+``make signoff`` ran from 19:51 to 21:34 and ended with exit 0; ``make handoff`` (21:35) wrote 110 files with a
+manifest naming ``c736246``, and ``make handoff-fails`` passed (five failures found on the broken copies,
+nothing written). The step list is that of run 1, every step ``pass``. The verdicts::
+
+   SIGNOFF PASS fre_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS swingle_fre: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  record       26 of 26 items passed (each level)
+   PASS  drc          3 of 3 items passed, 3880 s (partition, with the kit's extra rules), 1798 s (top)
+   PASS  mutants      partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20
+
+The routed DEFs, netlists, chain lists, partition views and their latencies, the flat-timing results and the
+boundary table are byte for byte those of run 1 and of the layout of ``7319821``, and of the 141 and 154
+figures in the two sign-off reports only the bench's simulation time differs. The table under run 1 therefore
+holds for this run, and the hand-off's IR summaries give the current through the top's feed points: VDD 64.30
+mA and VSS 64.29 mA in all, 8.3 to 14.8 mA a point.
+
 Open
 ----
 

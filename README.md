@@ -16,6 +16,20 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). The Python model in `model/` executes the rectangle rule.
 
+## Release 1.0
+
+Release 1.0 is commit `c736246`. One `make signoff` of it on a clean clone with an empty build folder rebuilt both
+levels from the committed files, and the whole `signoff` run ended SIGNOFF PASS on the partition (30 checks)
+and then on the top (31 checks), with the die-area goals and the recorded figures of runs/signoff.csv compared.
+Every own step of `make signoff` and then `make handoff` passed (runs/signoff-release.rst, run 2, the release
+run). The figures below and in doc/ come from that run.
+
+Signed off at both levels: function and coverage, mutants, synthesis and equivalence, timing in the four modes
+and three corners, DRC, LVS, antenna, power and static IR drop, and the project's own checks (floorplan, hold
+cells, flat timing across the hierarchy, gate-level scan, reset and BIST on the routed netlists). Still open:
+the top's DRC with the kit's extra rules (`signoff/pending`), fill and density (left to chip integration), and
+the items listed under Status.
+
 ## Status
 
 The RTL is **frozen** at commit `dff0f05`: its last change put the reset bypass behind one kit mux cell, for the
@@ -24,18 +38,14 @@ failing test. The outline was fixed at the freeze from the placed scan netlist a
 1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
 both dies to it as a goal.
 
-Both levels are **signed off** by one `make signoff` of commit `8cbbf39` on a clean clone with an empty build
-folder (runs/signoff-release.rst): it rebuilt both levels from the committed files, the whole `signoff` run
-ended SIGNOFF PASS on the partition (30 checks, DRC with the kit's extra rules and LVS among them) and then on
-the top (31 checks, its DRC on the kit's main decks only), with the die-area goals and the recorded figures of
-runs/signoff.csv compared at both levels, and every own step of `make signoff` and then `make handoff` passed.
-That run rebuilt the routed DEFs, netlists and views of `7319821` unchanged, and its reports carry the
-figures of the whole sign-off of `7319821` (runs/signoff-third.rst), which the table below gives.
+Both levels are **signed off** in the release run of `c736246` (above). It rebuilt the routed DEFs, netlists and
+views of the layout first signed off on `7319821` (runs/signoff-third.rst) unchanged, as did an earlier
+`make signoff` of `8cbbf39` (run 1 of the same record), and its reports carry the same figures.
 
 Closed:
 - RTL of both levels, complete and at full size; the twelve-run self-checking testbench passes, with coverage
   and the mutant bars met at both levels (partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20, in the whole
-  sign-off runs of runs/signoff-third.rst).
+  release run).
 - Synthesis of both levels; netlists and the placed partition proved equal to the RTL.
 - Both levels routed to GDS with scan (3 chains per partition, 12 at the top, 1,333 to 1,346 shift cycles),
   lockup latches, clock gates and the SRAM clock pins ahead of the register trees.
@@ -69,24 +79,24 @@ Open:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, every mode, slow corner | 115 MHz (8.695 ns) | worst setup slack +0.572 ns (partition), +0.307 ns (top) | runs/signoff-third.rst |
-| hold, slow and fast corners | no violation | worst +0.060 ns (partition, shift with its 0.4 ns margin across clocks), +0.083 ns (top), fast corner | runs/signoff-third.rst |
-| flat timing across the hierarchy | no violation | worst setup +0.307 ns (slow), hold +0.083 ns (fast) | `make flat-timing` in runs/signoff-third.rst |
-| `clk` latency along the strip | group means within 0.3 ns | 0.212 ns (slow), 0.034 ns (fast) | `make flat-timing` in runs/signoff-third.rst |
+| clock, every mode, slow corner | 115 MHz (8.695 ns) | worst setup slack +0.572 ns (partition), +0.307 ns (top) | runs/signoff-release.rst |
+| hold, slow and fast corners | no violation | worst +0.060 ns (partition, shift with its 0.4 ns margin across clocks), +0.083 ns (top), fast corner | runs/signoff-release.rst |
+| flat timing across the hierarchy | no violation | worst setup +0.307 ns (slow), hold +0.083 ns (fast) | `make flat-timing` in runs/signoff-release.rst |
+| `clk` latency along the strip | group means within 0.3 ns | 0.212 ns (slow), 0.034 ns (fast) | `make flat-timing` in runs/signoff-release.rst |
 | throughput | 16 cycles per row per channel | `cycles_per_row` 16.00 (dense workload) | bench `workload` |
 | closed-rectangle latency | 11 cycles from the merge step | 2 cycles in the partition and 7 from `rect_valid` to the stream; 16 cycles from the closing row's last word (bench limit 23) | bench `tap_latency` |
-| partition cells | about 17,000 (ceiling 34,000) | 15,039 logic cells synthesized; 19,425 placed | `make synth`; runs/signoff-third.rst |
-| top's own cells | about 12,000 (ceiling 24,000) | 7,660 logic cells synthesized; 17,267 placed | `make synth`; runs/signoff-third.rst |
-| whole block | about 80,000 cells as placed | 94,967 placed (top and four partitions), 67,816 logic cells | runs/signoff-third.rst (doc/plan.rst, Size) |
-| die area (goal) | 1,123,500 um2 partition, 6,474,000 um2 top | 1,123,380 um2, 6,473,280 um2 | runs/signoff-third.rst |
+| partition cells | about 17,000 (ceiling 34,000) | 15,039 logic cells synthesized; 19,425 placed | `make synth`; runs/signoff-release.rst |
+| top's own cells | about 12,000 (ceiling 24,000) | 7,660 logic cells synthesized; 17,267 placed | `make synth`; runs/signoff-release.rst |
+| whole block | about 80,000 cells as placed | 94,967 placed (top and four partitions), 67,816 logic cells | runs/signoff-release.rst (doc/plan.rst, Size) |
+| die area (goal) | 1,123,500 um2 partition, 6,474,000 um2 top | 1,123,380 um2, 6,473,280 um2 | runs/signoff-release.rst |
 | partition utilization | 52% | 51.7% placed (outline fixed at 51.9%) | `make check-floorplan` |
 | channel width | 40 um at most | 39.8 um | `make check-floorplan` |
 | scan load | 1,400 shift cycles, chains within 5% | 12 chains of 1,333 to 1,346, shifted on the routed netlist | `make check-floorplan`, `make gate-routed` |
-| static IR drop | 2% per rail at 1.25 x dense-workload power (locked: 0.6% partition, 1.0% top at the workload) | at the workload: partition VDD 0.028%, VSS 0.027%; top VDD 0.812%, VSS 0.275%; both levels together x 1.25: VDD 1.05%, VSS 0.38% | runs/signoff-third.rst |
-| hold buffers | under 10% of cell area | 0.96% partition, 3.15% top | `make check-hold-buffers` in runs/signoff-third.rst |
-| coverage | 90% lines and branches | passes at both levels | runs/signoff-third.rst |
-| mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | runs/signoff-third.rst, runs/mutants.rst |
-| DRC, LVS | clean | both levels clean (top on the main decks) | runs/signoff-third.rst |
+| static IR drop | 2% per rail at 1.25 x dense-workload power (locked: 0.6% partition, 1.0% top at the workload) | at the workload: partition VDD 0.028%, VSS 0.027%; top VDD 0.812%, VSS 0.275%; both levels together x 1.25: VDD 1.05%, VSS 0.38% | runs/signoff-release.rst |
+| hold buffers | under 10% of cell area | 0.96% partition, 3.15% top | `make check-hold-buffers` in runs/signoff-release.rst |
+| coverage | 90% lines and branches | passes at both levels | runs/signoff-release.rst |
+| mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | runs/signoff-release.rst, runs/mutants.rst |
+| DRC, LVS | clean | both levels clean (top on the main decks) | runs/signoff-release.rst |
 
 ## Running
 
