@@ -614,8 +614,9 @@ remain open, and the first three are left to the chip:
   have been applied inside each partition's outline, but not to the top's own cells and wires nor across the
   partitions' edges. One separate run with the extra rules on the top's GDS of the earlier layout of 0698fbb
   ended four of their six parts with no marker and was stopped after 4 h 11 min with the other two unfinished
-  (run record Third closure pass), so those two parts are unchecked on the top. No run with the extra rules on
-  the top's release GDS is recorded.
+  (run record Third closure pass), so those two parts are unchecked on the top. A second run on the top's
+  release GDS with a seven-hour time-out ended the same four parts with no marker and had the other two, one of
+  them with the latch-up rules, still running after 3 h 54 min (run record Release sign-off).
 
 - Pending rows. One row stays open in sign-off's pending list, ``drc_extra_rules_swingle_fre``, for the DRC item
   above.

@@ -67,4 +67,9 @@ mA and VSS 64.29 mA in all, 8.3 to 14.8 mA a point.
 Open
 ----
 
-- The top's DRC ran on the kit's main decks only (``signoff/pending``).
+- The top's DRC ran on the kit's main decks only (``signoff/pending``). A second run of ``signoff --only drc``
+  with the extra rules, on a copy of the top's configuration with ``patience = 7`` (a seven-hour time-out) and
+  four cores, started at 17:43 on the top's GDS of the release layout. The main decks and four of the six parts
+  of the extra rules ended by 18:48 with no marker, as on ``0698fbb``. The other two parts, each on one core (one
+  of them holds the latch-up rules ``LU.c`` and ``LU.c1``), had not ended at 21:45, after 3 h 54 min, when this
+  record was written; the partition's run ends the same parts in under an hour on its own GDS.

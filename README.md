@@ -61,7 +61,9 @@ Closed:
 
 Open:
 - The top's DRC runs the kit's main decks only. A run with the extra rules on the top's GDS ended four of six
-  parts with no marker and was stopped after 4 h 11 min with two parts unfinished; `signoff/pending` lists it.
+  parts with no marker and was stopped after 4 h 11 min with two parts unfinished, and a second run on the
+  release layout with a seven-hour time-out had the same two parts running after 3 h 54 min
+  (runs/signoff-release.rst); `signoff/pending` lists it.
   Density is not checked at either level and is left to chip integration, which fills the die.
 - The plan's placed Metal5 trunk for `clk` is not built: the trunk is the tree builder's, with buffers ahead of
   each partition's `clk` and `ring_clk` pins balancing them after the tree (doc/plan.rst, Clock structure).
