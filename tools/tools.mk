@@ -235,3 +235,21 @@ $(foreach level,$(UNIT_LEVELS),build/syn/units/$(level)/units.txt): build/syn/un
 synth-units: $(foreach level,$(UNIT_LEVELS),build/syn/units/$(level)/units.txt)
 	{ printf "%-12s %-16s %-20s %11s %11s %9s\n" level instance module logic_cells synth_cells registers; \
 		cat $^; } | tee build/syn/units.txt
+
+# ECO SYNTHESIS
+# The top's RTL with the ECO's patch applied (eco/design.json), by the same script and words. Its netlist is the
+# reference of the ECO'd top's equivalence check and the source of the cells that the ECO adds.
+eco_design_json = eco/design.json
+eco_synth_words = top=swingle_fre out=$(1) sdc=flow/constraints/swingle_fre.sdc threads=$(THREADS) \
+	"macros=$(macros_swingle_fre)" "blackbox=$(blackbox_swingle_fre)" \
+	"include=$(call json_include,$(eco_design_json))" "resets=$(call json_resets,$(eco_design_json))" \
+	$(call json_files,$(eco_design_json))
+
+.PRECIOUS: build/eco/syn/inputs.sha256
+build/eco/syn/inputs.sha256: FORCE build/eco/rtl/fre_axis_out.sv
+	$(call stamp_inputs,$@,$(call eco_synth_words,build/eco/syn),tools/synth.tcl tools/tools.mk \
+		flow/constraints/swingle_fre.sdc $(eco_design_json) $(call json_files,$(eco_design_json)))
+
+build/eco/syn/synth.v: build/eco/syn/inputs.sha256
+	$(call run_synth,$(@D),$(call eco_synth_words,$(@D)))
+	$(call count_cells,swingle_fre,$(@D),swingle_fre ECO)
