@@ -161,13 +161,15 @@ Stream output
      - Description
    * - ``m_axis_tvalid``
      - out
-     - A closed rectangle is offered. Driven by a register.
+     - A closed rectangle is offered. Driven by a two-input mux of registers whose select is registered state.
    * - ``m_axis_tready``
      - in
-     - The word is taken at a rising ``clk`` edge where valid and ready are both high.
+     - The word is taken at a rising ``clk`` edge where valid and ready are both high. Sampled by one register
+       and used nowhere else in the cycle.
    * - ``m_axis_tdata[63:0]``
      - out
-     - Closed rectangle, laid out below.
+     - Closed rectangle, laid out below. Driven by a two-input mux of registers with the select of
+       ``m_axis_tvalid``.
 
 Once valid is high, it stays high and the data stay unchanged until the word is taken (AXI4-Stream). The
 rectangles of one channel leave in the order in which that channel closed them. Words of different channels
@@ -194,6 +196,58 @@ channels that keep words waiting are therefore served strictly in turn, whatever
      - Fail count (ones inside the rectangle, saturating at 16,383)
 
 Bits 61:0 are the partition's ``rect_data``.
+
+Registered ready
+~~~~~~~~~~~~~~~~
+
+``m_axis_tready`` lands on a register, ``ready_seen``, at every rising ``clk`` edge and reaches no other logic,
+so the controller behind the stream has the whole budget of the port. The output stage therefore learns one cycle
+late whether the word it showed was taken, and it keeps two entries:
+
+- the next word (``next_valid``, ``next_data``), loaded from the queue as before;
+- the shown word (``shown_valid``, ``shown_data``), a copy of what the port showed in the cycle before.
+
+Inside ``fre_axis_out`` the next entry keeps the register names of release 1.0's output register,
+``m_axis_tvalid`` and ``m_axis_tdata``, while its ports are ``out_tvalid``, ``out_tdata`` and ``out_tready``.
+
+In each cycle the stage shows the next word when the shown word was taken at the last edge or there is none,
+and shows the shown word again otherwise:
+
+.. code-block:: text
+
+   show_next      = ready_seen | !shown_valid
+   m_axis_tvalid  = show_next ? next_valid : 1
+   m_axis_tdata   = show_next ? next_data : shown_data
+   queue ready    = !next_valid | show_next
+
+At each edge ``shown_valid`` and ``shown_data`` take the port's values and ``ready_seen`` takes
+``m_axis_tready``. The next word is loaded whenever the queue ready is high, so it is never overwritten while
+it is held for the port. The outcome where ``m_axis_tready`` and a new word meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At a rising edge
+     - Port in the next cycle
+   * - valid high, ready high, a next word held or loaded
+     - the next word (one word a cycle while ready stays high)
+   * - valid high, ready high, no next word
+     - valid low
+   * - valid high, ready low
+     - the same word again, from the shown entry; a word arriving from the queue waits in the next entry
+   * - valid low, ready either
+     - the word loaded at this edge, if any; ready has no effect
+
+No word is lost, repeated or reordered for any pattern of ``m_axis_tready``, and the stage adds no cycle to the
+latency: a word loaded into the next entry is shown in the cycle after, as before. The stream counters count
+the taken and stalled cycles from ``ready_seen`` and ``shown_valid``, one cycle later than the port events, with
+the same totals.
+
+``rst_n`` clears ``next_valid``, ``shown_valid`` and ``ready_seen``, so ``m_axis_tvalid`` is low from the
+assertion of ``rst_n`` and in the first cycle after its release, and no word is taken while the datapath is in
+reset. A word held in the stage is lost with the rest of the datapath. ``ring_rst_n`` and ``trst_n`` do not
+reach the stage: a word held across either stays on the port until it is taken. The datapath counts as idle
+for a BIST start only while ``m_axis_tvalid`` is low.
 
 A rectangle with no contention reaches ``m_axis_tdata`` at most 11 ``clk`` cycles after the merge step that
 closed it. In an idle channel the merge step that closes a rectangle because the next row has no run under it
