@@ -10,6 +10,11 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MODES := func shift capture bist
 LEVELS := fre_channel swingle_fre
 
+# Release 1.1 signs off the partition of release 1.0 and the top after its ECO: its configuration and the folder
+# that holds its layout, netlist, chain list and views.
+TOP_CONFIG := swingle_fre_eco
+TOP_DIR := $(BUILD)/eco/swingle_fre
+
 # The tool command lines, among them synthesis and the router (PNR).
 include tools/tools.mk
 include tools/sim.mk
@@ -228,7 +233,20 @@ pictures: $(foreach level,$(LEVELS),picture-$(level))
 views: $(PARTITION_VIEWS)
 
 # Small pictures of both routed levels for the README.
-doc-images: $(foreach level,$(LEVELS),doc/img/$(level).png)
+doc-images: $(foreach level,$(LEVELS),doc/img/$(level).png) doc/img/swingle_fre_eco.png doc/img/swingle_fre_eco_east.png
+
+# The ECO'd top of release 1.1, drawn as the 1.0 levels are.
+doc/img/swingle_fre_eco.png: $(TOP_DIR)/final.def flow/hooks/save_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def LEFS="$(STDCELL_LEFS) $(MACRO_LEFS_swingle_fre)" IMAGE=$@ WIDTH=1000 \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl > $(TOP_DIR)/doc_picture.log
+
+# The east end, where the ECO placed its cells beside the stream's output register and the queue banks.
+doc/img/swingle_fre_eco_east.png: $(TOP_DIR)/final.def flow/hooks/save_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def LEFS="$(STDCELL_LEFS) $(MACRO_LEFS_swingle_fre)" IMAGE=$@ WIDTH=1000 \
+	  AREA="6300 0 7086 420" $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl \
+	  > $(TOP_DIR)/doc_picture_east.log
 
 # PARTITION VIEWS
 # One session a corner, so that each view carries its own corner's delays, from the routed and extracted
@@ -254,13 +272,14 @@ $(BUILD)/fre_channel/views/fre_channel_slow.lib $(BUILD)/fre_channel/views/fre_c
 # HAND-OFF
 # For each level: GDS, abstract LEF, Liberty and SPEF for each corner, netlist, the constraints of every mode and
 # the scan chain order. The constraints keep their folder, since the mode files source the level's file by that
-# path. The top's views come from its routed database as the partition's do, and its GDS holds the
+# path. The top is the ECO'd top of release 1.1, with its views written from its own database, and its GDS holds the
 # partitions. The reports are those of the whole sign-off runs of make signoff and of its gate-level runs on the
 # routed netlists. They are never rerun here: flow/handoff.py fails on any that is missing, empty or made from
 # another layout, and writes nothing then.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_BROKEN ?= $(BUILD)/handoff-broken
-HANDOFF_RUN = $(PYTHON) flow/handoff.py --levels $(LEVELS) --modes $(MODES) --corners $(FLAT_CORNERS) --build $(BUILD)
+HANDOFF_RUN = $(PYTHON) flow/handoff.py --levels $(LEVELS) --modes $(MODES) --corners $(FLAT_CORNERS) --build $(BUILD) \
+              --variant swingle_fre=$(TOP_CONFIG):$(TOP_DIR)
 TOP_VIEWS := $(BUILD)/swingle_fre/views
 TOP_VIEW_RUN = LEVEL=swingle_fre ODB=$(BUILD)/swingle_fre/final.odb SDC=$(SDC_swingle_fre) OUT=$(TOP_VIEWS) \
                RCX_RULES=$(RCX_RULES) $(swingle_fre_RUN) flow/hooks/write_views.tcl
@@ -273,7 +292,7 @@ $(TOP_VIEWS)/swingle_fre.lef: $(BUILD)/swingle_fre/final.def flow/hooks/write_vi
 	$(call VIEW_CORNER,$(FAST_LIBS_swingle_fre),fast) $(TOP_VIEW_RUN) > $(dir $@)views_fast.log
 	$(call VIEW_CORNER,$(TYP_LIBS_swingle_fre),typ) $(TOP_VIEW_RUN) > $(dir $@)views_typ.log
 
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEWS) $(TOP_VIEWS)/swingle_fre.lef
+handoff: $(BUILD)/fre_channel/final.gds $(TOP_DIR)/final.gds $(PARTITION_VIEWS) $(TOP_DIR)/views/swingle_fre.lef
 	$(HANDOFF_RUN) --signoff $(SIGNOFF_OUT) --gate $(GATE) --out $(HANDOFF)
 
 # The hand-off must fail on copies of the sign-off and gate folders in which the partition's run read another
@@ -282,7 +301,7 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEW
 handoff-fails:
 	rm -rf $(HANDOFF_BROKEN)
 	$(PYTHON) tests/cases/break_handoff.py --signoff $(SIGNOFF_OUT) --gate $(GATE) \
-	  --netlist $(BUILD)/swingle_fre/final.v --out $(HANDOFF_BROKEN)
+	  --netlist $(TOP_DIR)/final.v --top-run $(TOP_CONFIG) --out $(HANDOFF_BROKEN)
 	! $(HANDOFF_RUN) --signoff $(HANDOFF_BROKEN)/signoff --gate $(HANDOFF_BROKEN)/gate \
 	  --out $(HANDOFF_BROKEN)/handoff > $(HANDOFF_BROKEN)/check.log
 	grep "^FAIL" $(HANDOFF_BROKEN)/check.log
@@ -295,12 +314,12 @@ handoff-fails:
 	@echo "hand-off fails on the broken inputs as it must"
 
 # FLOORPLAN CHECK
-check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb) $(TOP_DIR)/final.def
 	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/fre_channel/place.def --plan $(BUILD)/fre_channel/floorplan/floorplan.json \
 	  --config flow/fre_channel/config.mk --chains $(BUILD)/fre_channel/scan_chains.txt \
 	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_fre_channel),--lef $(lef))
-	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/swingle_fre/place.def --plan $(BUILD)/swingle_fre/floorplan/floorplan.json \
-	  --config flow/swingle_fre/config.mk --chains $(BUILD)/swingle_fre/scan_chains.txt \
+	$(PYTHON) flow/check_floorplan.py --def $(TOP_DIR)/final.def --plan $(BUILD)/swingle_fre/floorplan/floorplan.json \
+	  --config flow/swingle_fre/config.mk --chains $(TOP_DIR)/scan_chains.txt \
 	  --partition-chains $(BUILD)/fre_channel/scan_chains.txt \
 	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_swingle_fre),--lef $(lef))
 
@@ -364,9 +383,9 @@ hold_lefs = $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_$1),--lef $(lef))
 
 .PHONY: check-hold-buffers check-hold-buffers-fails
 
-check-hold-buffers: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+check-hold-buffers: $(BUILD)/fre_channel/final.def $(TOP_DIR)/final.def
 	$(PYTHON) flow/check_hold_buffers.py --level fre_channel --def $(BUILD)/fre_channel/final.def $(call hold_lefs,fre_channel)
-	$(PYTHON) flow/check_hold_buffers.py --level swingle_fre --def $(BUILD)/swingle_fre/final.def $(call hold_lefs,swingle_fre)
+	$(PYTHON) flow/check_hold_buffers.py --level swingle_fre --def $(TOP_DIR)/final.def $(call hold_lefs,swingle_fre)
 
 # The check must fail on a copy of the top with every buffer named as a hold cell.
 check-hold-buffers-fails: $(BUILD)/swingle_fre/final.def
@@ -379,7 +398,7 @@ check-hold-buffers-fails: $(BUILD)/swingle_fre/final.def
 
 # FLAT TIMING
 # Both levels' own netlists and parasitics in one session a mode and corner, from the folders of their sign-off.
-TOP_OUT ?= $(BUILD)/signoff/swingle_fre
+TOP_OUT ?= $(BUILD)/signoff/$(TOP_CONFIG)
 PARTITION_OUT ?= $(BUILD)/signoff/fre_channel
 FLAT_OUT ?= $(BUILD)/flat
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
@@ -445,6 +464,38 @@ flat-timing-fails:
 	grep -q "^PASS setup capture/typ_1p20V_25C" $(FLAT_OUT)/broken/check.txt
 	@echo "flat timing check fails on the broken results as it must"
 
+# STREAM READY
+# In every mode and corner of the top's sign-off, m_axis_tready must reach the stage's ready_seen registers and
+# nothing else, through its input buffer alone; the report keeps the timer's lines and the stream ports' slack.
+STREAM_OUT ?= $(BUILD)/stream
+STREAM_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(STREAM_OUT)/$(mode)/$(corner)/result.txt))
+STREAM_CHECK = $(PYTHON) flow/check_stream_ready.py --modes $(MODES) --corners $(FLAT_CORNERS)
+stream_run = MODE=$(word 1,$(subst /, ,$(1))) CORNER=$(word 2,$(subst /, ,$(1))) \
+  LIBS="$(BOUNDARY_LIBS_$(word 2,$(subst /, ,$(1))))" NETLIST=$(2) TOP_OUT=$(3) RESULT=$(4) \
+  $(PNR) -exit -no_init -threads $(THREADS) flow/stream_ports.tcl > $(dir $(4))stream.log 2>&1 || \
+  { tail -5 $(dir $(4))stream.log; exit 1; }
+
+.PHONY: stream-ready stream-ready-fails
+
+$(STREAM_OUT)/%/result.txt: flow/stream_ports.tcl $(TOP_OUT)/layout/final.v
+	mkdir -p $(@D)
+	$(call stream_run,$*,$(TOP_OUT)/layout/final.v,$(TOP_OUT),$@)
+
+stream-ready: $(STREAM_RESULTS)
+	cat $(STREAM_RESULTS) > $(STREAM_OUT)/results.txt
+	$(STREAM_CHECK) --results $(STREAM_OUT)/results.txt > $(STREAM_OUT)/check.txt; status=$$?; \
+	  cat $(STREAM_OUT)/check.txt; exit $$status
+
+# The check must fail on release 1.0's routed top, whose ready reaches the output register and the queue.
+stream-ready-fails: $(BUILD)/swingle_fre/final.def
+	mkdir -p $(STREAM_OUT)/broken/func/slow_1p08V_125C
+	$(call stream_run,func/slow_1p08V_125C,$(BUILD)/swingle_fre/final.v,,$(STREAM_OUT)/broken/func/slow_1p08V_125C/result.txt)
+	! $(STREAM_CHECK) --results $(STREAM_OUT)/broken/func/slow_1p08V_125C/result.txt > $(STREAM_OUT)/broken/check.txt
+	grep "^FAIL" $(STREAM_OUT)/broken/check.txt | head -3
+	grep -q "^FAIL func/slow_1p08V_125C: m_axis_tready reaches [0-9]* endpoints besides ready_seen" $(STREAM_OUT)/broken/check.txt
+	grep -q "^FAIL shift/fast_1p32V_m40C: missing" $(STREAM_OUT)/broken/check.txt
+	@echo "stream ready check fails on release 1.0's top as it must"
+
 # TIMING TRIAGE
 # Worst paths of each level's sign-off run by class, and a broken copy of the partition's reports that must fail.
 TRIAGE_OUT ?= $(BUILD)/triage
@@ -453,7 +504,7 @@ TRIAGE_OUT ?= $(BUILD)/triage
 
 triage:
 	mkdir -p $(TRIAGE_OUT)
-	for level in $(LEVELS); do \
+	for level in fre_channel $(TOP_CONFIG); do \
 	  $(PYTHON) flow/timing_triage.py --level $$level --run $(SIGNOFF_OUT)/$$level > $(TRIAGE_OUT)/$$level.txt \
 	    || { cat $(TRIAGE_OUT)/$$level.txt; exit 1; }; \
 	done
@@ -474,13 +525,13 @@ triage-fails:
 # hold-buffer area, flat timing across the hierarchy, and the gate-level simulations on the routed netlists. Every
 # step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-fre_channel signoff-swingle_fre check-floorplan check-hold-buffers flat-timing gate-routed \
-                 triage boundary-timing check-floorplan-fails check-hold-buffers-fails flat-timing-fails gate-fails \
-                 triage-fails
+SIGNOFF_STEPS := signoff-fre_channel signoff-$(TOP_CONFIG) check-floorplan check-hold-buffers flat-timing \
+                 gate-routed triage boundary-timing stream-ready check-floorplan-fails check-hold-buffers-fails \
+                 flat-timing-fails gate-fails triage-fails stream-ready-fails
 
 .PHONY: signoff signoff-fre_channel signoff-swingle_fre gate-routed
 
-signoff: gds views pictures
+signoff: gds views pictures eco
 	@rm -f $(SIGNOFF_OUT)/steps.txt
 	@mkdir -p $(SIGNOFF_OUT)
 	@for step in $(SIGNOFF_STEPS); do \
@@ -489,12 +540,82 @@ signoff: gds views pictures
 	done
 	@! grep -q "^FAIL" $(SIGNOFF_OUT)/steps.txt
 
-signoff-fre_channel signoff-swingle_fre: signoff-%:
+signoff-fre_channel signoff-swingle_fre signoff-swingle_fre_eco: signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
 
 gate-routed:
 	$(MAKE) --no-print-directory gate GATE_NETLIST_fre_channel=$(BUILD)/fre_channel/final.v \
-	  GATE_NETLIST_swingle_fre=$(BUILD)/swingle_fre/final.v
+	  GATE_NETLIST_swingle_fre=$(TOP_DIR)/final.v GATE_CHAINS_swingle_fre=$(TOP_DIR)/scan_chains.txt
+
+# ECO: REGISTERED STREAM READY
+# Release 1.1 is release 1.0 with one functional ECO on the routed top. The frozen RTL and bench stay as they
+# are, and the patches in eco/ are applied to copies of them in the ECO's build folder.
+ECO := $(BUILD)/eco
+ECO_RTL := rtl/fre_axis_out.sv rtl/fre_top_datapath.sv
+
+$(ECO)/rtl/fre_axis_out.sv $(ECO)/rtl/fre_top_datapath.sv &: $(ECO_RTL) eco/stream_ready.rtl.patch
+	rm -rf $(ECO)/rtl $(ECO)/rtl.work
+	mkdir -p $(ECO)/rtl.work/rtl $(ECO)/rtl
+	cp $(ECO_RTL) $(ECO)/rtl.work/rtl/
+	patch -d $(ECO)/rtl.work -p1 --no-backup-if-mismatch < eco/stream_ready.rtl.patch
+	cp $(ECO)/rtl.work/rtl/*.sv $(ECO)/rtl/
+
+$(ECO)/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch
+	rm -rf $(ECO)/tb $(ECO)/tb.work
+	mkdir -p $(ECO)/tb.work/tb $(ECO)/tb
+	cp tb/swingle_fre_tb.sv $(ECO)/tb.work/tb/
+	patch -d $(ECO)/tb.work -p1 --no-backup-if-mismatch < eco/stream_ready.tb.patch
+	cp $(ECO)/tb.work/tb/swingle_fre_tb.sv $(ECO)/tb/
+
+.PHONY: eco-sources
+eco-sources: $(ECO)/rtl/fre_axis_out.sv $(ECO)/tb/swingle_fre_tb.sv
+
+# The ECO runs on the routed 1.0 top, with the partition's views as they stand. It writes its own database, DEF,
+# netlist and chain list beside a report of every cell it added or moved and every net it rerouted.
+ECO_TOP := $(ECO)/swingle_fre
+ECO_SCRIPTS := flow/eco_place.tcl
+
+$(ECO_TOP)/eco.inputs: FORCE $(BUILD)/swingle_fre/final.def
+	$(call stamp,$@,$(BUILD)/swingle_fre/final.odb $(BUILD)/swingle_fre/scan_chains.txt $(ECO_SCRIPTS) $(SDC_swingle_fre) \
+	  $(PARTITION_VIEWS))
+
+$(ECO_TOP)/final.def: $(ECO_TOP)/eco.inputs
+	mkdir -p $(ECO_TOP)
+	ODB=$(BUILD)/swingle_fre/final.odb SDC=$(SDC_swingle_fre) SLOW_LIBS="$(SLOW_LIBS_swingle_fre)" \
+	  FAST_LIBS="$(FAST_LIBS_swingle_fre)" FLOW_HOME=$(FLOW_HOME) HOLD_MARGIN=0.1 SCAN_CHAINS="10 11" \
+	  CHAINS_IN=$(BUILD)/swingle_fre/scan_chains.txt CHAINS_OUT=$(ECO_TOP)/scan_chains.txt \
+	  REPORT=$(ECO_TOP)/eco_report.txt PLACED_ODB=$(ECO_TOP)/placed.odb DRC_REPORT=$(ECO_TOP)/route_drc.rpt \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" OUT_ODB=$(ECO_TOP)/final.odb OUT_DEF=$(ECO_TOP)/final.def.new \
+	  OUT_NETLIST=$(ECO_TOP)/final.v \
+	  $(swingle_fre_RUN) flow/eco_place.tcl > $(ECO_TOP)/eco.log 2>&1 || { tail -20 $(ECO_TOP)/eco.log; exit 1; }
+	cp $(BUILD)/swingle_fre/power_sources.toml $(ECO_TOP)/power_sources.toml
+	mv $(ECO_TOP)/final.def.new $@
+
+# The GDS of the ECO'd top is streamed by the stock flow in a work folder of its own, as the 1.0 top's is.
+ECO_WORK := $(abspath $(ECO_TOP)/work)
+ECO_RESULTS := $(ECO_WORK)/results/ihp-sg13g2/swingle_fre/base
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(subst $(swingle_fre_WORK),$(ECO_WORK),$(swingle_fre_ENV))
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def flow/gds_pins.py $(BUILD)/fre_channel/final.gds
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/ihp-sg13g2/swingle_fre/base
+	cp $(ECO_TOP)/final.def $(ECO_RESULTS)/6_final.def
+	$(ECO_FLOW) do-gds
+	$(KLAYOUT) -b -zz -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$@ -r flow/gds_pins.py > $(ECO_TOP)/gds_pins.log
+	cat $(ECO_TOP)/gds_pins.log
+
+# The ECO'd top's timing views, one session a corner, as the 1.0 top's.
+ECO_VIEW_RUN = LEVEL=swingle_fre ODB=$(ECO_TOP)/final.odb SDC=$(SDC_swingle_fre) OUT=$(ECO_TOP)/views \
+               RCX_RULES=$(RCX_RULES) $(swingle_fre_RUN) flow/hooks/write_views.tcl
+
+$(ECO_TOP)/views/swingle_fre.lef: $(ECO_TOP)/final.def flow/hooks/write_views.tcl
+	mkdir -p $(dir $@)
+	$(call VIEW_CORNER,$(SLOW_LIBS_swingle_fre),slow) $(ECO_VIEW_RUN) > $(dir $@)views_slow.log
+	$(call VIEW_CORNER,$(FAST_LIBS_swingle_fre),fast) $(ECO_VIEW_RUN) > $(dir $@)views_fast.log
+	$(call VIEW_CORNER,$(TYP_LIBS_swingle_fre),typ) $(ECO_VIEW_RUN) > $(dir $@)views_typ.log
+
+.PHONY: eco
+eco: $(ECO_TOP)/final.gds build/eco/syn/synth.v eco-sources
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: the model's unit tests, the testbench and its mutants under sign-off at both
@@ -503,19 +624,24 @@ gate-routed:
 CI_OUT := $(BUILD)/ci
 # The top is placed from the routed partition's views, so CI holds only the partition to the floorplan targets:
 # its globally placed copy inside ci-flow, and a broken copy of its detailed placement.
-CI_STEPS := ci-model ci-signoff-swingle_fre ci-signoff-fre_channel ci-flow ci-flow-fails ci-equiv-placed \
-            ci-early-placed early-swingle_fre equiv-swingle_fre check-floorplan-fails
+CI_STEPS := ci-model ci-signoff-swingle_fre ci-signoff-swingle_fre_eco ci-signoff-fre_channel ci-flow ci-flow-fails \
+            ci-equiv-placed ci-early-placed early-swingle_fre equiv-swingle_fre check-floorplan-fails
 
-.PHONY: ci ci-model ci-signoff-swingle_fre ci-signoff-fre_channel ci-equiv-placed ci-early-placed
+.PHONY: ci ci-model ci-signoff-swingle_fre ci-signoff-swingle_fre_eco ci-signoff-fre_channel ci-equiv-placed \
+        ci-early-placed
 
 ci-model:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_output_stage.py
 
 ci-signoff-swingle_fre:
 	signoff run signoff/swingle_fre.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/swingle_fre
 
 ci-signoff-fre_channel:
 	signoff run signoff/fre_channel.toml --only lock,design,bench --out $(CI_OUT)/fre_channel
+
+# The ECO's patched RTL and bench under the ECO'd top's configuration.
+ci-signoff-swingle_fre_eco: eco-sources
+	signoff run signoff/swingle_fre_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/swingle_fre_eco
 
 ci-equiv-placed: ci-flow
 	$(MAKE) --no-print-directory equiv-scan-fre_channel SCAN_NETLIST=$(CI_WORK)/placed.v

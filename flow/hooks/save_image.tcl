@@ -10,4 +10,7 @@ if {[info exists ::env(WIDTH)]} {
 } else {
   set size [list -resolution 1.0]
 }
+if {[info exists ::env(AREA)]} {
+  lappend size -area $::env(AREA)
+}
 save_image {*}$size -display_option {Layers/TopMetal2 false} $::env(IMAGE)
