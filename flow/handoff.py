@@ -40,11 +40,19 @@ class Handoff:
         self.build = Path(args.build)
         self.signoff = Path(args.signoff)
         self.gate = Path(args.gate)
+        self.variants = dict(args.variant)
         self.failures = 0
         self.items = []
         self.runs = {}
         self.expected = {}
         self.hashes = {}
+
+    # LEVELS TAKEN FROM ANOTHER CONFIGURATION
+    def config_name(self, level):
+        return self.variants[level][0] if level in self.variants else level
+
+    def folder(self, level):
+        return self.variants[level][1] if level in self.variants else self.build / level
 
     # RESULTS
     def passed(self, what, text):
@@ -82,9 +90,10 @@ class Handoff:
 
     # SIGN-OFF RUN
     def signoff_run(self, level):
-        folder = self.signoff / level
+        name = self.config_name(level)
+        folder = self.signoff / name
         report_path = folder / "report.json"
-        log_path = self.signoff / f"signoff-{level}.log"
+        log_path = self.signoff / f"signoff-{name}.log"
         marker = folder / ".signoff"
         what = f"signoff {level}"
         failures = self.failures
@@ -108,14 +117,14 @@ class Handoff:
             if status != "pass":
                 self.fail(what, f"check {check} is {status or 'absent'}, so this is not a whole passing run")
         verdict = [line for line in log_path.read_text().splitlines() if line.startswith("SIGNOFF ")]
-        if not verdict or not verdict[-1].startswith(f"SIGNOFF PASS {level}"):
-            self.fail(what, f"{log_path} ends with no SIGNOFF PASS {level}")
+        if not verdict or not re.match(rf"SIGNOFF PASS {re.escape(name)}\b", verdict[-1]):
+            self.fail(what, f"{log_path} ends with no SIGNOFF PASS {name}")
         steps = self.signoff / "steps.txt"
-        if not steps.is_file() or f"pass signoff-{level} " not in steps.read_text():
-            self.fail(what, f"{steps} does not list signoff-{level} as passed")
+        if not steps.is_file() or f"pass signoff-{name} " not in steps.read_text():
+            self.fail(what, f"{steps} does not list signoff-{name} as passed")
 
-        for name, digest in report.get("inputs", {}).items():
-            self.expected.setdefault(os.path.realpath(name), []).append((digest, f"signoff/{level}"))
+        for read, digest in report.get("inputs", {}).items():
+            self.expected.setdefault(os.path.realpath(read), []).append((digest, f"signoff/{name}"))
         run = {
             "kind": "sign-off, whole run of make signoff",
             "folder": str(folder),
@@ -129,11 +138,11 @@ class Handoff:
             "log": str(log_path),
             "result": verdict[-1] if verdict else None,
         }
-        self.runs[f"signoff/{level}"] = run
+        self.runs[f"signoff/{name}"] = run
         if self.failures == failures:
             self.passed(what, f"{run['result']} ({run['version']}, {run['started']} to {run['finished']})")
         return {"folder": folder, "report": report, "start": marker.stat().st_mtime,
-                "end": report_path.stat().st_mtime, "run": f"signoff/{level}"}
+                "end": report_path.stat().st_mtime, "run": f"signoff/{name}"}
 
     def in_run(self, what, path, run):
         mtime = path.stat().st_mtime
@@ -144,7 +153,8 @@ class Handoff:
 
     # LAYOUT AND VIEWS
     def layout(self, level, config, run):
-        folder = self.build / level
+        folder = self.folder(level)
+        name = self.config_name(level)
         what = f"layout {level}"
         files = config.get("files", {})
         gds, netlist, chains = folder / "final.gds", folder / "final.v", folder / "scan_chains.txt"
@@ -154,7 +164,7 @@ class Handoff:
         for key, path in (("gds", gds), ("def", folder / "final.def")):
             read = files.get(key)
             if read is None or os.path.realpath(read) != os.path.realpath(path):
-                self.fail(what, f"signoff/{level}.toml reads {key} from {read}, not from {path}")
+                self.fail(what, f"signoff/{name}.toml reads {key} from {read}, not from {path}")
             elif run is not None:
                 digest = run["report"].get("inputs", {}).get(read)
                 if digest is None:
@@ -165,14 +175,19 @@ class Handoff:
                 else:
                     self.passed(what, f"{path} is the {key.upper()} that {run['run']} read ({digest[:12]})")
 
-        self.runs[f"layout/{level}"] = {
-            "kind": "layout, make gds-" + level,
-            "folder": str(folder),
-            "log": str(folder / "final.log"),
-            "finished": stamp((folder / "final.def").stat().st_mtime),
-        }
+        if level in self.variants:
+            layout = {
+                "kind": f"layout of {level} from {folder}, signed off by signoff/{name}.toml",
+                "configuration": f"signoff/{name}.toml",
+                "folder": str(folder),
+                "logs": sorted(str(log) for log in folder.glob("*.log")),
+            }
+        else:
+            layout = {"kind": "layout, make gds-" + level, "folder": str(folder), "log": str(folder / "final.log")}
+        layout["finished"] = stamp((folder / "final.def").stat().st_mtime)
+        self.runs[f"layout/{level}"] = layout
         self.add(level, f"{level}.gds", f"layout/{level}", gds,
-                 notes=[f"equals the GDS read by signoff/{level}"])
+                 notes=[f"equals the GDS read by signoff/{name}"])
         if chains.stat().st_mtime > (folder / "final.def").stat().st_mtime + MARGIN_S:
             self.fail(what, f"{chains} is newer than the layout {folder / 'final.def'}")
         else:
@@ -196,9 +211,9 @@ class Handoff:
         self.add(level, f"{level}.v", f"layout/{level}", netlist, notes=notes)
 
     def views(self, level, run):
-        folder = self.build / level / "views"
+        folder = self.folder(level) / "views"
         what = f"views {level}"
-        database = self.build / level / "final.odb"
+        database = self.folder(level) / "final.odb"
         names = [f"{level}.lef"] + [f"{level}_{corner}.{kind}" for kind in ("lib", "spef") for corner in VIEW_CORNERS]
         paths = [folder / name for name in names]
         if not all(self.present(what, path) for path in paths) or not database.is_file():
@@ -210,7 +225,7 @@ class Handoff:
             "logs": [str(log) for log in logs if log.is_file()],
             "finished": stamp(max(path.stat().st_mtime for path in paths)),
         }
-        signed = self.signoff / level / "parasitics"
+        signed = self.signoff / self.config_name(level) / "parasitics"
         older = [path for path in paths if path.stat().st_mtime < database.stat().st_mtime - MARGIN_S]
         for path in older:
             self.fail(what, f"{path} is older than the database {database} it was written from")
@@ -231,11 +246,12 @@ class Handoff:
     # CONSTRAINTS
     def constraints(self, level, config, run):
         what = f"constraints {level}"
+        config_name = self.config_name(level)
         modes = {mode["name"]: mode.get("sdc", []) for mode in config.get("mode", [])}
         sourced = []
         for mode in self.args.modes:
             if mode not in modes:
-                self.fail(what, f"signoff/{level}.toml has no mode {mode}")
+                self.fail(what, f"signoff/{config_name}.toml has no mode {mode}")
                 continue
             for name in modes[mode]:
                 path = Path(name)
@@ -249,7 +265,7 @@ class Handoff:
 
         # The mode files carry their checksums in the report, the files they source do not. Those must be
         # committed before the run started and unchanged since.
-        label = run["run"] if run is not None else f"signoff/{level}"
+        label = run["run"] if run is not None else f"signoff/{config_name}"
         for name in sourced:
             path = Path(name)
             if not self.present(what, path):
@@ -332,7 +348,8 @@ class Handoff:
             self.fail(what, f"no distance unit in {run['folder'] / 'layout' / 'final.def'}")
             return
         configured = config.get("power", {}).get("sources", {})
-        flow_file = self.build / level / "power_sources.toml"
+        config_name = self.config_name(level)
+        flow_file = self.folder(level) / "power_sources.toml"
         flow_sources = {}
         if flow_file.is_file():
             flow_sources = tomllib.loads(flow_file.read_text()).get("power", {}).get("sources", {})
@@ -358,13 +375,15 @@ class Handoff:
             if rail in configured:
                 listed = sorted((layer, round(x, 3), round(y, 3)) for layer, x, y in configured[rail])
                 if listed != points:
-                    self.fail(what, f"the run fed {rail} at other points than [power] sources of signoff/{level}.toml")
+                    self.fail(what, f"the run fed {rail} at other points than [power] sources of "
+                                    f"signoff/{config_name}.toml")
                     continue
-                self.passed(what, f"{rail} fed at the {len(points)} points of signoff/{level}.toml, as the run did")
-                source = f"[power] sources.{rail} of signoff/{level}.toml, which the run used"
+                self.passed(what, f"{rail} fed at the {len(points)} points of signoff/{config_name}.toml, "
+                                  f"as the run did")
+                source = f"[power] sources.{rail} of signoff/{config_name}.toml, which the run used"
             else:
                 self.passed(what, f"{rail} fed over {len(points)} pin shapes, as the run did")
-                source = f"the rail's own pin shapes, since signoff/{level}.toml has no [power] sources"
+                source = f"the rail's own pin shapes, since signoff/{config_name}.toml has no [power] sources"
             if rail in flow_sources:
                 layout = sorted((layer, round(x, 3), round(y, 3)) for layer, x, y in flow_sources[rail])
                 if layout != points:
@@ -389,7 +408,7 @@ class Handoff:
 
     def signoff_record(self, level, run):
         self.add(level, "reports/signoff_report.json", run["run"], run["folder"] / "report.json")
-        self.add(level, "reports/signoff.log", run["run"], self.signoff / f"signoff-{level}.log")
+        self.add(level, "reports/signoff.log", run["run"], self.signoff / f"signoff-{self.config_name(level)}.log")
 
     # GATE-LEVEL SIMULATION
     def gate_runs(self):
@@ -403,11 +422,19 @@ class Handoff:
             self.fail(what, f"{steps} does not list gate-routed as passed")
         netlists = {}
         for level in self.args.levels:
-            netlist = self.build / level / "final.v"
+            netlist = self.folder(level) / "final.v"
             given = re.search(rf"GATE_NETLIST_{level}=(\S+)", text)
             if given is None or os.path.realpath(given.group(1)) != os.path.realpath(netlist):
                 self.fail(what, f"{log} does not simulate {netlist}")
             netlists[level] = netlist
+
+            # Left unset, the simulator takes the chain order from build/L, which a variant's netlist need not
+            # follow.
+            if level in self.variants:
+                chains = self.folder(level) / "scan_chains.txt"
+                given = re.search(rf"GATE_CHAINS_{level}=(\S+)", text)
+                if given is None or os.path.realpath(given.group(1)) != os.path.realpath(chains):
+                    self.fail(what, f"{log} does not shift the chains of {chains}")
         self.runs["gate-routed"] = {
             "kind": "gate-level simulations of the routed netlists, make gate-routed within make signoff",
             "folder": str(self.gate),
@@ -489,8 +516,12 @@ class Handoff:
             "commit": head,
             "tree": "clean" if not dirty else "dirty at hand-off: " + ", ".join(dirty),
             "runs": self.runs,
-            "files": files,
         }
+        if self.variants:
+            manifest["variants"] = {level: {"configuration": f"signoff/{name}.toml", "run": f"signoff/{name}",
+                                            "folder": str(folder)}
+                                    for level, (name, folder) in self.variants.items()}
+        manifest["files"] = files
         (partial / "MANIFEST.json").write_text(json.dumps(manifest, indent=1) + "\n")
         listed = sorted(files) + ["MANIFEST.json"]
         sums = [f"{hashlib.sha256((partial / name).read_bytes()).hexdigest()}  {name}" for name in listed]
@@ -595,6 +626,13 @@ def centres(boxes):
     return sorted((layer, round((x0 + x1) / 2, 3), round((y0 + y1) / 2, 3)) for layer, x0, y0, x1, y1 in boxes)
 
 
+def variant(text):
+    match = re.fullmatch(r"([\w.-]+)=([\w.-]+):(.+)", text)
+    if match is None:
+        raise argparse.ArgumentTypeError(f"{text} is not LEVEL=CONFIG:FOLDER")
+    return match.group(1), (match.group(2), Path(match.group(3)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--levels", nargs="+", required=True)
@@ -605,6 +643,7 @@ def main():
     parser.add_argument("--gate", required=True)
     parser.add_argument("--config", default="signoff")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--variant", action="append", type=variant, default=[], metavar="LEVEL=CONFIG:FOLDER")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -614,6 +653,9 @@ def main():
         return 1
 
     handoff = Handoff(args)
+    for level, (name, folder) in handoff.variants.items():
+        if level not in args.levels:
+            handoff.fail("variant", f"{level}={name}:{folder} names no level of --levels")
     head = git("rev-parse", "HEAD")
     status = git("status", "--porcelain")
     if head is None or status is None:
@@ -621,7 +663,7 @@ def main():
     dirty = [line[3:] for line in (status or "").splitlines()]
 
     for level in args.levels:
-        config_path = Path(args.config) / f"{level}.toml"
+        config_path = Path(args.config) / f"{handoff.config_name(level)}.toml"
         if not config_path.is_file():
             handoff.fail(f"signoff {level}", f"{config_path} is missing")
             continue

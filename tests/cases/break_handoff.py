@@ -12,12 +12,13 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--signoff", required=True)
 parser.add_argument("--gate", required=True)
 parser.add_argument("--netlist", required=True)
+parser.add_argument("--top-run", default="swingle_fre")  # run folder of the top, named after its configuration
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 signoff, gate, out = Path(args.signoff), Path(args.gate), Path(args.out)
 missing = Path("timing/func/fast_1p32V_m40C/hold.rpt")
-currents = Path("swingle_fre/ir/VSS.current.csv")
+currents = Path(args.top_run) / "ir" / "VSS.current.csv"
 
 
 def mirror(source, target, keep=()):
@@ -32,7 +33,7 @@ def mirror(source, target, keep=()):
 
 
 # PARTITION RUN WITH ANOTHER GDS
-mirror(signoff, out / "signoff", keep=[Path("fre_channel/report.json"), Path("swingle_fre") / missing, currents])
+mirror(signoff, out / "signoff", keep=[Path("fre_channel/report.json"), Path(args.top_run) / missing, currents])
 report_path = signoff / "fre_channel" / "report.json"
 report = json.loads(report_path.read_text())
 gds = "build/fre_channel/final.gds"
@@ -41,7 +42,7 @@ broken = out / "signoff" / "fre_channel" / "report.json"
 broken.write_text(json.dumps(report, indent=1))
 shutil.copystat(report_path, broken)
 print(f"{broken}: {gds} recorded as {'0' * 64}")
-print(f"{out / 'signoff' / 'swingle_fre' / missing}: left out")
+print(f"{out / 'signoff' / args.top_run / missing}: left out")
 
 # CURRENT FILE WITHOUT SEGMENTS
 source = signoff / currents
