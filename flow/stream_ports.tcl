@@ -1,0 +1,74 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set top_out [expr {[info exists ::env(TOP_OUT)] ? $::env(TOP_OUT) : ""}]
+set result $::env(RESULT)
+file mkdir [file dirname $result]
+file delete -force $result
+
+# DESIGN
+# The top as its own sign-off times it: its netlist, its parasitics and the partition's timing view.
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design swingle_fre
+set ::clock_tree_built 1
+source flow/constraints/swingle_fre_${mode}.sdc
+set_propagated_clock [all_clocks]
+set spef $top_out/parasitics/$corner.spef
+if {[file exists $spef]} {
+  read_spef $spef
+}
+
+set out [open $result w]
+proc line {text} {
+  puts $::out "$::mode/$::corner $text"
+}
+
+# FAN-OUT OF THE READY
+# Every timing endpoint that m_axis_tready reaches, and every cell on the way, in this mode's case analysis.
+set endpoints [lsort [lmap pin [get_fanout -from [get_ports m_axis_tready] -endpoints_only -flat] {
+  get_full_name $pin
+}]]
+set cells {}
+foreach cell [get_fanout -from [get_ports m_axis_tready] -only_cells -flat] {
+  set name [get_full_name $cell]
+  if {$name ne ""} {
+    lappend cells $name
+  }
+}
+set cells [lsort $cells]
+line "endpoints [llength $endpoints]: [join $endpoints { }]"
+line "cells [llength $cells]: [join $cells { }]"
+
+# WORST PATHS AT THE STREAM PORTS
+proc worst {args} {
+  with_output_to_variable text { report_checks {*}$args -format end -digits 4 }
+  set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+(?= \((?:MET|VIOLATED)\))} $text]
+  if {[llength $slacks] == 0} {
+    return none
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+set outputs [get_ports {m_axis_tvalid m_axis_tdata[*]}]
+line "slack setup from m_axis_tready [worst -from [get_ports m_axis_tready] -path_delay max]"
+line "slack hold from m_axis_tready [worst -from [get_ports m_axis_tready] -path_delay min]"
+line "slack setup to m_axis_tvalid/tdata [worst -to $outputs -path_delay max -group_path_count 100]"
+line "slack hold to m_axis_tvalid/tdata [worst -to $outputs -path_delay min -group_path_count 100]"
+
+# The timer's own lines for each path from the ready, setup and hold.
+foreach delay {max min} {
+  with_output_to_variable text {
+    report_checks -from [get_ports m_axis_tready] -path_delay $delay -group_path_count 10 \
+      -endpoint_path_count 1 -digits 3
+  }
+  set dump [open [file rootname $::result].$delay.rpt w]
+  puts $dump $text
+  close $dump
+  foreach row [split $text "\n"] {
+    if {[regexp {(m_axis_tready|/[A-Z_]+ \(sg13g2|slack|Endpoint|Startpoint)} $row]} {
+      line "path $delay | [string trim $row]"
+    }
+  }
+}
+close $out
