@@ -147,3 +147,105 @@ Minor findings
      - Clocks, resets and scan ports are not registered.
      - sign-off timing of both levels, which holds the reset ports to half a period, the flow's constraints,
        which time ``scan_en`` at half a period, and bench run ``reset_min``
+
+Release 1.1 ECO
+---------------
+
+The registered-ready change (the plan, Release 1.1 ECO) was reviewed by a reviewer who had no part in it, with the
+requirements, the interface note, the change's plan and the RTL patch. The reviewer worked each case through the
+RTL and the stage's model, searched the model's states exhaustively, simulated the patched stage beside release
+1.0's register, and read the timing of the first trial ECO layouts. No fault was found in the RTL or the model.
+The findings on the trial layouts were fixed in the ECO script before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Case and finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A word lost or doubled with ``m_axis_tready`` high, low in the cycle after each word, alternating, one high
+       cycle inside a long stall, long stalls with the queue full, ready rising as a new word enters the next
+       entry, ready high while valid is low: none found. The next entry loads only when
+       ``!next_valid | show_next``, so it is never overwritten while it is needed.
+     - none
+     - none needed
+     - model tests; bench runs ``ready_beats``, ``ready_alternate``, ``ready_full``; random ready in
+       ``backpressure``
+   * - E2
+     - A word held across each reset: ``rst_n`` clears ``next_valid``, ``shown_valid`` and ``ready_seen``, so
+       valid falls at the assertion and stays low in the first cycle after the release. ``ring_rst_n`` and
+       ``trst_n`` do not reach the stage, and the held word is taken once afterwards.
+     - none
+     - none needed
+     - bench run ``ready_resets``
+   * - E3
+     - Hold at ``ready_seen`` from the port's 0 ns minimum delay is met only if its clock arrives at or before the
+       reference at the fast corner, with no cell besides the input buffer.
+     - minor
+     - ``ready_seen`` and its clone are clocked three small buffers below the new trunk's net, early within the
+       port skew bound, and repair may not put a hold cell on the ready's net.
+     - ``make stream-ready`` (every mode and corner); sign-off hold
+   * - E4
+     - Output setup through the new mux: in a trial layout a chain of four repair buffers on ``show_next`` and the
+       release's three port delay cells missed by 0.463 ns at the slow corner.
+     - serious
+     - Nine copies of ``show_next`` on cloned registers, each driving eight muxes, with repair kept off the
+       select network.
+     - sign-off output setup at the slow corner, every mode
+   * - E5
+     - Clock attachment: in a trial layout seven leaf copies on a weak mid-tree buffer delayed the next entry's
+       gated branch and broke hold into it by 0.284 ns.
+     - serious
+     - A new trunk on a strong driver of the free-running tree, with no leaf copies.
+     - sign-off hold, every mode and corner; frozen placement
+   * - E6
+     - Port skew and clock slew of the new port registers went over 0.5 ns and 150 ps in a trial layout.
+     - serious
+     - New leaves of eight flops placed at their group's centre, and the early select registers within the bound.
+     - sign-off clocks check (port skew, clock pin slew)
+   * - E7
+     - Tie nets named like their tie cells made the timer read their parasitics as pins.
+     - serious
+     - Distinct net names.
+     - sign-off parasitics check
+   * - E8
+     - ``make signoff`` ran no sign-off of the ECO'd top and no gate-level run on its netlist and chain list.
+     - serious
+     - ``make signoff`` runs the ECO'd top's configuration and the scan, reset and BIST simulations on its
+       netlist and chains.
+     - ``make signoff`` (steps list)
+   * - E9
+     - The new flops are ungated and early beside gated-branch flops, so shift-mode hold needs checking. Chains 10
+       and 11 grow by 34 each and stay within 1,400 and 5%; no lockup latch is needed within ``clk``.
+     - minor
+     - Repair under the flow's constraints, in which ``scan_en`` is free, covers the new shift paths.
+     - sign-off shift-mode hold; ``make check-floorplan``; scan shift on the routed netlist
+   * - E10
+     - The stall counter's inverter chain has six inversions on this database, so the plan's first wording (feed
+       ``show_next``) would have counted the complement.
+     - minor
+     - The script counts the inversions and feeds the polarity they ask for.
+     - equivalence of ``stat_stall``; bench counter reads in the ready runs
+   * - E11
+     - The interface note named the next entry's registers by their role only, and the stream rows still said the
+       ports were driven by a register.
+     - minor
+     - The note gives the register names kept from release 1.0 and the mux at the ports.
+     - reading of the interface note
+   * - E12
+     - The goal on added cells was set below the count of the revised plan (one tie cell per flop, cloned
+       registers).
+     - minor
+     - The bound was derived again from the revised plan before the release run, and the plan says so.
+     - sign-off goals
+   * - E13
+     - Latency, throughput, the stream counters and the BIST start's idle condition: the port trace equals release
+       1.0's cycle for cycle, and the counters' totals are equal.
+     - none
+     - none needed
+     - model test of the latency; bench runs ``workload``, ``stream_capacity``, ``tap_latency``,
+       ``bist_registers``

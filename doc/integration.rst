@@ -469,14 +469,15 @@ drives ``clk``, ``ring_clk`` and ``tck``, and that every output drives 20 fF. Th
 assume the same at its pins. Pin capacitances are in the block's Liberty views and are not quoted here.
 
 Registered ports
-   Every output is driven by a register through one port buffer: ``fail<n>_ready`` from the partition's input
-   stage, ``m_axis_tvalid`` and ``m_axis_tdata`` from the stream output register, ``ring_out_*`` from the top
-   node, ``tdo`` from its falling-edge flop, and ``scan_out`` from the last flop of each chain. Every input is
-   taken into a register at the first edge: the fail inputs into the partition's port register (``fail<n>_valid``
-   with ``fail<n>_ready`` enables its clock gate), ``ring_in_*`` into the first node's flit registers, and
-   ``tms`` and ``tdi`` into the TAP's state and shift registers through their next-state logic. The one
-   exception is ``m_axis_tready``, which, as AXI4-Stream allows, reaches the stream output register's load and
-   the queue's output buffer through logic in the same cycle. Its 50% budget was timed with that logic.
+   Every output but the stream's is driven by a register through one port buffer: ``fail<n>_ready`` from the
+   partition's input stage, ``ring_out_*`` from the top node, ``tdo`` from its falling-edge flop, and
+   ``scan_out`` from the last flop of each chain. ``m_axis_tvalid`` and ``m_axis_tdata`` come from a two-input
+   mux between the stage's next and shown entries, whose select is ``ready_seen | !shown_valid`` of two
+   registers (interface note, Registered ready). Every data input is taken into a register at the first edge:
+   the fail inputs into the partition's port register (``fail<n>_valid`` with ``fail<n>_ready`` enables its
+   clock gate), ``ring_in_*`` into the first node's flit registers, ``tms`` and ``tdi`` into the TAP's state and
+   shift registers through their next-state logic, and since release 1.1 ``m_axis_tready`` into ``ready_seen``
+   and its clone through its input buffer alone, so the controller has the whole 50% budget for it.
 
 Test
 ----

@@ -375,3 +375,68 @@ SRAM clock-to-output                          5.3 ns (256-word macros), 6.5 ns (
 
 The IR-drop limit is shared between the levels because their drops add: 0.6% in the partition and 1.0% at the
 top give 1.6% at the workload's power, which stays within 2% at 1.25 times that power.
+
+Release 1.1 ECO
+---------------
+
+Release 1.0 fed ``m_axis_tready`` straight into the stream output register's load and the queue's output buffer.
+The fail-memory controller drives it late from its own logic, so in release 1.1 it lands on a register like every
+other data input. The ports, pins, layers and outline stay as they are, and so do the partitions.
+
+Behaviour
+   The output stage keeps two entries: the next word (the 1.0 output register, which keeps its register names
+   ``m_axis_tvalid`` and ``m_axis_tdata`` inside ``fre_axis_out``) and a copy of the word shown in the cycle
+   before (``shown_valid``, ``shown_data``). ``ready_seen`` samples ``m_axis_tready`` every cycle. The port
+   shows the next word when the shown word was taken at the last edge or there is none, and the shown word again
+   otherwise. The interface note gives the rule and its outcome at every edge, and ``model/output_stage.py``
+   executes it. The port trace is the same as in 1.0, so latency and throughput do not change.
+
+Form of the change
+   The frozen RTL and the 1.0 scripts stay. The RTL change and the bench change are patches in ``eco/``, which
+   make applies to copies in the ECO's build folder. The patched RTL is synthesized again by the same script,
+   and that netlist is the reference of the ECO'd top's equivalence check. The layout change is a scripted stage
+   (``flow/eco_place.tcl``) on the routed 1.0 top database, which adds the new cells beside the stream's output
+   register at the east end, legalizes them with every 1.0 cell locked, and routes the touched nets
+   incrementally.
+
+Netlist edits
+   - The port's input buffer feeds ``ready_seen`` alone. ``show_next`` takes the ready's place in the queue's and
+     the next entry's logic, since the next entry loads exactly when ``!next_valid | show_next``.
+   - The words-sent event gate takes ``ready_seen`` and ``shown_valid``. The stall counter's chain of inverters
+     takes ``shown_valid & !ready_seen`` at its branch, with the polarity that its inversions ask for.
+   - The port's valid, the BIST start's idle condition and the 64 port data paths take the new mux outputs.
+   - ``ready_seen`` and ``shown_valid`` each have a clone, so that nine copies of ``show_next`` (eight muxes each)
+     hang on flop outputs through one ``sg13g2_buf_8``, with no buffer tree on the select path.
+
+Clock, scan and hold
+   - The 64 ``shown_data`` flops take eight new leaves of eight under one new ``sg13g2_buf_8``, which joins the
+     free-running ``clk`` tree on the nearest net with a strong driver that arrives 0.3 to 0.75 ns before the next
+     entry's mean. A weak driver under added load moved the next entry's gated branch by 0.3 ns in a first trial
+     and broke hold into it, so only ``sg13g2_buf_8`` and ``sg13g2_buf_16`` drivers are taken.
+   - ``ready_seen``, ``shown_valid`` and their clones sit three small buffers below the same net, early for the
+     select path and the input's hold, within the 0.5 ns port skew bound.
+   - The new flops join chains 10 and 11, the two that pass the stream's output register, 34 each, before the
+     nearest ``clk`` flop. Those chains reach 1,379 and 1,374 shift cycles against a limit of 1,400, and the
+     shortest chain (1,333) stays within 5% of the longest. No lockup latch is added, since neighbours share
+     ``clk``.
+   - Repair acts on the new nets alone: every 1.0 cell and untouched net is held. The select network and the
+     port's ready net are held as well, so ``m_axis_tready`` reaches ``ready_seen`` through its input buffer only,
+     and its hold must come from the early clock.
+
+Bounds on the change
+   These are the goals of the ECO'd top's sign-off on the figures of its frozen check:
+
+   ============================== ======= ============================================================
+   figure                         bound   count
+   ============================== ======= ============================================================
+   cells added                    330     210 logic and tie cells (68 flops, 64 muxes, 64 ties, 9
+                                          ``show_next``, tvalid gate, stall inverter, 3 buffers), 12
+                                          clock buffers, at most one hold cell for each new flop, 40
+                                          buffers on the new nets' fanout and slew
+   cells moved or resized         0       every 1.0 cell is locked and held
+   nets rerouted                  450     about 280 new nets and the 1.0 nets whose pins changed
+   ============================== ======= ============================================================
+
+   A first bound of 260 added cells counted one tie cell for eight flops, one ``ready_seen`` and one
+   ``shown_valid``. It was raised to 330 when the plan took one tie cell for each flop and the cloned registers,
+   before the release run.
