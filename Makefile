@@ -496,6 +496,21 @@ stream-ready-fails: $(BUILD)/swingle_fre/final.def
 	grep -q "^FAIL shift/fast_1p32V_m40C: missing" $(STREAM_OUT)/broken/check.txt
 	@echo "stream ready check fails on release 1.0's top as it must"
 
+# DRC OF THE TOP WITH THE KIT'S EXTRA RULES
+# The DRC check alone, with the kit's extra rules, on the ECO'd top's GDS, from a copy of the configuration with
+# extra_rules set and a time-out of DRC_PATIENCE times sign-off's own: a run of its own while the layout changes.
+DRC_EXTRA_OUT ?= $(BUILD)/drc-extra
+DRC_PATIENCE ?= 4
+
+.PHONY: drc-extra
+drc-extra: $(TOP_DIR)/final.gds
+	mkdir -p $(DRC_EXTRA_OUT)
+	sed -e 's/^patience = .*/patience = $(DRC_PATIENCE)/' -e 's/^extra_rules = false$$/extra_rules = true/' \
+	  signoff/$(TOP_CONFIG).toml > $(DRC_EXTRA_OUT)/$(TOP_CONFIG)_extra.toml
+	grep -q "^extra_rules = true$$" $(DRC_EXTRA_OUT)/$(TOP_CONFIG)_extra.toml
+	grep -q "^patience = $(DRC_PATIENCE)$$" $(DRC_EXTRA_OUT)/$(TOP_CONFIG)_extra.toml
+	signoff run $(DRC_EXTRA_OUT)/$(TOP_CONFIG)_extra.toml --only drc -j 6 --out $(DRC_EXTRA_OUT)/run
+
 # TIMING TRIAGE
 # Worst paths of each level's sign-off run by class, and a broken copy of the partition's reports that must fail.
 TRIAGE_OUT ?= $(BUILD)/triage
@@ -585,7 +600,7 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/eco.inputs
 	  FAST_LIBS="$(FAST_LIBS_swingle_fre)" FLOW_HOME=$(FLOW_HOME) HOLD_MARGIN=0.1 SCAN_CHAINS="10 11" \
 	  CHAINS_IN=$(BUILD)/swingle_fre/scan_chains.txt CHAINS_OUT=$(ECO_TOP)/scan_chains.txt \
 	  REPORT=$(ECO_TOP)/eco_report.txt PLACED_ODB=$(ECO_TOP)/placed.odb DRC_REPORT=$(ECO_TOP)/route_drc.rpt \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" OUT_ODB=$(ECO_TOP)/final.odb OUT_DEF=$(ECO_TOP)/final.def.new \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" BREAK_PITCH=100 OUT_ODB=$(ECO_TOP)/final.odb OUT_DEF=$(ECO_TOP)/final.def.new \
 	  OUT_NETLIST=$(ECO_TOP)/final.v \
 	  $(swingle_fre_RUN) flow/eco_place.tcl > $(ECO_TOP)/eco.log 2>&1 || { tail -20 $(ECO_TOP)/eco.log; exit 1; }
 	cp $(BUILD)/swingle_fre/power_sources.toml $(ECO_TOP)/power_sources.toml
