@@ -47,3 +47,27 @@ swingle_fre,setup_slack_ns,0.306876
 swingle_fre,synth_cells,8181
 swingle_fre,timed_endpoints,34068
 swingle_fre,wire_length_um,1.81202e+06
+swingle_fre_eco,bench_bist_idle_cycles,10357
+swingle_fre_eco,bench_bist_refused_cycles,65700
+swingle_fre_eco,bench_bound_cycles_per_row,16
+swingle_fre_eco,bench_capacity_cycles_per_row,32
+swingle_fre_eco,bench_cycles_per_row,16
+swingle_fre_eco,bench_lane_cycles_per_row_13,16.5
+swingle_fre_eco,bench_lane_cycles_per_row_5,16
+swingle_fre_eco,bench_lane_cycles_per_row_9,16.5
+swingle_fre_eco,bench_lane_drop_cycles_per_row,19
+swingle_fre_eco,bench_lane_keep_cycles_per_row,20
+swingle_fre_eco,bench_latency_cycles,16
+swingle_fre_eco,cell_area_um2,373487
+swingle_fre_eco,core_area_um2,6.36643e+06
+swingle_fre_eco,die_area_um2,6.47328e+06
+swingle_fre_eco,excepted_endpoints,5010
+swingle_fre_eco,exceptions,19
+swingle_fre_eco,hold_slack_ns,0.048685
+swingle_fre_eco,max_delays_ns,66.085
+swingle_fre_eco,period_ns,8.695
+swingle_fre_eco,power_mw,77.6228
+swingle_fre_eco,setup_slack_ns,0.283586
+swingle_fre_eco,synth_cells,8435
+swingle_fre_eco,timed_endpoints,34628
+swingle_fre_eco,wire_length_um,1.83112e+06

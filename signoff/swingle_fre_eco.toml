@@ -1,4 +1,6 @@
 include = "signoff/swingle_fre.limits.toml"
+# The kit's extra rules take most of an hour on one core each at this size.
+patience = 2
 design = "eco/design.json"
 
 [vars]
@@ -156,7 +158,7 @@ to = ["u_tap.*", "u_bist_regs.*"]
 reason = "trst_n resets the TAP and its data registers directly, with TMS held high while it rises, so its release changes no state"
 
 # DECKS
-# The kit's extra rules take most of an hour on one partition, and the top holds four of them besides its own
-# 6.3 mm2, so the top runs the main rule decks only, as a release does. The partition runs them all.
+# The ECO's fill leaves one empty site between fill cells every 100 um of the top's rows, which cuts the substrate
+# ties that ran the whole strip, so the kit's extra rules now end on the top as on the partition.
 [decks]
-extra_rules = false
+extra_rules = true
