@@ -477,7 +477,7 @@ stream_run = MODE=$(word 1,$(subst /, ,$(1))) CORNER=$(word 2,$(subst /, ,$(1)))
 
 .PHONY: stream-ready stream-ready-fails
 
-$(STREAM_OUT)/%/result.txt: flow/stream_ports.tcl $(TOP_OUT)/layout/final.v
+$(STREAM_OUT)/%/result.txt: flow/stream_ports.tcl $(TOP_OUT)/layout/final.v $(TOP_OUT)/report.json
 	mkdir -p $(@D)
 	$(call stream_run,$*,$(TOP_OUT)/layout/final.v,$(TOP_OUT),$@)
 

@@ -12,11 +12,18 @@ foreach lib $::env(LIBS) {
 }
 read_verilog $::env(NETLIST)
 link_design swingle_fre
+
+# The mode's constraints, with the parasitics read before them for the port delays' reference, and again after
+# the loads.
+set spef $top_out/parasitics/$corner.spef
+set parasitics [file exists $spef]
+if {$parasitics} {
+  read_spef $spef
+}
 set ::clock_tree_built 1
 source flow/constraints/swingle_fre_${mode}.sdc
 set_propagated_clock [all_clocks]
-set spef $top_out/parasitics/$corner.spef
-if {[file exists $spef]} {
+if {$parasitics} {
   read_spef $spef
 }
 
@@ -41,22 +48,8 @@ set cells [lsort $cells]
 line "endpoints [llength $endpoints]: [join $endpoints { }]"
 line "cells [llength $cells]: [join $cells { }]"
 
-# WORST PATHS AT THE STREAM PORTS
-proc worst {args} {
-  with_output_to_variable text { report_checks {*}$args -format end -digits 4 }
-  set slacks [regexp -all -inline -- {-?[0-9]+\.[0-9]+(?= \((?:MET|VIOLATED)\))} $text]
-  if {[llength $slacks] == 0} {
-    return none
-  }
-  return [tcl::mathfunc::min {*}$slacks]
-}
-set outputs [get_ports {m_axis_tvalid m_axis_tdata[*]}]
-line "slack setup from m_axis_tready [worst -from [get_ports m_axis_tready] -path_delay max]"
-line "slack hold from m_axis_tready [worst -from [get_ports m_axis_tready] -path_delay min]"
-line "slack setup to m_axis_tvalid/tdata [worst -to $outputs -path_delay max -group_path_count 100]"
-line "slack hold to m_axis_tvalid/tdata [worst -to $outputs -path_delay min -group_path_count 100]"
-
-# The timer's own lines for each path from the ready, setup and hold.
+# The timer's own lines for each path from the ready, setup and hold: the cells on the way. The slack of record
+# is sign-off's own, since this session's clock latency to the port delays' reference pin differs from it.
 foreach delay {max min} {
   with_output_to_variable text {
     report_checks -from [get_ports m_axis_tready] -path_delay $delay -group_path_count 10 \
@@ -66,7 +59,7 @@ foreach delay {max min} {
   puts $dump $text
   close $dump
   foreach row [split $text "\n"] {
-    if {[regexp {(m_axis_tready|/[A-Z_]+ \(sg13g2|slack|Endpoint|Startpoint)} $row]} {
+    if {[regexp {(m_axis_tready|/[A-Z_]+ \(sg13g2|Endpoint|Startpoint)} $row]} {
       line "path $delay | [string trim $row]"
     }
   }
