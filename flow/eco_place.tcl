@@ -665,7 +665,8 @@ filler_placement $::env(FILL_CELLS)
 # such a polygon's vertices. One empty site between two fill cells, at the same x in every row where both
 # neighbours are fill, cuts the tie Activ and its pSD every BREAK_PITCH. The two fill cells' NWell still abuts
 # and the Metal1 rail runs on, so every rule still applies and no well or tie loses its connection. A break
-# beside a logic cell would bring its wider pSD too close, so such rows keep their fill there.
+# beside a logic cell would bring its wider pSD too close, and one a site from a row's end leaves a pSD piece
+# under the minimum area, so a break needs two sites of fill on each side.
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set pitch [expr {round($::env(BREAK_PITCH) * $dbu)}]
 set fill_master [[ord::get_db] findMaster sg13g2_fill_1]
@@ -698,7 +699,8 @@ for {set target [expr {[$core xMin] + $pitch}]} {$target < [$core xMax] - $pitch
     foreach x [list [expr {$base + $step}] [expr {$base - $step}]] {
       set rows {}
       foreach y $row_ys {
-        if {[fill_at $y [expr {$x - $site}]] && [fill_at $y $x] && [fill_at $y [expr {$x + $site}]]} {
+        if {[fill_at $y [expr {$x - 2 * $site}]] && [fill_at $y [expr {$x - $site}]] && [fill_at $y $x] &&
+            [fill_at $y [expr {$x + $site}]] && [fill_at $y [expr {$x + 2 * $site}]]} {
           lappend rows $y
         }
       }
