@@ -423,6 +423,14 @@ Clock, scan and hold
      port's ready net are held as well, so ``m_axis_tready`` reaches ``ready_seen`` through its input buffer only,
      and its hold must come from the early clock.
 
+Fill
+   The ECO places the fill again and leaves one empty site every 100 um in each row, where two sites of fill lie
+   on each side, at the same x in every row. Every cell draws its substrate tie as Activ along its edge, so the
+   top's channel rows, which run the whole 7 mm strip and are mostly fill, had merged each row boundary into one
+   tie polygon of up to 48,000 vertices, and the kit's extra DRC rules (LU.c, Act.c) take time with the square
+   of such a polygon. The break cuts the tie Activ and its pSD only: the fill cells' NWell abuts across it, the
+   Metal1 rail runs on, and every rule still applies.
+
 Bounds on the change
    These are the goals of the ECO'd top's sign-off on the figures of its frozen check:
 

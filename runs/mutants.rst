@@ -176,3 +176,14 @@ For every other survivor we looked again for a sequence at the ports and found n
 Nothing failed in these runs. The sweep for the flush timing used a copy of the bench with probes inside the
 design, built under the build folder and not kept, and so did two hand-made copies of the two mutants, which
 failed as above before the sign-off runs confirmed them. Gate-level simulation was not run.
+
+Release 1.1
+-----------
+
+The ECO'd top's configuration draws its mutants from the patched RTL with the bench's ECO runs. Its record run
+(runs/eco-release-1.1.rst) drew the same four survivors as the top's draw above, the row descriptor FIFO's ready
+register, the refusal flag, the BIST clear of list A's in-flight flag and the compaction FIFO's empty flag, with
+29 of 30 and 17 of 20 caught, so their reasons stand. None of the draws fell in the output stage; the bench's
+ready runs were seen to fail on hand-made faults of the stage instead (missing ``ready_seen`` in the select, a
+shown entry that is not refreshed, a next entry never freed while a word is shown, ``shown_valid`` without reset,
+an idle cycle after each taken word).

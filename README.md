@@ -6,29 +6,43 @@ sends the closed rectangles of all four channels on one 64-bit AXI4-Stream. It i
 copies of the channel partition `fre_channel` and the top level `swingle_fre`, with 14 SRAMs, full scan and
 memory BIST over an IEEE 1149.1 TAP.
 
-![Routed top level: four partitions west to east, the top region with its two queue banks at the east end](doc/img/swingle_fre.png)
+![Routed top level after the release 1.1 ECO: four partitions west to east, the top region with its two queue banks at the east end](doc/img/swingle_fre_eco.png)
 
-The pictures in `doc/img/` (this one and [the partition](doc/img/fre_channel.png)) are written by
-`make doc-images` from the routed layouts.
+The pictures in `doc/img/` (this one, [the east end of the ECO'd top](doc/img/swingle_fre_eco_east.png), where the
+ECO's cells lie along the south edge, [the 1.0 top](doc/img/swingle_fre.png) and
+[the partition](doc/img/fre_channel.png)) are written by `make doc-images` from the routed layouts.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the notes for chip integration in
 [doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). The Python model in `model/` executes the rectangle rule.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `c736246`. One `make signoff` of it on a clean clone with an empty build folder rebuilt both
-levels from the committed files, and the whole `signoff` run ended SIGNOFF PASS on the partition (30 checks)
-and then on the top (31 checks), with the die-area goals and the recorded figures of runs/signoff.csv compared.
-Every own step of `make signoff` and then `make handoff` passed (runs/signoff-release.rst, run 2, the release
-run). The figures below and in doc/ come from that run.
+Release 1.1 is commit `RELEASE_COMMIT`: release 1.0 with one functional ECO on the routed top, which lands
+`m_axis_tready` on a register (`ready_seen`) through its input buffer alone, so every data input of the block is now
+registered (doc/interface.rst, Registered ready; doc/plan.rst, Release 1.1 ECO). The stage keeps a copy of the word
+it showed and repeats it until the sampled ready says it was taken, so the port trace, latency and throughput are
+those of 1.0. The ports, pins, layers and outline are unchanged, and the partitions are release 1.0's.
+
+The change is made as an ECO: the frozen RTL and bench stay, `eco/` holds the RTL and bench patches that make
+applies to copies, and `flow/eco_place.tcl` adds 264 cells to the routed 1.0 top with no 1.0 cell moved or resized.
+The ECO'd top has its own sign-off configuration (`signoff/swingle_fre_eco.toml`) with the top's locked limits, a
+frozen check against the routed 1.0 top and goals on the cells added and nets rerouted. Its fill also breaks the
+top's rows every 100 um, which lets the kit's extra DRC rules end on the top (runs/eco-release-1.1.rst).
+
+One `make signoff` of `RELEASE_COMMIT` on a clean clone with an empty build folder rebuilt release 1.0 from the
+committed files, applied the ECO, and ended SIGNOFF PASS on the partition (30 checks) and on the ECO'd top
+(TOP_CHECKS checks, with the kit's extra DRC rules, the frozen check, goals and the recorded figures compared);
+every own step passed, and `make handoff` wrote the hand-off of both levels (runs/signoff-release.rst, run 3, the
+1.1 release run). The figures below come from that run where they name it.
 
 Signed off at both levels: function and coverage, mutants, synthesis and equivalence, timing in the four modes
-and three corners, DRC, LVS, antenna, power and static IR drop, and the project's own checks (floorplan, hold
-cells, flat timing across the hierarchy, gate-level scan, reset and BIST on the routed netlists). Still open:
-the top's DRC with the kit's extra rules (`signoff/pending`), fill and density (left to chip integration), and
-the items listed under Status.
+and three corners, DRC with the kit's extra rules, LVS, antenna, power and static IR drop, and the project's own
+checks. Still open: fill and density (left to chip integration) and the items listed under Status.
+
+Release 1.0 is commit `c736246`, signed off in run 2 of runs/signoff-release.rst with the top on the kit's main
+DRC decks only. `make signoff-swingle_fre` still signs off its top.
 
 ## Status
 
@@ -38,20 +52,24 @@ failing test. The outline was fixed at the freeze from the placed scan netlist a
 1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
 both dies to it as a goal.
 
-Both levels are **signed off** in the release run of `c736246` (above). It rebuilt the routed DEFs, netlists and
-views of the layout first signed off on `7319821` (runs/signoff-third.rst) unchanged, as did an earlier
-`make signoff` of `8cbbf39` (run 1 of the same record), and its reports carry the same figures.
+Both levels are **signed off** in the 1.1 release run of `RELEASE_COMMIT` (above). Its partition is the layout
+first signed off on `7319821` (runs/signoff-third.rst), rebuilt unchanged, and its top is that layout's top with
+the ECO.
 
 Closed:
-- RTL of both levels, complete and at full size; the twelve-run self-checking testbench passes, with coverage
-  and the mutant bars met at both levels (partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20, in the whole
-  release run).
-- Synthesis of both levels; netlists and the placed partition proved equal to the RTL.
-- Both levels routed to GDS with scan (3 chains per partition, 12 at the top, 1,333 to 1,346 shift cycles),
+- RTL of both levels, complete and at full size, with the ECO's patch at the top; the twelve-run self-checking
+  testbench passes, four of its runs followed by the ECO's ready runs (ready low after each word, alternating
+  ready, long stalls with the queue full, ready low across each reset), with coverage and the mutant bars met at
+  both levels (partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20, in the 1.1 release run).
+- Synthesis of both levels; netlists and the placed partition proved equal to the RTL, and the ECO'd top to the
+  patched RTL's synthesis.
+- `m_axis_tready` reaches only `ready_seen` and its clone, through its input buffer, in every mode and corner
+  (`make stream-ready`, which fails on release 1.0's top).
+- Both levels routed to GDS with scan (3 chains per partition, 12 at the top, 1,333 to 1,379 shift cycles),
   lockup latches, clock gates and the SRAM clock pins ahead of the register trees.
 - Sign-off's timing and layout groups pass at both levels in every mode (`func`, `shift`, `capture`, `bist`)
   and corner; crossings, equivalence, gate-level simulation and power pass at both levels.
-- Hold cells take 0.96% (partition) and 3.15% (top) of the cell area.
+- Hold cells take 0.96% (partition) and 3.12% (top) of the cell area.
 - Flat timing across the hierarchy (`make flat-timing`) passes setup and hold in every mode and corner, and the
   `clk` latency of the partitions' and the top's registers stays within 0.3 ns along the strip.
 - The partition's and the top's timing views and SPEF carry each corner's own capacitance and the kit's via
@@ -60,20 +78,13 @@ Closed:
   unknown control output after reset, BIST passing on all 14 macros and reporting an injected fault.
 
 Open:
-- The top's DRC runs the kit's main decks only. A run with the extra rules on the top's GDS ended four of six
-  parts with no marker and was stopped after 4 h 11 min with two parts unfinished, and a second run on the
-  release layout with a seven-hour time-out had the same two parts running after 3 h 54 min
-  (runs/signoff-release.rst); `signoff/pending` lists it.
-  Density is not checked at either level and is left to chip integration, which fills the die.
+- Density is not checked at either level and is left to chip integration, which fills the die.
 - The plan's placed Metal5 trunk for `clk` is not built: the trunk is the tree builder's, with buffers ahead of
   each partition's `clk` and `ring_clk` pins balancing them after the tree (doc/plan.rst, Clock structure).
   The partition's tree is bounded to 0.2 ns at the tree stage, but its routed registers still spread over
   0.36 ns; the top's tree is unbounded (0.6 to 0.8 ns), since the bound was out of reach there.
 - On paths into a partition the views differ from flat timing by up to 0.15 ns at the slow corner and 0.03 ns
   at the fast one; flat timing is the check of those paths.
-- `m_axis_tready` is the one data input that is not registered: it reaches the stream's output register and
-  the queue's output buffer in the same cycle, as in a plain AXI4-Stream register slice, within its 50% budget
-  (doc/integration.rst, Port timing).
 - Surviving mutants, each with its reason, are listed in runs/mutants.rst: 2 of 30 and 1 of 20 in the
   partition's draw, 1 of 30 and 3 of 20 at the top.
 
@@ -81,24 +92,25 @@ Open:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, every mode, slow corner | 115 MHz (8.695 ns) | worst setup slack +0.572 ns (partition), +0.307 ns (top) | runs/signoff-release.rst |
-| hold, slow and fast corners | no violation | worst +0.060 ns (partition, shift with its 0.4 ns margin across clocks), +0.083 ns (top), fast corner | runs/signoff-release.rst |
-| flat timing across the hierarchy | no violation | worst setup +0.307 ns (slow), hold +0.083 ns (fast) | `make flat-timing` in runs/signoff-release.rst |
-| `clk` latency along the strip | group means within 0.3 ns | 0.212 ns (slow), 0.034 ns (fast) | `make flat-timing` in runs/signoff-release.rst |
+| clock, every mode, slow corner | 115 MHz (8.695 ns) | worst setup slack +0.572 ns (partition), +0.284 ns (top, `ready_seen` to `m_axis_tdata[30]`) | runs/signoff-release.rst, run 3 |
+| hold, slow and fast corners | no violation | worst +0.060 ns (partition, shift with its 0.4 ns margin across clocks), +0.049 ns (top, `m_axis_tready` to `ready_seen`), fast corner | runs/signoff-release.rst, run 3 |
+| flat timing across the hierarchy | no violation | worst setup +0.307 ns (slow), hold +0.075 ns (fast) | `make flat-timing` in runs/signoff-release.rst, run 3 |
+| `clk` latency along the strip | group means within 0.3 ns | 0.207 ns (slow), 0.033 ns (fast) | `make flat-timing` in runs/signoff-release.rst, run 3 |
 | throughput | 16 cycles per row per channel | `cycles_per_row` 16.00 (dense workload) | bench `workload` |
 | closed-rectangle latency | 11 cycles from the merge step | 2 cycles in the partition and 7 from `rect_valid` to the stream; 16 cycles from the closing row's last word (bench limit 23) | bench `tap_latency` |
 | partition cells | about 17,000 (ceiling 34,000) | 15,039 logic cells synthesized; 19,425 placed | `make synth`; runs/signoff-release.rst |
-| top's own cells | about 12,000 (ceiling 24,000) | 7,660 logic cells synthesized; 17,267 placed | `make synth`; runs/signoff-release.rst |
-| whole block | about 80,000 cells as placed | 94,967 placed (top and four partitions), 67,816 logic cells | runs/signoff-release.rst (doc/plan.rst, Size) |
-| die area (goal) | 1,123,500 um2 partition, 6,474,000 um2 top | 1,123,380 um2, 6,473,280 um2 | runs/signoff-release.rst |
+| top's own cells | about 12,000 (ceiling 24,000) | 7,925 logic cells synthesized (7,660 in 1.0); 17,531 placed | ECO synthesis; runs/signoff-release.rst, run 3 |
+| whole block | about 80,000 cells as placed | 95,231 placed (top and four partitions), 68,081 logic cells | runs/signoff-release.rst, run 3 (doc/plan.rst, Size) |
+| die area (goal) | 1,123,500 um2 partition, 6,474,000 um2 top | 1,123,380 um2, 6,473,280 um2 | runs/signoff-release.rst, run 3 |
 | partition utilization | 52% | 51.7% placed (outline fixed at 51.9%) | `make check-floorplan` |
 | channel width | 40 um at most | 39.8 um | `make check-floorplan` |
-| scan load | 1,400 shift cycles, chains within 5% | 12 chains of 1,333 to 1,346, shifted on the routed netlist | `make check-floorplan`, `make gate-routed` |
-| static IR drop | 2% per rail at 1.25 x dense-workload power (locked: 0.6% partition, 1.0% top at the workload) | at the workload: partition VDD 0.028%, VSS 0.027%; top VDD 0.812%, VSS 0.275%; both levels together x 1.25: VDD 1.05%, VSS 0.38% | runs/signoff-release.rst |
-| hold buffers | under 10% of cell area | 0.96% partition, 3.15% top | `make check-hold-buffers` in runs/signoff-release.rst |
-| coverage | 90% lines and branches | passes at both levels | runs/signoff-release.rst |
-| mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | runs/signoff-release.rst, runs/mutants.rst |
-| DRC, LVS | clean | both levels clean (top on the main decks) | runs/signoff-release.rst |
+| scan load | 1,400 shift cycles, chains within 5% | 12 chains of 1,333 to 1,379, shifted on the routed netlist | `make check-floorplan`, `make gate-routed` |
+| static IR drop | 2% per rail at 1.25 x dense-workload power (locked: 0.6% partition, 1.0% top at the workload) | at the workload: partition VDD 0.028%, VSS 0.027%; top VDD 0.814%, VSS 0.276%; both levels together x 1.25: VDD 1.05%, VSS 0.38% | runs/signoff-release.rst, run 3 |
+| hold buffers | under 10% of cell area | 0.96% partition, 3.12% top | `make check-hold-buffers` in runs/signoff-release.rst, run 3 |
+| coverage | 90% lines and branches | passes at both levels | runs/signoff-release.rst, run 3 |
+| mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | runs/signoff-release.rst, run 3; runs/mutants.rst |
+| DRC, LVS | clean | both levels clean, the kit's extra rules included | runs/signoff-release.rst, run 3; runs/eco-release-1.1.rst |
+| stream ready | registered like every data input | `m_axis_tready` reaches only `ready_seen` and its clone through its input buffer, every mode and corner | `make stream-ready` in runs/signoff-release.rst, run 3 |
 
 ## Running
 
@@ -110,16 +122,19 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's unit tests, the bench with coverage and mutants under sign-off at both levels, the partition
+It runs the model's unit tests (with the stream stage's), the bench with coverage and mutants under sign-off at
+both levels, the ECO's patched RTL and bench with coverage under the ECO'd top's configuration, the partition
 through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), equivalence of the placed netlist with the RTL, early sign-off of both levels and
-the floorplan check, each check also on a broken input where it is the project's own. It takes about 10 minutes
-on 15 cores.
+the floorplan check, each check also on a broken input where it is the project's own. It took 11 min 35 s on 15
+cores for commit `7627d6c`.
 
 Sign-off is the machine's `signoff` command, configured in `signoff/` for each level; only its SIGNOFF PASS
-signs a level off. `make signoff` rebuilds both levels from the committed files to GDS, runs `signoff` on the
-partition and then on the top (whose check of levels reads the partition's run), and then the project's own
-checks of what `signoff` does not measure, each also on a broken input:
+signs a level off. `make signoff` rebuilds both levels of release 1.0 from the committed files to GDS, applies the
+ECO to the top (`make eco`: the patched RTL, its synthesis, the ECO stage and the ECO'd top's GDS in
+`build/eco`), runs `signoff` on the partition and then on the ECO'd top (whose check of levels reads the
+partition's run), and then the project's own checks of what `signoff` does not measure, each also on a broken
+input:
 
 - `make check-floorplan`: utilization, keep-outs, pin sides, macro orientation, channel widths (40 um at most),
   routing layers, and the scan chains' count, lengths (1,400 at most) and balance (within 5%);
@@ -131,7 +146,11 @@ checks of what `signoff` does not measure, each also on a broken input:
 - `make triage` (flow/timing_triage.py): the worst paths of every mode and corner of both sign-off runs,
   grouped by unit, port, crossing, SRAM pin, scan and reset class, with their hold cells and repeaters;
 - `make boundary-timing`: the top timed with the partition's views against flat timing on every path through
-  the partitions' pins (a report, not a pass or fail).
+  the partitions' pins (a report, not a pass or fail);
+- `make stream-ready`: every endpoint and cell that `m_axis_tready` reaches, in every mode and corner of the top's
+  sign-off, must be `ready_seen` or its clone and the port's input buffer, with the timer's path lines kept.
+
+`make drc-extra` runs sign-off's DRC alone with the kit's extra rules on the ECO'd top, as a run of its own.
 
 The constraints set no clock-path slew limit (`set_max_transition -clock_path`), so no own check measures one;
 sign-off holds clock pins to its own 150 ps at the typical corner.
@@ -149,7 +168,8 @@ from another layout. Results go to `build/`.
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers (frozen at release 1.0) |
+| `eco/` | the release 1.1 ECO's RTL and bench patches, its bench runs and their generator, and the ECO'd top's design file |
 | `tb/`, `tests/` | the top-level testbench, its vector generator, the vectors, the model's unit tests |
 | `model/` | the reference model |
 | `flow/` | floorplan generator, power grids, scan scripts, flow settings by level, constraints by mode |
