@@ -19,7 +19,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Release 1.1
 
-Release 1.1 is commit `RELEASE_COMMIT`: release 1.0 with one functional ECO on the routed top, which lands
+Release 1.1 is commit `19c33bf`: release 1.0 with one functional ECO on the routed top, which lands
 `m_axis_tready` on a register (`ready_seen`) through its input buffer alone, so every data input of the block is now
 registered (doc/interface.rst, Registered ready; doc/plan.rst, Release 1.1 ECO). The stage keeps a copy of the word
 it showed and repeats it until the sampled ready says it was taken, so the port trace, latency and throughput are
@@ -31,9 +31,9 @@ The ECO'd top has its own sign-off configuration (`signoff/swingle_fre_eco.toml`
 frozen check against the routed 1.0 top and goals on the cells added and nets rerouted. Its fill also breaks the
 top's rows every 100 um, which lets the kit's extra DRC rules end on the top (runs/eco-release-1.1.rst).
 
-One `make signoff` of `RELEASE_COMMIT` on a clean clone with an empty build folder rebuilt release 1.0 from the
+One `make signoff` of `19c33bf` on a clean clone with an empty build folder rebuilt release 1.0 from the
 committed files, applied the ECO, and ended SIGNOFF PASS on the partition (30 checks) and on the ECO'd top
-(TOP_CHECKS checks, with the kit's extra DRC rules, the frozen check, goals and the recorded figures compared);
+(32 checks, with the kit's extra DRC rules, the frozen check, goals and the recorded figures compared);
 every own step passed, and `make handoff` wrote the hand-off of both levels (runs/signoff-release.rst, run 3, the
 1.1 release run). The figures below come from that run where they name it.
 
@@ -52,7 +52,7 @@ failing test. The outline was fixed at the freeze from the placed scan netlist a
 1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
 both dies to it as a goal.
 
-Both levels are **signed off** in the 1.1 release run of `RELEASE_COMMIT` (above). Its partition is the layout
+Both levels are **signed off** in the 1.1 release run of `19c33bf` (above). Its partition is the layout
 first signed off on `7319821` (runs/signoff-third.rst), rebuilt unchanged, and its top is that layout's top with
 the ECO.
 
