@@ -7,13 +7,18 @@ banks at the east end. The chip places it as a strip between the compare block (
 controller (south). This note gives what the chip team needs to place, power, clock, time and test the block, and
 lists what the block's own runs did not check.
 
-The figures are those of release 1.0, commit ``c736246``, and of its ``make signoff`` run on a clean clone (run
-record Release sign-off, run 2), called the release run below. That run rebuilt the layout first signed off on
-commit ``7319821`` (run record Third whole sign-off), with the same routed DEFs, netlists and views, and its
-reports carry the same figures, so the note calls it the release layout. Two results of extra checks on the top
-were made on the GDS of the earlier layout of ``0698fbb`` and were not repeated. They are marked where they
-appear (What integration must still do). The runs are described at the end (Sources of the figures). Corners are
-slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+The figures are those of release 1.1, commit ``19c33bf``, and of its ``make signoff`` run on a clean clone
+(run record Release sign-off, run 3), called the 1.1 release run below. Release 1.1 is release 1.0 with one
+functional ECO on the routed top, which lands ``m_axis_tready`` on a register (plan, Release 1.1 ECO). The ECO
+keeps the top's outline, pins and supply straps and every cell of release 1.0, and it leaves the partitions as
+they are. The top's figures are those of the ECO'd top, whose record run (run record Release 1.1 ECO) the 1.1
+release run repeats. The partition's figures are still those of release 1.0, commit ``c736246``, and of its
+``make signoff`` run (run record Release sign-off, run 2), called the release run of 1.0. That run rebuilt the
+layout first signed off on commit ``7319821`` (run record Third whole sign-off), with the same routed DEFs,
+netlists and views, so the note calls it the release layout of 1.0. The 1.1 layout is its partition with the
+ECO'd top. One result of an extra check on the top was made on the GDS of the earlier layout of ``0698fbb`` and
+was not repeated. It is marked where it appears (What integration must still do). The runs are described at the
+end (Sources of the figures). Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 After ``make signoff``, ``make handoff`` collects for each level the GDS, the abstract view, Liberty and SPEF for
 each corner, the netlist, the constraints of every mode, the scan chain order and the reports of the whole
@@ -22,7 +27,7 @@ sign-off runs, among them each rail's node voltages and grid-segment currents fr
 Outline
 -------
 
-.. list-table:: Outline, routed DEF of the release layout
+.. list-table:: Outline, routed DEFs of the 1.1 layout
    :header-rows: 1
 
    * - Level
@@ -48,9 +53,11 @@ Pins
 
 Every signal pin is 0.28 x 1.2 um, on Metal4 on the north and south edges and on Metal3 on the west edge. The
 east edge has no pins. Positions are pin centres along the edge, in um from the block's origin, as placed by the
-floorplan step and found unchanged at all 442 signal pins in the routed DEF of the release layout.
+floorplan step and found unchanged at all 442 signal pins in the routed DEF of the release layout of 1.0. The
+ECO's frozen check in the 1.1 release run found the ports, the pins, their order and the outline of the ECO'd top
+unchanged against that DEF.
 
-.. list-table:: Top-level pins, routed DEF of the release layout
+.. list-table:: Top-level pins, routed DEF of the 1.1 layout
    :header-rows: 1
 
    * - Port group
@@ -118,8 +125,8 @@ east of it.
 Layers and blockages
 --------------------
 
-.. list-table:: Layer use, release layout (signal wire length from each level's report in the release run
-   sign-off)
+.. list-table:: Layer use, 1.1 layout (signal wire length from the top's report in the 1.1 release run and from
+   the partition's report in the release run of 1.0)
    :header-rows: 1
 
    * - Layer
@@ -131,15 +138,15 @@ Layers and blockages
      - none
      - followpins at both levels
    * - Metal2 to Metal4
-     - 207,823 / 697,757 / 227,434 um
+     - 212,077 / 701,989 / 229,616 um
      - 264,777 / 428,417 / 284,546 um
      - SRAM supply pins on Metal4
    * - Metal5
-     - 651,938 um
+     - 657,533 um
      - 296,241 um
      - straps over the SRAMs at both levels, core straps in the partition
    * - TopMetal1
-     - 27,067 um
+     - 29,906 um
      - none
      - straps 4 um wide at a 60 um pitch at both levels, which are the partition's supply pins
    * - TopMetal2
@@ -164,7 +171,7 @@ Power
 The block has one supply, VDD and VSS at 1.2 V, and the SRAMs' array supply is joined to VDD. Its supply pins are
 its TopMetal2 straps, which run east to west over the whole core and form the chip grid over the block:
 
-.. list-table:: TopMetal2 supply pins, routed DEF of the release layout
+.. list-table:: TopMetal2 supply pins, routed DEF of the 1.1 layout
    :header-rows: 1
 
    * - Net
@@ -192,10 +199,10 @@ The chip feeds each rail at five points on the strap nearest the middle of the s
 writes them at the middles of five equal parts of the 7,076.64 um core, and the top's sign-off configuration takes
 the same points. Sign-off's IR run took ideal supplies at 8 x 8 um squares centred on these points and the power
 of the bench's dense workload. The current at each point is the sum of the currents in the grid segments that
-leave its square, read from the run's current files by ``make handoff``. They add up to 64.3 mA a rail, which is
-the 77.15 mW of the run at 1.2 V.
+leave its square, read from the run's current files by ``make handoff``. They add up to 64.7 mA a rail, which is
+the 77.62 mW of the run at 1.2 V.
 
-.. list-table:: Feed points and current at the dense workload (top's IR run in the release run)
+.. list-table:: Feed points and current at the dense workload (top's IR run in the 1.1 release run)
    :header-rows: 1
 
    * - Point
@@ -204,42 +211,43 @@ the 77.15 mW of the run at 1.2 V.
      - VSS current (mA), y = 427.56
    * - 1
      - 712.464
-     - 14.35
-     - 14.60
+     - 14.36
+     - 14.61
    * - 2
      - 2,127.792
-     - 14.83
-     - 14.80
+     - 14.84
+     - 14.82
    * - 3
      - 3,543.120
-     - 13.82
-     - 14.05
+     - 13.85
+     - 14.09
    * - 4
      - 4,958.448
-     - 12.80
-     - 12.52
+     - 12.90
+     - 12.60
    * - 5
      - 6,373.776
-     - 8.49
-     - 8.33
+     - 8.73
+     - 8.57
 
-.. list-table:: Power and static IR drop at the dense workload (release run)
+.. list-table:: Power and static IR drop at the dense workload (``swingle_fre`` in the 1.1 release run,
+   ``fre_channel`` in the release run of 1.0)
    :header-rows: 1
 
    * - Figure
      - ``swingle_fre``
      - ``fre_channel``
    * - power
-     - 77.15 mW, each partition counted with the 17.36 mW of its own run
+     - 77.62 mW, each partition counted with the 17.36 mW of its own run
      - 17.36 mW
    * - worst IR drop, VDD
-     - 9.75 mV, 0.812% (limit 1.0%)
+     - 9.77 mV, 0.814% (limit 1.0%)
      - 0.331 mV, 0.028% (limit 0.6%), fed at its 24 TopMetal1 pins
    * - worst IR drop, VSS
-     - 3.30 mV, 0.275%
+     - 3.31 mV, 0.276%
      - 0.318 mV, 0.027%, fed at its 24 TopMetal1 pins
    * - largest current in one grid segment
-     - 7.60 mA (VDD), 8.54 mA (VSS)
+     - 7.61 mA (VDD), 8.55 mA (VSS)
      - 0.033 mA (VDD), 0.036 mA (VSS)
 
 The plan states the IR limits at 1.25 times the workload's power. The runs used the workload's power itself, and
@@ -283,8 +291,8 @@ registers' clock pins. The port budgets below count from the mean over the top's
 sign-off reports. Flat timing gives the spread over all registers, the partitions' included. Both are the same
 in every mode.
 
-.. list-table:: Insertion delay from the clock port in ns (flat timing in the release run, ``tck`` from the top's
-   report of the same run)
+.. list-table:: Insertion delay from the clock port in ns (flat timing in the 1.1 release run, ``tck`` from the
+   top's report of the same run)
    :header-rows: 1
 
    * - Clock
@@ -295,22 +303,22 @@ in every mode.
      - Spread of the five group means
    * - ``clk``
      - slow
-     - 5.014
-     - 4.865
-     - 4.680, 5.501
-     - 0.212
+     - 5.010
+     - 4.864
+     - 4.544, 5.501
+     - 0.207
    * - ``clk``
      - typical
-     - 3.086
+     - 3.083
      - 3.013
-     - 2.881, 3.344
-     - 0.102
+     - 2.815, 3.344
+     - 0.099
    * - ``clk``
      - fast
-     - 2.022
-     - 2.001
-     - 1.898, 2.159
-     - 0.034
+     - 2.021
+     - 2.000
+     - 1.869, 2.159
+     - 0.033
    * - ``ring_clk``
      - slow
      - 4.769
@@ -336,7 +344,7 @@ in every mode.
      - not reported
      - not reported
 
-The mean of all registers is weighted by count (15,252 on ``clk``, 847 on ``ring_clk``). The budget of 0.3 ns
+The mean of all registers is weighted by count (15,320 on ``clk``, 847 on ``ring_clk``). The budget of 0.3 ns
 applies to the spread of the ``clk`` group means only. The SRAM clock pins are taken ahead of the register trees
 and are not in these figures. Only the top has ``tck`` registers. Their mean is the top's sign-off figure, and
 flat timing does not report ``tck``, so its earliest and latest register are not known.
@@ -410,7 +418,7 @@ A budget is the share of the clock period left outside the block. It counts from
 top's own registers (the budget reference above): an input may arrive that long after the reference edge, and
 an output is valid that long before the next one. Every minimum delay is 0 ns, so the chip's paths into and out
 of the block must cover its own hold against the reference edge. The figures are those of the top's constraints
-and were met by the top's sign-off in every mode and corner (release run).
+and were met by the top's sign-off in every mode and corner (1.1 release run).
 
 .. list-table:: Port budgets of ``swingle_fre``
    :header-rows: 1
@@ -469,15 +477,16 @@ drives ``clk``, ``ring_clk`` and ``tck``, and that every output drives 20 fF. Th
 assume the same at its pins. Pin capacitances are in the block's Liberty views and are not quoted here.
 
 Registered ports
-   Every output but the stream's is driven by a register through one port buffer: ``fail<n>_ready`` from the
-   partition's input stage, ``ring_out_*`` from the top node, ``tdo`` from its falling-edge flop, and
-   ``scan_out`` from the last flop of each chain. ``m_axis_tvalid`` and ``m_axis_tdata`` come from a two-input
-   mux between the stage's next and shown entries, whose select is ``ready_seen | !shown_valid`` of two
-   registers (interface note, Registered ready). Every data input is taken into a register at the first edge:
-   the fail inputs into the partition's port register (``fail<n>_valid`` with ``fail<n>_ready`` enables its
-   clock gate), ``ring_in_*`` into the first node's flit registers, ``tms`` and ``tdi`` into the TAP's state and
-   shift registers through their next-state logic, and since release 1.1 ``m_axis_tready`` into ``ready_seen``
-   and its clone through its input buffer alone, so the controller has the whole 50% budget for it.
+   Every output but the stream's is driven by a register through buffers, inverters and hold cells alone:
+   ``fail<n>_ready`` from the partition's input stage, ``ring_out_*`` from the top node, ``tdo`` from its
+   falling-edge flop, and ``scan_out`` from the last flop of each chain. ``m_axis_tdata`` comes from a two-input
+   mux between the stage's next and shown entries and ``m_axis_tvalid`` from one gate, both selected by
+   ``ready_seen | !shown_valid``, which one gate forms from two registers (interface note, Registered ready).
+   Every data input is taken into a register at the first edge: the fail inputs into the partition's port
+   register (``fail<n>_valid`` with ``fail<n>_ready`` enables its clock gate), ``ring_in_*`` into the first
+   node's flit registers, ``tms`` and ``tdi`` into the TAP's state and shift registers through their next-state
+   logic, and since release 1.1 ``m_axis_tready`` into ``ready_seen`` and its clone through its input buffer
+   alone (``make stream-ready``), so the controller has the whole 50% budget for it.
 
 Test
 ----
@@ -519,7 +528,7 @@ Scan
    through a lockup latch into a share of the top's flops and ends at ``scan_out[3n + k]``. Capture runs with
    ``scan_en`` low at the func periods, with the resets held static.
 
-.. list-table:: Scan chains, release layout (chain lists of both levels)
+.. list-table:: Scan chains, 1.1 layout (chain lists of both levels)
    :header-rows: 1
 
    * - Chain
@@ -549,15 +558,15 @@ Scan
    * - 9, 10, 11
      - ``u_channel3``, 0 to 2
      - 1,055, 1,067, 1,061
-     - 279, 278, 279
-     - 1,334, 1,345, 1,340
+     - 279, 312, 313
+     - 1,334, 1,379, 1,374
      - 1, 2, 2
 
-A full load takes 1,346 shift cycles (limit 1,400). The 25 ``sg13g2_dllrq_1`` lockup latches sit at every
-chain's entry into the top and at every step between ``clk`` and ``ring_clk`` flops. They add no shift cycle.
-The flop order of every chain is in the hand-off. The gate-level simulation of the routed netlists of the
-release layout (``make gate-routed``) shifted the partition's 3 chains and all 12 chains of the block at
-25 MHz and found every flop in its listed place.
+A full load takes 1,379 shift cycles (limit 1,400). The ECO's 68 flops sit on chains 10 and 11, 34 on each. The
+25 ``sg13g2_dllrq_1`` lockup latches sit at every chain's entry into the top and at every step between ``clk``
+and ``ring_clk`` flops. They add no shift cycle. The flop order of every chain is in the hand-off. The
+gate-level simulation of the routed netlists of the 1.1 layout (``make gate-routed``) shifted the partition's 3
+chains and all 12 chains of the block at 25 MHz and found every flop in its listed place.
 
 Memory BIST
    BIST runs outside test mode. Load BIST_CTRL, then shift a 1 through Shift-DR. The start acts at the rising
@@ -574,13 +583,13 @@ Memory BIST
      - From
    * - start from an idle design until BIST_CTRL reads 0
      - 10,357
-     - bench in the release run
+     - bench in the 1.1 release run
    * - the same on the routed netlists, polled
      - 10,374
-     - gate-level run of the routed netlists of the release layout
+     - gate-level run of the routed netlists of the 1.1 layout
    * - refusal when the datapath does not drain
      - 65,536 by design, 65,700 from the start to the polled answer
-     - interface note, bench in the release run
+     - interface note, bench in the 1.1 release run
 
 BIST_STATUS holds bit 0 done, bit 1 refused, bit 2 aborted and bit 3 fail, then for each macro m a fail bit at
 4 + 10m and its first failing address at 5 + 10m to 13 + 10m. Macro m = 3n + k is channel n's list A (k = 0),
@@ -590,8 +599,8 @@ definitions are in the interface note (TAP).
 What integration must still do
 ------------------------------
 
-The release run passed at both levels. The items below were not checked there or
-remain open, and the first three are left to the chip:
+The 1.1 release run passed at both levels. The items below were not checked there or remain open, and the
+first three are left to the chip:
 
 - Fill and density. The block's GDS holds no metal or active fill, and the density rules were not run at either
   level. Chip integration fills the die and must check density over the block's area, for which the block gives no
@@ -600,8 +609,8 @@ remain open, and the first three are left to the chip:
 - Antenna. Sign-off's antenna check passed at both levels. A stricter form of the kit's deck, in which a driver
   joined only through a higher metal does not count as a diode, ran once by hand on the top's GDS of the earlier
   layout of 0698fbb and found no marker (run record Whole sign-off of both levels). It was not repeated on
-  the release layout and is not part of ``make signoff``. The chip's wires into the block's pins are for the
-  chip's own check, with the gate and diode areas that the abstract view gives for each pin.
+  the layouts of release 1.0 or 1.1 and is not part of ``make signoff``. The chip's wires into the block's pins
+  are for the chip's own check, with the gate and diode areas that the abstract view gives for each pin.
 
 - Feed points. The IR figures hold for ideal supplies at the five points a rail given under Power. No run fed
   the block at the ends of the straps, and the chip grid's real connection to the TopMetal2 straps was not
@@ -609,30 +618,28 @@ remain open, and the first three are left to the chip:
 
 .. The item below states which DRC rule decks the top's sign-off runs. Update it when that setting changes.
 
-- DRC rule decks (as of the release run). The top's DRC ran the kit's main rule decks only, without the
-  kit's extra rules, because the top's sign-off configuration sets ``extra_rules = false``. The partition's DRC
-  ran them all. The top's DRC takes each partition as a black box that passed its own run, so the extra rules
-  have been applied inside each partition's outline, but not to the top's own cells and wires nor across the
-  partitions' edges. One separate run with the extra rules on the top's GDS of the earlier layout of 0698fbb
-  ended four of their six parts with no marker and was stopped after 4 h 11 min with the other two unfinished
-  (run record Third closure pass), so those two parts are unchecked on the top. A second run on the top's
-  release GDS with a seven-hour time-out ended the same four parts with no marker and had the other two, one of
-  them with the latch-up rules, still running after 3 h 54 min (run record Release sign-off).
-
-- Pending rows. One row stays open in sign-off's pending list, ``drc_extra_rules_swingle_fre``, for the DRC item
-  above.
+- DRC rule decks (as of the 1.1 release run). The top's DRC runs the kit's extra rules as well as its main rule
+  decks, as the partition's does, because the top's sign-off configuration now sets ``extra_rules = true``. It
+  takes each partition as a black box that passed its own run, so the rules reach the top's own cells and wires,
+  and the partition's run covers the inside of each partition's outline. Neither run applies them across the
+  partitions' edges. Release 1.0's top ran the main decks only, because two of the six parts of the extra rules
+  had not ended on its GDS after 4 h 11 min and again after 3 h 54 min (run records Third closure pass and
+  Release sign-off). Their time grew with the square of the substrate-tie polygons along the top's fill rows,
+  which ran the whole strip, and the ECO's fill now leaves one empty site every 100 um in each row to cut them
+  (plan, Release 1.1 ECO). The record run of the ECO'd top came before that setting and ran the main decks only,
+  so the 1.1 release run is the top's first whole sign-off with the extra rules.
 
 - Partition views. The partition's timing views and SPEF are extracted for each corner with that corner's
   capacitance scale and the kit's via resistance, and the top's sign-off timed the partitions through them.
   Their register latencies agree with the partition's sign-off within 0.024 ns (table below). On paths into a
   partition they still differ from flat timing at the slow corner, where their input setup is pessimistic by up
-  to 0.146 ns and their input hold optimistic by up to 0.137 ns. At the fast corner, where hold is decided, their
-  input hold is 0.027 ns optimistic. Paths out of a partition agree within 0.007 ns (``make boundary-timing``).
-  Flat timing reads sign-off's own parasitics of both levels and passed every mode and corner, so it is the
-  check of the paths through the partitions' pins.
+  to 0.141 ns and their input hold optimistic by up to 0.133 ns. At the fast corner, where hold is decided, their
+  input hold is 0.026 ns optimistic. Paths out of a partition agree within 0.007 ns (``make boundary-timing`` on
+  the ECO'd top). Flat timing reads sign-off's own parasitics of both levels and passed every mode and corner,
+  so it is the check of the paths through the partitions' pins.
 
-.. list-table:: Partition register latency in ns: release views against the partition's report in the release
-   run
+.. list-table:: Partition register latency in ns: views against the partition's report, both of the release run
+   of 1.0
    :header-rows: 1
 
    * - Clock
@@ -658,9 +665,14 @@ remain open, and the first three are left to the chip:
 Sources of the figures
 ----------------------
 
-The figures were read from the outputs of the Third whole sign-off on ``7319821`` and compared with those of the
-release run: the routed DEFs, netlists, views, chain lists, flat-timing results and the figures of both sign-off
-reports are the same, apart from the bench's simulation time.
+The top's figures were read from the outputs of the ECO'd top's record run (run record Release 1.1 ECO), with flat
+timing, the gate-level runs, ``make stream-ready`` and ``make boundary-timing`` run on its layout as
+``make signoff`` runs them. The 1.1 release run repeats that run. The record run's layout differs from the 1.1
+layout in the fill alone, since the breaks in the fill rows were later changed to leave two sites of fill on each
+side. The two routed DEFs hold the same cells apart from fill, the same nets and the same supply shapes. The
+partition's figures were read from the outputs of the Third whole sign-off on ``7319821`` and compared with those
+of the release run of 1.0: the routed DEFs, netlists, views, chain lists, flat-timing results and the figures of
+both sign-off reports are the same, apart from the bench's simulation time.
 
 .. list-table::
    :header-rows: 1
@@ -668,30 +680,47 @@ reports are the same, apart from the bench's simulation time.
    * - Name used above
      - Run
      - Read from
-   * - release layout
+   * - 1.1 layout
+     - the layout steps of ``make signoff`` on ``19c33bf`` (run record Release sign-off, run 3): both
+       levels rebuilt as in release 1.0, then the ECO stage on the routed top
+     - the top's routed DEF, chain lists of both levels, the grid step's feed points
+   * - release layout of 1.0
      - ``make gds views`` within ``make signoff`` on ``c736246`` (run record Release sign-off, run 2)
-     - floorplan step output, routed DEF, abstract views, partition views and their latencies, chain lists of
-       both levels, the grid step's feed points
-   * - release run
-     - ``make signoff`` on ``c736246`` on a clean clone: ``signoff run`` on the partition and then on the top, both
-       ending SIGNOFF PASS with the recorded figures compared, and the project's own steps, then ``make
-       handoff`` (run record Release sign-off, run 2)
-     - each level's report, timing results, constraints as read, power and IR results with the IR run's current
+     - floorplan step output, the partition's routed DEF, partition views and their latencies, the top's routed
+       DEF as the frozen check's reference
+   * - 1.1 release run
+     - ``make signoff`` on ``19c33bf`` on a clean clone: ``signoff run`` on the partition and then on the
+       ECO'd top, both ending SIGNOFF PASS with the recorded figures compared, and the project's own steps, then
+       ``make handoff`` (run record Release sign-off, run 3)
+     - the top's report, timing results, constraints as read, power and IR results with the IR run's current
        files, bench figures
+   * - release run of 1.0
+     - ``make signoff`` on ``c736246`` on a clean clone, in the same steps on the top of release 1.0 (run record
+       Release sign-off, run 2)
+     - the partition's report, power and IR results
+   * - frozen check
+     - sign-off's check of the ECO'd top against the routed top of release 1.0, within the top's sign-off in the
+       1.1 release run
+     - ports, pins, their order, the outline and the placement of every cell of release 1.0, all unchanged, with
+       264 cells added (at most 330) and 391 nets rerouted (at most 450)
    * - flat timing
-     - ``make flat-timing`` within the release run, on both levels' netlists and the sign-off parasitics
+     - ``make flat-timing`` within the 1.1 release run, on the netlists of the ECO'd top and the partition and on
+       their sign-off parasitics
      - per mode and corner: register latency by group (earliest, mean, latest, count), slack and spread
    * - ``make boundary-timing``
-     - the top timed with the partition's views against flat timing, within the release run
+     - the ECO'd top timed with the partition's views against flat timing, within the 1.1 release run
      - worst slack through each partition's input and output pins, per mode and corner
+   * - ``make stream-ready``
+     - the timer's fan-out of ``m_axis_tready`` on the ECO'd top's netlist and parasitics, in every mode and
+       corner with that mode's case analysis, within the 1.1 release run
+     - the endpoints and cells that the ready reaches (``ready_seen``, its clone and the port's input buffer)
    * - gate-level run
-     - ``make gate-routed`` on the routed netlists, within the release run
+     - ``make gate-routed`` on the routed netlists of the 1.1 layout, within the 1.1 release run
      - scan shift of every chain, BIST duration
    * - layout of 0698fbb
      - the earlier signed-off layout (run record Whole sign-off of both levels)
-     - the top's GDS for the strict antenna run and for the DRC run with the extra rules (run record Third
-       closure pass)
+     - the top's GDS for the strict antenna run
 
 The current per feed point is summed from the current files of the top's IR run by ``make handoff``
 (flow/handoff.py), which writes it for each rail into the hand-off's IR summary of each level. It is not a
-figure of sign-off's report. The table gives the sums of the release run.
+figure of sign-off's report. The table gives the sums of the 1.1 release run.

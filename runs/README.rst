@@ -35,6 +35,12 @@ signoff-release 1, partition 8cbbf39           make signoff, PASS     0       0 
 signoff-release 1, top       8cbbf39           make signoff, PASS     0       0      +0.083  n/r      0     7086.2 x 913.5 um die
 signoff-release 2, partition c736246 (1.0)     make signoff, PASS     0       0      +0.060  n/r      0     1459.2 x 769.9 um die
 signoff-release 2, top       c736246 (1.0)     make signoff, PASS     0       0      +0.083  n/r      0     7086.2 x 913.5 um die
+eco trials 1-7, top          working tree      ECO, timing            -0.463  n/r    -0.284  n/a      n/r   7086.2 x 913.5 um die
+eco record, top              7627d6c (layout)  whole sign-off, PASS   0       0      +0.049  n/a      0     7086.2 x 913.5 um die
+eco drc-extra 1, top         7627d6c (layout)  6 of 6 extra parts     n/a     n/a    n/a     n/a      54    pSD.k in one column
+eco drc-extra 2, top         19c33bf           6 of 6 extra parts     n/a     n/a    n/a     n/a      0     2,886 s
+signoff-release 3, partition 19c33bf (1.1)     make signoff, PASS     0       0      +0.060  n/r      0     1459.2 x 769.9 um die
+signoff-release 3, top       19c33bf (1.1)     make signoff, PASS     0       0      +0.049  n/r      0     7086.2 x 913.5 um die
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack

@@ -187,4 +187,5 @@ main decks  343 to 554   0       three table groups
 =========== ============ ======= ================================================
 
 The ECO'd top's configuration therefore runs the extra rules, with a time-out of twice sign-off's own, and the row
-for them leaves signoff/pending.
+for them leaves signoff/pending. In the 1.1 release run (run 3 of the run record Release sign-off) the top's DRC
+with the extra rules passed in 3,353 s.

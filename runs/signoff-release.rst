@@ -64,12 +64,57 @@ figures in the two sign-off reports only the bench's simulation time differs. Th
 holds for this run, and the hand-off's IR summaries give the current through the top's feed points: VDD 64.30
 mA and VSS 64.29 mA in all, 8.3 to 14.8 mA a point.
 
+Run 3: ``19c33bf``, release 1.1
+-------------------------------
+
+``19c33bf`` is release 1.0 with the ECO of runs/eco-release-1.1.rst. ``make signoff`` rebuilt release 1.0 from the
+committed files, applied the ECO (``make eco``), signed off the partition and then the ECO'd top, and ran the own
+steps, from 03:19 to 05:17 with exit 0, on a clean clone with an empty build folder and ``THREADS=4``. ``make
+handoff`` then wrote 110 files with a manifest naming ``19c33bf`` and the ECO'd top's configuration, run and
+folder, and ``make handoff-fails`` passed. The step list::
+
+   pass signoff-fre_channel, signoff-swingle_fre_eco
+   pass check-floorplan, check-hold-buffers, flat-timing, gate-routed, triage, boundary-timing, stream-ready
+   pass check-floorplan-fails, check-hold-buffers-fails, flat-timing-fails, gate-fails, triage-fails,
+        stream-ready-fails
+
+The verdicts::
+
+   SIGNOFF PASS fre_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS swingle_fre_eco: 32 passed; not applicable: rebuilt, faults
+   PASS  record       26 of 26 items passed (each level)
+   PASS  drc          3 of 3 items passed, 3353 s (top, with the kit's extra rules)
+   PASS  frozen       5 of 5 items passed (top: ports, pins, pin order, outline, placement unchanged)
+   PASS  goals        6 of 6 items passed (top: cells added 264, moved 0, resized 0, nets rerouted 391)
+   PASS  mutants      partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20
+
+The partition's 141 figures equal those of run 2 but for the bench's simulation time. The top's 159 figures equal
+those of the ECO's record run (runs/eco-release-1.1.rst) but for the same, and its routed DEF and the flat-timing
+results are byte for byte the record run's, so the tables of that record hold for this run:
+
+============================== ================================ ================================
+figure                         ``fre_channel``                  ``swingle_fre`` after the ECO
+============================== ================================ ================================
+setup slack, slow              +0.572 ns                        +0.284 ns
+hold slack, worst corner       +0.060 ns                        +0.049 ns
+power at the workload          17.36 mW                         77.62 mW
+IR drop VDD / VSS              0.028% / 0.027%                  0.814% / 0.276%
+placed cells                   19,425                           17,531
+die area (goal)                1,123,380 um2                    6,473,280 um2
+flat timing                    72 of 72, setup +0.307 ns, hold +0.075 ns, strip spread 0.207 ns
+views against flat timing      at most 0.141 ns (``make boundary-timing``)
+============================== ================================ ================================
+
+The gate-level runs on the ECO'd netlist shifted chains 10 and 11 through 1,379 and 1,374 flops with no
+mismatch, and the reset and BIST runs passed.
+
 Open
 ----
 
-- The top's DRC ran on the kit's main decks only (``signoff/pending``). A second run of ``signoff --only drc``
-  with the extra rules, on a copy of the top's configuration with ``patience = 7`` (a seven-hour time-out) and
-  four cores, started at 17:43 on the top's GDS of the release layout. The main decks and four of the six parts
-  of the extra rules ended by 18:48 with no marker, as on ``0698fbb``. The other two parts, each on one core (one
-  of them holds the latch-up rules ``LU.c`` and ``LU.c1``), had not ended at 21:45, after 3 h 54 min, when this
-  record was written; the partition's run ends the same parts in under an hour on its own GDS.
+- In run 2 the top's DRC ran on the kit's main decks only. A second run of ``signoff --only drc`` with the extra
+  rules, on a copy of the top's configuration with ``patience = 7`` (a seven-hour time-out) and four cores,
+  started at 17:43 on the top's GDS of the release layout of 1.0. The main decks and four of the six parts of the
+  extra rules ended by 18:48 with no marker, as on ``0698fbb``. The other two parts, each on one core (one of them
+  holds the latch-up rules ``LU.c`` and ``LU.c1``), had not ended at 21:45, after 3 h 54 min, and the run was
+  stopped with its session. Their cause and the fix are in runs/eco-release-1.1.rst; run 3 ran the extra rules on
+  the ECO'd top with no marker.

@@ -48,7 +48,8 @@ DRC decks only. `make signoff-swingle_fre` still signs off its top.
 
 The RTL is **frozen** at commit `dff0f05`: its last change put the reset bypass behind one kit mux cell, for the
 top's crossings check (runs/closure-second.rst). Later RTL changes need a reason from a report, a review or a
-failing test. The outline was fixed at the freeze from the placed scan netlist at 52% utilization: partition
+failing test. Release 1.1 changes the top's output stage by a patch in `eco/` applied to a copy, and the
+frozen RTL stays as it was. The outline was fixed at the freeze from the placed scan netlist at 52% utilization: partition
 1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
 both dies to it as a goal.
 
