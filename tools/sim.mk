@@ -4,7 +4,7 @@
 # and on the routed ones when they are given:
 #   make gate-scan-swingle_fre GATE_NETLIST_fre_channel=build/fre_channel/final.v \
 #        GATE_NETLIST_swingle_fre=build/swingle_fre/final.v
-GATE = build/gate
+GATE ?= build/gate
 GATE_DB_fre_channel ?= build/fre_channel/place.odb
 GATE_DB_swingle_fre ?= build/swingle_fre/place.odb
 GATE_NETLIST_fre_channel ?= $(GATE)/fre_channel/netlist.v

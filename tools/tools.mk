@@ -253,3 +253,32 @@ build/eco/syn/inputs.sha256: FORCE build/eco/rtl/fre_axis_out.sv
 build/eco/syn/synth.v: build/eco/syn/inputs.sha256
 	$(call run_synth,$(@D),$(call eco_synth_words,$(@D)))
 	$(call count_cells,swingle_fre,$(@D),swingle_fre ECO)
+
+# 125 MHZ GRADE SYNTHESIS
+# Release 1.1's RTL, as the grade's design files list it (the top's with the ECO's patch applied in the grade's
+# build folder), by the same script with the grade's constraints, into build/g125/syn.
+grade_json_fre_channel = designs/fre_channel_125.json
+grade_json_swingle_fre = designs/swingle_fre_125.json
+grade_synth_words = top=$(1) out=$(2) sdc=flow/constraints/$(1)_125.sdc threads=$(THREADS) "macros=$(macros_$(1))" \
+	"blackbox=$(blackbox_$(1))" "include=$(call json_include,$(grade_json_$(1)))" \
+	"resets=$(call json_resets,$(grade_json_$(1)))" $(call json_files,$(grade_json_$(1)))
+
+.PRECIOUS: build/g125/syn/%/inputs.sha256
+build/g125/syn/fre_channel/inputs.sha256 build/g125/syn/swingle_fre/inputs.sha256: build/g125/syn/%/inputs.sha256: \
+		FORCE build/g125/eco/rtl/fre_axis_out.sv
+	$(call stamp_inputs,$@,$(call grade_synth_words,$*,$(@D)),tools/synth.tcl tools/tools.mk \
+		flow/constraints/$*_125.sdc $(grade_json_$*) $(call json_files,$(grade_json_$*)))
+
+build/g125/syn/fre_channel/synth.v build/g125/syn/swingle_fre/synth.v: build/g125/syn/%/synth.v: \
+		build/g125/syn/%/inputs.sha256
+	$(call run_synth,$(@D),$(call grade_synth_words,$*,$(@D)))
+	$(call count_cells,$*,$(@D),$* 125 MHz)
+	$(if $(filter fre_channel,$*),$(call check_size,$*_125,$(@D),build/g125/signoff-syn/$*-size))
+
+.PHONY: synth-125
+synth-125: build/g125/syn/fre_channel/synth.v build/g125/syn/swingle_fre/synth.v
+
+# The grade's early sign-off of each level on its synthesized netlist.
+.PHONY: early-125-fre_channel early-125-swingle_fre
+early-125-fre_channel early-125-swingle_fre: early-125-%: build/g125/syn/%/synth.v
+	$(SIGNOFF) run signoff/$*_125.toml --early build/g125/syn/$*/synth.v --out build/g125/signoff-syn/$*-early
