@@ -15,6 +15,34 @@ LEVELS := fre_channel swingle_fre
 TOP_CONFIG := swingle_fre_eco
 TOP_DIR := $(BUILD)/eco/swingle_fre
 
+PARTITION_CONFIG := fre_channel
+SIGNOFF_LAYOUT := eco
+
+# THE 125 MHZ GRADE
+# With GRADE=125 every target below builds and checks the grade in its own folder: release 1.1's RTL with the
+# grade's constraints and router settings, laid out anew in release 1.1's outline and pins. The grade's targets
+# near the end of this file call make so. Sign-off's frozen check of the grade reads release 1.1's top, which
+# make eco builds in the release folder.
+GRADE ?=
+ifeq ($(GRADE),125)
+BUILD := build/g125
+TOP_CONFIG := swingle_fre_125
+PARTITION_CONFIG := fre_channel_125
+TOP_DIR := $(BUILD)/swingle_fre
+SIGNOFF_LAYOUT := release-top
+CONFIG_fre_channel := flow/fre_channel/config_125.mk
+CONFIG_swingle_fre := flow/swingle_fre/config_125.mk
+SDC_fre_channel := flow/constraints/fre_channel_125.sdc
+SDC_swingle_fre := flow/constraints/swingle_fre_125.sdc
+SDC_STEM_fre_channel := fre_channel_125
+SDC_STEM_swingle_fre := swingle_fre_125
+GATE := $(BUILD)/gate
+GATE_DB_fre_channel := $(BUILD)/fre_channel/place.odb
+GATE_DB_swingle_fre := $(BUILD)/swingle_fre/place.odb
+GATE_CHAINS_fre_channel := $(BUILD)/fre_channel/scan_chains.txt
+GATE_CHAINS_swingle_fre := $(BUILD)/swingle_fre/scan_chains.txt
+endif
+
 # The tool command lines, among them synthesis and the router (PNR).
 include tools/tools.mk
 include tools/sim.mk
@@ -29,6 +57,11 @@ NETLIST_fre_channel ?= $(BUILD)/syn/fre_channel/synth.v
 NETLIST_swingle_fre ?= $(BUILD)/syn/swingle_fre/synth.v
 SDC_fre_channel ?= flow/constraints/fre_channel.sdc
 SDC_swingle_fre ?= flow/constraints/swingle_fre.sdc
+# The router's configuration of each level, and the stem of its mode constraints (flow/constraints/STEM_MODE.sdc).
+CONFIG_fre_channel ?= flow/fre_channel/config.mk
+CONFIG_swingle_fre ?= flow/swingle_fre/config.mk
+SDC_STEM_fre_channel ?= fre_channel
+SDC_STEM_swingle_fre ?= swingle_fre
 KIND_fre_channel := partition
 KIND_swingle_fre := top
 TOP_LAYER_fre_channel := Metal5
@@ -87,7 +120,7 @@ define level_rules
 $1_WORK := $(abspath $(BUILD)/$1/work)
 $1_RESULTS := $$($1_WORK)/results/ihp-sg13g2/$1/base
 $1_LOGS := $$($1_WORK)/logs/ihp-sg13g2/$1/base
-$1_ENV := DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk WORK_HOME=$$($1_WORK) \
+$1_ENV := DESIGN_CONFIG=$(CURDIR)/$(CONFIG_$1) WORK_HOME=$$($1_WORK) \
           FLOORPLAN_DIR=$(abspath $(BUILD)/$1/floorplan) PARTITION_VIEWS=$(abspath $(BUILD)/fre_channel/views) \
           SCAN_CHAINS_FILE=$(abspath $(BUILD)/$1/scan_chains.txt) PARTITION_GDS=$(abspath $(BUILD)/fre_channel/final.gds) \
           POWER_SOURCES_FILE=$(abspath $(BUILD)/$1/power_sources.toml) SDC_FILE=$(abspath $(SDC_$1)) \
@@ -96,7 +129,7 @@ $1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $$($1_ENV)
 $1_RUN = $(PNR) -exit -no_init -threads $(THREADS)
 
 $(BUILD)/$1/floorplan.inputs: FORCE $(NETLIST_$1)
-	$$(call stamp,$$@,$(NETLIST_$1) $(SDC_$1) flow/$1/config.mk flow/pdn_$(if $(filter top,$(KIND_$1)),top,channel).tcl \
+	$$(call stamp,$$@,$(NETLIST_$1) $(SDC_$1) $(CONFIG_$1) flow/pdn_$(if $(filter top,$(KIND_$1)),top,channel).tcl \
 	  $(FLOW_COMMON) $(MACRO_LEFS_$1) $(if $(filter top,$(KIND_$1)),$(PARTITION_VIEWS)))
 
 $(BUILD)/$1/floorplan.odb: $(BUILD)/$1/floorplan.inputs
@@ -111,7 +144,7 @@ $(BUILD)/$1/floorplan.odb: $(BUILD)/$1/floorplan.inputs
 	ODB=$$@ DEF=$(BUILD)/$1/floorplan.def $$($1_RUN) flow/hooks/export_def.tcl
 
 $(BUILD)/$1/place.inputs: FORCE $(BUILD)/$1/floorplan.odb
-	$$(call stamp,$$@,$(BUILD)/$1/floorplan.odb flow/$1/config.mk $(PLACE_SCRIPTS))
+	$$(call stamp,$$@,$(BUILD)/$1/floorplan.odb $(CONFIG_$1) $(PLACE_SCRIPTS))
 
 $(BUILD)/$1/place.odb: $(BUILD)/$1/place.inputs
 	cp $(BUILD)/$1/floorplan.odb $$($1_RESULTS)/2_floorplan.odb
@@ -122,10 +155,10 @@ $(BUILD)/$1/place.odb: $(BUILD)/$1/place.inputs
 
 $(BUILD)/$1/reports.inputs: FORCE $(BUILD)/$1/place.odb
 	$$(call stamp,$$@,$(BUILD)/$1/place.odb flow/report_modes.tcl flow/hooks/congestion.tcl \
-	  $(foreach mode,$(MODES),flow/constraints/$1_$(mode).sdc) $(SDC_$1))
+	  $(foreach mode,$(MODES),flow/constraints/$(SDC_STEM_$1)_$(mode).sdc) $(SDC_$1))
 
 $(BUILD)/$1/timing_modes.txt: $(BUILD)/$1/reports.inputs
-	LEVEL=$1 MODES="$(MODES)" ODB=$(BUILD)/$1/place.odb LIBS="$(SLOW_LIBS_$1)" RESULT=$$@ \
+	LEVEL=$(SDC_STEM_$1) MODES="$(MODES)" ODB=$(BUILD)/$1/place.odb LIBS="$(SLOW_LIBS_$1)" RESULT=$$@ \
 	  $$($1_RUN) flow/report_modes.tcl > $(BUILD)/$1/timing_modes.log
 	ODB=$(BUILD)/$1/place.odb LIBS="$(SLOW_LIBS_$1)" SDC=$(SDC_$1) RESULT=$(BUILD)/$1/congestion.txt \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(TOP_LAYER_$1) \
@@ -137,13 +170,13 @@ $(BUILD)/$1/timing_modes.txt: $(BUILD)/$1/reports.inputs
 # Each stage starts from the database that the one before it saved, with that stage's constraints as written. Its
 # log is kept beside the database, since a new floorplan clears the work folder.
 $(BUILD)/$1/cts.inputs: FORCE $(BUILD)/$1/place.odb
-	$$(call stamp,$$@,$(BUILD)/$1/place.odb flow/$1/config.mk $(CTS_SCRIPTS) $(SDC_$1) flow/constraints/$1_shift.sdc)
+	$$(call stamp,$$@,$(BUILD)/$1/place.odb $(CONFIG_$1) $(CTS_SCRIPTS) $(SDC_$1) flow/constraints/$(SDC_STEM_$1)_shift.sdc)
 
 $(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.inputs
 	cp $(BUILD)/$1/place.odb $$($1_RESULTS)/3_place.odb
 	cp $(BUILD)/$1/place.sdc $$($1_RESULTS)/3_place.sdc
 	$$($1_FLOW) do-cts
-	LEVEL=$1 ODB=$$($1_RESULTS)/4_cts.odb SLOW_LIBS="$(SLOW_LIBS_$1)" FAST_LIBS="$(FAST_LIBS_$1)" HOLD_MARGIN=0.1 \
+	LEVEL=$(SDC_STEM_$1) ODB=$$($1_RESULTS)/4_cts.odb SLOW_LIBS="$(SLOW_LIBS_$1)" FAST_LIBS="$(FAST_LIBS_$1)" HOLD_MARGIN=0.1 \
 	  $$($1_RUN) flow/shift_hold.tcl > $(BUILD)/$1/shift_hold.log
 	grep FLW-0961 $(BUILD)/$1/shift_hold.log
 	cp $$($1_RESULTS)/4_cts.odb $$@
@@ -151,7 +184,7 @@ $(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.inputs
 	cp $$($1_LOGS)/4_1_cts.log $(BUILD)/$1/cts.log
 
 $(BUILD)/$1/grt.inputs: FORCE $(BUILD)/$1/cts.odb
-	$$(call stamp,$$@,$(BUILD)/$1/cts.odb flow/$1/config.mk $(GRT_SCRIPTS))
+	$$(call stamp,$$@,$(BUILD)/$1/cts.odb $(CONFIG_$1) $(GRT_SCRIPTS))
 
 $(BUILD)/$1/grt.odb: $(BUILD)/$1/grt.inputs
 	cp $(BUILD)/$1/cts.odb $$($1_RESULTS)/4_cts.odb
@@ -163,7 +196,7 @@ $(BUILD)/$1/grt.odb: $(BUILD)/$1/grt.inputs
 	cp $$($1_WORK)/reports/ihp-sg13g2/$1/base/congestion.rpt $(BUILD)/$1/grt_congestion.rpt
 
 $(BUILD)/$1/route.inputs: FORCE $(BUILD)/$1/grt.odb
-	$$(call stamp,$$@,$(BUILD)/$1/grt.odb flow/$1/config.mk)
+	$$(call stamp,$$@,$(BUILD)/$1/grt.odb $(CONFIG_$1))
 
 $(BUILD)/$1/route.odb: $(BUILD)/$1/route.inputs
 	cp $(BUILD)/$1/grt.odb $$($1_RESULTS)/5_1_grt.odb
@@ -279,7 +312,7 @@ $(BUILD)/fre_channel/views/fre_channel_slow.lib $(BUILD)/fre_channel/views/fre_c
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_BROKEN ?= $(BUILD)/handoff-broken
 HANDOFF_RUN = $(PYTHON) flow/handoff.py --levels $(LEVELS) --modes $(MODES) --corners $(FLAT_CORNERS) --build $(BUILD) \
-              --variant swingle_fre=$(TOP_CONFIG):$(TOP_DIR)
+              --variant swingle_fre=$(TOP_CONFIG):$(TOP_DIR) $(if $(GRADE),--variant fre_channel=$(PARTITION_CONFIG):$(BUILD)/fre_channel)
 TOP_VIEWS := $(BUILD)/swingle_fre/views
 TOP_VIEW_RUN = LEVEL=swingle_fre ODB=$(BUILD)/swingle_fre/final.odb SDC=$(SDC_swingle_fre) OUT=$(TOP_VIEWS) \
                RCX_RULES=$(RCX_RULES) $(swingle_fre_RUN) flow/hooks/write_views.tcl
@@ -316,10 +349,10 @@ handoff-fails:
 # FLOORPLAN CHECK
 check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb) $(TOP_DIR)/final.def
 	$(PYTHON) flow/check_floorplan.py --def $(BUILD)/fre_channel/place.def --plan $(BUILD)/fre_channel/floorplan/floorplan.json \
-	  --config flow/fre_channel/config.mk --chains $(BUILD)/fre_channel/scan_chains.txt \
+	  --config $(CONFIG_fre_channel) --chains $(BUILD)/fre_channel/scan_chains.txt \
 	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_fre_channel),--lef $(lef))
 	$(PYTHON) flow/check_floorplan.py --def $(TOP_DIR)/final.def --plan $(BUILD)/swingle_fre/floorplan/floorplan.json \
-	  --config flow/swingle_fre/config.mk --chains $(TOP_DIR)/scan_chains.txt \
+	  --config $(CONFIG_swingle_fre) --chains $(TOP_DIR)/scan_chains.txt \
 	  --partition-chains $(BUILD)/fre_channel/scan_chains.txt \
 	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_swingle_fre),--lef $(lef))
 
@@ -328,7 +361,7 @@ check-floorplan-fails: $(BUILD)/fre_channel/place.odb
 	mkdir -p $(BUILD)/fre_channel/broken
 	$(PYTHON) tests/cases/break_floorplan.py $(BUILD)/fre_channel/place.def $(BUILD)/fre_channel/broken/place.def
 	! $(PYTHON) flow/check_floorplan.py --def $(BUILD)/fre_channel/broken/place.def \
-	  --plan $(BUILD)/fre_channel/floorplan/floorplan.json --config flow/fre_channel/config.mk \
+	  --plan $(BUILD)/fre_channel/floorplan/floorplan.json --config $(CONFIG_fre_channel) \
 	  --chains $(BUILD)/fre_channel/scan_chains.txt \
 	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_fre_channel),--lef $(lef)) > $(BUILD)/fre_channel/broken/check.log
 	grep -q "FAIL" $(BUILD)/fre_channel/broken/check.log
@@ -399,7 +432,7 @@ check-hold-buffers-fails: $(BUILD)/swingle_fre/final.def
 # FLAT TIMING
 # Both levels' own netlists and parasitics in one session a mode and corner, from the folders of their sign-off.
 TOP_OUT ?= $(BUILD)/signoff/$(TOP_CONFIG)
-PARTITION_OUT ?= $(BUILD)/signoff/fre_channel
+PARTITION_OUT ?= $(BUILD)/signoff/$(PARTITION_CONFIG)
 FLAT_OUT ?= $(BUILD)/flat
 FLAT_CORNERS := slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C
 FLAT_LIBS_slow_1p08V_125C := $(SLOW_LIBS_fre_channel) \
@@ -418,7 +451,7 @@ $(FLAT_OUT)/%/result.txt: flow/flat_timing.tcl $(wildcard flow/constraints/swing
   $(wildcard $(TOP_OUT)/parasitics/*.spef $(PARTITION_OUT)/parasitics/*.spef)
 	mkdir -p $(@D)
 	MODE=$(word 1,$(subst /, ,$*)) CORNER=$(word 2,$(subst /, ,$*)) LIBS="$(FLAT_LIBS_$(word 2,$(subst /, ,$*)))" \
-	  TOP_OUT=$(TOP_OUT) PARTITION_OUT=$(PARTITION_OUT) RESULT=$@ \
+	  TOP_OUT=$(TOP_OUT) PARTITION_OUT=$(PARTITION_OUT) SDC_STEM=$(SDC_STEM_swingle_fre) RESULT=$@ \
 	  $(PNR) -exit -no_init -threads $(THREADS) flow/flat_timing.tcl > $(@D)/flat.log 2>&1 || { tail -5 $(@D)/flat.log; exit 1; }
 
 $(FLAT_OUT)/results.txt: $(FLAT_RESULTS)
@@ -441,7 +474,7 @@ BOUNDARY_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(B
 $(BOUNDARY_OUT)/%/result.txt: flow/boundary_timing.tcl $(TOP_OUT)/layout/final.v $(wildcard $(BOUNDARY_VIEWS)/*.lib)
 	mkdir -p $(@D)
 	MODE=$(word 1,$(subst /, ,$*)) CORNER=$(word 2,$(subst /, ,$*)) LIBS="$(BOUNDARY_LIBS_$(word 2,$(subst /, ,$*)))" \
-	  TOP_OUT=$(TOP_OUT) RESULT=$@ \
+	  TOP_OUT=$(TOP_OUT) SDC_STEM=$(SDC_STEM_swingle_fre) RESULT=$@ \
 	  $(PNR) -exit -no_init -threads $(THREADS) flow/boundary_timing.tcl > $(@D)/boundary.log 2>&1 || { tail -5 $(@D)/boundary.log; exit 1; }
 
 boundary-timing: $(BOUNDARY_RESULTS) $(FLAT_OUT)/results.txt
@@ -471,7 +504,7 @@ STREAM_OUT ?= $(BUILD)/stream
 STREAM_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(STREAM_OUT)/$(mode)/$(corner)/result.txt))
 STREAM_CHECK = $(PYTHON) flow/check_stream_ready.py --modes $(MODES) --corners $(FLAT_CORNERS)
 stream_run = MODE=$(word 1,$(subst /, ,$(1))) CORNER=$(word 2,$(subst /, ,$(1))) \
-  LIBS="$(BOUNDARY_LIBS_$(word 2,$(subst /, ,$(1))))" NETLIST=$(2) TOP_OUT=$(3) RESULT=$(4) \
+  LIBS="$(BOUNDARY_LIBS_$(word 2,$(subst /, ,$(1))))" NETLIST=$(2) TOP_OUT=$(3) RESULT=$(4) SDC_STEM=$(SDC_STEM_swingle_fre) \
   $(PNR) -exit -no_init -threads $(THREADS) flow/stream_ports.tcl > $(dir $(4))stream.log 2>&1 || \
   { tail -5 $(dir $(4))stream.log; exit 1; }
 
@@ -487,9 +520,9 @@ stream-ready: $(STREAM_RESULTS)
 	  cat $(STREAM_OUT)/check.txt; exit $$status
 
 # The check must fail on release 1.0's routed top, whose ready reaches the output register and the queue.
-stream-ready-fails: $(BUILD)/swingle_fre/final.def
+stream-ready-fails: $(if $(GRADE),release-top,$(BUILD)/swingle_fre/final.def)
 	mkdir -p $(STREAM_OUT)/broken/func/slow_1p08V_125C
-	$(call stream_run,func/slow_1p08V_125C,$(BUILD)/swingle_fre/final.v,,$(STREAM_OUT)/broken/func/slow_1p08V_125C/result.txt)
+	$(call stream_run,func/slow_1p08V_125C,build/swingle_fre/final.v,,$(STREAM_OUT)/broken/func/slow_1p08V_125C/result.txt)
 	! $(STREAM_CHECK) --results $(STREAM_OUT)/broken/func/slow_1p08V_125C/result.txt > $(STREAM_OUT)/broken/check.txt
 	grep "^FAIL" $(STREAM_OUT)/broken/check.txt | head -3
 	grep -q "^FAIL func/slow_1p08V_125C: m_axis_tready reaches [0-9]* endpoints besides ready_seen" $(STREAM_OUT)/broken/check.txt
@@ -519,13 +552,13 @@ TRIAGE_OUT ?= $(BUILD)/triage
 
 triage:
 	mkdir -p $(TRIAGE_OUT)
-	for level in fre_channel $(TOP_CONFIG); do \
+	for level in $(PARTITION_CONFIG) $(TOP_CONFIG); do \
 	  $(PYTHON) flow/timing_triage.py --level $$level --run $(SIGNOFF_OUT)/$$level > $(TRIAGE_OUT)/$$level.txt \
 	    || { cat $(TRIAGE_OUT)/$$level.txt; exit 1; }; \
 	done
 
 triage-fails:
-	$(PYTHON) tests/cases/break_triage.py --run $(SIGNOFF_OUT)/fre_channel --out $(TRIAGE_OUT)/broken
+	$(PYTHON) tests/cases/break_triage.py --run $(SIGNOFF_OUT)/$(PARTITION_CONFIG) --out $(TRIAGE_OUT)/broken
 	! $(PYTHON) flow/timing_triage.py --level fre_channel --run $(TRIAGE_OUT)/broken > $(TRIAGE_OUT)/broken.txt
 	cat $(TRIAGE_OUT)/broken.txt
 	grep -q "^FAIL report shift/fast_1p32V_m40C setup: missing" $(TRIAGE_OUT)/broken.txt
@@ -540,13 +573,13 @@ triage-fails:
 # hold-buffer area, flat timing across the hierarchy, and the gate-level simulations on the routed netlists. Every
 # step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-fre_channel signoff-$(TOP_CONFIG) check-floorplan check-hold-buffers flat-timing \
+SIGNOFF_STEPS := signoff-$(PARTITION_CONFIG) signoff-$(TOP_CONFIG) check-floorplan check-hold-buffers flat-timing \
                  gate-routed triage boundary-timing stream-ready check-floorplan-fails check-hold-buffers-fails \
                  flat-timing-fails gate-fails triage-fails stream-ready-fails
 
 .PHONY: signoff signoff-fre_channel signoff-swingle_fre gate-routed
 
-signoff: gds views pictures eco
+signoff: gds views pictures $(SIGNOFF_LAYOUT)
 	@rm -f $(SIGNOFF_OUT)/steps.txt
 	@mkdir -p $(SIGNOFF_OUT)
 	@for step in $(SIGNOFF_STEPS); do \
@@ -555,7 +588,7 @@ signoff: gds views pictures eco
 	done
 	@! grep -q "^FAIL" $(SIGNOFF_OUT)/steps.txt
 
-signoff-fre_channel signoff-swingle_fre signoff-swingle_fre_eco: signoff-%:
+signoff-fre_channel signoff-swingle_fre signoff-swingle_fre_eco signoff-fre_channel_125 signoff-swingle_fre_125: signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
 
 gate-routed:
@@ -568,19 +601,23 @@ gate-routed:
 ECO := $(BUILD)/eco
 ECO_RTL := rtl/fre_axis_out.sv rtl/fre_top_datapath.sv
 
-$(ECO)/rtl/fre_axis_out.sv $(ECO)/rtl/fre_top_datapath.sv &: $(ECO_RTL) eco/stream_ready.rtl.patch
-	rm -rf $(ECO)/rtl $(ECO)/rtl.work
-	mkdir -p $(ECO)/rtl.work/rtl $(ECO)/rtl
-	cp $(ECO_RTL) $(ECO)/rtl.work/rtl/
-	patch -d $(ECO)/rtl.work -p1 --no-backup-if-mismatch < eco/stream_ready.rtl.patch
-	cp $(ECO)/rtl.work/rtl/*.sv $(ECO)/rtl/
+# The patched copies are made in the ECO's folder and in the 125 MHz grade's, whose RTL is release 1.1's.
+define eco_patch
+$1/rtl/fre_axis_out.sv $1/rtl/fre_top_datapath.sv &: $$(ECO_RTL) eco/stream_ready.rtl.patch
+	rm -rf $1/rtl $1/rtl.work
+	mkdir -p $1/rtl.work/rtl $1/rtl
+	cp $$(ECO_RTL) $1/rtl.work/rtl/
+	patch -d $1/rtl.work -p1 --no-backup-if-mismatch < eco/stream_ready.rtl.patch
+	cp $1/rtl.work/rtl/*.sv $1/rtl/
 
-$(ECO)/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch
-	rm -rf $(ECO)/tb $(ECO)/tb.work
-	mkdir -p $(ECO)/tb.work/tb $(ECO)/tb
-	cp tb/swingle_fre_tb.sv $(ECO)/tb.work/tb/
-	patch -d $(ECO)/tb.work -p1 --no-backup-if-mismatch < eco/stream_ready.tb.patch
-	cp $(ECO)/tb.work/tb/swingle_fre_tb.sv $(ECO)/tb/
+$1/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch
+	rm -rf $1/tb $1/tb.work
+	mkdir -p $1/tb.work/tb $1/tb
+	cp tb/swingle_fre_tb.sv $1/tb.work/tb/
+	patch -d $1/tb.work -p1 --no-backup-if-mismatch < eco/stream_ready.tb.patch
+	cp $1/tb.work/tb/swingle_fre_tb.sv $1/tb/
+endef
+$(foreach folder,$(sort $(ECO) build/eco build/g125/eco),$(eval $(call eco_patch,$(folder))))
 
 .PHONY: eco-sources
 eco-sources: $(ECO)/rtl/fre_axis_out.sv $(ECO)/tb/swingle_fre_tb.sv
@@ -666,3 +703,21 @@ ci-early-placed: ci-flow
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
+
+# 125 MHZ GRADE
+# The grade's layout, its sign-off target and its hand-off, each by make with GRADE=125 in build/g125.
+# release-top builds release 1.1's top in the release folder, for the grade's frozen check.
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=125
+
+.PHONY: grade signoff-grade handoff-grade release-top
+grade:
+	$(GRADE_MAKE) gds views pictures
+
+signoff-grade:
+	$(GRADE_MAKE) signoff
+
+handoff-grade:
+	$(GRADE_MAKE) handoff
+
+release-top:
+	$(MAKE) --no-print-directory GRADE= eco

@@ -448,3 +448,117 @@ Bounds on the change
    A first bound of 260 added cells counted one tie cell for eight flops, one ``ready_seen`` and one
    ``shown_valid``. It was raised to 330 when the plan took one tie cell for each flop and the cloned registers,
    before the release run.
+
+125 MHz grade
+-------------
+
+The tester's next pattern rate, 1,000 MT/s, gives a 125 MHz core clock after the 8:1 deserializer. The grade is a
+new placement and routing of release 1.1's function at ``clk`` = 8.000 ns with 0.240 ns of setup uncertainty, in
+release 1.1's outline and pins, so that chip integration drops it into the same gap. Release 1.1 stays as
+released, and ``make signoff`` still rebuilds it. Every other requirement holds as at 115 MHz.
+
+What stays
+   - RTL: release 1.1's, the frozen RTL with the ECO's patch, applied to copies in the grade's build folder. A
+     change for the grade would be a patch of its own in the form of ``eco/``, with the path, its slack and the
+     reason that floorplan and clock tree cannot close it. None is planned.
+   - Bench: release 1.1's, all twelve runs and the four ready runs, at 8.000 ns (the bench's ``period_ns``).
+   - The top's ports, pin shapes, pin order, pin layers and outline, and the partition's outline. Sign-off's
+     frozen check holds the grade's top to release 1.1's routed top on ports, pins, pin order and outline. The
+     partition's pins stay where the floorplan script puts them unless a path below needs them moved.
+   - IDCODE, register map, scan architecture (twelve chains, lockups at crossings), power grid and feed points.
+
+Budgets at 8.000 ns
+   ============================================= ====================================================
+   item                                          value
+   ============================================= ====================================================
+   period, setup uncertainty, hold uncertainty   8.000 ns, 0.240 ns (3%), 0.05 ns
+   fail inputs and ``fail<n>_ready``             40%, 3.20 ns
+   stream, both directions                       50%, 4.00 ns
+   partition pins on the south edge              25% (2.00 ns) in the partition, 75% (6.00 ns) at the top
+   ring and TAP ports                            45% of 33.333 and 66.666 ns, as in 1.x
+   shift, ``ring_clk``, ``tck``                  25, 30 and 15 MHz, as in 1.x
+   SRAM read into its capture register           8.000 - 0.240 - 6.5 ns (512x64) leaves 1.26 ns with the
+                                                 0.5 ns lead of the SRAM clock, 0.76 ns without
+   static IR drop                                partition 0.6%, top 1.0% at the workload's power at 125 MHz
+   ============================================= ====================================================
+
+   Release 1.1's layout timed at 8.000 ns (flat, slow corner, func) misses by 0.37 ns on the queue's staging
+   register (the arbiter's round trip below) and by 0.51 ns at the stream outputs, and the partitions' merge
+   buffer misses by 0.08 ns. The period takes 0.674 ns from every ``clk`` path (0.695 ns of period less 0.021 ns
+   of uncertainty); the grade wins it back at the causes below rather than by repair alone.
+
+Clock structure
+   Release 1.1's top tree came from the stock builder with a buffer every 100 um: 5.0 ns mean insertion delay at
+   the slow corner, the top's registers from 4.54 to 5.50 ns, the partitions' from 4.70 to 5.08 ns. Under the
+   5% derates the uncommon part of a path's two clock paths costs it 0.1 ns for every nanosecond of it, and a
+   path between a partition and the top region shares only the root, so each such path lost about 0.5 ns.
+
+   The grade builds the structure from the strip's geometry:
+
+   - A trunk of ``sg13g2_buf_16`` repeaters from the ``clk`` pin (x 3,543 um, middle of the south edge) along the
+     middle of the south channel, at most 750 um apart: a west arm to ``u_channel1`` and ``u_channel0`` and an
+     east arm to ``u_channel2``, ``u_channel3`` and the top region.
+   - Taps: one buffer at each partition's ``clk`` pin, which drives that pin alone, and taps for the top's own
+     registers at the trunk's nodes, each taking the top's ``clk`` sinks nearest to it. The tree builder builds
+     the subtrees under the tap nets only (and under the clock gates they feed); the trunk is never rebuffered.
+   - ``ring_clk`` enters on the west edge and gets a trunk of its own east along the channel, with a tap at each
+     partition's ``ring_clk`` pin and taps for the top's ``ring_clk`` registers.
+   - Balance: the partitions' trees are their own (2.05 ns at the slow corner in 1.1's views). After the tree,
+     delay buffers ahead of each partition's pins and each top tap bring every group's mean register latency to
+     that of the latest group, and each partition's ``ring_clk`` registers to its ``clk`` registers.
+
+   Targets, from the 8.000 ns budget, checked on the final layout by ``flow/check_clock_tree.py`` from flat
+   timing at every corner (``flow/clock_targets_125.json``):
+
+   ============================================ ========== ========== ==========
+   figure                                       slow       typical    fast
+   ============================================ ========== ========== ==========
+   mean ``clk`` latency of each group           3.5 ns     2.4 ns     1.6 ns
+   the five groups' means, from each other      0.15 ns    0.15 ns    0.15 ns
+   register spread inside a partition           0.45 ns    0.35 ns    0.25 ns
+   register spread among the top's registers    0.60 ns    0.45 ns    0.35 ns
+   ``ring_clk`` against ``clk`` in a partition  0.30 ns    0.30 ns    0.30 ns
+   ============================================ ========== ========== ==========
+
+   At 3.5 ns the derates cost a path between the levels at most 0.35 ns, 0.15 ns less than in 1.1. The port
+   budgets of both levels count from their own mean latency, so a gap between the groups' means comes off one
+   direction of every crossing path: 0.15 ns is half of 1.1's allowance, because the crossing paths kept only
+   0.54 ns at 8.000 ns in 1.1's layout. The top's spread bounds the skew inside the top region, where the queue
+   and the stream stage run at full period. Shift hold across ``clk`` and ``ring_clk`` keeps 0.25 ns at the
+   top and 0.4 ns in the partition for the gap between the two, so 0.3 ns stays inside it.
+
+Floorplan
+   - Top datapath by its data flow. In 1.1 the lane FIFOs spread along the channel between their partition and
+     the top region, and the worst path ran from the arbiter (x about 4,340 um) west to lane 0's FIFO (1,870 um)
+     and back east to the queue's staging register (6,030 um) in one cycle. The grade keeps the lane FIFOs'
+     storage, the arbiter, the queue and the BIST controller of the banks in the top region (a region of the
+     floorplan), so that the grant, the head multiplexers and the staging register sit within the region. The
+     lanes' input registers stay free, so each lane's long wire is the register-to-register path from the
+     partition's ``rect_*`` port register, through the top's input register, to the storage, under the 6.00 ns
+     at the top. Order of rectangles between channels, latency and back-pressure are those of the RTL, which is
+     unchanged.
+   - Stream stage at the stream pins: the stage's registers, its select copies and its 64 output multiplexers
+     are kept in a region at the south-east corner over the pins (x from 6,380 um), and the output paths are
+     sized for the 4.00 ns left to them after the output budget, within sign-off's port skew limit.
+   - Partition: unchanged outline and macro places. Its worst paths at 8.000 ns are read from the grade's first
+     placement; the merge step stays one cycle.
+   - Paths into a partition: the partition's timing views and flat timing differ by up to 0.15 ns at the slow
+     corner on 1.1's layout. The grade reads the cause from the views' arcs against flat timing, and flat timing
+     checks those paths either way.
+
+Spare cells
+   About 1% of each level's cells, in clusters at a regular pitch over the rows: gates (NAND, NOR, inverter,
+   buffer, multiplexer, AND-OR-invert) and a scan flop each, their inputs on the cluster's own tie cells and their
+   outputs open. Every one is named ``spare_*``, so that a metal-only change finds them by query. They are placed
+   after the first global placement, the gates held against repair, the flops left free so that the tree builder
+   ignores them (their clock pins are tied). The integration notes list them with their places, every size
+   figure counts them apart, and sign-off's structure check lists them by name.
+
+Build and sign-off
+   ``make grade`` builds both levels of the grade in ``build/g125`` (``make GRADE=125 TARGET`` runs any target of
+   the Makefile there), from the grade's design files (``designs/*_125.json``), constraints
+   (``flow/constraints/*_125*.sdc``), router settings (``flow/*/config_125.mk``) and sign-off configurations
+   (``signoff/fre_channel_125.toml``, ``signoff/swingle_fre_125.toml``). ``make signoff-grade`` runs sign-off
+   on both levels under the locked 125 MHz limits and every own check with its fail test; ``make handoff-grade``
+   writes the grade's hand-off. Sign-off's frozen check reads release 1.1's routed top, which the target builds
+   in the release folder first.

@@ -20,7 +20,9 @@ read_spef $top_out/parasitics/$corner.spef
 # As in flat timing, shift takes the clocks' own 0.05 ns of hold uncertainty across clk and ring_clk, so that
 # both analyses judge the same paths against the same checks.
 set ::clock_tree_built 1
-source flow/constraints/swingle_fre_${mode}.sdc
+# SDC_STEM names the grade's constraints (swingle_fre_125) where it is set.
+set stem [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "swingle_fre"}]
+source flow/constraints/${stem}_${mode}.sdc
 set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {
   set_clock_uncertainty -hold 0.05 -from [get_clocks clk] -to [get_clocks ring_clk]

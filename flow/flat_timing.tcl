@@ -33,7 +33,9 @@ read_parasitics
 # only once a tree is flagged as built. The SPEF is read again afterwards, because nets reduced for the SDC's
 # arrival queries keep their old load otherwise.
 set ::clock_tree_built 1
-source flow/constraints/swingle_fre_${mode}.sdc
+# SDC_STEM names the grade's constraints (swingle_fre_125) where it is set.
+set stem [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "swingle_fre"}]
+source flow/constraints/${stem}_${mode}.sdc
 set_propagated_clock [all_clocks]
 # In shift the mode keeps 0.25 ns of hold across clk and ring_clk for the skew that each level's own analysis
 # cannot see. That skew is timed here as it stands, so the clocks' own 0.05 ns applies.

@@ -21,7 +21,9 @@ if {$parasitics} {
   read_spef $spef
 }
 set ::clock_tree_built 1
-source flow/constraints/swingle_fre_${mode}.sdc
+# SDC_STEM names the grade's constraints (swingle_fre_125) where it is set.
+set stem [expr {[info exists ::env(SDC_STEM)] ? $::env(SDC_STEM) : "swingle_fre"}]
+source flow/constraints/${stem}_${mode}.sdc
 set_propagated_clock [all_clocks]
 if {$parasitics} {
   read_spef $spef

@@ -1,0 +1,10 @@
+set constraint_mode func
+
+# Functional mode: the scan enable is low.
+set_case_analysis 0 [get_ports scan_en]
+# The test mode has no port. It is set at the output of the TAP's own test mode flop, which is not scanned.
+set test_mode_driver [get_pins -of_objects [get_cells u_tap.test_mode*] -filter "direction == output"]
+# Functional mode: the TAP holds no SCAN_MODE instruction, so the reset synchronizers are in use.
+set_case_analysis 0 $test_mode_driver
+
+source flow/constraints/swingle_fre_125.sdc
