@@ -192,8 +192,9 @@ def signal_pins(pins):
 
 
 def check_partition(args, plan, die, core, components, pins, sizes, settings):
+    # Spare cells are counted apart from the design's cells.
     cells = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components
-                if c["master"] and not SKIPPED.match(c["master"]))
+                if c["master"] and not SKIPPED.match(c["master"]) and not c["name"].startswith("spare_"))
     area = (core[2] - core[0]) * (core[3] - core[1])
     target = plan["utilization_target"]
     value = cells / area

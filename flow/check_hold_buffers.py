@@ -38,6 +38,7 @@ def main():
     cell_area = 0.0
     hold_area = 0.0
     hold_count = 0
+    spare_count = 0
     for name, master in read_components(args.def_file):
         if master not in sizes:
             print(f"FAIL hold_buffers {args.level}: no LEF size for {master} ({name})")
@@ -46,6 +47,10 @@ def main():
         if kind != "CORE" or NOT_LOGIC.match(master):
             continue
         area = width * height
+        # Spare cells are counted apart from the design's cells.
+        if name.replace("\\", "").startswith("spare_"):
+            spare_count += 1
+            continue
         cell_area += area
         if HOLD_CELL.match(name.replace("\\", "")):
             hold_area += area
@@ -57,7 +62,8 @@ def main():
     share = hold_area / cell_area
     passed = share < HOLD_AREA_LIMIT
     print(f"{'PASS' if passed else 'FAIL'} hold_buffers {args.level}: {hold_count} cells, {hold_area:.0f} um2 of "
-          f"{cell_area:.0f} um2 cell area, {100 * share:.2f}% (limit {100 * HOLD_AREA_LIMIT:.0f}%)")
+          f"{cell_area:.0f} um2 cell area, {100 * share:.2f}% (limit {100 * HOLD_AREA_LIMIT:.0f}%)"
+          + (f", {spare_count} spare cells left out" if spare_count else ""))
     return 0 if passed else 1
 
 
