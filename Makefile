@@ -37,6 +37,10 @@ SDC_swingle_fre := flow/constraints/swingle_fre_125.sdc
 SDC_STEM_fre_channel := fre_channel_125
 SDC_STEM_swingle_fre := swingle_fre_125
 GATE := $(BUILD)/gate
+FLOORPLAN_SCRIPT := flow/floorplan_125.py
+FLOW_COMMON_GRADE := flow/floorplan_125.py flow/hooks/macros_125.tcl
+PLACE_SCRIPTS_GRADE := flow/hooks/post_global_place_125.tcl flow/spare_cells.tcl
+CTS_SCRIPTS_GRADE := flow/hooks/pre_cts_125.tcl flow/hooks/post_cts_125.tcl flow/hooks/clock_trunk.tcl
 GATE_DB_fre_channel := $(BUILD)/fre_channel/place.odb
 GATE_DB_swingle_fre := $(BUILD)/swingle_fre/place.odb
 GATE_CHAINS_fre_channel := $(BUILD)/fre_channel/scan_chains.txt
@@ -107,10 +111,11 @@ define stamp
 	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "inputs changed: $1"; fi
 endef
 
-FLOW_COMMON := flow/floorplan.py flow/scan_swap.tcl flow/hooks/post_floorplan.tcl flow/hooks/make_tracks.tcl \
+FLOORPLAN_SCRIPT ?= flow/floorplan.py
+FLOW_COMMON := flow/floorplan.py $(FLOW_COMMON_GRADE) flow/scan_swap.tcl flow/hooks/post_floorplan.tcl flow/hooks/make_tracks.tcl \
                flow/hooks/fastroute.tcl
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/hooks/post_global_place.tcl flow/hooks/post_resize.tcl
-CTS_SCRIPTS := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/shift_hold.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/hooks/post_global_place.tcl flow/hooks/post_resize.tcl $(PLACE_SCRIPTS_GRADE)
+CTS_SCRIPTS := flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/shift_hold.tcl $(CTS_SCRIPTS_GRADE)
 GRT_SCRIPTS := flow/hooks/pre_global_route.tcl flow/hooks/partition_antennas.tcl
 RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 KLAYOUT ?= klayout
@@ -134,7 +139,7 @@ $(BUILD)/$1/floorplan.inputs: FORCE $(NETLIST_$1)
 
 $(BUILD)/$1/floorplan.odb: $(BUILD)/$1/floorplan.inputs
 	rm -rf $$($1_WORK) $(BUILD)/$1/floorplan
-	$(PYTHON) flow/floorplan.py --design $1 --level $(KIND_$1) --netlist $(NETLIST_$1) \
+	$(PYTHON) $(FLOORPLAN_SCRIPT) --design $1 --level $(KIND_$1) --netlist $(NETLIST_$1) \
 	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_$1),--lef $(lef)) --out $(BUILD)/$1/floorplan
 	mkdir -p $$($1_RESULTS)
 	cp $(NETLIST_$1) $$($1_RESULTS)/1_2_yosys.v
@@ -460,6 +465,67 @@ $(FLAT_OUT)/results.txt: $(FLAT_RESULTS)
 flat-timing: $(FLAT_OUT)/results.txt
 	$(FLAT_CHECK) --results $< > $(FLAT_OUT)/check.txt; status=$$?; cat $(FLAT_OUT)/check.txt; exit $$status
 
+# CLOCK TREE
+# The clock targets of the plan, judged on flat timing's register latencies at every corner.
+CLOCK_TARGETS ?= flow/clock_targets_125.json
+CLOCK_CHECK = $(PYTHON) flow/check_clock_tree.py --targets $(CLOCK_TARGETS) --modes $(MODES) --corners $(FLAT_CORNERS)
+
+.PHONY: check-clock-tree check-clock-tree-fails
+
+check-clock-tree: $(FLAT_OUT)/results.txt
+	$(CLOCK_CHECK) --results $< --table > $(FLAT_OUT)/clock_tree.txt; status=$$?; cat $(FLAT_OUT)/clock_tree.txt; exit $$status
+
+# The check must fail on flat results with one partition 0.5 ns late at the slow corner in func alone, the top's
+# spread widened at the fast corner, the judged line of the typical corner removed and a garbled field.
+check-clock-tree-fails: $(FLAT_OUT)/results.txt
+	mkdir -p $(FLAT_OUT)/broken
+	$(PYTHON) tests/cases/break_clock_results.py --results $< > $(FLAT_OUT)/broken/clock_results.txt
+	! $(CLOCK_CHECK) --results $(FLAT_OUT)/broken/clock_results.txt > $(FLAT_OUT)/broken/clock_tree.txt
+	grep "^FAIL" $(FLAT_OUT)/broken/clock_tree.txt
+	grep -q "^FAIL strip func/slow_1p08V_125C: .*u_channel2 at [0-9.]*$$" $(FLAT_OUT)/broken/clock_tree.txt
+	grep -q "^FAIL same shift/slow_1p08V_125C: .*clk:u_channel2 off by 0.5000 ns" $(FLAT_OUT)/broken/clock_tree.txt
+	grep -q "^FAIL spread func/fast_1p32V_m40C top" $(FLAT_OUT)/broken/clock_tree.txt
+	grep -q "^FAIL result func/typ_1p20V_25C: missing" $(FLAT_OUT)/broken/clock_tree.txt
+	grep -q "^FAIL judged func/typ_1p20V_25C" $(FLAT_OUT)/broken/clock_tree.txt
+	grep -q "^FAIL field line [0-9]*: registers:ring_clk:u_channel1" $(FLAT_OUT)/broken/clock_tree.txt
+	grep -q "^FAIL same capture/fast_1p32V_m40C: .*registers:ring_clk:u_channel1 unreadable" $(FLAT_OUT)/broken/clock_tree.txt
+	grep -q "^PASS same shift/fast_1p32V_m40C" $(FLAT_OUT)/broken/clock_tree.txt
+	grep -q "^CLOCK TREE FAILED$$" $(FLAT_OUT)/broken/clock_tree.txt
+	@echo "clock tree check fails on the broken results as it must"
+
+# SPARE CELLS
+# Each level's spares are listed for the integration notes and checked: inputs on spare tie nets, outputs free,
+# 0.8 to 1.2% of the other cells, and clusters on a regular grid.
+SPARE_MARGIN ?= 20
+spare_check = $(PYTHON) flow/list_spares.py --level $1 --def $2 --margin $(SPARE_MARGIN) \
+              $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_$1),--lef $(lef))
+
+.PHONY: check-spares check-spares-fails
+
+check-spares: $(BUILD)/fre_channel/final.def $(TOP_DIR)/final.def
+	$(call spare_check,fre_channel,$(BUILD)/fre_channel/final.def) \
+	  --table $(BUILD)/fre_channel/spares.tsv --rst $(BUILD)/fre_channel/spares.rst
+	$(call spare_check,swingle_fre,$(TOP_DIR)/final.def) --table $(TOP_DIR)/spares.tsv --rst $(TOP_DIR)/spares.rst
+
+# The check must fail on a copy of each level with every other cluster removed, a spare input open, a spare
+# output on a design net and a cluster off its grid point.
+define spare_fails
+	mkdir -p $(dir $3)
+	$(PYTHON) tests/cases/break_spares.py $2 $3
+	! $(call spare_check,$1,$3) > $3.log
+	grep "^FAIL" $3.log
+	grep -q "^FAIL spares $1: input spare_.* is unconnected" $3.log
+	grep -q "^FAIL spares $1: output spare_.* is on " $3.log
+	grep -q "^FAIL spares $1: .* outside 0.8 to 1.2%" $3.log
+	grep -q "^FAIL spares $1: grid point .* holds no cluster" $3.log
+	grep -q "^FAIL spares $1: cluster .* off its grid point" $3.log
+endef
+
+check-spares-fails: $(BUILD)/fre_channel/final.def $(TOP_DIR)/final.def
+	$(call spare_fails,fre_channel,$(BUILD)/fre_channel/final.def,$(BUILD)/fre_channel/broken/spares.def)
+	$(call spare_fails,swingle_fre,$(TOP_DIR)/final.def,$(TOP_DIR)/broken/spares.def)
+	@echo "spare check fails on the broken copies as it must"
+
 # PATHS ACROSS THE PARTITION PINS
 # The top's netlist and parasitics with the partition's timing views, against flat timing on the same pins.
 BOUNDARY_OUT ?= $(BUILD)/boundary
@@ -677,7 +743,8 @@ CI_OUT := $(BUILD)/ci
 # The top is placed from the routed partition's views, so CI holds only the partition to the floorplan targets:
 # its globally placed copy inside ci-flow, and a broken copy of its detailed placement.
 CI_STEPS := ci-model ci-signoff-swingle_fre ci-signoff-swingle_fre_eco ci-signoff-fre_channel ci-flow ci-flow-fails \
-            ci-equiv-placed ci-early-placed early-swingle_fre equiv-swingle_fre check-floorplan-fails
+            ci-equiv-placed ci-early-placed early-swingle_fre equiv-swingle_fre check-floorplan-fails ci-signoff-125 \
+            early-125-fre_channel early-125-swingle_fre
 
 .PHONY: ci ci-model ci-signoff-swingle_fre ci-signoff-swingle_fre_eco ci-signoff-fre_channel ci-equiv-placed \
         ci-early-placed
@@ -694,6 +761,12 @@ ci-signoff-fre_channel:
 # The ECO's patched RTL and bench under the ECO'd top's configuration.
 ci-signoff-swingle_fre_eco: eco-sources
 	signoff run signoff/swingle_fre_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/swingle_fre_eco
+
+# The 125 MHz grade's configurations: its lock and design checks. Its RTL is release 1.1's, whose bench runs above.
+.PHONY: ci-signoff-125
+ci-signoff-125: build/g125/eco/rtl/fre_axis_out.sv build/g125/eco/tb/swingle_fre_tb.sv
+	signoff run signoff/fre_channel_125.toml --only lock,design --out $(CI_OUT)/fre_channel_125
+	signoff run signoff/swingle_fre_125.toml --only lock,design --out $(CI_OUT)/swingle_fre_125
 
 ci-equiv-placed: ci-flow
 	$(MAKE) --no-print-directory equiv-scan-fre_channel SCAN_NETLIST=$(CI_WORK)/placed.v

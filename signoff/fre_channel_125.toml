@@ -10,6 +10,14 @@ synth = "$netlist"
 def = "build/g125/fre_channel/final.def"
 gds = "build/g125/fre_channel/final.gds"
 
+# DROP-IN
+# The grade's partition keeps release 1.1's partition outline, ports and pins (release 1.0's routed partition,
+# which release 1.1 keeps), so that the top's fail pins stay above its own and the four copies sit as before.
+[frozen]
+start = "build/fre_channel/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 125 MHz grade is a new layout of release 1.1's partition in the same outline and pins"
+
 # Port budgets of the partition. It keeps 25% of the period at each registered pin on the south edge, which leaves
 # 75% for the top's wires along the south channel, and takes the fail pins at 50%.
 [[timing.port]]

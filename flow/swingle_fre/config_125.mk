@@ -34,7 +34,8 @@ export PARTITION_CELLS = fre_channel
 # FLOORPLAN
 # Outline, macro and pin placement are generated from the netlist into the level's build folder.
 include $(FLOORPLAN_DIR)/outline.mk
-export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+# The grade places the top datapath by its data flow in two regions (the plan, 125 MHz grade, Floorplan).
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/hooks/macros_125.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
 export MACRO_PLACE_HALO = 20 20
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/hooks/make_tracks.tcl
@@ -51,7 +52,12 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_global_place_125.tcl
+# Spare cells, about 1% of the level's cells, in clusters on a regular grid over the rows (the plan, 125 MHz
+# grade, Spare cells): flow/spare_cells.tcl after the chains are stitched.
+export SPARE_PITCH_X = 600
+export SPARE_PITCH_Y = 300
+export SPARE_MARGIN = 20
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/post_resize.tcl
 
 # CLOCK TREE
@@ -62,12 +68,21 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 # The top's tree is not bounded: 0.2 ns was out of the tree builder's reach at this length, and the bounded tree
 # set the top's registers 0.33 ns after the partitions' at the slow corner.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/pre_cts.tcl
+# The grade's clocks run on trunks along the south channel with taps at the partitions' pins and the top's
+# registers (the plan, 125 MHz grade, Clock structure); the tree builder builds only the taps' subtrees.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/pre_cts_125.tcl
+export TRUNK_CLOCKS = clk ring_clk
+export TRUNK_Y = 60
+export TRUNK_PITCH = 750
+export TRUNK_BUFFER = sg13g2_buf_16
+export TAP_BUFFER = sg13g2_buf_8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE)
 export SRAM_CLOCK_LEAD = 0.5
 export SHIFT_CLOCKS = clk ring_clk
 export SHIFT_CLOCK_GAP = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/hooks/post_cts_125.tcl
 # Hold into the SRAMs' address and data pins needs the wider margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 # Sign-off extracts the slow corner with 12% more capacitance than the flow estimates, which costs the long
