@@ -39,7 +39,8 @@ SDC_STEM_swingle_fre := swingle_fre_125
 GATE := $(BUILD)/gate
 FLOORPLAN_SCRIPT := flow/floorplan_125.py
 FLOW_COMMON_GRADE := flow/floorplan_125.py flow/hooks/macros_125.tcl
-PLACE_SCRIPTS_GRADE := flow/hooks/post_global_place_125.tcl flow/spare_cells.tcl
+PLACE_SCRIPTS_GRADE := flow/hooks/pre_global_place_125.tcl flow/hooks/post_global_place_125.tcl flow/spare_cells.tcl
+ROUTE_SCRIPTS_GRADE := flow/hooks/post_fillcell_125.tcl flow/fill_breaks.tcl
 CTS_SCRIPTS_GRADE := flow/hooks/pre_cts_125.tcl flow/hooks/post_cts_125.tcl flow/hooks/clock_trunk.tcl
 GATE_DB_fre_channel := $(BUILD)/fre_channel/place.odb
 GATE_DB_swingle_fre := $(BUILD)/swingle_fre/place.odb
@@ -201,7 +202,7 @@ $(BUILD)/$1/grt.odb: $(BUILD)/$1/grt.inputs
 	cp $$($1_WORK)/reports/ihp-sg13g2/$1/base/congestion.rpt $(BUILD)/$1/grt_congestion.rpt
 
 $(BUILD)/$1/route.inputs: FORCE $(BUILD)/$1/grt.odb
-	$$(call stamp,$$@,$(BUILD)/$1/grt.odb $(CONFIG_$1))
+	$$(call stamp,$$@,$(BUILD)/$1/grt.odb $(CONFIG_$1) $(ROUTE_SCRIPTS_GRADE))
 
 $(BUILD)/$1/route.odb: $(BUILD)/$1/route.inputs
 	cp $(BUILD)/$1/grt.odb $$($1_RESULTS)/5_1_grt.odb

@@ -6,7 +6,8 @@ import sys
 PARTITIONS = ["u_channel0", "u_channel1", "u_channel2", "u_channel3"]
 GROUPS = PARTITIONS + ["top"]
 CLOCKS = ["clk", "ring_clk"]
-LIMITS = ["mean_max_ns", "strip_max_ns", "partition_spread_max_ns", "top_spread_max_ns", "ring_offset_max_ns"]
+LIMITS = ["mean_max_ns", "strip_max_ns", "partition_spread_max_ns", "top_spread_max_ns", "ring_offset_max_ns",
+          "top_ring_offset_max_ns", "ring_strip_max_ns"]
 
 
 def parse_arrival(value):
@@ -206,6 +207,29 @@ def main():
             offset = ring[1] - clk[1]
             verdict(abs(offset) <= limit["ring_offset_max_ns"], f"ring {run} {group}",
                     f"ring_clk mean {offset:+.4f} ns from clk (at most {limit['ring_offset_max_ns']} either way)")
+
+        # RING_CLK AT THE TOP AND ALONG THE STRIP
+        clk, fault = figures(arrivals, "clk", "top")
+        ring, ring_fault = figures(arrivals, "ring_clk", "top")
+        if clk is None or ring is None:
+            verdict(False, f"ring {run} top", fault or ring_fault)
+        else:
+            offset = ring[1] - clk[1]
+            verdict(abs(offset) <= limit["top_ring_offset_max_ns"], f"ring {run} top",
+                    f"ring_clk mean {offset:+.4f} ns from clk (at most {limit['top_ring_offset_max_ns']} either way)")
+        rings = {}
+        for group in PARTITIONS:
+            ring, ring_fault = figures(arrivals, "ring_clk", group)
+            if ring is not None:
+                rings[group] = ring[1]
+        if len(rings) != len(PARTITIONS):
+            verdict(False, f"ring strip {run}", f"{len(PARTITIONS) - len(rings)} partition ring_clk means missing")
+        else:
+            early = min(rings, key=rings.get)
+            late = max(rings, key=rings.get)
+            verdict(rings[late] - rings[early] <= limit["ring_strip_max_ns"], f"ring strip {run}",
+                    f"partitions' ring_clk means within {rings[late] - rings[early]:.4f} ns (at most "
+                    f"{limit['ring_strip_max_ns']}), {early} at {rings[early]:.4f}, {late} at {rings[late]:.4f}")
 
         # OTHER MODES
         # A mode's line must repeat the judged line's figures, count included, so that any change of the trees

@@ -48,8 +48,8 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_global_place_125.tcl
 # Spare cells, about 1% of the level's cells, in clusters on a regular grid over the rows (the plan, 125 MHz
 # grade, Spare cells): flow/spare_cells.tcl after the chains are stitched.
-export SPARE_PITCH_X = 280
-export SPARE_PITCH_Y = 240
+export SPARE_PITCH_X = 260
+export SPARE_PITCH_Y = 220
 export SPARE_MARGIN = 20
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/post_resize.tcl
 

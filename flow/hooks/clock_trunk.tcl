@@ -171,9 +171,19 @@ foreach clock $::env(TRUNK_CLOCKS) {
     [expr {$repeaters + 1}] [llength $partition_pins] [llength $top_sinks] [dict size $node_sinks]]
 }
 
-# Nets behind the clock gates of the tap nets' subtrees.
+# The other clocks' port nets (tck) get their trees as before.
+set others {}
+foreach clock $::env(TREE_CLOCKS) {
+  set bterm [$block findBTerm $clock]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 974 "no net at the $clock port"
+  }
+  lappend others [[$bterm getNet] getName]
+}
+
+# Nets behind the clock gates of the tap nets' subtrees and of the other clocks.
 set gated {}
-set frontier $::trunk_tap_nets
+set frontier [concat $::trunk_tap_nets $others]
 while {[llength $frontier]} {
   set next {}
   foreach net_name $frontier {
@@ -195,5 +205,5 @@ while {[llength $frontier]} {
   set gated [concat $gated $next]
   set frontier $next
 }
-utl::info FLW 973 "[llength $::trunk_tap_nets] tap nets and [llength $gated] gated nets for the tree builder"
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [concat $::trunk_tap_nets $gated]]]
+utl::info FLW 973 "[llength $::trunk_tap_nets] tap nets, [llength $others] nets of other clocks and [llength $gated] gated nets for the tree builder"
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [concat $::trunk_tap_nets $others $gated]]]

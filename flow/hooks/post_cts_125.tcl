@@ -7,6 +7,7 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
   read_sdc $::env(FRE_SDC_FILE)
   estimate_parasitics -placement
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
 
   proc tap_slow_arrival {pin_name clock} {
     with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin_name]]
@@ -34,7 +35,7 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
       if {$driver eq {}} {
         return {}
       }
-      if {[regexp {_tap_top_} [$driver getName]]} {
+      if {[regexp {^(clk|ring_clk)_tap_top_(west|east)_[0-9]+$} [$driver getName]]} {
         return [$driver getName]
       }
       set iterm {}
@@ -50,16 +51,20 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
     return {}
   }
 
+  # Mean slow-corner latency of the registers under each tap, both clocks, as sign-off's helper measures it.
   proc tap_means {block} {
     set sums {}
-    foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock == true"] {
-      set iterm [sta::sta_to_db_pin $pin]
-      set tap [tap_of $block $iterm]
-      if {$tap eq {}} {
-        continue
+    foreach clock {clk ring_clk} {
+      set found [::clock_arrival::sinks $clock]
+      if {![dict exists $found slow]} {
+        utl::error FLW 984 "no slow-corner latency of $clock"
       }
-      set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-      dict lappend sums $tap $arrival
+      dict for {pin latency} [dict get $found slow] {
+        set tap [tap_of $block [sta::sta_to_db_pin $pin]]
+        if {$tap ne {}} {
+          dict lappend sums $tap $latency
+        }
+      }
     }
     set means {}
     dict for {tap values} $sums {
@@ -77,9 +82,13 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
   set partitions [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] in $::env(PARTITION_CELLS) ? [$inst getName] : [continue]}
   }]
+  # The aim is the latest of the partitions' register groups on either clock: the ring_clk trunk runs from the
+  # west edge, so the east partitions' ring_clk registers come last, and each partition's clk follows its
+  # ring_clk (release 1.1's hook) as the top's taps follow the aim.
   set target 0.0
   foreach inst_name $partitions {
-    set target [expr {max($target, [tap_slow_arrival $inst_name/clk clk] + [dict get $latency clk])}]
+    set target [expr {max($target, [tap_slow_arrival $inst_name/clk clk] + [dict get $latency clk],
+                               [tap_slow_arrival $inst_name/ring_clk ring_clk] + [dict get $latency ring_clk])}]
   }
   set gap_limit $::env(SHIFT_CLOCK_GAP)
   for {set round 0} {$round < 40} {incr round} {
@@ -92,10 +101,13 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
       set cell [expr {$gap > 0.3 ? "sg13g2_buf_1" : "sg13g2_buf_2"}]
       set inst [$block findInst $tap]
       set location [$inst getLocation]
+      # The tap is held against repair; it is freed while a delay buffer goes in ahead of it.
+      $inst setDoNotTouch 0
       set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins $tap/A] \
         -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
         -buffer_name ${tap}_balance -net_name ${tap}_balance]
       [sta::sta_to_db_inst $delay] setDoNotTouch 1
+      $inst setDoNotTouch 1
       incr added
     }
     estimate_parasitics -placement
@@ -106,5 +118,74 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
   dict for {tap mean} [tap_means $block] {
     utl::info FLW 976 [format "%s: registers at %.3f ns, the latest partition's at %.3f ns (slow)" $tap $mean $target]
   }
+
+  # READY REGISTER
+  # m_axis_tready reaches ready_seen through one port buffer, and repair keeps off that path, so its hold comes
+  # from the clock: ready_seen hangs on the net of the clk tree nearest to it that arrives READY_CLOCK_LEAD ahead
+  # of the top's mean at the slow corner, within sign-off's port skew bound.
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_datapath\.u_axis_out\.ready_seen} [$inst getName]]} {
+      set ready $inst
+    }
+  }
+  set port_net [[$block findBTerm m_axis_tready] getNet]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$port_net getName]] -buffer_name ready_port_buffer \
+    -net_name ready_port_net]
+  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  set_dont_touch [get_nets [list [$port_net getName] ready_port_net]]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set aim [expr {$mean - $::env(READY_CLOCK_LEAD)}]
+  lassign [$ready getLocation] rx ry
+  set clock_pin [$ready findITerm CLK]
+  # The latest net of the ungated tree within 400 um that arrives before the aim, then buffers up to the aim.
+  set best {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    # Only the tree builder's nets under the top's taps: a trunk net is too early for the port skew bound.
+    if {$driver eq {} || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] ||
+        ![regexp {_clk_tap_top_} [$net getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {(abs($x - $rx) + abs($y - $ry)) / double($dbu)}]
+    if {$distance > 400} {
+      continue
+    }
+    if {[catch {tap_slow_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] clk} arrival]} {
+      continue
+    }
+    set arrival [expr {$arrival + 0.0006 * $distance}]
+    if {$arrival < $aim && ($best eq {} || $arrival > [lindex $best 1])} {
+      set best [list $net $arrival]
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 982 "no clk tree net within 400 um of ready_seen arrives before [format %.3f $aim] ns"
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+  estimate_parasitics -placement
+  set pin_name [$ready getName]/CLK
+  for {set step 0} {$step < 10 && $aim - [tap_slow_arrival $pin_name clk] > 0.1} {incr step} {
+    set delay [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins $pin_name] \
+      -location [list [expr {double($rx) / $dbu}] [expr {double($ry) / $dbu}]] -buffer_name ready_clock_delay_$step \
+      -net_name ready_clock_delay_$step]
+    [sta::sta_to_db_inst $delay] setDoNotTouch 1
+    estimate_parasitics -placement
+    utl::info FLW 985 [format "ready_seen's clock through %d delay buffers at %.3f ns (slow)" [expr {$step + 1}] \
+      [tap_slow_arrival $pin_name clk]]
+  }
+  set arrival [tap_slow_arrival $pin_name clk]
+  utl::info FLW 983 [format "ready_seen on %s at %.3f ns, %.3f ns ahead of the top's mean (slow)" \
+    [[lindex $best 0] getName] $arrival [expr {$mean - $arrival}]]
 }
 source $::env(FLOW_SCRIPTS)/hooks/post_cts.tcl

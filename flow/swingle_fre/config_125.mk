@@ -52,10 +52,12 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+# The datapath is seeded by its data flow for global placement (the plan, 125 MHz grade, Floorplan).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/pre_global_place_125.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hooks/post_global_place_125.tcl
 # Spare cells, about 1% of the level's cells, in clusters on a regular grid over the rows (the plan, 125 MHz
 # grade, Spare cells): flow/spare_cells.tcl after the chains are stitched.
-export SPARE_PITCH_X = 600
+export SPARE_PITCH_X = 420
 export SPARE_PITCH_Y = 300
 export SPARE_MARGIN = 20
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/hooks/post_resize.tcl
@@ -72,10 +74,14 @@ export CTS_BUF_DISTANCE = 100
 # registers (the plan, 125 MHz grade, Clock structure); the tree builder builds only the taps' subtrees.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/hooks/pre_cts_125.tcl
 export TRUNK_CLOCKS = clk ring_clk
+# tck has no trunk; the tree builder builds its tree from the port as in release 1.1.
+export TREE_CLOCKS = tck
 export TRUNK_Y = 60
 export TRUNK_PITCH = 750
 export TRUNK_BUFFER = sg13g2_buf_16
 export TAP_BUFFER = sg13g2_buf_8
+# ready_seen is clocked this far ahead of the top's mean at the slow corner, for the hold of m_axis_tready.
+export READY_CLOCK_LEAD = 0.3
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE)
 export SRAM_CLOCK_LEAD = 0.5
@@ -96,3 +102,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/hooks/pre_global_route.tcl
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.6 Metal3-TopMetal1 0.15
 # Plain fill cells only, since decap cells break Metal1 spacing in the kit's deck.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# One empty site between fill cells every 100 um of the rows, as release 1.1's ECO fill, so that the substrate ties
+# of the 7 mm channel rows do not merge into strip-long polygons, which the kit's extra rules take hours on.
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/hooks/post_fillcell_125.tcl
+export BREAK_PITCH = 100
