@@ -13,7 +13,8 @@ GATE_CHAINS_fre_channel ?= build/fre_channel/scan_chains.txt
 GATE_CHAINS_swingle_fre ?= build/swingle_fre/scan_chains.txt
 
 # The kit's models run from X without their timing, and the SRAMs in their functional form.
-GATE_SIM = $(SIM_RUN) --seed 1 -nospecify +define+FUNCTIONAL
+GATE_DEFINES ?=
+GATE_SIM = $(SIM_RUN) --seed 1 -nospecify +define+FUNCTIONAL $(GATE_DEFINES)
 GATE_CELLS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 GATE_SRAM_1P = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
