@@ -37,8 +37,12 @@ SDC_swingle_fre := flow/constraints/swingle_fre_125.sdc
 SDC_STEM_fre_channel := fre_channel_125
 SDC_STEM_swingle_fre := swingle_fre_125
 GATE := $(BUILD)/gate
+GATE_DEFINES := +define+CLK_PERIOD_NS=8.0
+# The grade's own checks beside release 1.1's, each with its fail test.
+GRADE_CHECKS := check-clock-tree check-spares check-scan-inputs
+GRADE_FAILS := check-clock-tree-fails check-spares-fails check-scan-inputs-fails
 FLOORPLAN_SCRIPT := flow/floorplan_125.py
-FLOW_COMMON_GRADE := flow/floorplan_125.py flow/hooks/macros_125.tcl
+FLOW_COMMON_GRADE := flow/floorplan_125.py
 PLACE_SCRIPTS_GRADE := flow/hooks/pre_global_place_125.tcl flow/hooks/post_global_place_125.tcl flow/spare_cells.tcl
 ROUTE_SCRIPTS_GRADE := flow/hooks/post_fillcell_125.tcl flow/fill_breaks.tcl
 CTS_SCRIPTS_GRADE := flow/hooks/pre_cts_125.tcl flow/hooks/post_cts_125.tcl flow/hooks/clock_trunk.tcl
@@ -527,6 +531,42 @@ check-spares-fails: $(BUILD)/fre_channel/final.def $(TOP_DIR)/final.def
 	$(call spare_fails,swingle_fre,$(TOP_DIR)/final.def,$(TOP_DIR)/broken/spares.def)
 	@echo "spare check fails on the broken copies as it must"
 
+# SCAN INPUTS
+# The grade's false path from scan_in to clk in the func, capture and bist modes rests on this check: at both levels
+# the scan inputs reach only the SCD pins of scan flops (and at the top the partitions' scan_in pins) through
+# buffers and inverters, and those flops' SCE comes from scan_en through buffers, so scan_en at 0 blocks them.
+SCAN_OUT ?= $(BUILD)/scan-inputs
+SCAN_LIB := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+SCAN_CHECK = $(PYTHON) flow/check_scan_inputs.py
+
+.PHONY: check-scan-inputs check-scan-inputs-fails
+
+check-scan-inputs: $(BUILD)/fre_channel/final.def $(TOP_DIR)/final.def
+	mkdir -p $(SCAN_OUT)
+	$(SCAN_CHECK) --liberty $(SCAN_LIB) --partition $(BUILD)/fre_channel/final.v --top $(TOP_DIR)/final.v \
+	  > $(SCAN_OUT)/check.txt; status=$$?; cat $(SCAN_OUT)/check.txt; exit $$status
+
+# The broken copies put a NAND input on the scan_in[1] net of each level and a tie-low net on the partition's first
+# SCE of chain 0 and on u_channel0's scan_en at the top. The library copy selects SCD when SCE is 0.
+check-scan-inputs-fails: $(BUILD)/fre_channel/final.def $(TOP_DIR)/final.def
+	mkdir -p $(SCAN_OUT)/broken
+	$(PYTHON) tests/cases/break_scan_inputs.py $(BUILD)/fre_channel/final.v $(SCAN_OUT)/broken/fre_channel.v
+	$(PYTHON) tests/cases/break_scan_inputs.py $(TOP_DIR)/final.v $(SCAN_OUT)/broken/swingle_fre.v
+	! $(SCAN_CHECK) --liberty $(SCAN_LIB) --partition $(SCAN_OUT)/broken/fre_channel.v \
+	  --top $(SCAN_OUT)/broken/swingle_fre.v > $(SCAN_OUT)/broken/check.txt
+	grep "^FAIL" $(SCAN_OUT)/broken/check.txt
+	grep -q "^FAIL top scan_in\[1\]: reaches .*/A (sg13g2_nand2_1)" $(SCAN_OUT)/broken/check.txt
+	grep -q "^FAIL top u_channel0/scan_en: driven by .*/L_LO (sg13g2_tielo)" $(SCAN_OUT)/broken/check.txt
+	grep -q "^FAIL partition scan_in\[1\]: reaches .*/A (sg13g2_nand2_1)" $(SCAN_OUT)/broken/check.txt
+	grep -q "^FAIL partition SCE scan_in\[0\]: .*/SCE driven by .*/L_LO (sg13g2_tielo)" $(SCAN_OUT)/broken/check.txt
+	grep -q "^PASS partition scan_in\[2\]: reaches .*/SCD only" $(SCAN_OUT)/broken/check.txt
+	sed "s/(SCE\*SCD)+(SCE'\*D)/(SCE'*SCD)+(SCE*D)/" $(SCAN_LIB) > $(SCAN_OUT)/broken/swapped.lib
+	! $(SCAN_CHECK) --liberty $(SCAN_OUT)/broken/swapped.lib --partition $(BUILD)/fre_channel/final.v \
+	  --top $(TOP_DIR)/final.v > $(SCAN_OUT)/broken/library.txt
+	grep "^FAIL liberty" $(SCAN_OUT)/broken/library.txt
+	grep -q "^FAIL liberty sg13g2_sdfrbpq_1: next_state .* is not D when SCE=0" $(SCAN_OUT)/broken/library.txt
+	@echo "scan input check fails on the broken copies as it must"
+
 # PATHS ACROSS THE PARTITION PINS
 # The top's netlist and parasitics with the partition's timing views, against flat timing on the same pins.
 BOUNDARY_OUT ?= $(BUILD)/boundary
@@ -641,8 +681,8 @@ triage-fails:
 # step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_STEPS := signoff-$(PARTITION_CONFIG) signoff-$(TOP_CONFIG) check-floorplan check-hold-buffers flat-timing \
-                 gate-routed triage boundary-timing stream-ready check-floorplan-fails check-hold-buffers-fails \
-                 flat-timing-fails gate-fails triage-fails stream-ready-fails
+                 gate-routed triage boundary-timing stream-ready $(GRADE_CHECKS) check-floorplan-fails \
+                 check-hold-buffers-fails flat-timing-fails gate-fails triage-fails stream-ready-fails $(GRADE_FAILS)
 
 .PHONY: signoff signoff-fre_channel signoff-swingle_fre gate-routed
 

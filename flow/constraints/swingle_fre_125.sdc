@@ -69,6 +69,13 @@ if {!$shift} {
     # the bound above does not allow for, so two periods bound this crossing.
     set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports scan_in[*]] -to [get_clocks ring_clk]
 }
+# In func, capture and bist the mode files hold scan_en low, so a scan input reaches no register: each feeds, through
+# buffers, only the SCD pin of a partition chain's first flop, which a scan flop takes only with SCE high, and SCE
+# comes from scan_en (flow/check_scan_inputs.py proves both levels' netlists so). The timer still times the SCD
+# setup check with SCE low, and the wire from the west-edge pins to u_channel3 no longer fits half the period.
+if {$constraint_mode in {func capture bist}} {
+    set_false_path -from [get_ports scan_in[*]] -to [get_clocks clk]
+}
 
 # CROSSINGS BETWEEN CLK AND TCK
 # BIST start and status pass four-phase handshakes between tck and clk in every mode, so one period of clk bounds

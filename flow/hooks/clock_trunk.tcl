@@ -206,4 +206,7 @@ while {[llength $frontier]} {
   set frontier $next
 }
 utl::info FLW 973 "[llength $::trunk_tap_nets] tap nets, [llength $others] nets of other clocks and [llength $gated] gated nets for the tree builder"
+if {[info exists ::env(TRUNK_LIST_GATED)] && !$::env(TRUNK_LIST_GATED)} {
+  set gated {}
+}
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list [concat $::trunk_tap_nets $others $gated]]]

@@ -138,7 +138,7 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
   set aim [expr {$mean - $::env(READY_CLOCK_LEAD)}]
   lassign [$ready getLocation] rx ry
   set clock_pin [$ready findITerm CLK]
-  # The latest net of the ungated tree within 400 um that arrives before the aim, then buffers up to the aim.
+  # The latest net of the ungated tree within 800 um that arrives before the aim, then buffers up to the aim.
   set best {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -157,7 +157,7 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
     }
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {(abs($x - $rx) + abs($y - $ry)) / double($dbu)}]
-    if {$distance > 400} {
+    if {$distance > 800} {
       continue
     }
     if {[catch {tap_slow_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] clk} arrival]} {
@@ -169,7 +169,7 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
     }
   }
   if {$best eq {}} {
-    utl::error FLW 982 "no clk tree net within 400 um of ready_seen arrives before [format %.3f $aim] ns"
+    utl::error FLW 982 "no clk tree net within 800 um of ready_seen arrives before [format %.3f $aim] ns"
   }
   $clock_pin disconnect
   $clock_pin connect [lindex $best 0]

@@ -26,13 +26,15 @@ if {[$block findInst u_bank0.u_macro] ne "NULL"} {
   # staging register lie within a millimetre. Each lane's input data register stays free, so the lane's long wire is the
   # register-to-register path from the partition's port register through it to the storage; its valid register
   # is seeded with the storage, since it sets the storage's clock gates, pointers and credit and the BIST
-  # controller's idle test in the same cycle. The SRAM read registers sit at the banks' pins (below).
+  # controller's idle test in the same cycle. The stream's stall and word counters and the status snapshot's clk
+  # half, which the stream stage feeds in one cycle, are seeded there too. The SRAM read registers sit at the
+  # banks' pins (below).
   # A region would hold the logic as well, but the router keeps cells of no group out of a region and puts the
   # repairs' buffers into their driver's group, which left every wire from the region to a partition
   # unbuffered outside it. So the registers are locked at seed places in rows, 2.2 flop widths apart, for
   # global placement alone; their logic follows them there, and the grade's
   # post-placement hook frees them for legalization and repair.
-  set members [registers_matching {^u_datapath\.(g_fifo\[\d\]\.u_fifo\.|u_arbiter\.|u_queue\.)|^u_bist_ctrl\.} \
+  set members [registers_matching {^u_datapath\.(g_fifo\[\d\]\.u_fifo\.|u_arbiter\.|u_queue\.)|^u_bist_ctrl\.|^u_top_regs\.(u_stalls|u_words|snap_hold)} \
     {\.u_fifo\.(in_data|u_in_gate)|\.u_queue\.capture[01]\[|\.u_check_bank[01]\.data\[}]
   set dbu [$block getDbUnitsPerMicron]
   set rows [$block getRows]
@@ -131,4 +133,35 @@ if {[$block findInst u_bank0.u_macro] ne "NULL"} {
     }
   }
   utl::info FLW 978 "[llength $::grade_locked] SRAM read registers locked at their banks' data pins"
+}
+
+# STREAM STAGE
+# The stream stage's next and shown entries sit over their data pins on the south edge, in the first rows: the next
+# entry's even bits in row 1 and odd bits in row 2, the shown entry's in rows 3 and 4, so that neighbours at the
+# pins' 10.5 um pitch do not overlap. The output multiplexers follow them. A region held them there first, but the
+# tree builder's leaf buffers join no group and stood outside it, which broke the clock pins' slew limit.
+if {[$block findBTerm m_axis_tdata\[0\]] ne "NULL"} {
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [$block getRows]
+  set row_h [[[lindex $rows 0] getSite] getHeight]
+  set row_y0 [lindex [[lindex $rows 0] getOrigin] 1]
+  set site_w [[[lindex $rows 0] getSite] getWidth]
+  set staged 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_datapath\.u_axis_out\.(m_axis_tdata|shown_data)\[(\d+)\]\$} $name -> entry bit] ||
+        ![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [[$block findBTerm "m_axis_tdata\[$bit\]"] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row [expr {($entry eq "m_axis_tdata" ? 1 : 3) + $bit % 2}]
+    set width [[$inst getMaster] getWidth]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation [expr {(($pin_x - $width / 2) / $site_w) * $site_w}] [expr {$row_y0 + $row * $row_h}]
+    $inst setPlacementStatus LOCKED
+    incr staged
+  }
+  utl::info FLW 987 "$staged stream stage registers locked over their data pins"
 }

@@ -34,8 +34,7 @@ export PARTITION_CELLS = fre_channel
 # FLOORPLAN
 # Outline, macro and pin placement are generated from the netlist into the level's build folder.
 include $(FLOORPLAN_DIR)/outline.mk
-# The grade places the top datapath by its data flow in two regions (the plan, 125 MHz grade, Floorplan).
-export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/hooks/macros_125.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
 export MACRO_PLACE_HALO = 20 20
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/hooks/make_tracks.tcl
@@ -82,8 +81,9 @@ export TRUNK_BUFFER = sg13g2_buf_16
 export TAP_BUFFER = sg13g2_buf_8
 # ready_seen is clocked this far ahead of the top's mean at the slow corner, for the hold of m_axis_tready.
 export READY_CLOCK_LEAD = 0.3
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE)
+# The taps' subtrees take no buffer distance: at 100 um the region's tree stood 13 levels deep, and its latency
+# read 0.5 ns later after extraction than at the tree's estimate.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE)
 export SRAM_CLOCK_LEAD = 0.5
 export SHIFT_CLOCKS = clk ring_clk
 export SHIFT_CLOCK_GAP = 0.1

@@ -2,7 +2,12 @@
 
 module bist_tb;
 
+  // The clk period in ns: 8.695 (115 MHz) unless the run defines CLK_PERIOD_NS, as the 125 MHz grade's does.
+`ifdef CLK_PERIOD_NS
+  localparam realtime CLK_PERIOD = `CLK_PERIOD_NS * 1ns;
+`else
   localparam realtime CLK_PERIOD = 8.695ns;     // 115 MHz
+`endif
   localparam realtime RING_HALF = 16.6665ns;    // 30 MHz
   localparam int MACROS = 14;
   localparam int STATUS_BITS = 144;

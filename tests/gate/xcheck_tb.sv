@@ -2,7 +2,12 @@
 
 module xcheck_tb;
 
+  // The clk period in ns: 8.695 (115 MHz) unless the run defines CLK_PERIOD_NS, as the 125 MHz grade's does.
+`ifdef CLK_PERIOD_NS
+  localparam realtime CLK_HALF = `CLK_PERIOD_NS * 0.5ns;
+`else
   localparam realtime CLK_HALF = 4.3475ns;      // 115 MHz
+`endif
   localparam realtime RING_HALF = 16.6665ns;    // 30 MHz
   localparam realtime TCK_HALF = 33.333ns;      // 15 MHz
   localparam int RING_CYCLES_AFTER = 64;
