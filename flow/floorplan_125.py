@@ -10,7 +10,7 @@ import floorplan  # noqa: E402
 
 RELEASE_TOP_REGION_UM = 1080.48
 
-# The banks stand flush with the core's east edge instead of centred in the top region, which widens the
+# The banks stand at the core's east edge instead of centred in the top region, which widens the
 # channel west of them from 128 to 276 um: the lanes' wires and the queue's output to the stream stage pass there
 # between the band that holds the datapath and the south channel, and overflowed at 128 um.
 _place = floorplan.Plan.place
@@ -18,7 +18,9 @@ _place = floorplan.Plan.place
 
 def place_banks_east(self, name, master, x, y, orientation, halo=floorplan.HALO):
     if master == floorplan.BANK_MASTER:
-        x = floorplan.snap(self.core[2] - BANK_WIDTH_UM, floorplan.SITE_W)
+        # A site's margin inside the core, since placing the macro aligns its pins to the tracks and may move it
+        # by a fraction of a track.
+        x = floorplan.snap(self.core[2] - BANK_WIDTH_UM - 1.0, floorplan.SITE_W)
     _place(self, name, master, x, y, orientation, halo)
 
 
