@@ -249,3 +249,94 @@ The findings on the trial layouts were fixed in the ECO script before the releas
      - none needed
      - model test of the latency; bench runs ``workload``, ``stream_capacity``, ``tap_latency``,
        ``bist_registers``
+
+125 MHz grade
+-------------
+
+The grade's section of the plan (the plan, 125 MHz grade) was reviewed, before the grade's layout was settled, by
+a reviewer who had no part in it, with the requirements, that section, the grade's constraints, configurations and
+locked limits, release 1.1's RTL and patch, and the run records of release 1.1. The reviewer read release 1.1's
+sign-off reports and timed release 1.1's top with the grade's constraints at the slow and fast corners (func,
+the top's own analysis with the partition's views); flat timing at 8.000 ns, the other modes and a trial of the
+spare cells were not run by the reviewer. The plan was corrected where the rows below say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``ready_seen``'s hold: release 1.1 met it (+0.049 ns at fast) only by an early clock and a ready net held
+       from repair. The grade's flow repairs hold to 0.1 ns, so it would put a delay cell on the ready and fail the
+       stream-ready check; an early clock alone that reaches the margin breaks the 0.5 ns port skew bound.
+     - serious
+     - The grade's post-tree hook gives the ready one port buffer and holds its nets from repair, and hangs
+       ``ready_seen`` on a net of the top's taps with buffers up to 0.3 ns ahead of the mean at the slow corner
+       (the plan, Clock structure).
+     - ``make stream-ready`` in the grade's sign-off target; sign-off hold at fast and port skew (``clocks``)
+   * - G2
+     - Spare cells against the stitch, sign-off and the size figures: a spare flop with a tied clock stops the
+       stitch, no configuration listed the spares, and sign-off's and the project's area figures count them.
+     - serious until tried
+     - Spares go in after the stitch. A trial on copies of both levels and the grade's layouts: sign-off's
+       structure check raises nothing for them (an ``[[allow]]`` entry would fail as matching nothing); the
+       hold-cell and floorplan checks leave them out and say so; sign-off's own cell and area figures include them,
+       and the docs give their counts apart.
+     - sign-off ``structure`` on both grade levels; ``make check-spares``; the grade's whole sign-off (equivalence,
+       LVS)
+   * - G3
+     - The plan's stream-output miss (0.51 ns) was flat timing's; sign-off's reference gives 0.04 ns, all of it
+       release 1.0's three output delay cells, and what an output keeps is 3.76 ns, not 4.00 ns.
+     - minor
+     - Figures and reference corrected in the plan.
+     - sign-off output setup (slow) and hold (fast)
+   * - G4
+     - The SRAM read budget took the clock lead the wrong way, and left out the SRAM inputs, which the lead costs.
+     - minor
+     - Budget row corrected; the tightest SRAM path named (list B's data input in the partition).
+     - sign-off setup, both levels
+   * - G5
+     - A free lane ``in_valid`` register feeds the storage's clock gates, pointers, credit and the BIST
+       controller's idle test in one cycle, so it could stretch a full-period path across the strip.
+     - minor
+     - ``in_valid`` is seeded with the storage; only ``in_data`` stays free.
+     - sign-off setup in bist mode; flat timing
+   * - G6
+     - No target held the top's ``ring_clk`` against its ``clk`` (its shift hold keeps 0.25 ns, not 0.3) or the
+       partitions' ``ring_clk`` means against each other.
+     - minor
+     - Targets added: 0.2 ns at the top, 0.3 ns between the partitions' ``ring_clk`` means; the check judges both.
+     - ``make check-clock-tree`` at every corner; sign-off shift hold
+   * - G7
+     - Nothing held the partition's outline and pins, and the top's frozen ``fail<n>_*`` pins stand above them.
+     - minor
+     - The partition's configuration freezes ports, pins, pin order and outline against release 1.1's partition.
+     - sign-off ``frozen`` on the partition (4 of 4 items in the trials)
+   * - G8
+     - Spare cells serve no function, while the requirements ask every cell to serve the function.
+     - minor
+     - The grade's specification asks for them, for metal-only changes; a spare flop taken into use is off every
+       chain unless the change stitches it, which the integration notes say.
+     - reading of the plan and the integration notes
+   * - G9
+     - The chains' entry latches and a top chain that passes between taps rest on hold repair, not on the latch,
+       once the trunk moves them to a top tap.
+     - note
+     - The plan says which tap they take and that shift hold is met by repair and judged at every corner.
+     - sign-off shift hold at fast; the gate-level scan shift of all chains
+   * - G10
+     - The clock targets are maxima with little derivation, and the grade's insertion delay differs from 1.1's, so
+       it is no clock drop-in.
+     - note
+     - The plan states the targets as maxima and the cost of the fast corner's looser gap; the integration notes
+       give the grade's insertion delays.
+     - ``make check-clock-tree``; ``make check-hold-buffers``; integration notes
+   * - G11
+     - The general budget table labelled the shared IR limits "at 1.25 x workload power", against the text.
+     - note
+     - Row corrected: the limits hold at the workload's power, and their sum stays within 2% at 1.25 times it.
+     - sign-off ``ir`` of both levels

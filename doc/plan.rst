@@ -363,7 +363,7 @@ period, setup uncertainty, hold uncertainty   8.695 ns, 0.261 ns (3%), 0.05 ns
 fail inputs and ``fail<n>_ready``             40% of the ``clk`` period
 stream, both directions                       50% of the ``clk`` period
 ring and TAP ports                            45% of their clock's period
-static IR drop at 1.25 x workload power       partition 0.6%, top 1.0%, together within 2%
+static IR drop at the workload's power         partition 0.6%, top 1.0% (together 2% at 1.25 x that power)
 hold buffers                                  under 10% of cell area, per level
 ``clk`` latency along the strip               group means of the partitions and the top within 0.3 ns
 cells                                         partition about 17,000, top about 12,000 of its own (size ceiling twice that)
@@ -473,18 +473,28 @@ Budgets at 8.000 ns
    ============================================= ====================================================
    period, setup uncertainty, hold uncertainty   8.000 ns, 0.240 ns (3%), 0.05 ns
    fail inputs and ``fail<n>_ready``             40%, 3.20 ns
-   stream, both directions                       50%, 4.00 ns
+   stream, both directions                       50%, 4.00 ns; an output keeps 8.000 - 0.240 - 4.000 = 3.76 ns
+                                                 from the clock of the top's mean register
    partition pins on the south edge              25% (2.00 ns) in the partition, 75% (6.00 ns) at the top
    ring and TAP ports                            45% of 33.333 and 66.666 ns, as in 1.x
+   scan ports                                    50% in shift; in func, capture and bist a scan input
+                                                 reaches no register (scan_en low), and the grade's top
+                                                 constraints declare its paths to clk false, with the proof
+                                                 of ``flow/check_scan_inputs.py`` on both netlists
    shift, ``ring_clk``, ``tck``                  25, 30 and 15 MHz, as in 1.x
-   SRAM read into its capture register           8.000 - 0.240 - 6.5 ns (512x64) leaves 1.26 ns with the
-                                                 0.5 ns lead of the SRAM clock, 0.76 ns without
+   SRAM read into its capture register           8.000 - 0.240 - 6.5 ns (512x64) leaves 1.26 ns before the
+                                                 derate and the flop's setup, and the SRAM clock's lead of
+                                                 0.5 ns or more adds to it; the lead costs the SRAM inputs
+                                                 (address, data, enables) as much
    static IR drop                                partition 0.6%, top 1.0% at the workload's power at 125 MHz
    ============================================= ====================================================
 
    Release 1.1's layout timed at 8.000 ns (flat, slow corner, func) misses by 0.37 ns on the queue's staging
-   register (the arbiter's round trip below) and by 0.51 ns at the stream outputs, and the partitions' merge
-   buffer misses by 0.08 ns. The period takes 0.674 ns from every ``clk`` path (0.695 ns of period less 0.021 ns
+   register (the arbiter's round trip below), and the partitions' merge buffer by 0.08 ns. Flat timing's port
+   delays count from the mean of every register, the partitions' too, and read a miss of 0.51 ns at the stream
+   outputs; from the top's own mean, as sign-off counts them, the miss is 0.04 ns, all of it in three delay cells
+   that release 1.0's hold repair put on the outputs. The SRAM reads keep 1.1 to 1.2 ns at the top and 0.75 ns
+   in the partition; the tightest SRAM path is an input, list B's data in the partition (about +0.23 ns). The period takes 0.674 ns from every ``clk`` path (0.695 ns of period less 0.021 ns
    of uncertainty); the grade wins it back at the causes below rather than by repair alone.
 
 Clock structure
@@ -518,30 +528,58 @@ Clock structure
    register spread inside a partition           0.45 ns    0.35 ns    0.25 ns
    register spread among the top's registers    0.60 ns    0.45 ns    0.35 ns
    ``ring_clk`` against ``clk`` in a partition  0.30 ns    0.30 ns    0.30 ns
+   ``ring_clk`` against ``clk`` at the top      0.20 ns    0.20 ns    0.20 ns
+   the partitions' ``ring_clk`` means           0.30 ns    0.30 ns    0.30 ns
    ============================================ ========== ========== ==========
 
    At 3.5 ns the derates cost a path between the levels at most 0.35 ns, 0.15 ns less than in 1.1. The port
    budgets of both levels count from their own mean latency, so a gap between the groups' means comes off one
    direction of every crossing path: 0.15 ns is half of 1.1's allowance, because the crossing paths kept only
    0.54 ns at 8.000 ns in 1.1's layout. The top's spread bounds the skew inside the top region, where the queue
-   and the stream stage run at full period. Shift hold across ``clk`` and ``ring_clk`` keeps 0.25 ns at the
-   top and 0.4 ns in the partition for the gap between the two, so 0.3 ns stays inside it.
+   and the stream stage run at full period. Shift hold across ``clk`` and ``ring_clk`` keeps 0.4 ns in the
+   partition and 0.25 ns at the top for the gap between the two trees, so the gap is held to 0.3 ns in a
+   partition and 0.2 ns at the top, and the ring's hops between partitions to 0.3 ns. The targets are
+   maxima: the fast corner's 0.15 ns between the groups is looser than 1.1's 0.03 ns, and the hold repair that
+   it costs is counted by the hold-cell check. The insertion delay changes from 1.1's, so the integration
+   notes give the grade's own.
+
+   The scan entry latches (one for each chain where it leaves a partition for the top) hang on the ``clk`` net
+   that the stitch gave them, which the trunk treats as a sink of the top: they take the tap nearest to them.
+   Their hold, and that of a top chain that passes from one tap's registers to another's, rests on the
+   latches' half cycle at 25 MHz and on hold repair in shift mode, which sign-off judges at every corner.
+
+   ``ready_seen`` takes ``m_axis_tready`` through one port buffer, which repair leaves alone, as in 1.1; its
+   hold comes from its clock, which hangs on the ``clk`` tree's net nearest to it that arrives 0.3 ns ahead of
+   the top's mean at the slow corner, inside sign-off's port skew bound of 0.5 ns.
 
 Floorplan
    - Top datapath by its data flow. In 1.1 the lane FIFOs spread along the channel between their partition and
      the top region, and the worst path ran from the arbiter (x about 4,340 um) west to lane 0's FIFO (1,870 um)
-     and back east to the queue's staging register (6,030 um) in one cycle. The grade keeps the lane FIFOs'
-     storage, the arbiter, the queue and the BIST controller of the banks in the top region (a region of the
-     floorplan), so that the grant, the head multiplexers and the staging register sit within the region. The
-     lanes' input registers stay free, so each lane's long wire is the register-to-register path from the
-     partition's ``rect_*`` port register, through the top's input register, to the storage, under the 6.00 ns
-     at the top. Order of rectangles between channels, latency and back-pressure are those of the RTL, which is
-     unchanged.
+     and back east to the queue's staging register (6,030 um) in one cycle. The grade places the lane FIFOs'
+     storage, pointers, credit and valid input register, the arbiter, the queue and the banks' BIST controller
+     in the band between the two banks, so that the grant, the head multiplexers and the staging register lie
+     within it. The lanes' input data registers stay free, so each lane's long wires are the
+     register-to-register paths from the partition's ``rect_*`` port register to the top's input register
+     (under the 6.00 ns at the top) and on to the storage (a full period). Order of rectangles between channels,
+     latency and back-pressure are those of the RTL, which is unchanged. The banks stand at the core's east edge,
+     a micron inside it, which widens the channel west of them from 128 to 275 um. The lanes' registers are seeded in
+     rows of that channel, where their wires arrive from the south channel, and the arbiter's, the queue's and
+     the BIST controller's in the band between the banks, 2.2 flop widths apart, for global placement only;
+     they are freed after it, and their logic follows them. With the banks centred and every register packed
+     into the band at 1.8 widths, global routing overflowed over the lower bank's pin edge and at the channel
+     west of it. A fenced region was tried
+     first: the router keeps cells of no group out of a region and puts the repairs' buffers into their
+     driver's group, so logic shared with the rest stood outside (-41 ns at placement) and, once every
+     exclusive cone was fenced too, the credit wire from the region to ``u_channel1`` went unbuffered outside
+     it (-1.08 ns). The SRAM read registers (the queue's capture registers and the BIST check's data
+     registers) are placed at the banks' data pins, in the rows next to the halos, locked through global
+     placement: inside the band they had been spread away from the pins (-1.41 ns).
    - Stream stage at the stream pins: the stage's registers, its select copies and its 64 output multiplexers
      are kept in a region at the south-east corner over the pins (x from 6,380 um), and the output paths are
      sized for the 4.00 ns left to them after the output budget, within sign-off's port skew limit.
-   - Partition: unchanged outline and macro places. Its worst paths at 8.000 ns are read from the grade's first
-     placement; the merge step stays one cycle.
+   - Partition: release 1.1's outline, macro places and pins, held by sign-off's frozen check against release
+     1.1's routed partition (the top's ``fail<n>_*`` pins stand above the partition's). Its worst paths at
+     8.000 ns are read from the grade's first layout; the merge step stays one cycle.
    - Paths into a partition: the partition's timing views and flat timing differ by up to 0.15 ns at the slow
      corner on 1.1's layout. The grade reads the cause from the views' arcs against flat timing, and flat timing
      checks those paths either way.

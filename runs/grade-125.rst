@@ -1,0 +1,112 @@
+125 MHz grade: layout trials
+============================
+
+The grade is a new layout of release 1.1's function at ``clk`` = 8.000 ns (the plan, 125 MHz grade). These are
+the runs that decided its form, in the grade's build folder (``make GRADE=125``), on the working tree after
+``eb5d6ba``, with four threads. Placement figures come from ``flow/report_modes.tcl`` at the slow corner with
+ideal clocks; the others from ``signoff run signoff/LEVEL_125.toml --only ...`` on the routed layout.
+
+Release 1.1 at 8.000 ns
+-----------------------
+
+Release 1.1's routed layout, timed flat at 8.000 ns (``flow/flat_timing.tcl`` with the grade's constraints, func,
+slow): setup -0.367 ns on ``u_datapath.u_queue.g_staged[*].word[15]`` (the arbiter's round trip from x 4,340 um
+to lane 0's FIFO at 1,870 um and back to 6,030 um), -0.08 ns on the partitions' merge buffer
+``u_backend.u_merge.u_buffer_a.g_slot[0].value_q[7]``, and -0.51 ns at ``m_axis_tdata[30]`` by flat timing's
+port reference (the mean of every register, partitions' too). The top's registers lay at 4.54 to 5.50 ns,
+the partitions' at 4.68 to 5.08 ns.
+
+Partition
+---------
+
+==== ========================================================= ==========================================================
+run  change                                                     result (sign-off, ``--only timing``)
+==== ========================================================= ==========================================================
+P1   release 1.1's settings, the grade's constraints and        setup +0.336 ns, hold +0.046 ns, clock latency 1.43 ns,
+     netlist (synthesized at 8.000 ns)                           skew 0.18 ns
+P2   spare cells (15 clusters of 12 at 280 x 240 um, then 18    setup +0.636 ns, hold +0.055 ns, latency 1.51 ns, skew
+     at 260 x 220 um); frozen outline, ports and pins           0.374 ns; structure, electrical, clocks pass; frozen 4/4
+==== ========================================================= ==========================================================
+
+The partition at 8.000 ns needed no change of form. Its tree came out at 1.43 to 1.51 ns against release 1.1's
+2.05 ns with the same settings, which the synthesized netlist of the grade and the tree builder's clustering
+decide; the trunk's balance follows whatever the partition's views state.
+
+Top
+---
+
+==== ========================================================= ==========================================================
+run  change                                                     result
+==== ========================================================= ==========================================================
+T1   region (fence) over the top region holding the lanes'      placement: -41.39 ns; the fenced registers' logic stood
+     storage, arbiter, queue and BIST controller (registers      outside the region (a ``nor4_1`` driving 0.43 pF), since
+     only)                                                       the router keeps cells of no group out of a region
+T2   the region's group takes every cell whose loads all lie    placement: -1.41 ns on the banks' read data: the capture
+     in it (7,998 cells)                                        registers spread away from the data pins (0.12 pF)
+T3   SRAM read registers locked at the banks' data pins for     placement: -1.16 ns: the repair's buffer on the read
+     global placement                                           data, driven by the bank, joined no group and was kept
+                                                                out of the region
+T4   region shrunk to the band between the banks, SRAM read     placement: -1.08 ns on ``u_channel1/rect_ready``: the
+     registers out of it                                        repairs put the credit wire's buffers into the driver's
+                                                                group, so the wire ran unbuffered outside the region
+T5   no region: the registers locked at seed places in the      placement: every mode met, worst +0.53 ns; the staging
+     band for global placement, freed after it                   register's round trip gone
+T6   the trunk (``clock_trunk.tcl``) and the tap balance        the balance grouped registers under the tree builder's
+                                                                own buffers (their names hold the tap's) and mixed the
+                                                                corners' arrivals; fixed: slow-corner latencies of
+                                                                sign-off's helper, taps by exact name
+T7   balance to the latest of the partitions' ``clk`` and       all groups at 2.74 to 2.91 ns at placement's estimate;
+     ``ring_clk`` groups (the west-fed ``ring_clk`` trunk       global routing overflowed at the channel west of the
+     reaches ``u_channel3`` last)                               centred banks (5,558 tracks), then over the lower bank's
+                                                                pin edge with the banks at the east edge (GRT-0232)
+T8   banks flush with the core's east edge; lanes' registers    global routing: 336 tracks of overflow; detailed
+     seeded in the 276 um channel west of the banks, the rest   routing clean (0 violations); sign-off: output setup
+     in the band, 2.2 flop widths apart; seeding after the      -0.837 ns (``m_axis_tdata[40]``: the output multiplexers
+     power grid, which refuses placed cells in rows crossing    of the stream stage were kept out of its region, 370 fF
+     a halo                                                     on the port's wire), no tree on ``tck`` (the tree builder
+                                                                built only the listed nets), ``ready_seen`` 1.44 ns
+                                                                before the mean (port skew); hold +0.043 ns; clock
+                                                                latency 3.435 ns at slow; frozen 4/4, structure 7/7
+T9   ports count as inside the stream region; ``tck``'s port   sign-off: electrical clean, output setup met; setup
+     net and gated nets listed for the tree builder;            -0.805 ns from ``scan_in[9]`` to ``u_channel3/scan_in[0]``
+     ``ready_seen`` on a net under the top's taps, delayed to   in func, capture and bist (the west-edge pin's 2.9 ns of
+     0.3 ns ahead of the mean; fill breaks every 100 um         wire into a clk flop's SCD, against half the period);
+                                                                flat timing met, but the top's registers 0.54 ns later
+                                                                than the partitions' at slow and spread over 1.82 ns
+T10  two trials of the taps' subtrees side by side: without     without the distance the subtree stood shallower (the
+     the tree builder's buffer distance (a), and without the    ``ready_seen`` search found no net; widened to 800 um);
+     gated nets listed (b)                                      without the gated nets listed the region's registers came
+                                                                0.6 ns late (3.44 ns against 2.91), so (a) was kept
+T11  (a); scan inputs false to ``clk`` outside shift, with      sign-off: one miss, -0.061 ns from ``ready_seen`` to
+     its structural proof (``flow/check_scan_inputs.py``)       ``u_top_regs.snap_hold[32]`` (4 mm west); clock pin slew
+                                                                186 ps on the stream stage (its leaf buffers stood outside
+                                                                the region)
+T12  stream stage seeded over its pins, no region; the status   sign-off (``--only timing,clocks,electrical``): every
+     counters and the snapshot's ``clk`` half seeded with the   check passes, setup +0.314 ns, hold +0.014 ns; flat timing
+     datapath                                                   met in every mode and corner; the clock targets missed
+                                                                (below)
+==== ========================================================= ==========================================================
+
+Clock targets on T12
+--------------------
+
+Flat timing of T12 with the partition of P2 (``make flat-timing`` and ``make check-clock-tree`` on the two sign-off
+folders), register latencies in ns, func:
+
+=============== ============= ============= ============= ============= =============
+corner          ``u_channel0`` ``u_channel1`` ``u_channel2`` ``u_channel3`` top
+=============== ============= ============= ============= ============= =============
+slow, ``clk``   2.926         2.968         3.003         2.991         3.415 (spread 1.339)
+slow, ring      2.857         2.832         2.734         2.899         2.867
+=============== ============= ============= ============= ============= =============
+
+Every group's mean is within the 3.5 ns target at the slow corner (release 1.1: 4.80 to 5.01 ns), and the partitions'
+spreads and ``ring_clk`` offsets meet theirs. The top's own ``clk`` registers miss three targets: they read
+0.49 ns after the partitions' at the slow corner (target 0.15 ns), spread over 1.34 ns (target 0.60 ns), and stand
+0.55 ns after the top's ``ring_clk`` registers (target 0.20 ns); at the fast corner 0.23, 0.60 and 0.22 ns.
+The tap balance worked on the tree stage's estimate, which put the top's ``clk`` registers at 2.89 ns; extracted,
+the region's tap reads about 0.5 ns later, most of it in the gated subtrees below the lanes' clock gates, which
+the tree builder does not balance against the ungated leaves when each gated net is built on its own. Sign-off's
+timing and flat timing pass with these latencies, since the ports' budgets count from each level's own mean. The
+next step is a balance stage on the routed database on extracted latencies: delay ahead of the partitions' pins and
+the top's ``ring_clk`` taps, and ahead of the early leaves of the top's tree.
