@@ -58,36 +58,35 @@
     "top": "swingle_fre_tb",
     "files": [
       "rtl/fre_arbiter.sv",
-      "build/g125/eco/rtl/fre_axis_out.sv",
+      "rtl/fre_axis_out.sv",
       "rtl/fre_bist_ctrl.sv",
       "rtl/fre_bist_regs.sv",
       "rtl/fre_rect_fifo.sv",
       "rtl/fre_rect_queue.sv",
       "rtl/fre_sram_1p512x64.sv",
       "rtl/fre_tap.sv",
-      "build/g125/eco/rtl/fre_top_datapath.sv",
+      "rtl/fre_top_datapath.sv",
       "rtl/fre_top_regs.sv",
       "rtl/swingle_fre.sv",
-      "build/g125/eco/tb/swingle_fre_tb.sv"
+      "tb/swingle_fre_tb.sv"
     ],
     "inc": [
-      "build/g125/eco/tb"
+      "tb"
     ],
     "data": [
-      "tests/cases",
-      "eco/cases"
+      "tests/cases"
     ],
     "seconds": 20,
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload +period_ns=8.0",
-      "+test=backpressure +then=ready_beats +period_ns=8.0",
+      "+test=backpressure +period_ns=8.0",
       "+test=columns_lists +period_ns=8.0",
-      "+test=lane_stalls +then=ready_full +period_ns=8.0",
-      "+test=stream_capacity +then=ready_alternate +period_ns=8.0",
+      "+test=lane_stalls +period_ns=8.0",
+      "+test=stream_capacity +period_ns=8.0",
       "+test=malformed_flush +period_ns=8.0",
       "+test=crossing_resets +period_ns=8.0",
-      "+test=resets_traffic +then=ready_resets +period_ns=8.0",
+      "+test=resets_traffic +period_ns=8.0",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+3 +period_ns=8.0",
       "+test=reset_order +verilator+rand+reset+2 +verilator+seed+4 +period_ns=8.0",
       "+test=bist_registers +period_ns=8.0",
