@@ -119,6 +119,42 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
     utl::info FLW 976 [format "%s: registers at %.3f ns, the latest partition's at %.3f ns (slow)" $tap $mean $target]
   }
 
+  # STREAM STAGE CLOCK
+  # The stage's ungated registers (the shown entry, the valid and the counters' events) hang on leaves of the top
+  # region's tap, above its gated branches, and read about 0.5 ns before the top's mean once extracted, against
+  # sign-off's 0.5 ns port skew bound: one buffer on each of their leaves, ahead of them alone, sets them later.
+  set by_net {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^u_datapath\.u_axis_out\.(shown_data|shown_valid|m_axis_tvalid|stat_)} $name] ||
+        ![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] ne "NULL"} {
+      dict lappend by_net [[$pin getNet] getName] [$inst getName]
+    }
+  }
+  set step 0
+  dict for {net_name insts} $by_net {
+    set pins [get_pins [lmap inst_name $insts {string cat $inst_name /CLK}]]
+    set xs {}
+    set ys {}
+    foreach inst_name $insts {
+      lassign [[$block findInst $inst_name] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+                       [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+    set delay [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -location $location \
+      -buffer_name stream_clock_delay_$step -net_name stream_clock_delay_$step]
+    [sta::sta_to_db_inst $delay] setDoNotTouch 1
+    incr step
+  }
+  estimate_parasitics -placement
+  utl::info FLW 988 "stream stage: $step leaves of its ungated registers given one buffer"
+
   # READY REGISTER
   # m_axis_tready reaches ready_seen through one port buffer, and repair keeps off that path, so its hold comes
   # from the clock: ready_seen hangs on the net of the clk tree nearest to it that arrives READY_CLOCK_LEAD ahead
