@@ -38,6 +38,9 @@ SDC_STEM_fre_channel := fre_channel_125
 SDC_STEM_swingle_fre := swingle_fre_125
 GATE := $(BUILD)/gate
 GATE_DEFINES := +define+CLK_PERIOD_NS=8.0
+# With release 1.1's stage the stream valid is a mux of two registers, so the bad copy for the four-state check
+# leaves the shown entry's valid without its reset, which stays unknown after the release.
+GATE_XCHECK_BREAK := u_datapath.u_axis_out.shown_valid$$_DFF_PN0_
 # The grade's own checks beside release 1.1's, each with its fail test.
 GRADE_CHECKS := check-clock-tree check-spares check-scan-inputs
 GRADE_FAILS := check-clock-tree-fails check-spares-fails check-scan-inputs-fails

@@ -28,9 +28,9 @@ def shift(entry, distance):
     return entry[:place.start(2)] + str(int(place.group(2)) + distance) + entry[place.end(2):]
 
 
-# A copy of a layout with four faults the spare check must catch: every other cluster removed with its tie
-# nets, the first input of a kept NAND gate taken off its tie net, a kept inverter's output put on a design
-# net, and another kept cluster moved 150 um east, off its grid point.
+# A copy of a layout with four faults the spare check must catch: every other cluster of each row removed with
+# its tie nets, the first input of a kept NAND gate taken off its tie net, a kept inverter's output put on a
+# design net, and another kept cluster moved 150 um east, off its grid point.
 text = Path(sys.argv[1]).read_text()
 units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
 
@@ -39,9 +39,19 @@ clusters = sorted({SPARE.match(entry_name(entry)).group(1) for entry in componen
                    if SPARE.match(entry_name(entry))}, key=lambda key: tuple(int(v) for v in re.findall(r"\d+", key)))
 if len(clusters) < 3:
     sys.exit("break_spares: fewer than three spare clusters")
-removed = set(clusters[1::2])
-kept = clusters[0]
-moved = clusters[2]
+# Every other cluster of each row goes, but the first and last of a row stay, so that the grid keeps its extent
+# and the check still finds the empty grid points between them.
+rows = {}
+for key in clusters:
+    rows.setdefault(key.split("_")[-1], []).append(key)
+removed = set()
+for members in rows.values():
+    removed |= set(members[1:-1:2])
+left = [key for key in clusters if key not in removed]
+if not removed or len(left) < 2:
+    sys.exit("break_spares: too few clusters to remove some and keep two")
+kept = left[0]
+moved = left[1]
 
 broken = []
 for entry in components:

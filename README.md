@@ -17,6 +17,30 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). The Python model in `model/` executes the rectangle rule.
 
+## 125 MHz grade (release 2.0, in progress)
+
+The grade is a new layout of release 1.1's function at `clk` = 8.000 ns (125 MHz, the tester's 1,000 MT/s after
+the 8:1 deserializer) in release 1.1's outline and pins, for the same gap in the chip (doc/plan.rst, 125 MHz grade).
+Its RTL is release 1.1's; the constraints (`flow/constraints/*_125*.sdc`), router settings
+(`flow/*/config_125.mk`), design files (`designs/*_125.json`) and sign-off configurations
+(`signoff/fre_channel_125.toml`, `signoff/swingle_fre_125.toml`, held to the locked 125 MHz limits) are the
+grade's own, and `make GRADE=125 TARGET` runs any target in `build/g125`. What the grade changes at the cause:
+
+- the top's clock: trunks of `sg13g2_buf_16` repeaters along the south channel from the `clk` and `ring_clk` pins,
+  with a tap at each partition pin and taps for the top's registers, balanced after the tree; mean latency at the
+  slow corner about 3.0 ns in the partitions and 3.4 ns at the top, against 5.0 ns in release 1.1;
+- the top datapath placed by its data flow: the lane FIFOs' storage, the arbiter, the queue and the banks' BIST
+  controller between and beside the banks (now at the east edge), the SRAM read registers at the banks' pins, and
+  the stream stage over its pins, which removes release 1.1's 7 mm round trip (-0.37 ns at 8.000 ns);
+- spare cells in both levels (about 1%, `spare_*`, listed by `make check-spares`), fill breaks at the top for the
+  kit's extra DRC rules, and a false path from the scan inputs to `clk` outside shift, with its structural proof.
+
+The trials that decided this are in runs/grade-125.rst, the grade's review in doc/design_review.rst (125 MHz grade).
+Not yet done: the grade's clock targets of the plan are missed at the top (its registers read about 0.45 ns after
+the partitions' and spread over 1.3 ns once extracted; runs/grade-125.rst), the grade's sign-off target has not
+run on a clean checkout, and no release 2.0 commit or hand-off exists yet. Release 1.1 below is unchanged, and
+`make signoff` still rebuilds it.
+
 ## Release 1.1
 
 Release 1.1 is commit `19c33bf`: release 1.0 with one functional ECO on the routed top, which lands
