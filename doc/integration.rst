@@ -596,6 +596,120 @@ BIST_STATUS holds bit 0 done, bit 1 refused, bit 2 aborted and bit 3 fail, then 
 list B (k = 1) and interval queue (k = 2), and macros 12 and 13 are the top's even and odd banks. The field
 definitions are in the interface note (TAP).
 
+125 MHz grade
+-------------
+
+The grade (the plan, 125 MHz grade) drops into the same gap as release 1.1: ports, pin shapes, pin order, pin layers
+and outline are release 1.1's, which sign-off's frozen check holds at both levels. What differs for integration is
+below. The figures come from the grade's sign-off runs of both levels in the working build of ``1d75d87`` and from
+flat timing on those runs (runs/grade-125.rst); the grade is not yet released, and no hand-off of it exists.
+
+Clocks and insertion delay
+   ``clk`` is 8.000 ns (125 MHz) in func, capture and bist, with 0.240 ns of setup uncertainty; shift, ``ring_clk``
+   and ``tck`` are as in release 1.1. The clocks run on trunks along the south channel (the plan, Clock
+   structure), so the insertion delay is about 1.6 ns shorter than release 1.1's at the slow corner. Register
+   latencies from the clock port in ns, flat timing, func:
+
+   =============== ========== ======== ========== ============= ===============
+   corner          group      clk mean clk spread ring_clk mean ring_clk spread
+   =============== ========== ======== ========== ============= ===============
+   slow            u_channel0 2.929    0.374      2.854         0.031
+   slow            u_channel1 2.878    0.374      2.778         0.031
+   slow            u_channel2 2.981    0.374      2.807         0.031
+   slow            u_channel3 3.005    0.374      2.993         0.031
+   slow            top        3.336    1.474      2.947         0.157
+   fast            u_channel0 1.257    0.112      1.217         0.016
+   fast            u_channel1 1.210    0.112      1.205         0.016
+   fast            u_channel2 1.238    0.112      1.228         0.016
+   fast            u_channel3 1.266    0.112      1.339         0.016
+   fast            top        1.426    0.616      1.338         0.048
+   typical         u_channel0 1.851    0.210      1.792         0.020
+   typical         u_channel1 1.800    0.210      1.762         0.021
+   typical         u_channel2 1.851    0.210      1.790         0.021
+   typical         u_channel3 1.882    0.210      1.934         0.020
+   typical         top        2.111    0.941      1.915         0.056
+   =============== ========== ======== ========== ============= ===============
+
+   The port budgets count from the top's own mean, as in release 1.1. The top's registers spread wider than the
+   plan's targets, and their mean stands 0.46 ns after the partitions' at the slow corner; sign-off's timing of
+   both levels and flat timing pass with these latencies (runs/grade-125.rst, Clock targets).
+
+Port timing at 8.000 ns
+   The budgets are release 1.1's shares of the period: fail inputs and ``fail<n>_ready`` 40% (3.200 ns), the stream
+   50% (4.000 ns; an output keeps 3.76 ns from the reference clock after the setup uncertainty), scan ports 50% in
+   shift. ``m_axis_tready`` still lands on ``ready_seen`` through its input buffer alone; ``ready_seen`` is clocked
+   about 0.3 ns ahead of the top's mean, within sign-off's 0.5 ns port skew bound. Outside shift the grade's
+   constraints take the scan inputs' paths to ``clk`` as false, since ``scan_en`` is low there and the scan inputs
+   reach only SCD pins (``make check-scan-inputs`` proves it on both netlists).
+
+Power
+   At the dense workload at 125 MHz the partition takes 18.14 mW (17.36 mW at 115 MHz) with a static IR drop of
+   0.024% fed at its TopMetal1 pins. The top's run at 125 MHz is given with its feed-point currents once the
+   grade's hand-off exists.
+
+Spare cells
+   Both levels hold spare cells for metal-only changes: clusters of twelve cells (two ``sg13g2_nand2_2``, two
+   ``sg13g2_nor2_2``, one each of ``sg13g2_inv_4``, ``sg13g2_buf_4``, ``sg13g2_mux2_2``, ``sg13g2_a21oi_2`` and the scan
+   flop ``sg13g2_sdfrbpq_1``, and their tie cells), at a regular pitch over the rows. Every instance is named
+   ``spare_c<column>_<row>_<kind><n>``, so a query for ``spare_*`` finds them; the gates' and flop's inputs are on
+   the cluster's own ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells and their outputs are open; the flop's clock is tied
+   low, so it is on no tree and on no scan chain, and one taken into use is off every chain unless the change
+   stitches it. They count apart from the design's cells in the project's figures; sign-off's cell and area
+   figures include them. ``make check-spares`` checks them and writes the full list (name, master, place) beside
+   each level's layout. The tables are written by ``flow/list_spares.py`` from the layouts of the runs above.
+
+   Partition (216 cells in 18 clusters, 1.12% of 19,300 other cells), lower-left corner of each cluster in um:
+
+   ========  ==========  =========  =====
+   cluster   x           y          cells
+   ========  ==========  =========  =====
+   c0_0           27.84      22.68     12
+   c1_0          289.92      18.90     12
+   c2_0          549.12      26.46     12
+   c3_0          817.92      22.68     12
+   c4_0         1070.40      22.68     12
+   c5_0         1328.64      26.46     12
+   c0_1           33.60     241.92     12
+   c1_1          283.20     238.14     12
+   c2_1          546.72     245.70     12
+   c3_1          804.96     241.92     12
+   c4_1         1070.40     241.92     12
+   c5_1         1331.52     245.70     12
+   c0_2           30.24     464.94     12
+   c1_2          279.36     464.94     12
+   c2_2          548.16     464.94     12
+   c3_2          813.12     461.16     12
+   c4_2         1068.48     461.16     12
+   c5_2         1336.32     461.16     12
+   ========  ==========  =========  =====
+   
+
+   Top (216 cells in 18 clusters, 1.14% of 18,957 other cells), lower-left corner of each cluster in um:
+
+   ========  ==========  =========  =====
+   cluster   x           y          cells
+   ========  ==========  =========  =====
+   c1_0          455.04      22.68     12
+   c2_0          869.28      22.68     12
+   c3_0         1282.56      26.46     12
+   c4_0         1707.84      26.46     12
+   c5_0         2132.64      22.68     12
+   c6_0         2549.28      22.68     12
+   c7_0         2972.64      22.68     12
+   c8_0         3389.76      26.46     12
+   c9_0         3809.76      26.46     12
+   c10_0        4229.76      26.46     12
+   c11_0        4644.48      22.68     12
+   c12_0        5067.36      22.68     12
+   c13_0        5489.76      26.46     12
+   c14_0        5906.40      26.46     12
+   c15_0        6329.76      22.68     12
+   c16_0        6743.52      26.46     12
+   c15_2        6332.64     623.70     12
+   c16_2        6751.68     623.70     12
+   ========  ==========  =========  =====
+   
+
 What integration must still do
 ------------------------------
 

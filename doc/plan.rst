@@ -574,15 +574,22 @@ Floorplan
      it (-1.08 ns). The SRAM read registers (the queue's capture registers and the BIST check's data
      registers) are placed at the banks' data pins, in the rows next to the halos, locked through global
      placement: inside the band they had been spread away from the pins (-1.41 ns).
-   - Stream stage at the stream pins: the stage's registers, its select copies and its 64 output multiplexers
-     are kept in a region at the south-east corner over the pins (x from 6,380 um), and the output paths are
-     sized for the 4.00 ns left to them after the output budget, within sign-off's port skew limit.
+   - Stream stage at the stream pins: the next and shown entries' registers are placed over their data pins in the
+     first rows of the south edge, locked through global placement, and their 64 output multiplexers follow
+     them; the output paths have the 3.76 ns left after the output budget. A region over the pins was tried
+     first: the tree builder's leaf buffers joined no group and stood outside it (clock pin slew 186 ps against
+     150). The stage's ungated registers then read 0.51 ns before the top's mean once extracted, against the
+     0.5 ns port skew bound, so each of their clock leaves gets one buffer ahead of them.
    - Partition: release 1.1's outline, macro places and pins, held by sign-off's frozen check against release
      1.1's routed partition (the top's ``fail<n>_*`` pins stand above the partition's). Its worst paths at
      8.000 ns are read from the grade's first layout; the merge step stays one cycle.
-   - Paths into a partition: the partition's timing views and flat timing differ by up to 0.15 ns at the slow
-     corner on 1.1's layout. The grade reads the cause from the views' arcs against flat timing, and flat timing
-     checks those paths either way.
+   - Paths into a partition: the partition's timing views and flat timing differed by up to 0.15 ns at the slow
+     corner on 1.1's layout. On the grade's layout (``make boundary-timing``, runs/grade-125.rst) the worst setup
+     into a partition agrees within 0.003 ns at the slow corner, where the worst paths are the same; at the fast
+     and typical corners the two analyses name different worst paths, with ample setup. Hold into a partition
+     reads 0.28 ns better through the views than flat at the slow corner and 0.10 ns at the fast one: the views
+     are optimistic there, and the cause is not yet found. Flat timing is therefore the check of those paths: it
+     times both levels' own netlists and parasitics together in every mode and corner, and passes setup and hold.
 
 Spare cells
    About 1% of each level's cells, in clusters at a regular pitch over the rows: gates (NAND, NOR, inverter,

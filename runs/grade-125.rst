@@ -85,28 +85,59 @@ T12  stream stage seeded over its pins, no region; the status   sign-off (``--on
      counters and the snapshot's ``clk`` half seeded with the   check passes, setup +0.314 ns, hold +0.014 ns; flat timing
      datapath                                                   met in every mode and corner; the clock targets missed
                                                                 (below)
+T13  banks a micron inside the core (the floorplan check had    sign-off of the partition with ``--record``: SIGNOFF PASS
+     them 0.1 um past its edge after pin alignment); one        (30 checks); the top's first sign-off run, with every
+     buffer on each clock leaf of the stream stage's ungated    check but ``levels``, failed port skew by 0.009 ns (the
+     registers, which read 0.51 ns before the top's mean        shown entry, 17 registers); with the buffers every timing,
+     once extracted                                             clock and electrical check passes (setup +0.339 ns, hold
+                                                                +0.057 ns)
 ==== ========================================================= ==========================================================
 
-Clock targets on T12
---------------------
+Clock targets
+-------------
 
-Flat timing of T12 with the partition of P2 (``make flat-timing`` and ``make check-clock-tree`` on the two sign-off
+Flat timing of T13 with the partition of P2 (``make flat-timing`` and ``make check-clock-tree`` on the two sign-off
 folders), register latencies in ns, func:
 
 =============== ============= ============= ============= ============= =============
 corner          ``u_channel0`` ``u_channel1`` ``u_channel2`` ``u_channel3`` top
 =============== ============= ============= ============= ============= =============
-slow, ``clk``   2.926         2.968         3.003         2.991         3.415 (spread 1.339)
-slow, ring      2.857         2.832         2.734         2.899         2.867
+slow, ``clk``   2.929         2.878         2.981         3.005         3.336 (spread 1.474)
+slow, ring      2.854         2.778         2.807         2.993         2.947
 =============== ============= ============= ============= ============= =============
 
 Every group's mean is within the 3.5 ns target at the slow corner (release 1.1: 4.80 to 5.01 ns), and the partitions'
 spreads and ``ring_clk`` offsets meet theirs. The top's own ``clk`` registers miss three targets: they read
-0.49 ns after the partitions' at the slow corner (target 0.15 ns), spread over 1.34 ns (target 0.60 ns), and stand
-0.55 ns after the top's ``ring_clk`` registers (target 0.20 ns); at the fast corner 0.23, 0.60 and 0.22 ns.
+0.46 ns after the partitions' at the slow corner (target 0.15 ns), spread over 1.47 ns (target 0.60 ns), and stand
+0.39 ns after the top's ``ring_clk`` registers (target 0.20 ns); at the fast corner 0.22 and 0.62 ns (the ring
+offset met), at the typical 0.31 and 0.94 ns. Flat timing's own budget on the group means (0.3 ns, release 1.1's)
+fails at the slow and typical corners for the same reason, while its setup and hold pass everywhere. On T12 the
+figures were 0.49, 1.34 and 0.55 ns.
 The tap balance worked on the tree stage's estimate, which put the top's ``clk`` registers at 2.89 ns; extracted,
 the region's tap reads about 0.5 ns later, most of it in the gated subtrees below the lanes' clock gates, which
 the tree builder does not balance against the ungated leaves when each gated net is built on its own. Sign-off's
 timing and flat timing pass with these latencies, since the ports' budgets count from each level's own mean. The
 next step is a balance stage on the routed database on extracted latencies: delay ahead of the partitions' pins and
 the top's ``ring_clk`` taps, and ahead of the early leaves of the top's tree.
+
+Views against flat timing
+-------------------------
+
+``make boundary-timing`` on T13 (the top with the partition's views against flat timing, on the same pins), worst
+slack in ns, func (the other modes give the same figures outside shift):
+
+=============== ======= ===== ======= ====== ===========
+corner          check   way   views   flat   views-flat
+=============== ======= ===== ======= ====== ===========
+slow            setup   in    0.633   0.630  +0.003
+slow            hold    in    0.614   0.332  +0.283
+slow            setup   out   0.499   0.535  -0.036
+fast            hold    in    0.194   0.094  +0.099
+fast            setup   in    2.444   3.615  -1.171
+typical         setup   in    1.758   3.042  -1.284
+=============== ======= ===== ======= ====== ===========
+
+Where the two analyses name the same worst path (setup at the slow corner) they agree within 0.04 ns. At the fast
+and typical corners they name different worst setup paths, both with more than 1.7 ns. Hold into a partition is
+0.28 ns (slow) and 0.10 ns (fast) more optimistic through the views; the cause was not found in these runs, so flat
+timing, which passes, stands as the check of those paths.

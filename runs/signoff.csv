@@ -23,6 +23,30 @@ fre_channel,setup_slack_ns,0.571749
 fre_channel,synth_cells,15655
 fre_channel,timed_endpoints,29788
 fre_channel,wire_length_um,1.27398e+06
+fre_channel_125,bench_bist_idle_cycles,10358
+fre_channel_125,bench_bist_refused_cycles,65699
+fre_channel_125,bench_bound_cycles_per_row,16
+fre_channel_125,bench_capacity_cycles_per_row,32
+fre_channel_125,bench_cycles_per_row,16
+fre_channel_125,bench_lane_cycles_per_row_13,16.5
+fre_channel_125,bench_lane_cycles_per_row_5,16
+fre_channel_125,bench_lane_cycles_per_row_9,16.5
+fre_channel_125,bench_lane_drop_cycles_per_row,19
+fre_channel_125,bench_lane_keep_cycles_per_row,20
+fre_channel_125,bench_latency_cycles,16
+fre_channel_125,cell_area_um2,353467
+fre_channel_125,core_area_um2,1.0959e+06
+fre_channel_125,die_area_um2,1.12338e+06
+fre_channel_125,excepted_endpoints,3276
+fre_channel_125,exceptions,14
+fre_channel_125,hold_slack_ns,0.054763
+fre_channel_125,max_delays_ns,32
+fre_channel_125,period_ns,8
+fre_channel_125,power_mw,18.1356
+fre_channel_125,setup_slack_ns,0.635958
+fre_channel_125,synth_cells,15637
+fre_channel_125,timed_endpoints,29788
+fre_channel_125,wire_length_um,1.27458e+06
 swingle_fre,bench_bist_idle_cycles,10357
 swingle_fre,bench_bist_refused_cycles,65700
 swingle_fre,bench_bound_cycles_per_row,16
@@ -47,6 +71,29 @@ swingle_fre,setup_slack_ns,0.306876
 swingle_fre,synth_cells,8181
 swingle_fre,timed_endpoints,34068
 swingle_fre,wire_length_um,1.81202e+06
+swingle_fre_125,bench_bist_idle_cycles,10358
+swingle_fre_125,bench_bist_refused_cycles,65699
+swingle_fre_125,bench_bound_cycles_per_row,16
+swingle_fre_125,bench_capacity_cycles_per_row,32
+swingle_fre_125,bench_cycles_per_row,16
+swingle_fre_125,bench_lane_cycles_per_row_13,16.5
+swingle_fre_125,bench_lane_cycles_per_row_5,16
+swingle_fre_125,bench_lane_cycles_per_row_9,16.5
+swingle_fre_125,bench_lane_drop_cycles_per_row,19
+swingle_fre_125,bench_lane_keep_cycles_per_row,20
+swingle_fre_125,bench_latency_cycles,16
+swingle_fre_125,cell_area_um2,390179
+swingle_fre_125,core_area_um2,6.36643e+06
+swingle_fre_125,die_area_um2,6.47328e+06
+swingle_fre_125,excepted_endpoints,5038
+swingle_fre_125,exceptions,20
+swingle_fre_125,hold_slack_ns,0.056583
+swingle_fre_125,max_delays_ns,64
+swingle_fre_125,period_ns,8
+swingle_fre_125,setup_slack_ns,0.338734
+swingle_fre_125,synth_cells,8428
+swingle_fre_125,timed_endpoints,34600
+swingle_fre_125,wire_length_um,2.4743e+06
 swingle_fre_eco,bench_bist_idle_cycles,10357
 swingle_fre_eco,bench_bist_refused_cycles,65700
 swingle_fre_eco,bench_bound_cycles_per_row,16
