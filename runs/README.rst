@@ -41,6 +41,15 @@ eco drc-extra 1, top         7627d6c (layout)  6 of 6 extra parts     n/a     n/
 eco drc-extra 2, top         19c33bf           6 of 6 extra parts     n/a     n/a    n/a     n/a      0     2,886 s
 signoff-release 3, partition 19c33bf (1.1)     make signoff, PASS     0       0      +0.060  n/r      0     1459.2 x 769.9 um die
 signoff-release 3, top       19c33bf (1.1)     make signoff, PASS     0       0      +0.049  n/r      0     7086.2 x 913.5 um die
+grade P1, partition          working tree      GDS, timing            0       0      +0.046  n/r      0     1459.2 x 769.9 um die
+grade P2, partition          working tree      GDS, timing            0       0      +0.055  n/r      0     1459.2 x 769.9 um die
+grade T1-T4, top             working tree      placed                 -41.39  n/r    not run n/r      n/a   7086.2 x 913.5 um die
+grade T5, top                working tree      placed                 0       0      not run n/r      n/a   7086.2 x 913.5 um die
+grade T7, top                working tree      global route failed    n/a     n/a    n/a     GRT-0232 n/a   7086.2 x 913.5 um die
+grade T8, top                working tree      GDS, timing            -0.837  -1.803 +0.043  336 trk  0     7086.2 x 913.5 um die
+grade T9-T11, top            working tree      GDS, timing            -0.805  n/r    +0.021  n/r      0     7086.2 x 913.5 um die
+grade T12, top               working tree      GDS, timing, flat      0       0      +0.014  n/r      0     7086.2 x 913.5 um die
+grade record, partition      4720ff3           whole sign-off, PASS   0       0      +0.055  n/r      0     1459.2 x 769.9 um die
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack

@@ -99,12 +99,12 @@ Clock targets
 Flat timing of T13 with the partition of P2 (``make flat-timing`` and ``make check-clock-tree`` on the two sign-off
 folders), register latencies in ns, func:
 
-=============== ============= ============= ============= ============= =============
+=============== ============== ============== ============== ============== ====================
 corner          ``u_channel0`` ``u_channel1`` ``u_channel2`` ``u_channel3`` top
-=============== ============= ============= ============= ============= =============
-slow, ``clk``   2.929         2.878         2.981         3.005         3.336 (spread 1.474)
-slow, ring      2.854         2.778         2.807         2.993         2.947
-=============== ============= ============= ============= ============= =============
+=============== ============== ============== ============== ============== ====================
+slow, ``clk``   2.929          2.878          2.981          3.005          3.336 (spread 1.474)
+slow, ring      2.854          2.778          2.807          2.993          2.947
+=============== ============== ============== ============== ============== ====================
 
 Every group's mean is within the 3.5 ns target at the slow corner (release 1.1: 4.80 to 5.01 ns), and the partitions'
 spreads and ``ring_clk`` offsets meet theirs. The top's own ``clk`` registers miss three targets: they read
