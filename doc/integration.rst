@@ -644,8 +644,9 @@ Port timing at 8.000 ns
 
 Power
    At the dense workload at 125 MHz the partition takes 18.14 mW (17.36 mW at 115 MHz) with a static IR drop of
-   0.024% fed at its TopMetal1 pins. The top's run at 125 MHz is given with its feed-point currents once the
-   grade's hand-off exists.
+   0.024% fed at its TopMetal1 pins. The top takes 79.95 mW (77.62 mW at 115 MHz), each partition counted with
+   its own run, with a worst static IR drop of 0.346% at the same five feed points per rail; the currents at
+   each feed point come with the grade's hand-off, which does not exist yet.
 
 Spare cells
    Both levels hold spare cells for metal-only changes: clusters of twelve cells (two ``sg13g2_nand2_2``, two

@@ -141,3 +141,47 @@ Where the two analyses name the same worst path (setup at the slow corner) they 
 and typical corners they name different worst setup paths, both with more than 1.7 ns. Hold into a partition is
 0.28 ns (slow) and 0.10 ns (fast) more optimistic through the views; the cause was not found in these runs, so flat
 timing, which passes, stands as the check of those paths.
+
+Sign-off of the grade in the working build
+------------------------------------------
+
+Both levels were run whole with ``--record`` on the layouts of T13 (``signoff run signoff/LEVEL_125.toml --record
+-j 6``, the partition first, since the top's check of levels reads its run), in ``build/g125/signoff``:
+
+- ``fre_channel_125`` (commit ``4720ff3``): SIGNOFF PASS, 30 checks, DRC with the kit's extra rules included;
+  setup +0.636 ns, hold +0.055 ns, clock latency 1.51 ns, 19,516 cells placed (216 of them spare), 18.14 mW,
+  IR drop 0.024%.
+- ``swingle_fre_125`` (commit ``1d75d87``): SIGNOFF PASS, 31 checks, DRC with the kit's extra rules (3,304 s),
+  frozen 4/4 against release 1.1's top, levels; setup +0.339 ns, hold +0.057 ns, clocks 44/44 (the top's mean
+  latency 3.336 ns at slow), 19,027 cells placed (216 spare), 79.95 mW, IR drop 0.346%. An earlier run of this
+  layout without the partition's report failed power, IR, DRC and LVS for the missing macro report alone.
+
+The figures were written to runs/signoff.csv. These are runs of the working build, not of a clean checkout:
+the grade's sign-off target (``make signoff-grade``) has not yet run end to end.
+
+The project's own steps in grade mode on these runs (``make GRADE=125 STEP``):
+
+========================== ======== ==========================================================================
+step                       result   note
+========================== ======== ==========================================================================
+check-floorplan            pass     34 items; banks inside the core
+check-hold-buffers         pass     0.73% partition, 2.89% top, spares left out
+check-spares               pass     216 cells in 18 clusters at each level (1.12%, 1.14%)
+check-scan-inputs          pass     every scan input reaches only SCD pins (and partition pins) at both levels
+gate-routed                pass     scan shift of 15 chains, four-state reset, BIST with and without a fault, at
+                                    8.000 ns
+boundary-timing            pass     a report (Views against flat timing, above)
+triage                     pass     worst paths by class for both runs
+flat-timing                FAIL     setup and hold met in every mode and corner; the group means along the
+                                    strip spread 0.46 ns (slow) and 0.31 ns (typical), over the 0.3 ns budget
+check-clock-tree           FAIL     the top's targets (Clock targets, above)
+stream-ready               FAIL     ``m_axis_tready`` reaches ``ready_seen`` alone, but through two buffers: the
+                                    flow's port buffer ``input3684`` and the one that the grade's post-tree hook
+                                    added (``ready_port_buffer``); the check allows the input buffer alone
+every fail test            pass     flat timing, clock tree, spares, scan inputs, floorplan, hold cells, gate,
+                                    triage, stream ready
+========================== ======== ==========================================================================
+
+The stream-ready miss comes from the grade's hook, which adds a port buffer before holding the ready's nets from
+repair although the flow already gave the port one; the fix is to hold the existing buffer's nets instead, which
+changes the top's layout and needs its sign-off again.

@@ -90,6 +90,7 @@ swingle_fre_125,exceptions,20
 swingle_fre_125,hold_slack_ns,0.056583
 swingle_fre_125,max_delays_ns,64
 swingle_fre_125,period_ns,8
+swingle_fre_125,power_mw,79.9458
 swingle_fre_125,setup_slack_ns,0.338734
 swingle_fre_125,synth_cells,8428
 swingle_fre_125,timed_endpoints,34600

@@ -36,10 +36,24 @@ grade's own, and `make GRADE=125 TARGET` runs any target in `build/g125`. What t
   kit's extra DRC rules, and a false path from the scan inputs to `clk` outside shift, with its structural proof.
 
 The trials that decided this are in runs/grade-125.rst, the grade's review in doc/design_review.rst (125 MHz grade).
-Not yet done: the grade's clock targets of the plan are missed at the top (its registers read about 0.45 ns after
-the partitions' and spread over 1.3 ns once extracted; runs/grade-125.rst), the grade's sign-off target has not
-run on a clean checkout, and no release 2.0 commit or hand-off exists yet. Release 1.1 below is unchanged, and
-`make signoff` still rebuilds it.
+
+Signed off in the working build (runs/grade-125.rst, Sign-off of the grade in the working build): SIGNOFF PASS
+on `fre_channel_125` (commit `4720ff3`, 30 checks) and on `swingle_fre_125` (commit `1d75d87`, 31 checks, with
+the kit's extra DRC rules, the frozen check against release 1.1's top and the check of levels); their figures are
+in runs/signoff.csv. Still open for release 2.0:
+
+- `make signoff-grade` has not yet run on a clean checkout, and there is no release 2.0 commit or hand-off.
+- Three own steps fail on this layout: the plan's clock targets at the top (`make check-clock-tree`: the top's
+  registers 0.46 ns after the partitions' and spread over 1.47 ns at the slow corner, against 0.15 and 0.60 ns),
+  flat timing's 0.3 ns budget on the group means (0.46 ns; its setup and hold pass), and `make stream-ready`
+  (the ready reaches only `ready_seen`, but through two buffers, one of them the grade's own hook's).
+- Hold into a partition reads 0.28 ns more optimistic through the views than flat at the slow corner; flat
+  timing is the check of those paths.
+- The grade partition's bench is release 1.1's partition bench: with the ECO'd top's RTL around the partition,
+  its gate-level runs from a random start flag a stream word at the first clock edge under reset, where the
+  simulator's RTL flops take no reset edge at time zero (runs/grade-125.rst).
+
+Release 1.1 below is unchanged, and `make signoff` still rebuilds it.
 
 ## Release 1.1
 
@@ -136,6 +150,14 @@ Open:
 | mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | runs/signoff-release.rst, run 3; runs/mutants.rst |
 | DRC, LVS | clean | both levels clean, the kit's extra rules included | runs/signoff-release.rst, run 3; runs/eco-release-1.1.rst |
 | stream ready | registered like every data input | `m_axis_tready` reaches only `ready_seen` and its clone through its input buffer, every mode and corner | `make stream-ready` in runs/signoff-release.rst, run 3 |
+| grade: clock, every mode, slow corner | 125 MHz (8.000 ns) | worst setup +0.636 ns (partition), +0.339 ns (top) | runs/grade-125.rst, sign-off in the working build |
+| grade: hold, slow and fast corners | no violation | +0.055 ns (partition), +0.057 ns (top) | runs/grade-125.rst, sign-off in the working build |
+| grade: flat timing | no violation; group means within 0.3 ns | setup and hold met; means 0.46 ns apart (missed) | `make GRADE=125 flat-timing` on those runs |
+| grade: clock structure (plan) | mean latency at most 3.5 ns, groups within 0.15 ns, top spread 0.6 ns (slow) | 2.88 to 3.34 ns; 0.46 ns; 1.47 ns (the last two missed) | `make GRADE=125 check-clock-tree` on those runs |
+| grade: power, IR drop | locked IR limits 0.6% and 1.0% | 18.14 mW, 0.024% (partition); 79.95 mW, 0.346% (top) | runs/grade-125.rst |
+| grade: cells placed | spares counted apart | 19,300 + 216 spares (partition), 18,811 + 216 spares (top) | runs/grade-125.rst |
+| grade: hold cells | under 10% of cell area | 0.73% partition, 2.89% top | `make GRADE=125 check-hold-buffers` |
+| grade: spare cells | about 1% per level | 216 in 18 clusters per level (1.12%, 1.14%) | `make GRADE=125 check-spares` |
 
 ## Running
 
@@ -176,6 +198,13 @@ input:
   sign-off, must be `ready_seen` or its clone and the port's input buffer, with the timer's path lines kept.
 
 `make drc-extra` runs sign-off's DRC alone with the kit's extra rules on the ECO'd top, as a run of its own.
+
+The 125 MHz grade: `make grade` builds both levels in `build/g125`, `make signoff-grade` runs sign-off on
+`fre_channel_125` and `swingle_fre_125` and every own step in grade mode (with the grade's own `make
+check-clock-tree`, `make check-spares` and `make check-scan-inputs`, each also on a broken input), after building
+release 1.1's top for the frozen check, and `make handoff-grade` writes the grade's hand-off; `make GRADE=125
+TARGET` runs any other target there. CI also runs the grade's lock and design checks and its early sign-off of
+both levels.
 
 The constraints set no clock-path slew limit (`set_max_transition -clock_path`), so no own check measures one;
 sign-off holds clock pins to its own 150 ps at the typical corner.
