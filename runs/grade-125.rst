@@ -185,3 +185,15 @@ every fail test            pass     flat timing, clock tree, spares, scan inputs
 The stream-ready miss comes from the grade's hook, which adds a port buffer before holding the ready's nets from
 repair although the flow already gave the port one; the fix is to hold the existing buffer's nets instead, which
 changes the top's layout and needs its sign-off again.
+
+A trial of the stream-ready fix
+-------------------------------
+
+The grade's post-tree hook was changed to hold the port's existing input buffer instead of adding one, and the top
+was built again in a folder of its own (build/g125d, partition byte for byte the same) and timed
+(``--only timing,clocks,electrical``). ``m_axis_tready`` then reached ``ready_seen`` through ``input3684`` alone,
+but the rebuilt top missed recovery in capture by 1.027 ns (``ring_rst_n`` to ``u_top_regs.u_node.out_valid``) and
+port skew by 0.003 ns (a lane's ``count[0]``), which the recorded layout meets. The change was not kept: one buffer
+fewer on the ready moved the top's repairs and placement enough to open new misses, so the fix needs the
+recovery path's and the port registers' causes settled with it, and the grade's layout is that sensitive to small
+changes, which a clean rebuild for the release must be checked against.
