@@ -49,6 +49,18 @@ FLOW_COMMON_GRADE := flow/floorplan_125.py
 PLACE_SCRIPTS_GRADE := flow/hooks/pre_global_place_125.tcl flow/hooks/post_global_place_125.tcl flow/spare_cells.tcl
 ROUTE_SCRIPTS_GRADE := flow/hooks/post_fillcell_125.tcl flow/fill_breaks.tcl
 CTS_SCRIPTS_GRADE := flow/hooks/pre_cts_125.tcl flow/hooks/post_cts_125.tcl flow/hooks/clock_trunk.tcl
+# The top's clock balance on the routed database (flow/clock_balance.tcl, the plan, 125 MHz grade, Clock
+# structure). The top's registers are raised to within SPREAD_AIM of the latest of them, which keeps them inside
+# the 0.60 ns spread target with MIN_NEED to spare, a need under MIN_NEED is left, since a chain's first buffer
+# alone adds 0.1 to 0.25 ns. The partitions aim PARTITION_BIAS below the top's mean: on the first trials of the
+# stage, flat timing read the partitions' registers 0.035 ns later than their pin's arrival plus their view's
+# insertion delay, and the top's 0.04 ns earlier than this stage's extraction; 0.075 ns of the bias brings the
+# partitions to the top's mean in flat timing, the rest keeps them clear of the 3.5 ns mean target at the slow
+# corner, which a partition missed by 0.013 ns with a bias of 0.10 ns. The port's input buffer of
+# m_axis_tready becomes a delay cell, for the port's hold (runs/grade-125.rst, Clock balance).
+FINAL_ODB_swingle_fre := $(BUILD)/swingle_fre/balance.odb
+BALANCE_SCRIPTS := flow/clock_balance.tcl flow/fill_breaks.tcl
+BALANCE_SETTINGS := SPREAD_AIM=0.45 MIN_NEED=0.1 PARTITION_BIAS=0.13 ROUNDS=3 READY_INPUT_CELL=sg13g2_dlygate4sd3_1
 GATE_DB_fre_channel := $(BUILD)/fre_channel/place.odb
 GATE_DB_swingle_fre := $(BUILD)/swingle_fre/place.odb
 GATE_CHAINS_fre_channel := $(BUILD)/fre_channel/scan_chains.txt
@@ -219,8 +231,8 @@ $(BUILD)/$1/route.odb: $(BUILD)/$1/route.inputs
 	cp $$($1_RESULTS)/5_route.sdc $(BUILD)/$1/route.sdc
 	cp $$($1_LOGS)/5_2_route.log $(BUILD)/$1/route.log
 
-$(BUILD)/$1/final.def: $(BUILD)/$1/route.odb
-	cp $(BUILD)/$1/route.odb $$($1_RESULTS)/5_route.odb
+$(BUILD)/$1/final.def: $(FINAL_ODB_$1)
+	cp $(FINAL_ODB_$1) $$($1_RESULTS)/5_route.odb
 	cp $(BUILD)/$1/route.sdc $$($1_RESULTS)/5_route.sdc
 	$$($1_FLOW) do-finish
 	cp $$($1_RESULTS)/6_final.odb $(BUILD)/$1/final.odb
@@ -261,7 +273,33 @@ picture-$1: $(BUILD)/$1/place.png $(BUILD)/$1/final.png
 .PHONY: floorplan-$1 place-$1 cts-$1 grt-$1 route-$1 final-$1 gds-$1 reports-$1 picture-$1
 endef
 
+# The routed database that the finish step takes: the detailed route's, or the clock balance's at the grade's top.
+FINAL_ODB_fre_channel ?= $(BUILD)/fre_channel/route.odb
+FINAL_ODB_swingle_fre ?= $(BUILD)/swingle_fre/route.odb
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# CLOCK BALANCE (the 125 MHz grade's top)
+# flow/clock_balance.tcl on the routed top, before the finish step: delay ahead of the early sinks on extracted
+# latencies at the slow corner, in rounds of placement, routing and extraction, and the stream ready's second
+# buffer removed (the plan, 125 MHz grade, Clock structure). Its settings are in the grade's section above.
+ifeq ($(GRADE),125)
+BALANCE := $(BUILD)/swingle_fre/balance
+$(BUILD)/swingle_fre/balance.inputs: FORCE $(BUILD)/swingle_fre/route.odb
+	$(call stamp,$@,$(BUILD)/swingle_fre/route.odb $(BALANCE_SCRIPTS) $(SDC_swingle_fre) $(PARTITION_VIEWS) \
+	  $(CONFIG_swingle_fre))
+
+$(BUILD)/swingle_fre/balance.odb: $(BUILD)/swingle_fre/balance.inputs
+	rm -rf $(BALANCE)
+	mkdir -p $(BALANCE)
+	LIBS="$(SLOW_LIBS_swingle_fre)" ODB=$(BUILD)/swingle_fre/route.odb SDC=$(SDC_swingle_fre) \
+	  TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef RCX_RULES=$(RCX_RULES) CAP_SCALE=$(CAP_SCALE_slow) \
+	  PARTITION_VIEWS=$(BUILD)/fre_channel/views PARTITION_CELLS=fre_channel FLOW_SCRIPTS=flow \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" BREAK_PITCH=100 $(BALANCE_SETTINGS) WORK=$(BALANCE) \
+	  REPORT=$(BALANCE)/balance.txt OUT_ODB=$(BALANCE)/balance.odb \
+	  $(swingle_fre_RUN) flow/clock_balance.tcl > $(BALANCE)/balance.log 2>&1 || { tail -20 $(BALANCE)/balance.log; exit 1; }
+	mv $(BALANCE)/balance.odb $@
+endif
 
 # The top is floorplanned around the partition's placed views.
 $(BUILD)/swingle_fre/floorplan.inputs: $(PARTITION_VIEWS)
