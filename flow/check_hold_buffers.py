@@ -14,6 +14,8 @@ NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap)")
 
 # Hold repair names its cells hold<N>. The shift-mode repair after the tree does the same.
 HOLD_CELL = re.compile(r"^hold\d+$")
+# A delay cell serves hold whatever its name, such as the grade's input cell of m_axis_tready.
+DELAY_CELL = re.compile(r"^sg13g2_dlygate")
 
 
 def read_components(path):
@@ -52,7 +54,7 @@ def main():
             spare_count += 1
             continue
         cell_area += area
-        if HOLD_CELL.match(name.replace("\\", "")):
+        if HOLD_CELL.match(name.replace("\\", "")) or DELAY_CELL.match(master):
             hold_area += area
             hold_count += 1
 
