@@ -516,6 +516,17 @@ Clock structure
    - Balance: the partitions' trees are their own (2.05 ns at the slow corner in 1.1's views). After the tree,
      delay buffers ahead of each partition's pins and each top tap bring every group's mean register latency to
      that of the latest group, and each partition's ``ring_clk`` registers to its ``clk`` registers.
+   - Balance on the routed layout: the tree stage's balance works on the tree builder's estimate, and extracted,
+     the top's gated subtrees read up to 0.5 ns later than it while its ungated leaves, taps and the partitions'
+     pins did not (the top's registers spread over 1.47 ns, 0.46 ns after the partitions'). A stage between
+     detailed routing and the finish step (``flow/clock_balance.tcl``) measures every sink on the extracted
+     routed database at the slow corner and adds delay only, in rounds of placement, routing and extraction:
+     the top's ``clk`` registers to within 0.45 ns of the latest of them, then the top's ``ring_clk`` registers
+     to the top's ``clk`` mean and each partition's pins to that mean less a bias for the views' insertion
+     delay against flat timing. A need is carried up the tree as far as every load below a point shares it, so
+     its chain of buffers stands ahead of a tap, a clock gate or a leaf buffer; only the new buffers are
+     legalized and only the nets whose pins changed are routed again. No tree buffer is removed or resized, so
+     the latest subtree (a lane FIFO entry whose gated subtree stands six levels deep) sets the aim.
 
    Targets, from the 8.000 ns budget, checked on the final layout by ``flow/check_clock_tree.py`` from flat
    timing at every corner (``flow/clock_targets_125.json``):
@@ -548,9 +559,13 @@ Clock structure
    Their hold, and that of a top chain that passes from one tap's registers to another's, rests on the
    latches' half cycle at 25 MHz and on hold repair in shift mode, which sign-off judges at every corner.
 
-   ``ready_seen`` takes ``m_axis_tready`` through one port buffer, which repair leaves alone, as in 1.1; its
-   hold comes from its clock, which hangs on the ``clk`` tree's net nearest to it that arrives 0.3 ns ahead of
-   the top's mean at the slow corner, inside sign-off's port skew bound of 0.5 ns.
+   ``ready_seen`` takes ``m_axis_tready`` through one port cell, which repair leaves alone, as in 1.1. The tree
+   stage gave its hold from the clock, on a net 0.3 ns ahead of the top's mean at the slow corner; with the
+   top's latest registers 0.45 ns after the mean, that lead alone would break the top's 0.60 ns spread. The
+   balance stage therefore balances ``ready_seen`` as every other register and makes the port's one input cell
+   a delay cell (``sg13g2_dlygate4sd3_1``), which gives the hold instead: at the 4.000 ns input budget the path
+   kept 2.25 ns of setup at the slow corner and 0.23 ns of hold at the fast one in the first layout with it. The same stage removes the second buffer that the tree stage's hook had put on
+   the port (the stream-ready check allows one).
 
 Floorplan
    - Top datapath by its data flow. In 1.1 the lane FIFOs spread along the channel between their partition and
