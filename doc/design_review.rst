@@ -276,7 +276,9 @@ spare cells were not run by the reviewer. The plan was corrected where the rows 
      - serious
      - The grade's post-tree hook gives the ready one port buffer and holds its nets from repair, and hangs
        ``ready_seen`` on a net of the top's taps with buffers up to 0.3 ns ahead of the mean at the slow corner
-       (the plan, Clock structure).
+       (the plan, Clock structure). On the routed layout that lead broke the top's 0.60 ns spread target, so the
+       grade's clock balance stage makes the port's one input cell a delay cell (``sg13g2_dlygate4sd3_1``) and
+       balances ``ready_seen`` with the other registers: 0.23 ns of hold at fast, 2.25 ns of setup at slow.
      - ``make stream-ready`` in the grade's sign-off target; sign-off hold at fast and port skew (``clocks``)
    * - G2
      - Spare cells against the stitch, sign-off and the size figures: a spare flop with a tied clock stops the

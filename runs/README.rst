@@ -51,6 +51,9 @@ grade T9-T11, top            working tree      GDS, timing            -0.805  n/
 grade T12, top               working tree      GDS, timing, flat      0       0      +0.014  n/r      0     7086.2 x 913.5 um die
 grade record, partition      4720ff3           whole sign-off, PASS   0       0      +0.055  n/r      0     1459.2 x 769.9 um die
 grade record, top            1d75d87           whole sign-off, PASS   0       0      +0.057  n/r      0     7086.2 x 913.5 um die
+grade B1, top (balance)      working tree      GDS, timing, flat      0       0      +0.001  n/r      0     7086.2 x 913.5 um die
+grade B4, top (balance)      working tree      GDS, timing, flat      0       0      +0.016  n/r      0     7086.2 x 913.5 um die
+grade B5, top (balance)      5ca371e           GDS, timing, flat      0       0      +0.016  n/r      0     7086.2 x 913.5 um die
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack

@@ -197,3 +197,77 @@ port skew by 0.003 ns (a lane's ``count[0]``), which the recorded layout meets. 
 fewer on the ready moved the top's repairs and placement enough to open new misses, so the fix needs the
 recovery path's and the port registers' causes settled with it, and the grade's layout is that sensitive to small
 changes, which a clean rebuild for the release must be checked against.
+
+Clock balance on the routed top
+-------------------------------
+
+The clock targets and the stream-ready check were met by a stage between detailed routing and the finish step,
+``flow/clock_balance.tcl`` (``make GRADE=125`` runs it as ``build/g125/swingle_fre/balance.odb``; the plan, 125
+MHz grade, Clock structure). It starts from the routed top of T13, byte for byte the one signed off above, and
+adds only buffers: it extracts the routed database at the slow corner, measures each sink, carries each need up
+the tree as far as every load below a point shares it, inserts a chain of buffers there, legalizes the new
+cells alone, reroutes the nets whose pins changed, and measures again. The extracted arrivals of T13 that set
+its form, top's own ``clk`` registers at the slow corner (``report_arrival`` on sign-off's SPEF):
+
+========================================== ========= =============== ==========================================
+group                                      registers latency (ns)    note
+========================================== ========= =============== ==========================================
+region tap, under the 45 clock gates       2,560     3.31 to 3.89    each gated subtree within 0.03 ns; the
+                                                                     latest a lane FIFO entry six levels deep
+region tap, ungated leaves                 486       2.83 to 3.03    the tree builder built them apart from
+                                                                     the gated subtrees
+lanes' input registers (three taps)        248       2.95 to 3.19
+scan entry latches on the west taps        2         2.41, 2.48
+========================================== ========= =============== ==========================================
+
+Trials, each from the same routed top (working tree after ``fdcb4d1``), judged by sign-off ``--only
+timing,clocks,electrical`` on a copy of the top's configuration that names the trial's DEF, and by ``make
+flat-timing check-clock-tree`` on that run with the partition's recorded run:
+
+==== ======================================================= =========================================================
+run  settings                                                result
+==== ======================================================= =========================================================
+B1   top within 0.55 ns of its latest register, needs under  sign-off: every check passes, setup +0.339 ns, hold
+     0.08 ns left; ``ready_seen`` 0.3 ns ahead of the top's   +0.001 ns (``fail0_data`` into ``u_channel0`` at the fast
+     mean; partitions and ``ring_clk`` at the top's mean      corner); flat: clock targets 53 of 60, the partitions at
+                                                             3.51 to 3.58 ns (over 3.5), the top's spread 0.76 ns
+                                                             (``ready_seen`` at 3.07 to the latest at 3.83), the strip
+                                                             0.18 ns
+B2   ``ready_seen`` balanced as the others and its port's      the stage's own figures: top mean 3.449 ns, 3.31 to 3.89
+     input cell a delay cell; the first round for the top's   ns; not timed further
+     ``clk`` registers alone; partitions 0.075 ns below the
+     mean (B1's flat offsets); within 0.50 ns
+B3   within 0.48 ns, needs down to 0.05 ns                    top mean 3.525 ns: a chain's first buffer alone adds 0.15
+                                                             to 0.26 ns, so small needs overshoot; not kept
+B4   within 0.45 ns, needs under 0.10 ns left, partitions      sign-off: every check passes, setup +0.318 ns, hold
+     0.10 ns below the mean                                    +0.016 ns; flat: clock targets 60 of 60, flat timing 72
+                                                             of 72; ``u_channel2`` at 3.487 ns, 0.013 ns under the
+                                                             3.5 ns target
+B5   B4 with the partitions 0.13 ns below the mean (the make   sign-off: every check passes, setup +0.318 ns, hold
+     target's settings)                                       +0.016 ns; flat: clock targets 60 of 60, flat timing 72
+                                                             of 72, stream-ready passes
+==== ======================================================= =========================================================
+
+B5 (``make GRADE=125``, with four threads and with eight the same DEF byte for byte) added 312 buffers in 68
+chains and moved no cell of the routed layout but the ready's input cell, which grew from ``sg13g2_buf_1`` to
+``sg13g2_dlygate4sd3_1``. Flat timing's register latencies in ns, func:
+
+=============== ============== ============== ============== ============== =============================
+corner          ``u_channel0`` ``u_channel1`` ``u_channel2`` ``u_channel3`` top
+=============== ============== ============== ============== ============== =============================
+slow, ``clk``   3.431          3.383          3.390          3.417          3.441 (spread 0.517)
+slow, ring      3.355          3.366          3.399          3.399          3.515
+fast, ``clk``   1.467          1.422          1.409          1.440          1.465 (spread 0.210)
+typical, ``clk`` 2.164         2.115          2.107          2.140          2.172 (spread 0.322)
+=============== ============== ============== ============== ============== =============================
+
+Every target holds: the five means within 0.058 ns of each other at the slow corner (target 0.15), the top's
+spread 0.52 ns (0.60), its ``ring_clk`` 0.07 ns after its ``clk`` (0.20), every mean under 3.5 ns with
+``u_channel0`` the highest at 3.431. The port of ``m_axis_tready`` reaches ``ready_seen`` through its one input
+cell, with 2.25 ns of setup at the slow corner and 0.23 ns of hold at the fast one. The top's worst hold fell from
++0.057 to +0.016 ns (a shift path between two lanes' FIFO registers at the fast corner), since the early leaves
+had given the paths into them hold margin that the balance takes back; the tightest crossing into a partition
+(``fail0_data`` in B1, +0.001 ns) moved clear once the partitions aimed below the top's mean. The hold-cell check
+now counts every delay cell as a hold cell whatever its name: 3.13% at the top.
+What the stage cannot do: it removes and resizes nothing, so the latest gated subtree sets the aim, and the top's
+mean sits 0.06 ns under the 3.5 ns target. The partitions' bias stands on the offsets measured in B1 and B4.
