@@ -602,9 +602,12 @@ Floorplan
      corner on 1.1's layout. On the grade's layout (``make boundary-timing``, runs/grade-125.rst) the worst setup
      into a partition agrees within 0.003 ns at the slow corner, where the worst paths are the same; at the fast
      and typical corners the two analyses name different worst paths, with ample setup. Hold into a partition
-     reads 0.28 ns better through the views than flat at the slow corner and 0.10 ns at the fast one: the views
-     are optimistic there, and the cause is not yet found. Flat timing is therefore the check of those paths: it
-     times both levels' own netlists and parasitics together in every mode and corner, and passes setup and hold.
+     read 0.28 ns better through the views than flat at the slow corner and 0.10 ns at the fast one before the
+     clock balance, and 0.018 and 0.020 ns after it. The cause is the derates: flat timing derates every cell
+     and wire inside the partition by 5%, while a view carries the internal clock and data delays as fixed arcs;
+     with the derates taken off both, the views read the more pessimistic (runs/grade-125.rst, Views against flat
+     timing on the balanced top). Flat timing is therefore the check of those paths: it times both levels' own
+     netlists and parasitics together in every mode and corner, and passes setup and hold.
 
 Spare cells
    About 1% of each level's cells, in clusters at a regular pitch over the rows: gates (NAND, NOR, inverter,

@@ -271,3 +271,28 @@ had given the paths into them hold margin that the balance takes back; the tight
 now counts every delay cell as a hold cell whatever its name: 3.13% at the top.
 What the stage cannot do: it removes and resizes nothing, so the latest gated subtree sets the aim, and the top's
 mean sits 0.06 ns under the 3.5 ns target. The partitions' bias stands on the offsets measured in B1 and B4.
+
+Views against flat timing on the balanced top
+---------------------------------------------
+
+On B5's sign-off run (timing only) with the partition's recorded run, func, worst slack of the paths into each
+partition in ns, the lowest of the four partitions (``u_channel0`` in every case): ``flow/boundary_timing.tcl``
+(the top with the partition's views) against ``flow/flat_timing.tcl`` (both levels' netlists and parasitics),
+each once as committed and once with ``set_timing_derate -early 1.0`` and ``-late 1.0`` added after the
+constraints (a copy of each script outside the repository, for this comparison only):
+
+=============== ======= ====== ====== =========== ==================== ==================== ===========
+corner          check   views  flat   views-flat  views, no derates    flat, no derates     views-flat
+=============== ======= ====== ====== =========== ==================== ==================== ===========
+slow            setup   0.543  0.540  +0.003      1.087                1.175                -0.088
+slow            hold    0.262  0.244  +0.018      0.536                0.605                -0.069
+fast            hold    0.058  0.038  +0.020      0.175                0.190                -0.015
+=============== ======= ====== ====== =========== ==================== ==================== ===========
+
+The views are the more optimistic only with the derates on: flat timing puts the 5% derates on every cell and
+wire inside the partition, while a view carries the partition's internal clock and data delays as fixed arcs and
+check values. Without derates the views read the more pessimistic
+(their arcs take the worst of their slew tables). Of the derates' cost on hold into a partition, the views miss
+about 0.09 ns at the slow corner and 0.035 ns at the fast one. On T13 the gap was 0.28 ns (slow) and 0.10 ns
+(fast), with the partitions' registers 0.46 ns before the top's; on the balanced top it is 0.018 and 0.020 ns.
+Flat timing stays the check of the paths into a partition, since it derates what the views cannot.
