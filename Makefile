@@ -739,9 +739,11 @@ signoff: gds views pictures $(SIGNOFF_LAYOUT)
 signoff-fre_channel signoff-swingle_fre signoff-swingle_fre_eco signoff-fre_channel_125 signoff-swingle_fre_125: signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
 
+# Each level's netlist and chain list are named on the command line, so that the log shows which the runs shifted.
 gate-routed:
 	$(MAKE) --no-print-directory gate GATE_NETLIST_fre_channel=$(BUILD)/fre_channel/final.v \
-	  GATE_NETLIST_swingle_fre=$(TOP_DIR)/final.v GATE_CHAINS_swingle_fre=$(TOP_DIR)/scan_chains.txt
+	  GATE_NETLIST_swingle_fre=$(TOP_DIR)/final.v GATE_CHAINS_fre_channel=$(BUILD)/fre_channel/scan_chains.txt \
+	  GATE_CHAINS_swingle_fre=$(TOP_DIR)/scan_chains.txt
 
 # ECO: REGISTERED STREAM READY
 # Release 1.1 is release 1.0 with one functional ECO on the routed top. The frozen RTL and bench stay as they
