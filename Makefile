@@ -38,6 +38,7 @@ SDC_STEM_fre_channel := fre_channel_125
 SDC_STEM_swingle_fre := swingle_fre_125
 GATE := $(BUILD)/gate
 GATE_DEFINES := +define+CLK_PERIOD_NS=8.0
+IMG_SUFFIX := _125
 # With release 1.1's stage the stream valid is a mux of two registers, so the bad copy for the four-state check
 # leaves the shown entry's valid without its reset, which stays unknown after the release.
 GATE_XCHECK_BREAK := u_datapath.u_axis_out.shown_valid$$_DFF_PN0_
@@ -256,7 +257,7 @@ $(BUILD)/$1/final.png: $(BUILD)/$1/final.def flow/hooks/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$1/final.def LEFS="$(STDCELL_LEFS) $(MACRO_LEFS_$1)" IMAGE=$$@ \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl > $(BUILD)/$1/final_picture.log
 
-doc/img/$1.png: $(BUILD)/$1/final.def flow/hooks/save_image.tcl
+doc/img/$1$(IMG_SUFFIX).png: $(BUILD)/$1/final.def flow/hooks/save_image.tcl
 	mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$1/final.def LEFS="$(STDCELL_LEFS) $(MACRO_LEFS_$1)" IMAGE=$$@ WIDTH=1000 \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl > $(BUILD)/$1/doc_picture.log
@@ -316,8 +317,9 @@ reports: $(foreach level,$(LEVELS),reports-$(level))
 pictures: $(foreach level,$(LEVELS),picture-$(level))
 views: $(PARTITION_VIEWS)
 
-# Small pictures of both routed levels for the README.
-doc-images: $(foreach level,$(LEVELS),doc/img/$(level).png) doc/img/swingle_fre_eco.png doc/img/swingle_fre_eco_east.png
+# Small pictures of both routed levels for the README; the grade's carry its suffix.
+doc-images: $(foreach level,$(LEVELS),doc/img/$(level)$(IMG_SUFFIX).png) \
+            $(if $(GRADE),,doc/img/swingle_fre_eco.png doc/img/swingle_fre_eco_east.png)
 
 # The ECO'd top of release 1.1, drawn as the 1.0 levels are.
 doc/img/swingle_fre_eco.png: $(TOP_DIR)/final.def flow/hooks/save_image.tcl
