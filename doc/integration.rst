@@ -601,52 +601,64 @@ definitions are in the interface note (TAP).
 
 The grade (the plan, 125 MHz grade) drops into the same gap as release 1.1: ports, pin shapes, pin order, pin layers
 and outline are release 1.1's, which sign-off's frozen check holds at both levels. What differs for integration is
-below. The figures come from the grade's sign-off runs of both levels in the working build of ``1d75d87`` and from
-flat timing on those runs (runs/grade-125.rst); the grade is not yet released, and no hand-off of it exists.
+below. The figures come from the grade's release run of ``e9cd35e`` (``make signoff-grade`` on a clean clone,
+runs/grade-125.rst, Release runs, run 2) and from its hand-off (``make handoff-grade``).
 
 Clocks and insertion delay
    ``clk`` is 8.000 ns (125 MHz) in func, capture and bist, with 0.240 ns of setup uncertainty; shift, ``ring_clk``
-   and ``tck`` are as in release 1.1. The clocks run on trunks along the south channel (the plan, Clock
-   structure), so the insertion delay is about 1.6 ns shorter than release 1.1's at the slow corner. Register
-   latencies from the clock port in ns, flat timing, func:
+   and ``tck`` are as in release 1.1. The clocks run on trunks along the south channel, balanced on the routed
+   top (the plan, Clock structure), so the insertion delay is about 1.5 ns shorter than release 1.1's at the slow
+   corner. Register latencies from the clock port in ns, flat timing, func (the other modes give the same):
 
    =============== ========== ======== ========== ============= ===============
    corner          group      clk mean clk spread ring_clk mean ring_clk spread
    =============== ========== ======== ========== ============= ===============
-   slow            u_channel0 2.929    0.374      2.854         0.031
-   slow            u_channel1 2.878    0.374      2.778         0.031
-   slow            u_channel2 2.981    0.374      2.807         0.031
-   slow            u_channel3 3.005    0.374      2.993         0.031
-   slow            top        3.336    1.474      2.947         0.157
-   fast            u_channel0 1.257    0.112      1.217         0.016
-   fast            u_channel1 1.210    0.112      1.205         0.016
-   fast            u_channel2 1.238    0.112      1.228         0.016
-   fast            u_channel3 1.266    0.112      1.339         0.016
-   fast            top        1.426    0.616      1.338         0.048
-   typical         u_channel0 1.851    0.210      1.792         0.020
-   typical         u_channel1 1.800    0.210      1.762         0.021
-   typical         u_channel2 1.851    0.210      1.790         0.021
-   typical         u_channel3 1.882    0.210      1.934         0.020
-   typical         top        2.111    0.941      1.915         0.056
+   slow            u_channel0 3.431    0.374      3.355         0.031
+   slow            u_channel1 3.383    0.374      3.366         0.031
+   slow            u_channel2 3.390    0.374      3.399         0.031
+   slow            u_channel3 3.417    0.374      3.399         0.031
+   slow            top        3.441    0.517      3.515         0.033
+   fast            u_channel0 1.467    0.112      1.427         0.016
+   fast            u_channel1 1.422    0.112      1.452         0.016
+   fast            u_channel2 1.409    0.112      1.478         0.016
+   fast            u_channel3 1.440    0.112      1.508         0.016
+   fast            top        1.465    0.210      1.575         0.085
+   typical         u_channel0 2.164    0.210      2.106         0.020
+   typical         u_channel1 2.115    0.210      2.129         0.020
+   typical         u_channel2 2.107    0.210      2.161         0.020
+   typical         u_channel3 2.140    0.210      2.187         0.020
+   typical         top        2.172    0.322      2.268         0.068
    =============== ========== ======== ========== ============= ===============
 
-   The port budgets count from the top's own mean, as in release 1.1. The top's registers spread wider than the
-   plan's targets, and their mean stands 0.46 ns after the partitions' at the slow corner; sign-off's timing of
-   both levels and flat timing pass with these latencies (runs/grade-125.rst, Clock targets).
+   The port budgets count from the top's own mean, as in release 1.1. Every clock target of the plan holds at every
+   corner (``make check-clock-tree``, 60 of 60).
 
 Port timing at 8.000 ns
    The budgets are release 1.1's shares of the period: fail inputs and ``fail<n>_ready`` 40% (3.200 ns), the stream
    50% (4.000 ns; an output keeps 3.76 ns from the reference clock after the setup uncertainty), scan ports 50% in
-   shift. ``m_axis_tready`` still lands on ``ready_seen`` through its input buffer alone; ``ready_seen`` is clocked
-   about 0.3 ns ahead of the top's mean, within sign-off's 0.5 ns port skew bound. Outside shift the grade's
+   shift. ``m_axis_tready`` still lands on ``ready_seen`` through one input cell alone, now the delay cell
+   ``sg13g2_dlygate4sd3_1``, and ``ready_seen`` is clocked with the other registers: the path keeps 2.25 ns of
+   setup at the slow corner and 0.23 ns of hold at the fast one. Outside shift the grade's
    constraints take the scan inputs' paths to ``clk`` as false, since ``scan_en`` is low there and the scan inputs
    reach only SCD pins (``make check-scan-inputs`` proves it on both netlists).
 
 Power
    At the dense workload at 125 MHz the partition takes 18.14 mW (17.36 mW at 115 MHz) with a static IR drop of
-   0.024% fed at its TopMetal1 pins. The top takes 79.95 mW (77.62 mW at 115 MHz), each partition counted with
-   its own run, with a worst static IR drop of 0.346% at the same five feed points per rail; the currents at
-   each feed point come with the grade's hand-off, which does not exist yet.
+   0.024% fed at its TopMetal1 pins. The top takes 80.70 mW (77.62 mW at 115 MHz), each partition counted with
+   its own run, with a static IR drop of 0.375% (VDD) and 0.241% (VSS) at the same five feed points per rail as
+   release 1.1. Current through each feed point (TopMetal2, 8 x 8 um boxes centred at the x below, y 443.56 um
+   for VDD and 427.56 um for VSS), from the hand-off's ``reports/ir/summary.txt`` of the release run:
+
+   ========== ======== ========
+   x (um)     VDD mA   VSS mA
+   ========== ======== ========
+   712.464    14.780   14.887
+   2,127.792  15.214   14.984
+   3,543.120  14.224   14.318
+   4,958.448  13.327   13.118
+   6,373.776  9.707    9.946
+   total      67.25    67.25
+   ========== ======== ========
 
 Spare cells
    Both levels hold spare cells for metal-only changes: clusters of twelve cells (two ``sg13g2_nand2_2``, two
@@ -685,7 +697,7 @@ Spare cells
    ========  ==========  =========  =====
    
 
-   Top (216 cells in 18 clusters, 1.14% of 18,957 other cells), lower-left corner of each cluster in um:
+   Top (216 cells in 18 clusters, 1.13% of 19,122 other cells), lower-left corner of each cluster in um:
 
    ========  ==========  =========  =====
    cluster   x           y          cells

@@ -621,7 +621,9 @@ Build and sign-off
    ``make grade`` builds both levels of the grade in ``build/g125`` (``make GRADE=125 TARGET`` runs any target of
    the Makefile there), from the grade's design files (``designs/*_125.json``), constraints
    (``flow/constraints/*_125*.sdc``), router settings (``flow/*/config_125.mk``) and sign-off configurations
-   (``signoff/fre_channel_125.toml``, ``signoff/swingle_fre_125.toml``). ``make signoff-grade`` runs sign-off
+   (``signoff/fre_channel_125.toml``, ``signoff/swingle_fre_125.toml``). The top's routed database passes
+   through the clock balance stage (``flow/clock_balance.tcl``, settings in the Makefile's grade section) before
+   the finish step. ``make signoff-grade`` runs sign-off
    on both levels under the locked 125 MHz limits and every own check with its fail test; ``make handoff-grade``
    writes the grade's hand-off. Sign-off's frozen check reads release 1.1's routed top, which the target builds
    in the release folder first.

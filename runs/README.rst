@@ -54,6 +54,10 @@ grade record, top            1d75d87           whole sign-off, PASS   0       0 
 grade B1, top (balance)      working tree      GDS, timing, flat      0       0      +0.001  n/r      0     7086.2 x 913.5 um die
 grade B4, top (balance)      working tree      GDS, timing, flat      0       0      +0.016  n/r      0     7086.2 x 913.5 um die
 grade B5, top (balance)      5ca371e           GDS, timing, flat      0       0      +0.016  n/r      0     7086.2 x 913.5 um die
+grade release 1, partition   7718029           make signoff-grade     0       0      +0.055  n/r      0     1459.2 x 769.9 um die
+grade release 1, top         7718029           make signoff-grade     0       0      +0.016  n/r      0     7086.2 x 913.5 um die
+grade release 2, partition   e9cd35e (2.0)     make signoff-grade     0       0      +0.055  n/r      0     1459.2 x 769.9 um die
+grade release 2, top         e9cd35e (2.0)     make signoff-grade     0       0      +0.016  n/r      0     7086.2 x 913.5 um die
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack

@@ -296,3 +296,51 @@ check values. Without derates the views read the more pessimistic
 about 0.09 ns at the slow corner and 0.035 ns at the fast one. On T13 the gap was 0.28 ns (slow) and 0.10 ns
 (fast), with the partitions' registers 0.46 ns before the top's; on the balanced top it is 0.018 and 0.020 ns.
 Flat timing stays the check of the paths into a partition, since it derates what the views cannot.
+
+Release runs
+------------
+
+Each is ``make signoff-grade`` on a clean clone of the commit, with the build folder linked to the working build
+(so a stage reran only where its inputs' content changed, and every sign-off run and own step ran anew), four
+threads, then ``make handoff-grade``.
+
+Run 1, ``7718029``, 12:42 to 14:38 (116 minutes): every step passed, 21 of 21: SIGNOFF PASS ``fre_channel_125``
+(30 checks) and ``swingle_fre_125`` (31 checks, the kit's extra DRC rules in 3,182 s, record 26 of 26), and every
+own step with its fail test. ``make handoff-grade`` then refused the hand-off on two items:
+
+- the partition's chain list (``build/g125/fre_channel/scan_chains.txt``, 08:05) was newer than its layout
+  (``final.def``, 07:15): the working build had placed the partition again at 08:05 with the same result, so the
+  later stages, which go by content, were not rerun and the layout kept its older date. The partition's finish
+  step was run again (``make GRADE=125 grade`` after touching its routed database): DEF, netlist, views and
+  insertion delays came out byte for byte the same, now dated after the chain list;
+- the gate-level step's log named the top's chain list but not the partition's, so the hand-off could not tell
+  which chains the runs shifted. ``make gate-routed`` now names both (``e9cd35e``).
+
+Run 2, ``e9cd35e``, 14:44 to 16:40 (116 minutes), the release run of 2.0: every step passed, 21 of 21, and
+``make handoff-grade`` wrote the hand-off (110 files, ``MANIFEST.json`` naming commit ``e9cd35e`` and both sign-off
+runs). The layouts are those of run 1 and of B5, byte for byte. Excerpts of the logs in ``build/g125/signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fre_channel_125: 30 passed; not applicable: lock, rebuilt, levels, faults
+   figures: ... power_mw=18.136 period_ns=8 setup_slack_ns=0.63596 hold_slack_ns=0.054763 ...
+   PASS  drc          3 of 3 items passed, 3377 s
+   SIGNOFF PASS swingle_fre_125: 31 passed; not applicable: lock, rebuilt, faults
+   figures: ... cell_area_um2=3.9265e+05 wire_length_um=2.4798e+06 power_mw=80.703 period_ns=8
+            setup_slack_ns=0.31761 hold_slack_ns=0.015795 ...
+   PASS  drc          3 of 3 items passed, 3091 s
+   PASS  frozen       4 of 4 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       26 of 26 items passed
+   PASS hold_buffers fre_channel: 196 cells, 2569 um2 of 350070 um2 cell area, 0.73% (limit 10%), 216 spare cells left out
+   PASS hold_buffers swingle_fre: 965 cells, 12166 um2 of 389254 um2 cell area, 3.13% (limit 10%), 216 spare cells left out
+   flat timing: 72 passed, 0 failed
+   clock tree: 60 passed, 0 failed
+   STREAM READY CHECK PASSED
+   PASS spares swingle_fre: 216 cells in 18 clusters, 1.13% of 19122 other cells, pitch 420.0 x 299.6 um
+
+Flat timing's worst figures: setup +0.319 ns (bist and capture, slow), hold +0.015 ns (shift, fast); its group
+means lie within 0.058 ns at the slow corner. The top's static IR drop is 0.375% (VDD) and 0.241% (VSS), 67.25 mA a
+rail over the five feed points. ``make boundary-timing`` gave the figures of the section Views against flat timing
+on the balanced top (hold into a partition 0.018 ns more optimistic through the views at the slow corner, 0.020 ns
+at the fast one).

@@ -17,41 +17,47 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). The Python model in `model/` executes the rectangle rule.
 
-## 125 MHz grade (release 2.0, in progress)
+## Release 2.0: the 125 MHz grade
 
-The grade is a new layout of release 1.1's function at `clk` = 8.000 ns (125 MHz, the tester's 1,000 MT/s after
-the 8:1 deserializer) in release 1.1's outline and pins, for the same gap in the chip (doc/plan.rst, 125 MHz grade).
-Its RTL is release 1.1's; the constraints (`flow/constraints/*_125*.sdc`), router settings
-(`flow/*/config_125.mk`), design files (`designs/*_125.json`) and sign-off configurations
+![Routed top level of the 125 MHz grade: the four partitions west to east, the top region with the banks at the east edge](doc/img/swingle_fre_125.png)
+
+The grade's pictures (this one and [the partition](doc/img/fre_channel_125.png)) are written by `make GRADE=125
+doc-images` from the layouts of its release run.
+
+Release 2.0 is commit `e9cd35e`: a new layout of release 1.1's function at `clk` = 8.000 ns (125 MHz, the
+tester's 1,000 MT/s after the 8:1 deserializer) in release 1.1's outline and pins, for the same gap in the chip
+(doc/plan.rst, 125 MHz grade). Its RTL is release 1.1's; the constraints (`flow/constraints/*_125*.sdc`), router
+settings (`flow/*/config_125.mk`), design files (`designs/*_125.json`) and sign-off configurations
 (`signoff/fre_channel_125.toml`, `signoff/swingle_fre_125.toml`, held to the locked 125 MHz limits) are the
-grade's own, and `make GRADE=125 TARGET` runs any target in `build/g125`. What the grade changes at the cause:
+grade's own, and `make GRADE=125 TARGET` runs any target in `build/g125`. What changed from 1.1, at the cause:
 
 - the top's clock: trunks of `sg13g2_buf_16` repeaters along the south channel from the `clk` and `ring_clk` pins,
-  with a tap at each partition pin and taps for the top's registers, balanced after the tree; mean latency at the
-  slow corner about 3.0 ns in the partitions and 3.4 ns at the top, against 5.0 ns in release 1.1;
+  with a tap at each partition pin and taps for the top's registers, and a balance stage on the routed top
+  (`flow/clock_balance.tcl`) that adds delay ahead of the early sinks on extracted latencies. Mean latency at the
+  slow corner 3.38 to 3.44 ns in every group, within 0.06 ns of each other, against 4.80 to 5.01 ns in release 1.1;
 - the top datapath placed by its data flow: the lane FIFOs' storage, the arbiter, the queue and the banks' BIST
   controller between and beside the banks (now at the east edge), the SRAM read registers at the banks' pins, and
   the stream stage over its pins, which removes release 1.1's 7 mm round trip (-0.37 ns at 8.000 ns);
+- `m_axis_tready` reaches `ready_seen` through one input cell, now a delay cell that gives the port its hold;
 - spare cells in both levels (about 1%, `spare_*`, listed by `make check-spares`), fill breaks at the top for the
   kit's extra DRC rules, and a false path from the scan inputs to `clk` outside shift, with its structural proof.
 
-The trials that decided this are in runs/grade-125.rst, the grade's review in doc/design_review.rst (125 MHz grade).
+One `make signoff-grade` of `e9cd35e` on a clean clone ended with SIGNOFF PASS on `fre_channel_125` (30 checks)
+and on `swingle_fre_125` (31 checks: the kit's extra DRC rules, the frozen check against release 1.1's top, the
+check of levels and the recorded figures compared), and every own step and its fail test passing, 21 of 21
+(runs/grade-125.rst, Release runs, run 2); `make handoff-grade` then wrote the grade's hand-off from that run.
+The trials that decided the grade are in runs/grade-125.rst, its review in doc/design_review.rst (125 MHz grade),
+and its integration figures in doc/integration.rst (125 MHz grade).
 
-Signed off in the working build (runs/grade-125.rst, Sign-off of the grade in the working build): SIGNOFF PASS
-on `fre_channel_125` (commit `4720ff3`, 30 checks) and on `swingle_fre_125` (commit `1d75d87`, 31 checks, with
-the kit's extra DRC rules, the frozen check against release 1.1's top and the check of levels); their figures are
-in runs/signoff.csv. Still open for release 2.0:
-
-- `make signoff-grade` has not yet run on a clean checkout, and there is no release 2.0 commit or hand-off.
-- Three own steps fail on this layout: the plan's clock targets at the top (`make check-clock-tree`: the top's
-  registers 0.46 ns after the partitions' and spread over 1.47 ns at the slow corner, against 0.15 and 0.60 ns),
-  flat timing's 0.3 ns budget on the group means (0.46 ns; its setup and hold pass), and `make stream-ready`
-  (the ready reaches only `ready_seen`, but through two buffers, one of them the grade's own hook's).
-- Hold into a partition reads 0.28 ns more optimistic through the views than flat at the slow corner; flat
-  timing is the check of those paths.
+Open in release 2.0:
+- The top's mean `clk` latency stands 0.06 ns under the 3.5 ns target at the slow corner, and the balance stage
+  only adds delay: the latest gated subtree (a lane FIFO entry six levels deep) sets the aim.
+- Hold into a partition reads 0.02 ns more optimistic through the views than flat (the views carry no derate inside
+  the partition); flat timing is the check of those paths, and passes.
 - The grade partition's bench is release 1.1's partition bench: with the ECO'd top's RTL around the partition,
   its gate-level runs from a random start flag a stream word at the first clock edge under reset, where the
   simulator's RTL flops take no reset edge at time zero (runs/grade-125.rst).
+- Density is left to chip integration, as in release 1.1.
 
 Release 1.1 below is unchanged, and `make signoff` still rebuilds it.
 
@@ -90,6 +96,9 @@ failing test. Release 1.1 changes the top's output stage by a patch in `eco/` ap
 frozen RTL stays as it was. The outline was fixed at the freeze from the placed scan netlist at 52% utilization: partition
 1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
 both dies to it as a goal.
+
+The 125 MHz grade, release 2.0, is **signed off** at both levels in its own release run of `e9cd35e` (above);
+the Closed and Open lists below are release 1.1's.
 
 Both levels are **signed off** in the 1.1 release run of `19c33bf` (above). Its partition is the layout
 first signed off on `7319821` (runs/signoff-third.rst), rebuilt unchanged, and its top is that layout's top with
@@ -150,14 +159,16 @@ Open:
 | mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | runs/signoff-release.rst, run 3; runs/mutants.rst |
 | DRC, LVS | clean | both levels clean, the kit's extra rules included | runs/signoff-release.rst, run 3; runs/eco-release-1.1.rst |
 | stream ready | registered like every data input | `m_axis_tready` reaches only `ready_seen` and its clone through its input buffer, every mode and corner | `make stream-ready` in runs/signoff-release.rst, run 3 |
-| grade: clock, every mode, slow corner | 125 MHz (8.000 ns) | worst setup +0.636 ns (partition), +0.339 ns (top) | runs/grade-125.rst, sign-off in the working build |
-| grade: hold, slow and fast corners | no violation | +0.055 ns (partition), +0.057 ns (top) | runs/grade-125.rst, sign-off in the working build |
-| grade: flat timing | no violation; group means within 0.3 ns | setup and hold met; means 0.46 ns apart (missed) | `make GRADE=125 flat-timing` on those runs |
-| grade: clock structure (plan) | mean latency at most 3.5 ns, groups within 0.15 ns, top spread 0.6 ns (slow) | 2.88 to 3.34 ns; 0.46 ns; 1.47 ns (the last two missed) | `make GRADE=125 check-clock-tree` on those runs |
-| grade: power, IR drop | locked IR limits 0.6% and 1.0% | 18.14 mW, 0.024% (partition); 79.95 mW, 0.346% (top) | runs/grade-125.rst |
-| grade: cells placed | spares counted apart | 19,300 + 216 spares (partition), 18,811 + 216 spares (top) | runs/grade-125.rst |
-| grade: hold cells | under 10% of cell area | 0.73% partition, 2.89% top | `make GRADE=125 check-hold-buffers` |
-| grade: spare cells | about 1% per level | 216 in 18 clusters per level (1.12%, 1.14%) | `make GRADE=125 check-spares` |
+| grade: clock, every mode, slow corner | 125 MHz (8.000 ns) | worst setup +0.636 ns (partition), +0.318 ns (top) | runs/grade-125.rst, release run 2 (`e9cd35e`) |
+| grade: hold, slow and fast corners | no violation | +0.055 ns (partition), +0.016 ns (top, a shift path between two lanes' FIFO registers, fast) | runs/grade-125.rst, release run 2 (`e9cd35e`) |
+| grade: flat timing | no violation; group means within 0.3 ns | worst setup +0.319 ns (slow), hold +0.015 ns (fast); means within 0.058 ns | `make flat-timing` in runs/grade-125.rst, release run 2 (`e9cd35e`) |
+| grade: clock structure (plan) | mean latency at most 3.5 ns, groups within 0.15 ns, top spread 0.6 ns (slow) | 3.38 to 3.44 ns; 0.058 ns; 0.517 ns (60 of 60 targets met at every corner) | `make check-clock-tree` in runs/grade-125.rst, release run 2 (`e9cd35e`) |
+| grade: stream ready | registered like every data input | `m_axis_tready` reaches only `ready_seen` through its one input cell, every mode and corner | `make stream-ready` in runs/grade-125.rst, release run 2 (`e9cd35e`) |
+| grade: power, IR drop | locked IR limits 0.6% and 1.0% | 18.14 mW, 0.024% (partition); 80.70 mW, VDD 0.375% and VSS 0.241% (top) | runs/grade-125.rst, release run 2 (`e9cd35e`) |
+| grade: cells placed | spares counted apart | 19,300 + 216 spares (partition), 19,122 + 216 spares (top) | `make check-spares` in runs/grade-125.rst, release run 2 (`e9cd35e`) |
+| grade: hold cells | under 10% of cell area | 0.73% partition, 3.13% top (delay cells counted) | `make check-hold-buffers` in runs/grade-125.rst, release run 2 (`e9cd35e`) |
+| grade: DRC, LVS, frozen footprint | clean; release 1.1's ports, pins, pin order and outline | both levels clean, the kit's extra rules included (top 3,182 s); frozen 4 of 4 at both levels | runs/grade-125.rst, release run 2 (`e9cd35e`) |
+| grade: spare cells | about 1% per level | 216 in 18 clusters per level (1.12%, 1.13%) | `make check-spares` in runs/grade-125.rst, release run 2 (`e9cd35e`) |
 
 ## Running
 
@@ -203,7 +214,8 @@ The 125 MHz grade: `make grade` builds both levels in `build/g125`, `make signof
 `fre_channel_125` and `swingle_fre_125` and every own step in grade mode (with the grade's own `make
 check-clock-tree`, `make check-spares` and `make check-scan-inputs`, each also on a broken input), after building
 release 1.1's top for the frozen check, and `make handoff-grade` writes the grade's hand-off; `make GRADE=125
-TARGET` runs any other target there. CI also runs the grade's lock and design checks and its early sign-off of
+TARGET` runs any other target there. The grade's top passes through the clock balance stage
+(`flow/clock_balance.tcl`, `build/g125/swingle_fre/balance.odb`) between detailed routing and the finish step. CI also runs the grade's lock and design checks and its early sign-off of
 both levels.
 
 The constraints set no clock-path slew limit (`set_max_transition -clock_path`), so no own check measures one;
