@@ -17,4 +17,8 @@ for name, number in METALS.items():
     region = db.Region(top.shapes(pins))
     top.shapes(drawing).insert(region)
     print(f"{name}: {region.count()} pin shapes copied to {number}/{DRAWING_DATATYPE}")
-layout.write(output)
+
+# The stream carries no dates, so that a rebuild from the same database gives the same bytes.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
