@@ -627,3 +627,119 @@ Build and sign-off
    on both levels under the locked 125 MHz limits and every own check with its fail test; ``make handoff-grade``
    writes the grade's hand-off. Sign-off's frozen check reads release 1.1's routed top, which the target builds
    in the release folder first.
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only revision of the 125 MHz grade's top. Release 1.1's 115 MHz die and release 2.0's
+grade die both read IDCODE 0x1F4E0001, and STALLS counts a brief stall as much as a full queue, so the test
+program can tell neither the part in the socket nor whether the stream's back-pressure filled the top's rectangle
+queue. Release 2.1 reads IDCODE 0x2F4E1001 (version 2, part number 0xF4E1 for the grade) and adds top STATUS bit 2,
+``queue_full_seen`` (doc/interface.rst, Top node and TAP). It is made as a real metal revision would be: only
+spare cells of release 2.0's routed top come into use, no cell is added, removed, moved or resized (fill and ties
+included), and Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as release 2.0 drew them, with every
+base layer. The partition is release 2.0's, unchanged.
+
+What stays
+   - RTL and bench: release 1.1's frozen files with release 1.1's patches, then ``eco/release_2_1.rtl.patch`` and
+     ``eco/release_2_1.tb.patch``, on copies in ``build/g125/rev21``. Releases 1.1 and 2.0 keep their RTL, bench,
+     IDCODE 0x1F4E0001 and scripts, and ``make signoff`` and ``make signoff-grade`` still rebuild them.
+   - The start: release 2.0's routed top as ``make GRADE=125`` rebuilds it, which must equal release 2.0's layout
+     byte for byte. ``eco/release_2_0.digests`` holds the digests of both levels' DEF, netlists, GDS, chain lists
+     and the partition's views, and ``make GRADE=125 REV=21 compare-2.0`` compares the rebuild with them.
+
+IDCODE
+   Every ID register resets to 0 in the kit's flops, so synthesis keeps a bit that resets and captures to 1
+   inverted (flop suffix ``PN1``). Each bit's next value comes from an ``a22oi``: its own output when held, the
+   next higher bit in Shift-DR, and 0 in Capture-DR and at ``trst_n``. Three bits change: 12 and 29 go from 0 to
+   1, and 28 from 1 to 0. Bits 12 and 29 then hold their inverse, and bit 28 its true value. Capture, hold and
+   reset need nothing; four inverters mend the shift path, all from cluster ``c5_0`` beside the TAP:
+
+   ============================ ============================ ============================================== ======
+   spare                        used as                      nets cut and made                              reach
+   ============================ ============================ ============================================== ======
+   ``spare_c5_0_inv0``          inverter                     bit 13 to bit 12's shift input                 35 um
+   ``spare_c5_0_nand0``         inverter (B on its tie-high) bit 12 to bit 11's shift input                 28 um
+   ``spare_c5_0_nand1``         inverter (B on its tie-high) bit 30 to bit 29's shift input                 60 um
+   ``spare_c5_0_nor0``          inverter (B on its tie-low)  bit 28 to bit 27's shift input                 103 um
+   ============================ ============================ ============================================== ======
+
+   Each moves one input of the receiving bit's ``a22oi`` (B1) from the sending bit's output to the inverter.
+   The TAP's registers are on no chain and on ``tck``, so scan and the clock targets see nothing of this.
+
+STATUS bit 2
+   Three of the kit's scan flops (``sg13g2_sdfrbpq_1``) become the RTL's three new registers, and six gates
+   build their next states and the read:
+
+   ========================= ================================== ==================================================
+   spare                     becomes                            function
+   ========================= ================================== ==================================================
+   ``spare_c15_2_flop0``     ``u_top_regs.queue_full_seen``     reset by the ``clk`` domain's reset
+   ``spare_c15_2_mux0``      its next state                     S and A1 on its output, A0 on ``queue_full``
+   ``spare_c16_2_flop0``     ``u_top_regs.snap_hold[33]``       no reset (RESET_B stays on its tie-high)
+   ``spare_c16_2_mux0``      its next state                     S on the snapshot's take, A1 ``queue_full_seen``
+   ``spare_c15_0_flop0``     ``u_top_regs.snap_copy[33]``       reset by ``ring_clk``'s reset
+   ``spare_c15_2_nand0``     keep term                          NAND of snap_copy[32]'s keep and snap_copy[33]
+   ``spare_c15_2_nand1``     load term                          NAND of snap_copy[32]'s load and snap_hold[33]
+   ``spare_c15_0_nand0``     next state of ``snap_copy[33]``    NAND of the two terms
+   ``spare_c15_2_aoi0``      read, inverted                     ``a21oi`` of (STATUS select, snap_copy[33]) and
+                                                                the node's bit 2 read data
+   ``spare_c15_2_inv0``      read                               drives bit 2 of the read into ``buffer[3][2]``
+   ========================= ================================== ==================================================
+
+   ``snap_copy[33]`` takes the keep and load signals of ``snap_copy[32]`` (idle), so it is cleared with it by
+   the ring's view of the ``clk`` reset and loaded with it when the snapshot is done. The STATUS select is the
+   net that reads ``snap_copy[32]`` into bit 1. The take signal's leaf net drives eight loads, the limit, so the
+   multiplexer hangs on the buffer input one level above it.
+
+   The clusters are the nearest with a flop: ``c15_2`` (6,357 / 627 um) and ``c16_2`` (6,775 / 627 um) in the top
+   region, and ``c15_0`` (6,356 / 26 um) in the south channel below it. The ``clk`` registers sit in the top
+   region; ``snap_copy[33]`` goes south, since ``ring_clk`` (33.3 ns) leaves ample room for its 440 to 610 um
+   wires. The longest new nets run about 620 um on Metal2 to Metal4.
+
+Clocks and scan of the used flops
+   Each used flop joins a chain right after a register of its own clock branch, takes that register's clock leaf,
+   reset and scan enable, and passes its scan output to the register that followed. A link within one leaf needs
+   no lockup latch and shifts with one leaf's skew.
+
+   ========================= ================================================ ===================== ========== =====
+   flop                      after (chain, position)                          clock leaf            loads      chain
+   ========================= ================================================ ===================== ========== =====
+   ``queue_full_seen``       ``u_datapath.u_queue.write_count[0]`` (7, 199)   a balance-stage leaf  4 to 5     285
+                             of ``clk_tap_top_east_5``
+   ``snap_hold[33]``         ``u_bist_ctrl.u_march.check_addr[7]`` (10, 233)  ``clknet_leaf_65``    7 to 8     285
+   ``snap_copy[33]``         ``u_top_regs.u_node.run_length[2]`` (5, 282)     ``clknet_leaf_5`` of  7 to 8     285
+                                                                              ``ring_clk``
+   ========================= ================================================ ===================== ========== =====
+
+   Chains 5, 7 and 10 grow from 284 to 285 flops, the other nine stay at 284: within 5% and far under 1,400
+   shift cycles. No leaf goes past the kit's fanout limit of eight. Each leaf's extra load is one flop's clock
+   pin and up to 470 um of wire (``snap_copy[33]``), within the clock targets' margins (``ring_clk`` has no
+   timing need at 33.3 ns); flat timing and ``make check-clock-tree`` judge it on the result.
+
+Masks and routing
+   Every net that the change touches is found by query from the registers' RTL names and the spares' names
+   (flow/metal_eco.tcl), and each edit first checks that the pin is where this plan found it. Thirty existing
+   nets change pins: the 21 above (three ID outputs, the TAP bit 28 output, ``queue_full``, three chain links'
+   scan data, three clock leaves, two resets, three scan enables, take, keep, load, STATUS select and the read
+   data of bit 2) and nine of the clusters' tie nets, whose spare inputs come off them. Fourteen nets are new.
+   These 44 nets lose their wires and are routed again, held by the router to Metal2 to Metal4 with pins reached
+   on Metal1, and no other net is routed. None of the 30 existing nets ran on Via4 or above in release 2.0.
+   Metal1 to Metal4 and Via1 to Via3 change; Via4 and every layer above them are held, as are all base layers
+   and the fill, which stays in place since no cell moves.
+
+Build and sign-off
+   ``make GRADE=125 REV=21 TARGET`` builds and checks release 2.1 in ``build/g125/rev21``. ``rev21-layout`` runs
+   ``flow/metal_eco.tcl`` on release 2.0's routed top and writes the database, DEF, netlist, chain list, a
+   report of the spares used (``eco_report.txt``) and the list of nets routed again, then the GDS and the views
+   as for release 1.1's top. ``make signoff-2.1`` rebuilds release 2.0 and compares it (``compare-2.0``), applies
+   the change, signs off the grade partition with ``signoff/fre_channel_125.toml`` and the top with
+   ``signoff/swingle_fre_125_eco.toml``, and runs every own check of the grade on the 2.1 top with its fail test;
+   ``make handoff-2.1`` writes the hand-off with the top as release 2.1's variant. The top's configuration
+   includes the locked 125 MHz limits unchanged and adds a frozen check against release 2.0's top (ports, pins,
+   pin order, outline, base layers, and the six held layers) with goals of no cell added, removed, moved or
+   resized and at most 44 nets routed again. Equivalence and the RTL check compare with the patched RTL, which
+   synthesis maps into ``build/g125/rev21/syn``.
+
+   If the spares within reach could not make the change at 8.000 ns in every mode and corner, the run record
+   would give the paths and the spares tried, and no base cell would be added to close it.
