@@ -508,7 +508,7 @@ Entering test mode
      - Use
    * - 0001
      - IDCODE
-     - 32 bits, 0x1F4E0001, with the manufacturer field at 0
+     - 32 bits, by release (IDCODE under 125 MHz grade)
    * - 0010
      - SCAN_MODE
      - holds ``test_mode`` for shift and capture
@@ -722,6 +722,22 @@ Spare cells
    c16_2        6751.68     623.70     12
    ========  ==========  =========  =====
    
+
+IDCODE
+   Release 2.0 keeps the IDCODE of release 1.1. Release 2.1, a metal-only change of the grade's routed top, is the
+   first to carry the grade's part number (0xF4E0 is the 115 MHz part, 0xF4E1 the 125 MHz grade). The fields are
+   those of the interface note (TAP):
+
+   ======= ========== ======= =========== ============ =====
+   release IDCODE     version part number manufacturer bit 0
+   ======= ========== ======= =========== ============ =====
+   1.0     0x1F4E0001 1       0xF4E0      0x000        1
+   1.1     0x1F4E0001 1       0xF4E0      0x000        1
+   2.0     0x1F4E0001 1       0xF4E0      0x000        1
+   2.1     0x2F4E1001 2       0xF4E1      0x000        1
+   ======= ========== ======= =========== ============ =====
+
+   The manufacturer field stays 0x000 until a JEDEC manufacturer code is assigned.
 
 What integration must still do
 ------------------------------

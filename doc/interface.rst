@@ -69,18 +69,21 @@ What each reset does alone:
   stream output, the BIST controller and engines, and the ``clk`` copies of the control registers. Closed
   rectangles not yet sent are lost. The ring registers keep their values. After the release each ring node
   sends its current control values to ``clk`` again, and the status snapshots read as not valid until the
-  first snapshot after the release. A BIST run in progress ends, and the pending request is answered with the
-  aborted status, as is a start that reaches ``clk`` within two cycles of the release. The reset drops
-  ``BIST_EN`` and ``BIST_MEN`` together, so the datasheet's quiet cycle around a ``BIST_EN`` edge is not kept
-  on this path. The macros' contents are lost then anyway.
+  first snapshot after the release. In release 2.1 it is also the only reset of the top's
+  STATUS.queue_full_seen. A BIST run in progress ends, and the pending request is answered with the aborted
+  status, as is a start that reaches ``clk`` within two cycles of the release. The reset drops ``BIST_EN`` and
+  ``BIST_MEN`` together, so the datasheet's quiet cycle around a ``BIST_EN`` edge is not kept on this path. The
+  macros' contents are lost then anyway.
 
 ``ring_rst_n``
   Returns the registers held in the ring domain (SCRATCH, CTRL, CMD, BAD_PACKETS) to their reset values, and
   within four ``clk`` cycles of its assertion the ``clk`` copies of the control registers too. A command not
   yet taken by ``clk`` is dropped, while a flush already taken still finishes. The counters live in ``clk`` and
-  keep counting. They read 0 with STATUS.valid 0 until the first snapshot after the release. The datapath keeps
-  running. A node is held for two ``ring_clk`` edges by its release synchronizer and then waits for
-  ``ring_in_valid`` low, so a packet must start at least three ``ring_clk`` cycles after ``ring_rst_n`` rises.
+  keep counting. They read 0 with STATUS.valid 0 until the first snapshot after the release. In release 2.1 the
+  top's STATUS.queue_full_seen behaves the same way: it stays set in ``clk``, reads 0 while STATUS.valid is 0,
+  and reads 1 again from the first snapshot after the release. The datapath keeps running. A node is held for
+  two ``ring_clk`` edges by its release synchronizer and then waits for ``ring_in_valid`` low, so a packet must
+  start at least three ``ring_clk`` cycles after ``ring_rst_n`` rises.
 
 ``trst_n``
   Puts the TAP in Test-Logic-Reset with IDCODE selected, which ends test mode. The ``tck`` half of the BIST
@@ -88,7 +91,7 @@ What each reset does alone:
   operation, and its result is dropped.
 
 Counters, STATUS.list_full and STATUS.flush_done are cleared by ``rst_n`` and by the clear command, not by BIST.
-The top's WORDS and STALLS are cleared by ``rst_n``.
+The top's WORDS and STALLS, and in release 2.1 its STATUS.queue_full_seen, are cleared by ``rst_n`` alone.
 
 Fail input
 ----------
@@ -418,7 +421,8 @@ Registers are 16 bits wide. An unknown address reads 0 and ignores writes.
      - STATUS
      - R
      - 0x0000
-     - Bit 0 valid, bit 1 idle (input FIFOs, queue and output empty).
+     - Bit 0 valid, bit 1 idle (input FIFOs, queue and output empty), bit 2 queue_full_seen (the rectangle
+       queue has been full since ``rst_n``, release 2.1 only). Releases 1.0, 1.1 and 2.0 read 0 in bit 2.
    * - 0x11
      - WORDS
      - R
@@ -453,6 +457,29 @@ Status snapshot
    are settled as follows: a counter event and a clear in the same cycle give zero, and a flush command while a
    marker is still in flight sets flush_done only when the last marker has passed.
 
+Queue full flag (release 2.1)
+   The top's STATUS bit 2, queue_full_seen, is a sticky flag in ``clk``. It is set at the first ``clk`` edge at
+   which the top's rectangle queue (1,024 words) is full, one cycle after the write that fills it, and it stays
+   set until ``rst_n``. The queue fills only while the stream holds words back, so a set bit means that
+   back-pressure from ``m_axis_tready`` filled the queue and could reach the input FIFOs, the channels and
+   their lanes (``fail<n>_ready`` low). The flag travels in the status snapshot beside idle and the counters,
+   so a read whose last flit arrives more than 16 ``ring_clk`` cycles after the flag is set returns it. Its ring
+   copy is handled exactly as idle's:
+
+   - ``rst_n`` clears the flag. The ring's synchronized copy of ``rst_n`` clears the ring copy and
+     STATUS.valid within two ``ring_clk`` edges of the assertion, so the bit reads 0 for the rest of the reset
+     and from the first snapshot after the release until the queue fills again.
+   - ``ring_rst_n`` clears the ring copy and STATUS.valid but not the flag, so the first snapshot after the
+     release reads the held bit again.
+   - While STATUS.valid is 0 the bit reads 0.
+   - Memory BIST neither sets nor clears it. The top tests its banks only once its queue is empty, and the
+     queue stops every access while BIST owns the banks and for one cycle after, so its level and full flag hold
+     at empty and the bit keeps the value it had before the start. During the drain before the bank test the
+     top keeps sending, so a stalled stream can still fill the queue and set the bit, as in a refused start.
+   - In scan test the flag is an ordinary scan flop. Shift and capture load it like any other register, so
+     after scan testing it holds whatever the last pattern left, and ``rst_n`` must be applied before normal
+     operation, as for every register.
+
 TAP
 ---
 
@@ -480,7 +507,7 @@ The instruction register is 4 bits, captures 0001, and holds IDCODE after a rese
      - Data register
    * - 0001
      - IDCODE
-     - 32 bits, 0x1F4E0001 (version 1, part 0xF4E0, manufacturer field left 0 for the integrator)
+     - 32 bits, the release's IDCODE below
    * - 0010
      - SCAN_MODE
      - Bypass bit. ``test_mode`` is 1 while this instruction is held.
@@ -493,6 +520,40 @@ The instruction register is 4 bits, captures 0001, and holds IDCODE after a rese
    * - 1111, others
      - BYPASS
      - Bypass bit, captures 0.
+
+The IDCODE register loads its value at ``trst_n`` and at every Capture-DR. The value depends on the release:
+
+.. list-table:: IDCODE
+   :header-rows: 1
+
+   * - Release
+     - IDCODE
+     - Version (31:28)
+     - Part number (27:12)
+     - Manufacturer (11:1)
+     - Bit 0
+   * - 1.0, 1.1
+     - 0x1F4E0001
+     - 1
+     - 0xF4E0
+     - 0x000
+     - 1
+   * - 2.0
+     - 0x1F4E0001
+     - 1
+     - 0xF4E0
+     - 0x000
+     - 1
+   * - 2.1
+     - 0x2F4E1001
+     - 2
+     - 0xF4E1
+     - 0x000
+     - 1
+
+Part number 0xF4E0 is the 115 MHz part and 0xF4E1 the 125 MHz grade. Release 2.0 is the grade but still
+carries the 115 MHz part's IDCODE, so the TAP tells it from release 1.1 by nothing. The manufacturer field
+stays 0x000 until a JEDEC manufacturer code is assigned.
 
 .. list-table:: BIST_STATUS
    :header-rows: 1
