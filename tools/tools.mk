@@ -3,6 +3,8 @@
 # pinned to THREADS so that results repeat on a shared machine.
 SYNTH ?= gatesyn
 PNR ?= $(shell command -v laypnr)
+# The router's own command that holds nets to a range of layers, for the metal-only change of release 2.1.
+PNR_NET_LAYERS := tools/hooks/net_layers.tcl
 SIM ?= poppy
 EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
@@ -274,6 +276,23 @@ build/g125/syn/fre_channel/synth.v build/g125/syn/swingle_fre/synth.v: build/g12
 	$(call run_synth,$(@D),$(call grade_synth_words,$*,$(@D)))
 	$(call count_cells,$*,$(@D),$* 125 MHz)
 	$(if $(filter fre_channel,$*),$(call check_size,$*_125,$(@D),build/g125/signoff-syn/$*-size))
+
+# RELEASE 2.1 SYNTHESIS
+# Release 2.1's patched RTL by the same script with the grade's constraints, into build/g125/rev21/syn: the
+# reference that the metal-only change is proved equivalent to.
+rev21_json := designs/swingle_fre_125_eco.json
+rev21_synth_words = top=swingle_fre out=$(1) sdc=flow/constraints/swingle_fre_125.sdc threads=$(THREADS) \
+	"macros=$(macros_swingle_fre)" "blackbox=$(blackbox_swingle_fre)" "include=$(call json_include,$(rev21_json))" \
+	"resets=$(call json_resets,$(rev21_json))" $(call json_files,$(rev21_json))
+
+.PRECIOUS: build/g125/rev21/syn/inputs.sha256
+build/g125/rev21/syn/inputs.sha256: FORCE build/g125/rev21/rtl/fre_tap.sv
+	$(call stamp_inputs,$@,$(call rev21_synth_words,$(@D)),tools/synth.tcl tools/tools.mk \
+		flow/constraints/swingle_fre_125.sdc $(rev21_json) $(call json_files,$(rev21_json)))
+
+build/g125/rev21/syn/synth.v: build/g125/rev21/syn/inputs.sha256
+	$(call run_synth,$(@D),$(call rev21_synth_words,$(@D)))
+	$(call count_cells,swingle_fre,$(@D),swingle_fre release 2.1)
 
 .PHONY: synth-125
 synth-125: build/g125/syn/fre_channel/synth.v build/g125/syn/swingle_fre/synth.v
