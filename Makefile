@@ -68,6 +68,35 @@ GATE_CHAINS_fre_channel := $(BUILD)/fre_channel/scan_chains.txt
 GATE_CHAINS_swingle_fre := $(BUILD)/swingle_fre/scan_chains.txt
 endif
 
+# RELEASE 2.1
+# With GRADE=125 REV=21 the targets below build and check release 2.1: release 2.0's routed top, rebuilt by the
+# grade's own rules, changed in its metal from spare cells (flow/metal_eco.tcl), and checked in folders of its own.
+# The partition is release 2.0's, and its sign-off run stays in the grade's folder, where the top's check of
+# levels reads it.
+REV ?=
+ifeq ($(REV),21)
+ifneq ($(GRADE),125)
+$(error REV=21 needs GRADE=125)
+endif
+REV21_DIR := build/g125/rev21
+TOP_CONFIG := swingle_fre_125_eco
+TOP_DIR := $(REV21_DIR)/swingle_fre
+SIGNOFF_LAYOUT := rev21-layout
+FLAT_OUT := $(REV21_DIR)/flat
+BOUNDARY_OUT := $(REV21_DIR)/boundary
+STREAM_OUT := $(REV21_DIR)/stream
+TRIAGE_OUT := $(REV21_DIR)/triage
+SCAN_OUT := $(REV21_DIR)/scan-inputs
+HANDOFF := $(REV21_DIR)/handoff
+HANDOFF_BROKEN := $(REV21_DIR)/handoff-broken
+GATE := $(REV21_DIR)/gate
+GATE_CHAINS_swingle_fre := $(TOP_DIR)/scan_chains.txt
+IMG_SUFFIX := _21
+# Release 2.0 is rebuilt first and compared with the digests of its layout files.
+REV21_CHECKS := compare-2.0
+REV21_FAILS := compare-2.0-fails
+endif
+
 # The tool command lines, among them synthesis and the router (PNR).
 include tools/tools.mk
 include tools/sim.mk
@@ -773,6 +802,114 @@ $(foreach folder,$(sort $(ECO) build/eco build/g125/eco),$(eval $(call eco_patch
 
 .PHONY: eco-sources
 eco-sources: $(ECO)/rtl/fre_axis_out.sv $(ECO)/tb/swingle_fre_tb.sv
+
+# RELEASE 2.1 SOURCES
+# Release 2.1 is a metal-only change on the 125 MHz grade's top. Its patches go on top of release 1.1's, on copies
+# in its own build folder, so the frozen RTL and bench and the scripts of releases 1.1 and 2.0 stay as they are.
+REV21 := build/g125/rev21
+REV21_RTL := rtl/fre_axis_out.sv rtl/fre_top_datapath.sv rtl/fre_tap.sv rtl/fre_rect_queue.sv rtl/fre_top_regs.sv \
+             rtl/swingle_fre.sv
+REV21_SOURCES := $(addprefix $(REV21)/rtl/,$(notdir $(REV21_RTL))) $(REV21)/tb/swingle_fre_tb.sv
+
+$(addprefix $(REV21)/rtl/,$(notdir $(REV21_RTL))) &: $(REV21_RTL) eco/stream_ready.rtl.patch eco/release_2_1.rtl.patch
+	rm -rf $(REV21)/rtl $(REV21)/rtl.work
+	mkdir -p $(REV21)/rtl.work/rtl $(REV21)/rtl
+	cp $(REV21_RTL) $(REV21)/rtl.work/rtl/
+	patch -d $(REV21)/rtl.work -p1 --no-backup-if-mismatch < eco/stream_ready.rtl.patch
+	patch -d $(REV21)/rtl.work -p1 --no-backup-if-mismatch < eco/release_2_1.rtl.patch
+	cp $(REV21)/rtl.work/rtl/*.sv $(REV21)/rtl/
+
+$(REV21)/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch eco/release_2_1.tb.patch
+	rm -rf $(REV21)/tb $(REV21)/tb.work
+	mkdir -p $(REV21)/tb.work/tb $(REV21)/tb
+	cp tb/swingle_fre_tb.sv $(REV21)/tb.work/tb/
+	patch -d $(REV21)/tb.work -p1 --no-backup-if-mismatch < eco/stream_ready.tb.patch
+	patch -d $(REV21)/tb.work -p1 --no-backup-if-mismatch < eco/release_2_1.tb.patch
+	cp $(REV21)/tb.work/tb/swingle_fre_tb.sv $(REV21)/tb/
+
+.PHONY: rev21-sources
+rev21-sources: $(REV21_SOURCES)
+
+# RELEASE 2.0 REBUILT
+# Release 2.1 starts from release 2.0's layout as make rebuilds it, so the rebuild is compared with the digests of
+# release 2.0's layout files (eco/release_2_0.digests). A stream's dates are left out of its second digest, which
+# tells a stream that differs only there. make GRADE=125 REV=21 release-2.0-digests wrote the file from an empty
+# build folder (runs/release-2.1.rst, Release 2.0 rebuilt).
+REV20_FILES := $(foreach f,final.def final.v final.gds scan_chains.txt views/fre_channel.lef \
+                 views/fre_channel_slow.lib views/fre_channel_fast.lib views/fre_channel_typ.lib \
+                 views/fre_channel_slow.latency views/fre_channel_fast.latency,build/g125/fre_channel/$(f)) \
+               $(foreach f,final.def final.v final.gds scan_chains.txt,build/g125/swingle_fre/$(f)) \
+               build/g125/syn/fre_channel/synth.v build/g125/syn/swingle_fre/synth.v
+
+.PHONY: compare-2.0 compare-2.0-fails release-2.0-digests
+compare-2.0: $(REV20_FILES)
+	mkdir -p $(REV21_DIR)
+	$(PYTHON) flow/compare_layouts.py --check eco/release_2_0.digests > $(REV21_DIR)/compare-2.0.txt; status=$$?; \
+	  cat $(REV21_DIR)/compare-2.0.txt; exit $$status
+
+release-2.0-digests: $(REV20_FILES)
+	$(PYTHON) flow/compare_layouts.py --write eco/release_2_0.digests --header "$$(printf '%s\n' \
+	  'Digests of release 2.0 as make GRADE=125 rebuilds it from an empty build folder with THREADS=$(THREADS):' \
+	  'file, sha256 of the file, sha256 of a stream without its dates. Written by flow/compare_layouts.py --write.')" \
+	  $(REV20_FILES)
+
+# The check must fail on copies with a byte of the top's DEF changed, another date in the partition's stream and
+# the top's chain list missing.
+compare-2.0-fails: $(REV20_FILES)
+	rm -rf $(REV21_DIR)/broken-2.0
+	$(PYTHON) tests/cases/break_layouts.py --digests eco/release_2_0.digests --out $(REV21_DIR)/broken-2.0
+	! $(PYTHON) flow/compare_layouts.py --check eco/release_2_0.digests --root $(REV21_DIR)/broken-2.0 \
+	  > $(REV21_DIR)/broken-2.0/check.txt
+	grep "^FAIL" $(REV21_DIR)/broken-2.0/check.txt
+	grep -q "^FAIL build/g125/swingle_fre/final.def: differs$$" $(REV21_DIR)/broken-2.0/check.txt
+	grep -q "^FAIL build/g125/fre_channel/final.gds: differs in its dates only$$" $(REV21_DIR)/broken-2.0/check.txt
+	grep -q "^FAIL build/g125/swingle_fre/scan_chains.txt: missing$$" $(REV21_DIR)/broken-2.0/check.txt
+	grep -q "^same build/g125/fre_channel/final.def$$" $(REV21_DIR)/broken-2.0/check.txt
+	@echo "layout compare fails on the broken copies as it must"
+
+# RELEASE 2.1 LAYOUT
+# The metal-only change runs on release 2.0's routed top and writes its own database, DEF, netlist and chain list,
+# with a report of the spares used and the list of nets routed again. GDS and views are made as for the ECO of
+# release 1.1.
+ifeq ($(REV),21)
+REV21_START := $(BUILD)/swingle_fre
+REV21_WORK := $(abspath $(TOP_DIR)/work)
+REV21_RESULTS := $(REV21_WORK)/results/ihp-sg13g2/swingle_fre/base
+REV21_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(subst $(swingle_fre_WORK),$(REV21_WORK),$(swingle_fre_ENV))
+REV21_VIEW_RUN = LEVEL=swingle_fre ODB=$(TOP_DIR)/final.odb SDC=$(SDC_swingle_fre) OUT=$(TOP_DIR)/views \
+                 RCX_RULES=$(RCX_RULES) $(swingle_fre_RUN) flow/hooks/write_views.tcl
+
+$(TOP_DIR)/eco.inputs: FORCE $(REV21_START)/final.def
+	$(call stamp,$@,$(REV21_START)/final.odb $(REV21_START)/scan_chains.txt flow/metal_eco.tcl $(SDC_swingle_fre) \
+	  $(PARTITION_VIEWS) $(PNR_NET_LAYERS))
+
+$(TOP_DIR)/final.def: $(TOP_DIR)/eco.inputs
+	mkdir -p $(TOP_DIR)
+	LIBS="$(SLOW_LIBS_swingle_fre)" ODB=$(REV21_START)/final.odb SDC=$(SDC_swingle_fre) \
+	  CHAINS_IN=$(REV21_START)/scan_chains.txt CHAINS_OUT=$(TOP_DIR)/scan_chains.txt REPORT=$(TOP_DIR)/eco_report.txt \
+	  TOUCHED_OUT=$(TOP_DIR)/rerouted_nets.txt DRC_REPORT=$(TOP_DIR)/route_drc.rpt OUT_ODB=$(TOP_DIR)/final.odb \
+	  OUT_DEF=$(TOP_DIR)/final.def.new OUT_NETLIST=$(TOP_DIR)/final.v NET_LAYERS_HOOK=$(PNR_NET_LAYERS) \
+	  $(swingle_fre_RUN) flow/metal_eco.tcl > $(TOP_DIR)/eco.log 2>&1 || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
+	cp $(REV21_START)/power_sources.toml $(TOP_DIR)/power_sources.toml
+	mv $(TOP_DIR)/final.def.new $@
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/gds_pins.py $(BUILD)/fre_channel/final.gds
+	rm -rf $(REV21_WORK)
+	mkdir -p $(REV21_RESULTS) $(REV21_WORK)/logs/ihp-sg13g2/swingle_fre/base
+	cp $(TOP_DIR)/final.def $(REV21_RESULTS)/6_final.def
+	$(REV21_FLOW) do-gds
+	$(KLAYOUT) -b -zz -rd input=$(REV21_RESULTS)/6_final.gds -rd output=$@ -r flow/gds_pins.py > $(TOP_DIR)/gds_pins.log
+	cat $(TOP_DIR)/gds_pins.log
+
+$(TOP_DIR)/views/swingle_fre.lef: $(TOP_DIR)/final.def flow/hooks/write_views.tcl
+	mkdir -p $(dir $@)
+	$(call VIEW_CORNER,$(SLOW_LIBS_swingle_fre),slow) $(REV21_VIEW_RUN) > $(dir $@)views_slow.log
+	$(call VIEW_CORNER,$(FAST_LIBS_swingle_fre),fast) $(REV21_VIEW_RUN) > $(dir $@)views_fast.log
+	$(call VIEW_CORNER,$(TYP_LIBS_swingle_fre),typ) $(REV21_VIEW_RUN) > $(dir $@)views_typ.log
+
+.PHONY: rev21-layout
+rev21-layout: $(TOP_DIR)/final.gds $(TOP_DIR)/views/swingle_fre.lef build/g125/rev21/syn/synth.v rev21-sources
+endif
 
 # The ECO runs on the routed 1.0 top, with the partition's views as they stand. It writes its own database, DEF,
 # netlist and chain list beside a report of every cell it added or moved and every net it rerouted.
