@@ -91,10 +91,18 @@ HANDOFF := $(REV21_DIR)/handoff
 HANDOFF_BROKEN := $(REV21_DIR)/handoff-broken
 GATE := $(REV21_DIR)/gate
 GATE_CHAINS_swingle_fre := $(TOP_DIR)/scan_chains.txt
-IMG_SUFFIX := _21
+SPARES_USED := $(TOP_DIR)/eco_report.txt
 # Release 2.0 is rebuilt first and compared with the digests of its layout files.
 REV21_CHECKS := compare-2.0
 REV21_FAILS := compare-2.0-fails
+# The change's records go with the top: spares used and left, the layers changed and held, the nets routed again
+# and the comparison of the rebuilt release 2.0.
+HANDOFF_EXTRA := swingle_fre:metal_change/eco_report.txt=$(TOP_DIR)/eco_report.txt \
+                 swingle_fre:metal_change/masks.txt=$(TOP_DIR)/masks.txt \
+                 swingle_fre:metal_change/rerouted_nets.txt=$(TOP_DIR)/rerouted_nets.txt \
+                 swingle_fre:metal_change/spares.rst=$(TOP_DIR)/spares.rst \
+                 swingle_fre:metal_change/spares.tsv=$(TOP_DIR)/spares.tsv \
+                 swingle_fre:metal_change/compare-2.0.txt=$(REV21_DIR)/compare-2.0.txt
 endif
 
 # The tool command lines, among them synthesis and the router (PNR).
@@ -363,6 +371,24 @@ doc/img/swingle_fre_eco_east.png: $(TOP_DIR)/final.def flow/hooks/save_image.tcl
 	  AREA="6300 0 7086 420" $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl \
 	  > $(TOP_DIR)/doc_picture_east.log
 
+# Release 2.1's top, whole and at the east end, where the change used its spares (the south channel's clusters c15_0
+# and the top region's c15_2 and c16_2).
+ifeq ($(REV),21)
+.PHONY: doc-images-2.1
+doc-images-2.1: doc/img/swingle_fre_21.png doc/img/swingle_fre_21_east.png
+
+doc/img/swingle_fre_21.png: $(TOP_DIR)/final.def flow/hooks/save_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def LEFS="$(STDCELL_LEFS) $(MACRO_LEFS_swingle_fre)" IMAGE=$@ WIDTH=1000 \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl > $(TOP_DIR)/doc_picture.log
+
+doc/img/swingle_fre_21_east.png: $(TOP_DIR)/final.def flow/hooks/save_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def LEFS="$(STDCELL_LEFS) $(MACRO_LEFS_swingle_fre)" IMAGE=$@ WIDTH=1000 \
+	  AREA="6100 0 7086 700" $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl \
+	  > $(TOP_DIR)/doc_picture_east.log
+endif
+
 # PARTITION VIEWS
 # One session a corner, so that each view carries its own corner's delays, from the routed and extracted
 # partition. Sign-off reads the typical one too.
@@ -394,7 +420,8 @@ $(BUILD)/fre_channel/views/fre_channel_slow.lib $(BUILD)/fre_channel/views/fre_c
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_BROKEN ?= $(BUILD)/handoff-broken
 HANDOFF_RUN = $(PYTHON) flow/handoff.py --levels $(LEVELS) --modes $(MODES) --corners $(FLAT_CORNERS) --build $(BUILD) \
-              --variant swingle_fre=$(TOP_CONFIG):$(TOP_DIR) $(if $(GRADE),--variant fre_channel=$(PARTITION_CONFIG):$(BUILD)/fre_channel)
+              --variant swingle_fre=$(TOP_CONFIG):$(TOP_DIR) $(if $(GRADE),--variant fre_channel=$(PARTITION_CONFIG):$(BUILD)/fre_channel) \
+              $(foreach item,$(HANDOFF_EXTRA),--extra $(item))
 TOP_VIEWS := $(BUILD)/swingle_fre/views
 TOP_VIEW_RUN = LEVEL=swingle_fre ODB=$(BUILD)/swingle_fre/final.odb SDC=$(SDC_swingle_fre) OUT=$(TOP_VIEWS) \
                RCX_RULES=$(RCX_RULES) $(swingle_fre_RUN) flow/hooks/write_views.tcl
@@ -572,35 +599,41 @@ check-clock-tree-fails: $(FLAT_OUT)/results.txt
 
 # SPARE CELLS
 # Each level's spares are listed for the integration notes and checked: inputs on spare tie nets, outputs free,
-# 0.8 to 1.2% of the other cells, and clusters on a regular grid.
+# 0.8 to 1.2% of the other cells, and clusters on a regular grid. With SPARES_USED, the report of a metal change
+# on the top, the spares it names are listed apart and checked as used cells: every input connected (one left on
+# a spare tie is listed as tied) and the output driving the design. The share is then taken on the unused ones.
 SPARE_MARGIN ?= 20
 spare_check = $(PYTHON) flow/list_spares.py --level $1 --def $2 --margin $(SPARE_MARGIN) \
               $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_$1),--lef $(lef))
+SPARES_USED_OPTION = $(if $(SPARES_USED),--used $(SPARES_USED))
 
 .PHONY: check-spares check-spares-fails
 
 check-spares: $(BUILD)/fre_channel/final.def $(TOP_DIR)/final.def
 	$(call spare_check,fre_channel,$(BUILD)/fre_channel/final.def) \
 	  --table $(BUILD)/fre_channel/spares.tsv --rst $(BUILD)/fre_channel/spares.rst
-	$(call spare_check,swingle_fre,$(TOP_DIR)/final.def) --table $(TOP_DIR)/spares.tsv --rst $(TOP_DIR)/spares.rst
+	$(call spare_check,swingle_fre,$(TOP_DIR)/final.def) $(SPARES_USED_OPTION) \
+	  --table $(TOP_DIR)/spares.tsv --rst $(TOP_DIR)/spares.rst
 
 # The check must fail on a copy of each level with every other cluster removed, a spare input open, a spare
-# output on a design net and a cluster off its grid point.
+# output on a design net and a cluster off its grid point. Given a metal change's report ($4), the copy also
+# leaves an input of a used spare open.
 define spare_fails
 	mkdir -p $(dir $3)
-	$(PYTHON) tests/cases/break_spares.py $2 $3
-	! $(call spare_check,$1,$3) > $3.log
+	$(PYTHON) tests/cases/break_spares.py $2 $3 $4
+	! $(call spare_check,$1,$3) $(if $4,--used $4) > $3.log
 	grep "^FAIL" $3.log
 	grep -q "^FAIL spares $1: input spare_.* is unconnected" $3.log
 	grep -q "^FAIL spares $1: output spare_.* is on " $3.log
 	grep -q "^FAIL spares $1: .* outside 0.8 to 1.2%" $3.log
 	grep -q "^FAIL spares $1: grid point .* holds no cluster" $3.log
 	grep -q "^FAIL spares $1: cluster .* off its grid point" $3.log
+	$(if $4,grep -q "^FAIL spares $1: used spare .* input .* is open" $3.log)
 endef
 
 check-spares-fails: $(BUILD)/fre_channel/final.def $(TOP_DIR)/final.def
 	$(call spare_fails,fre_channel,$(BUILD)/fre_channel/final.def,$(BUILD)/fre_channel/broken/spares.def)
-	$(call spare_fails,swingle_fre,$(TOP_DIR)/final.def,$(TOP_DIR)/broken/spares.def)
+	$(call spare_fails,swingle_fre,$(TOP_DIR)/final.def,$(TOP_DIR)/broken/spares.def,$(SPARES_USED))
 	@echo "spare check fails on the broken copies as it must"
 
 # SCAN INPUTS
@@ -752,9 +785,10 @@ triage-fails:
 # hold-buffer area, flat timing across the hierarchy, and the gate-level simulations on the routed netlists. Every
 # step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := signoff-$(PARTITION_CONFIG) signoff-$(TOP_CONFIG) check-floorplan check-hold-buffers flat-timing \
-                 gate-routed triage boundary-timing stream-ready $(GRADE_CHECKS) check-floorplan-fails \
-                 check-hold-buffers-fails flat-timing-fails gate-fails triage-fails stream-ready-fails $(GRADE_FAILS)
+SIGNOFF_STEPS := $(REV21_CHECKS) signoff-$(PARTITION_CONFIG) signoff-$(TOP_CONFIG) check-floorplan check-hold-buffers \
+                 flat-timing gate-routed triage boundary-timing stream-ready $(GRADE_CHECKS) $(REV21_FAILS) \
+                 check-floorplan-fails check-hold-buffers-fails flat-timing-fails gate-fails triage-fails \
+                 stream-ready-fails $(GRADE_FAILS)
 
 .PHONY: signoff signoff-fre_channel signoff-swingle_fre gate-routed
 
@@ -767,7 +801,8 @@ signoff: gds views pictures $(SIGNOFF_LAYOUT)
 	done
 	@! grep -q "^FAIL" $(SIGNOFF_OUT)/steps.txt
 
-signoff-fre_channel signoff-swingle_fre signoff-swingle_fre_eco signoff-fre_channel_125 signoff-swingle_fre_125: signoff-%:
+signoff-fre_channel signoff-swingle_fre signoff-swingle_fre_eco signoff-fre_channel_125 signoff-swingle_fre_125 \
+  signoff-swingle_fre_125_eco: signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
 
 # Each level's netlist and chain list are named on the command line, so that the log shows which the runs shifted.
@@ -867,6 +902,28 @@ compare-2.0-fails: $(REV20_FILES)
 	grep -q "^same build/g125/fre_channel/final.def$$" $(REV21_DIR)/broken-2.0/check.txt
 	@echo "layout compare fails on the broken copies as it must"
 
+# PATHS OF THE CHANGE
+# Setup and hold slack into every register that the change touches, flat with the partitions, on release 2.0's top
+# and on release 2.1's, from each level's sign-off run, for the run record.
+ifeq ($(REV),21)
+CHANGE_PATHS := $(REV21_DIR)/change-paths
+CHANGE_RUNS := $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(mode)/$(corner)))
+CHANGE_TOP_OUT_2.0 := $(SIGNOFF_OUT)/swingle_fre_125
+CHANGE_TOP_OUT_2.1 := $(SIGNOFF_OUT)/swingle_fre_125_eco
+
+.PHONY: change-paths
+$(CHANGE_PATHS)/%.txt: flow/change_paths.tcl
+	mkdir -p $(@D)
+	MODE=$(word 2,$(subst /, ,$*)) CORNER=$(word 3,$(subst /, ,$*)) LIBS="$(FLAT_LIBS_$(word 3,$(subst /, ,$*)))" \
+	  TOP_OUT=$(CHANGE_TOP_OUT_$(word 1,$(subst /, ,$*))) PARTITION_OUT=$(PARTITION_OUT) SDC_STEM=$(SDC_STEM_swingle_fre) \
+	  RESULT=$@ $(PNR) -exit -no_init -threads $(THREADS) flow/change_paths.tcl > $(@D)/$(notdir $*).log 2>&1 || \
+	  { tail -5 $(@D)/$(notdir $*).log; exit 1; }
+
+change-paths: $(foreach top,2.0 2.1,$(foreach run,$(CHANGE_RUNS),$(CHANGE_PATHS)/$(top)/$(run).txt))
+	for run in $(CHANGE_RUNS); do for top in 2.0 2.1; do sed "s|^|$$top  |" $(CHANGE_PATHS)/$$top/$$run.txt; done; done \
+	  | tee $(CHANGE_PATHS)/table.txt
+endif
+
 # RELEASE 2.1 LAYOUT
 # The metal-only change runs on release 2.0's routed top and writes its own database, DEF, netlist and chain list,
 # with a report of the spares used and the list of nets routed again. GDS and views are made as for the ECO of
@@ -881,7 +938,7 @@ REV21_VIEW_RUN = LEVEL=swingle_fre ODB=$(TOP_DIR)/final.odb SDC=$(SDC_swingle_fr
 
 $(TOP_DIR)/eco.inputs: FORCE $(REV21_START)/final.def
 	$(call stamp,$@,$(REV21_START)/final.odb $(REV21_START)/scan_chains.txt flow/metal_eco.tcl $(SDC_swingle_fre) \
-	  $(PARTITION_VIEWS) $(PNR_NET_LAYERS))
+	  $(PARTITION_VIEWS) $(PNR_NET_LAYERS) flow/mask_changes.py)
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/eco.inputs
 	mkdir -p $(TOP_DIR)
@@ -891,6 +948,8 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/eco.inputs
 	  OUT_DEF=$(TOP_DIR)/final.def.new OUT_NETLIST=$(TOP_DIR)/final.v NET_LAYERS_HOOK=$(PNR_NET_LAYERS) \
 	  $(swingle_fre_RUN) flow/metal_eco.tcl > $(TOP_DIR)/eco.log 2>&1 || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
 	cp $(REV21_START)/power_sources.toml $(TOP_DIR)/power_sources.toml
+	$(PYTHON) flow/mask_changes.py --start $(REV21_START)/final.def --final $(TOP_DIR)/final.def.new \
+	  --out $(TOP_DIR)/masks.txt > $(TOP_DIR)/masks.log || { cat $(TOP_DIR)/masks.log; exit 1; }
 	mv $(TOP_DIR)/final.def.new $@
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def flow/gds_pins.py $(BUILD)/fre_channel/final.gds
@@ -967,7 +1026,7 @@ CI_OUT := $(BUILD)/ci
 # its globally placed copy inside ci-flow, and a broken copy of its detailed placement.
 CI_STEPS := ci-model ci-signoff-swingle_fre ci-signoff-swingle_fre_eco ci-signoff-fre_channel ci-flow ci-flow-fails \
             ci-equiv-placed ci-early-placed early-swingle_fre equiv-swingle_fre check-floorplan-fails ci-signoff-125 \
-            early-125-fre_channel early-125-swingle_fre
+            early-125-fre_channel early-125-swingle_fre ci-signoff-2.1
 
 .PHONY: ci ci-model ci-signoff-swingle_fre ci-signoff-swingle_fre_eco ci-signoff-fre_channel ci-equiv-placed \
         ci-early-placed
@@ -990,6 +1049,11 @@ ci-signoff-swingle_fre_eco: eco-sources
 ci-signoff-125: build/g125/eco/rtl/fre_axis_out.sv build/g125/eco/tb/swingle_fre_tb.sv
 	signoff run signoff/fre_channel_125.toml --only lock,design --out $(CI_OUT)/fre_channel_125
 	signoff run signoff/swingle_fre_125.toml --only lock,design --out $(CI_OUT)/swingle_fre_125
+
+# Release 2.1's patched RTL and bench under its own configuration, with coverage.
+.PHONY: ci-signoff-2.1
+ci-signoff-2.1: rev21-sources
+	signoff run signoff/swingle_fre_125_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/swingle_fre_125_eco
 
 ci-equiv-placed: ci-flow
 	$(MAKE) --no-print-directory equiv-scan-fre_channel SCAN_NETLIST=$(CI_WORK)/placed.v
@@ -1017,3 +1081,18 @@ handoff-grade:
 
 release-top:
 	$(MAKE) --no-print-directory GRADE= eco
+
+# RELEASE 2.1
+# Release 2.0 rebuilt and compared, the metal-only change, sign-off of the grade partition and the 2.1 top with every
+# own check of the grade, and the hand-off with the top as release 2.1's variant, each by make with GRADE=125 REV=21.
+REV21_MAKE = $(MAKE) --no-print-directory GRADE=125 REV=21
+
+.PHONY: rev21 signoff-2.1 handoff-2.1
+rev21:
+	$(REV21_MAKE) rev21-layout
+
+signoff-2.1:
+	$(REV21_MAKE) signoff
+
+handoff-2.1:
+	$(REV21_MAKE) handoff

@@ -633,6 +633,13 @@ def variant(text):
     return match.group(1), (match.group(2), Path(match.group(3)))
 
 
+def extra(text):
+    match = re.fullmatch(r"([\w.-]+):([\w./-]+)=(.+)", text)
+    if match is None:
+        raise argparse.ArgumentTypeError(f"{text} is not LEVEL:NAME=PATH")
+    return match.group(1), match.group(2), Path(match.group(3))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--levels", nargs="+", required=True)
@@ -644,6 +651,8 @@ def main():
     parser.add_argument("--config", default="signoff")
     parser.add_argument("--out", required=True)
     parser.add_argument("--variant", action="append", type=variant, default=[], metavar="LEVEL=CONFIG:FOLDER")
+    parser.add_argument("--extra", action="append", type=extra, default=[], metavar="LEVEL:NAME=PATH",
+                        help="a further file of a level's layout, such as a metal-only change's records")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -678,6 +687,11 @@ def main():
             handoff.ir(level, config, run)
             handoff.signoff_record(level, run)
     handoff.gate_runs()
+    for level, name, path in args.extra:
+        if level not in args.levels:
+            handoff.fail("extra", f"{level}:{name} names no level of --levels")
+        elif handoff.present(f"extra {level}", path):
+            handoff.add(level, name, f"layout/{level}", path)
 
     # Every file that some sign-off run kept a checksum of must be that file still.
     matched, differing = 0, 0

@@ -113,6 +113,31 @@ def read_def(path, sites):
     return components, nets, pin_net, rows, keep_outs
 
 
+# The metal change's report names each spare it takes into use on a line "spare NAME (MASTER) becomes WHAT".
+USED_LINE = re.compile(r"^spare (\S+) \((\S+)\) becomes (\S.*)$")
+
+
+def read_used(path, fail):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise SystemExit(f"FAIL spares: cannot read {path}: {error.strerror}")
+    used = {}
+    for number, line in enumerate(lines, 1):
+        if not line.startswith("spare "):
+            continue
+        match = USED_LINE.match(line.rstrip())
+        if not match:
+            fail(f"line {number} of {path} is unreadable: {line.strip()}")
+        elif match.group(1) in used:
+            fail(f"used spare {match.group(1)} is named twice in {path}")
+        else:
+            used[match.group(1)] = {"master": match.group(2), "becomes": match.group(3)}
+    if not used:
+        fail(f"{path} names no used spare")
+    return used
+
+
 def rects(entry, units):
     return [tuple(int(value) / units for value in match)
             for match in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)]
@@ -182,9 +207,13 @@ def check_pitch(clusters, masters, rows, keep_outs, macros, margin, fail):
     return pitch_x, pitch_y
 
 
-def write_rst(path, level, spares, clusters, per_master, share_text):
-    lines = [f"Spare cells of {level}", "=" * len(f"Spare cells of {level}"), "",
-             f"{len(spares)} spare cells in {len(clusters)} clusters, {share_text}.", ""]
+def write_rst(path, level, spares, clusters, per_master, share_text, used=None, idle_ties=0):
+    lines = [f"Spare cells of {level}", "=" * len(f"Spare cells of {level}"), ""]
+    if used is None:
+        lines += [f"{len(spares)} spare cells in {len(clusters)} clusters, {share_text}.", ""]
+    else:
+        lines += [f"{len(spares)} unused spare cells in {len(clusters)} clusters, {share_text}. "
+                  f"{len(used)} spare cells are in use and listed apart, and {idle_ties} tie cells drive nothing.", ""]
 
     width = max(len(master) for master in per_master)
     rule = f"{'=' * width}  ====="
@@ -198,7 +227,8 @@ def write_rst(path, level, spares, clusters, per_master, share_text):
     for (column, row), cells in sorted(clusters.items(), key=lambda item: (item[0][1], item[0][0])):
         x = min(cell["x"] for cell in cells)
         y = min(cell["y"] for cell in cells)
-        lines.append(f"{f'c{column}_{row}':<8}  {x:>10.2f}  {y:>9.2f}  {len(cells):>5}")
+        count = sum(1 for cell in cells if not cell.get("used"))
+        lines.append(f"{f'c{column}_{row}':<8}  {x:>10.2f}  {y:>9.2f}  {count:>5}")
     lines += [rule, ""]
 
     name_width = max(len(cell["name"]) for cell in spares)
@@ -210,6 +240,21 @@ def write_rst(path, level, spares, clusters, per_master, share_text):
         lines.append(f"{cell['name']:<{name_width}}  {cell['master']:<{master_width}}  "
                      f"{cell['x']:>10.2f}  {cell['y']:>9.2f}")
     lines += [rule, ""]
+
+    if used:
+        name_width = max(len("name"), *(len(cell["name"]) for cell in used))
+        master_width = max(len("master"), *(len(cell["master"]) for cell in used))
+        tied_width = max(len("tied"), *(len(cell["tied_text"]) for cell in used))
+        becomes_width = max(len(cell["becomes"]) for cell in used)
+        rule = (f"{'=' * name_width}  {'=' * master_width}  ==========  =========  {'=' * tied_width}  "
+                f"{'=' * becomes_width}")
+        lines += ["Used cells (origin, um, and the inputs left on a spare tie):", "", rule,
+                  f"{'name':<{name_width}}  {'master':<{master_width}}  x           y          "
+                  f"{'tied':<{tied_width}}  becomes", rule]
+        for cell in used:
+            lines.append(f"{cell['name']:<{name_width}}  {cell['master']:<{master_width}}  {cell['x']:>10.2f}  "
+                         f"{cell['y']:>9.2f}  {cell['tied_text']:<{tied_width}}  {cell['becomes']}")
+        lines += [rule, ""]
     Path(path).write_text("\n".join(lines))
 
 
@@ -221,6 +266,7 @@ def main():
     parser.add_argument("--margin", type=float, default=20.0, help="the margin kept around macros, um")
     parser.add_argument("--table", help="tab-separated list of the spare cells")
     parser.add_argument("--rst", help="the same list as reStructuredText tables")
+    parser.add_argument("--used", help="report of a metal change naming the spares it uses")
     args = parser.parse_args()
 
     masters, sites = read_lefs(args.lef)
@@ -262,8 +308,27 @@ def main():
         fail(f"no spare cells in {args.def_file}")
         return 1
 
-    # CONNECTIONS
+    # USED SPARES
+    # A used cell keeps its place in its cluster, so the grid is still fitted on every cell, but the share and the
+    # tie and open-output rules cover only the unused ones.
     spare_names = {cell["name"] for cell in spares}
+    used = []
+    if args.used:
+        for name, entry in read_used(args.used, fail).items():
+            if name not in components:
+                fail(f"used spare {name} is not in {args.def_file}")
+            elif name not in spare_names:
+                fail(f"used spare {name} is not a placed spare cell")
+            elif components[name]["master"] != entry["master"]:
+                fail(f"used spare {name} is {components[name]['master']}, not {entry['master']}")
+            else:
+                cell = next(cell for cell in spares if cell["name"] == name)
+                cell.update(used=True, becomes=entry["becomes"])
+                used.append(cell)
+        spares = [cell for cell in spares if not cell.get("used")]
+    used_names = {cell["name"] for cell in used}
+
+    # CONNECTIONS
     tie_outputs = {(cell["name"], pin) for cell in spares if cell["master"] in TIE_MASTERS
                    for pin, direction in masters[cell["master"]]["pins"].items() if direction == "OUTPUT"}
     tie_nets = set()
@@ -297,6 +362,39 @@ def main():
                 if others:
                     fail(f"output {cell['name']}/{pin} is on {net} with {', '.join(others[:3])}")
 
+    # An input left on a spare tie is allowed, since a gate can be used with one input held (a NAND gate with B
+    # high as an inverter), so every input must be connected and its output must reach the design.
+    for cell in used:
+        pins = masters[cell["master"]]["pins"]
+        inputs = sorted(pin for pin, direction in pins.items() if direction == "INPUT")
+        tied = [pin for pin in inputs if pin_net.get((cell["name"], pin)) in tie_nets]
+        opened = [pin for pin in inputs if pin_net.get((cell["name"], pin)) is None
+                  or len(nets[pin_net[(cell["name"], pin)]]) < 2]
+        loads = []
+        for pin in sorted(pin for pin, direction in pins.items() if direction == "OUTPUT"):
+            for inst, other in nets.get(pin_net.get((cell["name"], pin)), []):
+                if (inst, other) == (cell["name"], pin):
+                    continue
+                if (inst == "PIN" or inst not in spare_names
+                        or (inst in used_names and masters[components[inst]["master"]]["pins"].get(other) == "INPUT")):
+                    loads.append((inst, other))
+        cell["tied_text"] = " ".join(tied) if tied else "-"
+        if not loads and len(tied) == len(inputs):
+            fail(f"used spare {cell['name']} is still on its ties")
+            continue
+        for pin in opened:
+            fail(f"used spare {cell['name']} input {pin} is open")
+        if not loads:
+            fail(f"used spare {cell['name']} drives nothing")
+
+    # Ties whose every load was taken into use are left in place.
+    idle_ties = 0
+    for cell in spares:
+        if cell["master"] in TIE_MASTERS:
+            outputs = [pin for pin, direction in masters[cell["master"]]["pins"].items() if direction == "OUTPUT"]
+            if all(len(nets.get(pin_net.get((cell["name"], pin)), [])) < 2 for pin in outputs):
+                idle_ties += 1
+
     # SHARE
     share = len(spares) / design_cells if design_cells else 0.0
     share_text = f"{100 * share:.2f}% of {design_cells} other cells"
@@ -311,18 +409,29 @@ def main():
     per_master = Counter(cell["master"] for cell in spares)
     for master, count in sorted(per_master.items()):
         print(f"{args.level}  {master:<20} {count:>5}")
+    if args.used:
+        for cell in used:
+            print(f"{args.level}  used {cell['name']:<20} {cell['master']:<18} {cell['x']:>9.2f} {cell['y']:>8.2f}  "
+                  f"tied {cell['tied_text']:<7} {cell['becomes']}")
+        print(f"{args.level}  {len(used)} used cells, {idle_ties} tie cells drive nothing")
     if args.table:
         lines = ["name\tmaster\tx_um\ty_um\tcluster"]
         lines += [f"{cell['name']}\t{cell['master']}\t{cell['x']:.3f}\t{cell['y']:.3f}\t{cell['cluster']}"
                   for cell in spares]
+        if args.used:
+            lines += ["", "used\tmaster\tx_um\ty_um\tcluster\ttied\tbecomes"]
+            lines += [f"{cell['name']}\t{cell['master']}\t{cell['x']:.3f}\t{cell['y']:.3f}\t{cell['cluster']}\t"
+                      f"{cell['tied_text']}\t{cell['becomes']}" for cell in used]
         Path(args.table).write_text("\n".join(lines) + "\n")
     if args.rst:
-        write_rst(args.rst, args.level, spares, clusters, per_master, share_text)
+        write_rst(args.rst, args.level, spares, clusters, per_master, share_text,
+                  used if args.used else None, idle_ties)
 
     if failures:
         print(f"FAIL spares {args.level}: {len(failures)} fault(s)")
         return 1
-    print(f"PASS spares {args.level}: {len(spares)} cells in {len(clusters)} clusters, {share_text}, "
+    used_text = f", {len(used)} used cells apart" if args.used else ""
+    print(f"PASS spares {args.level}: {len(spares)} cells in {len(clusters)} clusters, {share_text}{used_text}, "
           f"pitch {pitch[0]:.1f} x {pitch[1]:.1f} um")
     return 0
 
