@@ -342,3 +342,159 @@ spare cells were not run by the reviewer. The plan was corrected where the rows 
      - note
      - Row corrected: the limits hold at the workload's power, and their sum stays within 2% at 1.25 times it.
      - sign-off ``ir`` of both levels
+
+Release 2.1 review
+------------------
+
+The plan's Release 2.1 section was reviewed against what was built, with the requirements, that section, the
+interface note (Clocks and resets, Top node registers, Queue full flag, TAP), the integration notes and the run
+record of the grade. The cases below were worked on the 2.1 top's netlist, DEF, chain list and ECO report, on the
+gate-level runs of its netlist, and on its sign-off run. Two further checks were made for the review alone, the
+antenna ratios of the touched nets on sign-off's database and a comparison of every net's wiring between the DEFs
+of releases 2.0 and 2.1. No case gives a wrong result on silicon. Flat timing, the clock targets check and the
+floorplan check ran on the 2.1 top after the review, in the release run (runs/release-2.1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - M1
+     - Clock load of the used flops. ``queue_full_seen`` takes a balance-stage leaf from 4 to 5 sinks (55 to
+       178 um of wire), ``snap_hold[33]`` takes ``clknet_leaf_65`` from 7 to 8 (63 to 152 um) and
+       ``snap_copy[33]`` takes ``ring_clk``'s ``clknet_leaf_5`` from 7 to 8 (106 to 526 um). On sign-off's register
+       latencies (func) the top's ``clk`` spread stays 0.517, 0.322 and 0.210 ns at the slow, typical and fast
+       corners (targets 0.60, 0.45 and 0.35), with both new ``clk`` flops inside it. ``snap_copy[33]`` becomes the
+       latest ``ring_clk`` register (3.561 ns at slow), and the top's ``ring_clk`` mean stays 0.076 ns after its
+       ``clk`` mean (0.20).
+     - note
+     - None needed.
+     - sign-off ``clocks`` and ``slack`` on the 2.1 top; ``make check-clock-tree`` in ``make signoff-2.1``
+       (runs/release-2.1.rst)
+   * - M2
+     - The top's thin hold. The worst hold stays release 2.0's path into ``g_fifo[3].u_fifo.in_data[0]`` (+0.016
+       ns, shift, fast). The next is new: ``snap_hold[33]`` to ``snap_copy[33]``'s D pin at +0.024 ns (shift,
+       fast), through the two NANDs of its load term and their long wires. Shift times ``clk`` and ``ring_clk`` as one
+       clock with 0.25 ns of hold uncertainty, so this path is checked there, although in shift the flop takes
+       SCD. In the other modes it is a crossing with no hold check. No cell can be added to it.
+     - note
+     - None needed. A later change to either clock leaf must keep this path in view.
+     - sign-off ``slack`` (hold, shift, fast)
+   * - M3
+     - Hold of the new scan links in shift at the fast corner. From ``write_count[0]`` to ``queue_full_seen``
+       it is +0.216 ns and on to ``pending_bank`` +0.302 ns. From ``check_addr[7]`` to ``snap_hold[33]`` it is
+       +0.202 ns and on to ``snap_hold[9]`` +0.279 ns. From ``run_length[2]`` to ``snap_copy[33]`` it is +0.276
+       ns and on to ``out_step[0]`` +0.409 ns. Each link stays on one clock leaf but the last, which crosses two
+       ``ring_clk`` leaves as the link it replaced did.
+     - note
+     - None needed.
+     - sign-off ``slack`` (shift hold at fast); gate-level scan shift of the 2.1 netlist
+   * - M4
+     - The new bit at each reset, traced in the netlist. ``queue_full_seen`` is reset from the net of
+       ``write_count[0]``, whose removal path starts at ``u_rst_clk.held``, and ``snap_copy[33]`` from the
+       ``ring_rst_n`` synchronizer (``u_rst_ring.held``). The ring's view of the ``clk`` reset
+       (``u_clk_reset_ring.q``) reaches ``snap_copy[33]`` through the keep and load nets of ``snap_copy[32]``,
+       which decode to not clear and not done, and to done and not clear. ``snap_hold[33]`` has no reset, as in the
+       RTL, and ``trst_n`` reaches none of them. This is what the interface note states.
+     - note
+     - None needed.
+     - sign-off ``equiv`` and ``rtl`` (registers and resets); sign-off ``gatesim`` (the bench reads bit 2 across
+       ``ring_rst_n`` and ``rst_n`` on the final netlist)
+   * - M5
+     - Bit 2 across memory BIST. The netlist lets only ``rst_n`` clear the flag and only ``queue_full`` set it,
+       and the queue is held empty during the bank test, so BIST neither sets nor clears it. No bench run reads
+       the bit across a BIST run with the flag set: the runs that fill the queue (``backpressure``,
+       ``lane_stalls``, ``stream_capacity``) run no BIST, and the BIST runs never set it.
+     - minor
+     - A bench run that fills the queue, runs BIST and reads top STATUS.
+     - equivalence of the flag's next state only; no bench run
+   * - M6
+     - Bit 2 in scan capture. ``queue_full_seen`` is an ordinary scan flop on chain 7 and captures its own value
+       or ``queue_full``. ``snap_hold[33]`` captures on the snapshot take and ``snap_copy[33]`` on the load.
+       Capture timing covers these paths, and no simulation exercises a capture.
+     - note
+     - None needed. The interface note asks for ``rst_n`` after scan testing.
+     - sign-off ``slack`` in capture; no capture simulation
+   * - M7
+     - The snapshot crossing. ``snap_take`` is low while the acknowledge is high, and the mux of ``snap_hold[33]``
+       selects on the take net one buffer above the leaf that drives ``snap_hold[32]``'s select gate, with only
+       buffers between, so ``snap_hold[33]`` holds still while the acknowledge is high. The used flop keeps its
+       spare name, but the qualified entry ``u_top_regs.snap_hold`` matches its output net
+       ``u_top_regs.snap_hold[33]``, and sign-off lists ``spare_c16_2_flop0`` to ``spare_c15_0_flop0`` as
+       qualified in func, capture and bist. Had the ECO named the net otherwise, the crossing would have been
+       unlisted and the check would have failed, not passed.
+     - note
+     - None needed.
+     - sign-off ``crossings`` (17 of 17)
+   * - M8
+     - The ECO names its new bit nets with bare brackets (``u_top_regs.snap_hold[33]``), while synthesis's bit
+       nets are escaped. The written netlist therefore declares 34-bit vectors ``\u_top_regs.snap_hold`` and
+       ``\u_top_regs.snap_copy`` whose bits 0 to 32 connect to nothing, beside the escaped nets of those bits.
+       A tool that unescapes or splits names sees two nets of one name for each of those bits.
+     - minor
+     - Create the new nets with escaped brackets (``u_top_regs.snap_hold\[33\]``), which the crossing entry
+       still matches, or give the naming in the integration notes.
+     - nothing checks the name form; equivalence, crossings, parasitics and LVS read the netlist as written
+   * - M9
+     - IDCODE traced in the netlist. The ID flops reset and capture to 0, and after the change bits 0, 12, 17 to
+       19, 22, 24 to 27 and 29 hold their inverse, which reads 0x2F4E1001. A shift input needs an inverter
+       wherever two neighbouring bits differ in polarity: bit 11 from 12 (``spare_c5_0_nand0``), 12 from 13
+       (``spare_c5_0_inv0``), 27 from 28 (``spare_c5_0_nor0``) and 29 from 30 (``spare_c5_0_nand1``). Bit 28
+       from 29 keeps its inverting gate, since both polarities changed. Two details differ from the plan's
+       wording. Bit 28's next state comes from an ``o21ai`` behind a hold buffer, not an ``a22oi``. The flops of
+       bits 12, 28 and 29 keep names whose suffix gives their old reset value.
+     - note
+     - None needed.
+     - sign-off ``gatesim`` (all 48 runs on the final netlist read 0x2F4E1001 after ``trst_n`` and after a
+       Capture-DR, with 32 bits shifted through); sign-off ``rtl`` and ``equiv``
+   * - M10
+     - Scan stitching. The twelve chains load in 1,338 to 1,353 shift cycles, chains 5, 7 and 10 at 1,346, 1,353
+       and 1,353, within 1,400 and 5% of the longest, and their top parts hold 284 or 285 flops as planned. The
+       gate-level shift passes every chain and reads each used flop where the chain list places it. Chain 5 now
+       runs from ``run_length[2]`` in the top region 290 um south to ``snap_copy[33]`` in the channel and back,
+       about 870 um of scan wire, so that link leaves placement order. No check holds the order.
+     - note
+     - None needed for a metal change. The hand-off's chain list gives the order.
+     - gate-level scan shift on the 2.1 netlist; ``make check-floorplan`` (count, balance and length) in ``make
+       signoff-2.1``
+   * - M11
+     - Used spares and ties in equivalence and LVS. Three tie cells now drive no load (``spare_c15_2_tielo1``,
+       ``spare_c15_2_tiehi0``, ``spare_c16_2_tielo1``), two NANDs and a NOR keep one input on a tie, and
+       ``snap_hold[33]``'s reset stays on a tie-high. Equivalence takes the ties as constants, and the structure
+       check passes. In the sign-off run of the 2.1 top, LVS passed eleven of its twelve items and raised
+       nothing about these cells. The twelfth is M12.
+     - note
+     - None needed.
+     - sign-off ``equiv``, ``rtl``, ``structure`` and ``lvs`` on the 2.1 top
+   * - M12
+     - Sign-off's LVS of the 2.1 top ends in error on the partition (``inside/fre_channel``), since nothing shows
+       that its GDS is clean. The partition's sign-off record names its GDS by a digest from before the GDS was
+       streamed without dates (0943a873...), and the partition's GDS is now the one in release 2.0's digest list
+       (403af5ee...). The check of levels reads the same record.
+     - minor
+     - ``make signoff-2.1`` signs off the grade partition before the top, which gives the partition a record of
+       its present GDS. A run of the top's configuration alone must follow one.
+     - sign-off ``lvs`` and ``levels`` within ``make signoff-2.1``
+   * - M13
+     - Antenna on the long new wires, which the held masks leave on Metal2 to Metal4 with no diode. Routed, the
+       longest are ``snap_copy[33]`` (839 um), its load term (746 um) and keep term (719 um), against the
+       plan's "about 620 um". Per net, the highest ratio of the touched nets is 0.45 of its limit
+       (``clknet_leaf_5``, Metal3 cumulative, 90 of 200), and of the new nets 0.31 (load term, Metal3, 61.5 of
+       200).
+     - minor
+     - The plan now gives the routed lengths beside the cells' reach.
+     - sign-off ``antenna`` (no violation); the antenna check at the end of the metal change
+   * - M14
+     - The frozen check compares ports, pin shapes, pin order, outline, the base layers (every cell and fill cell
+       in place) and the wires and vias of Via4 to TopMetal2 with release 2.0's rebuilt DEF. It passed 11 of 11
+       with 0 changes, no cell added, removed, moved or resized, and 44 nets routed again. A comparison of every
+       net's wiring between the two DEFs finds exactly those 44 (30 with changed pins, 14 new), the list that the
+       change writes. The netlist itself is left to equivalence, and another net's Metal1 to Metal4 wiring only to
+       the count, which any extra net would raise past the goal of 44.
+     - note
+     - None needed.
+     - sign-off ``frozen`` and ``goals``; ``compare-2.0``

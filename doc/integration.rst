@@ -723,6 +723,14 @@ Spare cells
    ========  ==========  =========  =====
    
 
+Spare cells used by release 2.1
+   Release 2.1 took 14 of the top's spares into use, in clusters ``c5_0`` (four inverters of the ID register),
+   ``c15_2``, ``c16_2`` and ``c15_0`` (three flops and seven gates of STATUS bit 2), listed by name with what each
+   became in the hand-off (``metal_change/spares.rst``, written by ``make GRADE=125 REV=21 check-spares``). The
+   three used flops are stitched into chains 5, 7 and 10, which grow to 285 flops, and the hand-off's chain list
+   gives their places. The other 202 spares stay on their ties, on the same grid (1.06% of the top's other cells),
+   for a later metal revision; three of the used clusters' tie cells now drive nothing.
+
 IDCODE
    Release 2.0 keeps the IDCODE of release 1.1. Release 2.1, a metal-only change of the grade's routed top, is the
    first to carry the grade's part number (0xF4E0 is the 115 MHz part, 0xF4E1 the 125 MHz grade). The fields are

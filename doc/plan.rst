@@ -695,7 +695,8 @@ STATUS bit 2
    The clusters are the nearest with a flop: ``c15_2`` (6,357 / 627 um) and ``c16_2`` (6,775 / 627 um) in the top
    region, and ``c15_0`` (6,356 / 26 um) in the south channel below it. The ``clk`` registers sit in the top
    region; ``snap_copy[33]`` goes south, since ``ring_clk`` (33.3 ns) leaves ample room for its 440 to 610 um
-   wires. The longest new nets run about 620 um on Metal2 to Metal4.
+   wires. The new nets reach up to about 620 um between their cells, and routed on Metal2 to Metal4 the longest
+   are 839 um (``snap_copy[33]``), 746 um and 719 um (its load and keep terms).
 
 Clocks and scan of the used flops
    Each used flop joins a chain right after a register of its own clock branch, takes that register's clock leaf,
