@@ -81,7 +81,8 @@ endif
 REV21_DIR := build/g125/rev21
 TOP_CONFIG := swingle_fre_125_eco
 TOP_DIR := $(REV21_DIR)/swingle_fre
-SIGNOFF_LAYOUT := rev21-layout
+# The partition's frozen check reads release 1.1's partition, which release-top builds in the release folder.
+SIGNOFF_LAYOUT := rev21-layout release-top
 FLAT_OUT := $(REV21_DIR)/flat
 BOUNDARY_OUT := $(REV21_DIR)/boundary
 STREAM_OUT := $(REV21_DIR)/stream
