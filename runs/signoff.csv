@@ -95,6 +95,30 @@ swingle_fre_125,setup_slack_ns,0.338734
 swingle_fre_125,synth_cells,8428
 swingle_fre_125,timed_endpoints,34600
 swingle_fre_125,wire_length_um,2.4743e+06
+swingle_fre_125_eco,bench_bist_idle_cycles,10358
+swingle_fre_125_eco,bench_bist_refused_cycles,65699
+swingle_fre_125_eco,bench_bound_cycles_per_row,16
+swingle_fre_125_eco,bench_capacity_cycles_per_row,32
+swingle_fre_125_eco,bench_cycles_per_row,16
+swingle_fre_125_eco,bench_lane_cycles_per_row_13,16.5
+swingle_fre_125_eco,bench_lane_cycles_per_row_5,16
+swingle_fre_125_eco,bench_lane_cycles_per_row_9,16.5
+swingle_fre_125_eco,bench_lane_drop_cycles_per_row,19
+swingle_fre_125_eco,bench_lane_keep_cycles_per_row,20
+swingle_fre_125_eco,bench_latency_cycles,16
+swingle_fre_125_eco,cell_area_um2,392651
+swingle_fre_125_eco,core_area_um2,6.36643e+06
+swingle_fre_125_eco,die_area_um2,6.47328e+06
+swingle_fre_125_eco,excepted_endpoints,5052
+swingle_fre_125_eco,exceptions,20
+swingle_fre_125_eco,hold_slack_ns,0.015913
+swingle_fre_125_eco,max_delays_ns,64
+swingle_fre_125_eco,period_ns,8
+swingle_fre_125_eco,power_mw,80.2969
+swingle_fre_125_eco,setup_slack_ns,0.317939
+swingle_fre_125_eco,synth_cells,8410
+swingle_fre_125_eco,timed_endpoints,34632
+swingle_fre_125_eco,wire_length_um,2.48751e+06
 swingle_fre_eco,bench_bist_idle_cycles,10357
 swingle_fre_eco,bench_bist_refused_cycles,65700
 swingle_fre_eco,bench_bound_cycles_per_row,16
