@@ -303,7 +303,7 @@ set hold_gate [select_gate $hold_32 B1]
 set take_leaf [net_on $hold_gate A2]
 set take [net_on [expect_master [driver_of $take_leaf] sg13g2_buf_*] A]
 set hold_flop [take_spare spare_c16_2_flop0 sg13g2_sdfrbpq_1 "register u_top_regs.snap_hold\[33\]"]
-set hold_33 [new_net u_top_regs.snap_hold\[33\]]
+set hold_33 [new_net {u_top_regs.snap_hold\[33\]}]
 hook $hold_flop Q $hold_33
 join_chain $hold_flop [register u_bist_ctrl.u_march.check_addr\[7\]] 1
 set cell [take_spare spare_c16_2_mux0 sg13g2_mux2_2 "next state of snap_hold\[33\] (take ? queue_full_seen : snap_hold\[33\])"]
@@ -322,7 +322,7 @@ set copy_gate [select_gate $copy_32]
 set keep [net_on $copy_gate A1]
 set load [net_on $copy_gate B1]
 set copy_flop [take_spare spare_c15_0_flop0 sg13g2_sdfrbpq_1 "register u_top_regs.snap_copy\[33\]"]
-set copy_33 [new_net u_top_regs.snap_copy\[33\]]
+set copy_33 [new_net {u_top_regs.snap_copy\[33\]}]
 hook $copy_flop Q $copy_33
 join_chain $copy_flop [register u_top_regs.u_node.run_length\[2\]] 0
 set keep_term [take_spare spare_c15_2_nand0 sg13g2_nand2_2 "keep term of snap_copy\[33\]"]
@@ -422,5 +422,20 @@ note "metal ECO: [llength $::used] spare cells used, no cell added, removed, mov
 write_chains $::env(CHAINS_OUT)
 write_db $::env(OUT_ODB)
 write_def $::env(OUT_DEF)
-write_verilog $::env(OUT_NETLIST)
+# Fill, antenna diodes and other cells without a signal pin stay out of the netlist, as the finish step leaves them.
+set physical {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set signal 1
+      }
+    }
+    if {!$signal || [$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(OUT_NETLIST)
 close $::log
