@@ -436,9 +436,10 @@ floorplan check ran on the 2.1 top after the review, in the release run (runs/re
        ``\u_top_regs.snap_copy`` whose bits 0 to 32 connect to nothing, beside the escaped nets of those bits.
        A tool that unescapes or splits names sees two nets of one name for each of those bits.
      - minor
-     - Create the new nets with escaped brackets (``u_top_regs.snap_hold\[33\]``), which the crossing entry
-       still matches, or give the naming in the integration notes.
-     - nothing checks the name form; equivalence, crossings, parasitics and LVS read the netlist as written
+     - Fixed: the stage creates the new nets with escaped brackets, and the 2.1 netlist declares no vector. The
+       same re-run found the netlist holding the fill and antenna cells, which the stage now leaves out as the
+       finish step does.
+     - the release run's netlist (runs/release-2.1.rst); equivalence, crossings and LVS on it
    * - M9
      - IDCODE traced in the netlist. The ID flops reset and capture to 0, and after the change bits 0, 12, 17 to
        19, 22, 24 to 27 and 29 hold their inverse, which reads 0x2F4E1001. A shift input needs an inverter
