@@ -1081,7 +1081,7 @@ handoff-grade:
 	$(GRADE_MAKE) handoff
 
 release-top:
-	$(MAKE) --no-print-directory GRADE= eco
+	$(MAKE) --no-print-directory GRADE= REV= eco
 
 # RELEASE 2.1
 # Release 2.0 rebuilt and compared, the metal-only change, sign-off of the grade partition and the 2.1 top with every
