@@ -58,6 +58,10 @@ grade release 1, partition   7718029           make signoff-grade     0       0 
 grade release 1, top         7718029           make signoff-grade     0       0      +0.016  n/r      0     7086.2 x 913.5 um die
 grade release 2, partition   e9cd35e (2.0)     make signoff-grade     0       0      +0.055  n/r      0     1459.2 x 769.9 um die
 grade release 2, top         e9cd35e (2.0)     make signoff-grade     0       0      +0.016  n/r      0     7086.2 x 913.5 um die
+rebuild 2.0, both levels     c75af17           GDS, views, compared   n/a     n/a    n/a     n/a      n/a   GDS dates only
+release 2.1 dev, top         working tree      sign-off to mutants    0       0      +0.016  n/a      n/r   7086.2 x 913.5 um die
+release 2.1, partition       8e0da8c (2.1)     make signoff-2.1       0       0      +0.055  n/r      0     1459.2 x 769.9 um die
+release 2.1, top             8e0da8c (2.1)     make signoff-2.1       0       0      +0.016  n/a      0     7086.2 x 913.5 um die
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack

@@ -91,7 +91,9 @@ Paths of the change
 ~~~~~~~~~~~~~~~~~~~
 
 Slack into every register that the change touches, flat with the partitions, on 2.0 and 2.1
-(``make GRADE=125 REV=21 change-paths``, ns; "-" where 2.0 had no path, since the spare's pins were tied):
+(``make GRADE=125 REV=21 change-paths``, ns; "-" where 2.0 had no path, since the spare's pins were tied). The 2.1
+figures come from the working build's sign-off parasitics of the layout before ``4c5dd63`` renamed two of the new
+nets; the wiring is the release run's:
 
 ======================= ====== =============== =============== =============== ===============
 endpoint                mode   setup slow 2.0  setup slow 2.1  hold fast 2.0   hold fast 2.1
@@ -152,3 +154,35 @@ folder of its own, not linked to the working build, and four threads.
   does, and names the new bit nets with escaped brackets (design review M8). The DEF is the same but for those
   two names; equivalence, the gate-level runs, the spare check and the scan input check and its fail test passed
   again on it.
+- ``4c5dd63``: stopped after the builds, since ``release-top`` called make with ``GRADE=`` but kept ``REV=21``
+  from the command line (``REV=21 needs GRADE=125``); ``8e0da8c`` clears both.
+- ``8e0da8c``, the release run of 2.1: ``make signoff-2.1`` from 21:31 to 23:40 (129 minutes), every step passed,
+  23 of 23, and ``make handoff-2.1`` wrote the hand-off (116 files, ``MANIFEST.json`` naming ``8e0da8c``, tree
+  clean, the top as the variant ``swingle_fre_125_eco``, the change's records in ``swingle_fre/metal_change/``).
+  The 2.1 DEF and netlist are those of the working build byte for byte. Excerpts of the logs in
+  ``build/g125/signoff``:
+
+  .. code-block:: text
+
+     pass compare-2.0                layout compare: 16 same, 0 differ or missing, of 16
+     SIGNOFF PASS fre_channel_125: 31 passed; not applicable: rebuilt, levels, faults
+        setup_slack_ns=0.63596 hold_slack_ns=0.054763 power_mw=18.136
+     SIGNOFF PASS swingle_fre_125_eco: 32 passed; not applicable: rebuilt, faults
+        PASS  frozen       11 of 11 items passed
+        PASS  goals        7 of 7 items passed
+        PASS  levels       1 of 1 items passed
+        PASS  record       26 of 26 items passed
+        PASS  lvs          11 of 11 items passed, 1265 s
+        PASS  drc          3 of 3 items passed, 3294 s
+        setup_slack_ns=0.31794 hold_slack_ns=0.015913 power_mw=80.297 ir VDD 0.367%, VSS 0.246%
+     flat timing: 72 passed, 0 failed            (setup +0.320 ns slow, hold +0.016 ns fast)
+     clock tree: 60 passed, 0 failed             (top mean 3.441 ns slow, group means within 0.058 ns)
+     PASS hold_buffers swingle_fre: 965 cells, 3.13% (limit 10%)
+     PASS spares swingle_fre: 202 cells in 18 clusters, 1.06% of 19122 other cells, 14 used cells apart
+     STREAM READY CHECK PASSED; SCAN INPUTS PASS; floorplan 34 passed, 0 failed
+     gate-routed: SCAN PASS 12 chains and 3 chains, XCHECK PASS, BIST PASS (and with the injected fault)
+
+  The fail tests of every own check passed: compare-2.0, floorplan, hold buffers, flat timing, gate level,
+  triage, stream ready, clock tree, spares and scan inputs. The top's timing, power and clock figures equal
+  release 2.0's but for the new registers: the change moved neither the worst setup path (a lane FIFO path,
+  +0.318 ns) nor the worst hold path (+0.016 ns, shift, fast).

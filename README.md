@@ -17,6 +17,52 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). The Python model in `model/` executes the rectangle rule.
 
+## Release 2.1: metal-only revision of the 125 MHz grade's top
+
+![East end of release 2.1's top: the top region, where the change took its spares in clusters c15_2 and c16_2 above the banks, and c15_0 in the south channel](doc/img/swingle_fre_21_east.png)
+
+The pictures of release 2.1's top (this one and [the whole top](doc/img/swingle_fre_21.png)) are written by
+`make GRADE=125 REV=21 doc-images-2.1` from its layout, which the release run made byte for byte the same.
+
+Release 2.1 is commit `8e0da8c`: release 2.0 with a metal-only change of its top, made from the top's spare cells,
+for two things the test program needs (doc/plan.rst, Release 2.1):
+
+- IDCODE 0x2F4E1001 (version 2, part number 0xF4E1 for the 125 MHz grade), at `trst_n` and at Capture-DR.
+  Releases 1.1 and 2.0 keep 0x1F4E0001; the integration notes give every release's IDCODE.
+- Top STATUS bit 2, `queue_full_seen`: set in any `clk` cycle in which the top's rectangle queue is full, held
+  until `rst_n`, carried in the status snapshot as idle is, and 0 while STATUS.valid is 0 (doc/interface.rst,
+  Queue full flag).
+
+Fourteen spares became four inverters of the ID register, three registers (`queue_full_seen`, `snap_hold[33]`,
+`snap_copy[33]`, stitched into scan chains 5, 7 and 10) and seven gates (`flow/metal_eco.tcl`). No cell was added,
+removed, moved or resized, fill included; 44 nets were routed again, on Metal2 to Metal4. Metal1 to Metal4 and
+Via1 to Via3 change; Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer are held, which
+sign-off's frozen check against release 2.0's top confirms. The partition is release 2.0's. The RTL and bench
+changes are patches (`eco/release_2_1.*.patch`) on top of release 1.1's, applied to copies; the frozen RTL, bench
+and the scripts of releases 1.1 and 2.0 stay, and `make signoff` and `make signoff-grade` still rebuild them.
+
+Release 2.0 is rebuilt first and compared with the digests of its layout files: a rebuild from an empty build
+folder matched the release in every file but its two GDS streams, which differed only in their dates; the stream
+now carries no dates, and 2.0 rebuilds byte for byte (runs/release-2.1.rst, Release 2.0 rebuilt).
+
+One `make signoff-2.1` of `8e0da8c` on a clean clone with an empty build folder of its own rebuilt release 2.0 and
+release 1.1 from the committed files, compared 2.0 with its digests (16 of 16 the same), applied the change, and
+ended with SIGNOFF PASS on `fre_channel_125` (31 checks, its frozen check against release 1.1's partition) and on
+`swingle_fre_125_eco` (32 checks: the kit's extra DRC rules, LVS, equivalence and the RTL check against
+the patched RTL, the frozen check against release 2.0's top with goals of no cell added, removed, moved or resized
+and 44 nets routed again, levels and the recorded figures), and every own step with its fail test passing,
+23 of 23 steps, from 21:31 to 23:40; `make handoff-2.1` then wrote the hand-off with the top as release 2.1's variant
+(runs/release-2.1.rst, Release runs).
+
+Open in release 2.1:
+- No bench run reads STATUS bit 2 across a memory BIST run with the flag set; equivalence of its next state covers
+  it (doc/design_review.rst, M5). Scan capture of the new registers is covered by capture timing alone (M6).
+- The used flops' data pin of `snap_copy[33]` has 0.024 ns of hold in the shift mode at the fast corner, a path
+  that shift does not use (M2).
+- The names of the flops of IDCODE bits 12, 28 and 29 keep the suffix of their old reset value (M9).
+- Release 2.0's open items stand: the top's mean `clk` latency 0.06 ns under its target, views against flat on
+  paths into a partition, the partition bench's start from random, density left to chip integration.
+
 ## Release 2.0: the 125 MHz grade
 
 ![Routed top level of the 125 MHz grade: the four partitions west to east, the top region with the banks at the east edge](doc/img/swingle_fre_125.png)
@@ -97,6 +143,9 @@ frozen RTL stays as it was. The outline was fixed at the freeze from the placed 
 1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
 both dies to it as a goal.
 
+Release 2.1, the metal-only revision of the grade's top, is **signed off** in its release run of `8e0da8c`
+(above), with the partition of release 2.0.
+
 The 125 MHz grade, release 2.0, is **signed off** at both levels in its own release run of `e9cd35e` (above);
 the Closed and Open lists below are release 1.1's.
 
@@ -169,6 +218,14 @@ Open:
 | grade: hold cells | under 10% of cell area | 0.73% partition, 3.13% top (delay cells counted) | `make check-hold-buffers` in runs/grade-125.rst, release run 2 (`e9cd35e`) |
 | grade: DRC, LVS, frozen footprint | clean; release 1.1's ports, pins, pin order and outline | both levels clean, the kit's extra rules included (top 3,182 s); frozen 4 of 4 at both levels | runs/grade-125.rst, release run 2 (`e9cd35e`) |
 | grade: spare cells | about 1% per level | 216 in 18 clusters per level (1.12%, 1.13%) | `make check-spares` in runs/grade-125.rst, release run 2 (`e9cd35e`) |
+| 2.1: metal-only change | spare cells only; Via4 and above and every base layer held | 14 spares used, no cell added, removed, moved or resized, 44 nets routed again on Metal2 to Metal4; frozen 11 of 11, goals 7 of 7 | runs/release-2.1.rst, release run (`8e0da8c`) |
+| 2.1: release 2.0 rebuilt | byte for byte | 16 of 16 layout files the same as the digests | `make GRADE=125 REV=21 compare-2.0` in the release run (`8e0da8c`) |
+| 2.1: clock, every mode, slow corner | 125 MHz (8.000 ns) | worst setup +0.318 ns (top), +0.636 ns (partition); the change's worst new path +3.53 ns (`make change-paths`) | release run (`8e0da8c`); change paths in runs/release-2.1.rst |
+| 2.1: hold, slow and fast corners | no violation | +0.016 ns (top, release 2.0's path), +0.055 ns (partition); the change's least +0.024 ns (`make change-paths`) | release run (`8e0da8c`); change paths in runs/release-2.1.rst |
+| 2.1: flat timing and clock structure | as 2.0 | 72 of 72 (setup +0.320 ns, hold +0.016 ns); clock targets 60 of 60 | `make flat-timing`, `make check-clock-tree` in the release run (`8e0da8c`) |
+| 2.1: power, IR drop | locked IR limits | 80.30 mW; VDD 0.367%, VSS 0.246% (top) | runs/release-2.1.rst, release run (`8e0da8c`) |
+| 2.1: scan | 1,400 shift cycles, chains within 5% | chains 5, 7 and 10 at 285 flops, the rest at 284; every chain shifted on the 2.1 netlist | `make check-floorplan`, `make gate-routed` in the release run (`8e0da8c`) |
+| 2.1: spare cells left | on their grid and share | 202 in 18 clusters (1.06%), 14 used listed by name | `make check-spares` in the release run (`8e0da8c`) |
 
 ## Running
 
@@ -181,11 +238,12 @@ The test command, which CI runs:
     make ci
 
 It runs the model's unit tests (with the stream stage's), the bench with coverage and mutants under sign-off at
-both levels, the ECO's patched RTL and bench with coverage under the ECO'd top's configuration, the partition
+both levels, the ECO's patched RTL and bench with coverage under the ECO'd top's configuration, release 2.1's
+patched RTL and bench with coverage under its own configuration, the partition
 through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), equivalence of the placed netlist with the RTL, early sign-off of both levels and
-the floorplan check, each check also on a broken input where it is the project's own. It took 11 min 35 s on 15
-cores for commit `7627d6c`.
+the floorplan check, each check also on a broken input where it is the project's own. It took 13 min 57 s on 15
+cores with an empty home folder for commit `865734f` ("ci: 15 passed, 0 failed").
 
 Sign-off is the machine's `signoff` command, configured in `signoff/` for each level; only its SIGNOFF PASS
 signs a level off. `make signoff` rebuilds both levels of release 1.0 from the committed files to GDS, applies the
@@ -218,6 +276,15 @@ TARGET` runs any other target there. The grade's top passes through the clock ba
 (`flow/clock_balance.tcl`, `build/g125/swingle_fre/balance.odb`) between detailed routing and the finish step. CI also runs the grade's lock and design checks and its early sign-off of
 both levels.
 
+Release 2.1: `make signoff-2.1` (`make GRADE=125 REV=21 signoff`) rebuilds release 2.0 and compares it with the
+digests in `eco/release_2_0.digests` (`make GRADE=125 REV=21 compare-2.0`, with its fail test), applies the
+metal-only change (`make rev21`: `flow/metal_eco.tcl` on the rebuilt 2.0 top, its GDS and views, and the patched
+RTL's synthesis in `build/g125/rev21`), signs off `fre_channel_125` and `swingle_fre_125_eco`, and runs every own
+check of the grade on the 2.1 top in `build/g125/rev21`; the spare check then lists the used spares with what
+each became. `make handoff-2.1` writes the hand-off with the top as release 2.1's variant and the change's records
+(`metal_change/`: spares used and left, layers changed and held, nets routed again, the 2.0 comparison).
+`make GRADE=125 REV=21 change-paths` gives the slack into every register the change touches, on 2.0 and 2.1.
+
 The constraints set no clock-path slew limit (`set_max_transition -clock_path`), so no own check measures one;
 sign-off holds clock pins to its own 150 ps at the typical corner.
 
@@ -235,7 +302,8 @@ from another layout. Results go to `build/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers (frozen at release 1.0) |
-| `eco/` | the release 1.1 ECO's RTL and bench patches, its bench runs and their generator, and the ECO'd top's design file |
+| `eco/` | the release 1.1 ECO's and release 2.1's RTL and bench patches, the 1.1 bench runs and their generator, the ECO'd top's design file, and the digests of release 2.0's layout |
+| `designs/` | design files of the grade's levels and of release 2.1's top |
 | `tb/`, `tests/` | the top-level testbench, its vector generator, the vectors, the model's unit tests |
 | `model/` | the reference model |
 | `flow/` | floorplan generator, power grids, scan scripts, flow settings by level, constraints by mode |
