@@ -60,8 +60,14 @@ Open in release 2.1:
 - The used flops' data pin of `snap_copy[33]` has 0.024 ns of hold in the shift mode at the fast corner, a path
   that shift does not use (M2).
 - The names of the flops of IDCODE bits 12, 28 and 29 keep the suffix of their old reset value (M9).
+- The bench requires bit 2 to be 1 only in the run whose queue it can prove full from the ports (`ready_full`);
+  in `backpressure` and `stream_capacity`, which also fill the queue, it checks only that a 1 once read stays.
+  Its read with STATUS.valid 0 after `ring_rst_n` stops `clk` while the datapath is idle, which the interface
+  note does not state as allowed in normal operation.
 - Release 2.0's open items stand: the top's mean `clk` latency 0.06 ns under its target, views against flat on
   paths into a partition, the partition bench's start from random, density left to chip integration.
+
+Release 2.0 below is unchanged, and `make signoff-grade` still rebuilds it.
 
 ## Release 2.0: the 125 MHz grade
 
