@@ -297,7 +297,101 @@ build/g125/rev21/syn/synth.v: build/g125/rev21/syn/inputs.sha256
 .PHONY: synth-125
 synth-125: build/g125/syn/fre_channel/synth.v build/g125/syn/swingle_fre/synth.v
 
+# RELEASE 2.2 SYNTHESIS
+# Both levels of release 2.2 (release 2.1's RTL with the power recovery's patch, patched in build/g125lp) by the
+# same script with the grade's constraints, into build/g125lp/syn.
+lp_json_fre_channel = designs/fre_channel_125lp.json
+lp_json_swingle_fre = designs/swingle_fre_125lp.json
+lp_synth_words = top=$(1) out=$(2) sdc=flow/constraints/$(1)_125.sdc threads=$(THREADS) "macros=$(macros_$(1))" \
+	"blackbox=$(blackbox_$(1))" "include=$(call json_include,$(lp_json_$(1)))" \
+	"resets=$(call json_resets,$(lp_json_$(1)))" $(call json_files,$(lp_json_$(1)))
+
+.PRECIOUS: build/g125lp/syn/%/inputs.sha256
+build/g125lp/syn/fre_channel/inputs.sha256 build/g125lp/syn/swingle_fre/inputs.sha256: build/g125lp/syn/%/inputs.sha256: \
+		FORCE build/g125lp/rtl/fre_tap.sv
+	$(call stamp_inputs,$@,$(call lp_synth_words,$*,$(@D)),tools/synth.tcl tools/tools.mk \
+		flow/constraints/$*_125.sdc $(lp_json_$*) $(call json_files,$(lp_json_$*)))
+
+build/g125lp/syn/fre_channel/synth.v build/g125lp/syn/swingle_fre/synth.v: build/g125lp/syn/%/synth.v: \
+		build/g125lp/syn/%/inputs.sha256
+	$(call run_synth,$(@D),$(call lp_synth_words,$*,$(@D)))
+	$(call count_cells,$*,$(@D),$* release 2.2)
+
 # The grade's early sign-off of each level on its synthesized netlist.
 .PHONY: early-125-fre_channel early-125-swingle_fre
 early-125-fre_channel early-125-swingle_fre: early-125-%: build/g125/syn/%/synth.v
 	$(SIGNOFF) run signoff/$*_125.toml --early build/g125/syn/$*/synth.v --out build/g125/signoff-syn/$*-early
+
+# RELEASE 2.2: THE CHANGE PROVED
+# Each module that release 2.2's patch changes is proved against its release 2.1 source from reset, with its
+# registers free and each library clock gate read as the enable of its registers (the job template
+# tools/eqcheck/change.yaml.in). A module that gained a test enable is wrapped in a harness of eco/proof_2_2 with
+# release 2.2's ports; release 2.1's leaves test_en unread, and the job holds it low. Both sides are built from
+# full copies of the RTL: release 2.1's (the patches of releases 1.1 and 2.1) and release 2.2's (and its patch).
+PROOF22 := build/g125lp/proof
+PROOF22_MODULES := fre_channel_regs_pair fre_merge fre_bist_engine_pair fre_top_regs_pair fre_bist_ctrl
+proof_files_common := fre_pkg.sv fre_clock_gate.sv fre_sync.sv
+proof_files_fre_channel_regs_pair := fre_ctrl_counter.sv fre_handshake_ack.sv fre_handshake_req.sv fre_ring_node.sv \
+	fre_channel_regs.sv
+proof_files_fre_top_regs_pair := fre_ctrl_counter.sv fre_handshake_ack.sv fre_handshake_req.sv fre_ring_node.sv \
+	fre_top_regs.sv
+proof_files_fre_merge := fre_merge_prefetch.sv fre_merge.sv
+proof_files_fre_bist_engine_pair := fre_ctrl_check.sv fre_march.sv fre_bist_engine.sv
+proof_files_fre_bist_ctrl := fre_ctrl_check.sv fre_march.sv fre_bist_ctrl.sv
+proof_clocks_fre_channel_regs_pair := 'clk', 'ring_clk'
+proof_clocks_fre_top_regs_pair := 'clk', 'ring_clk'
+proof_resets_fre_channel_regs_pair := rst_n: 0, ring_rst_n: 0
+proof_resets_fre_top_regs_pair := rst_n: 0, ring_rst_n: 0
+proof_clocks = $(or $(proof_clocks_$(1)),'clk')
+proof_resets = $(or $(proof_resets_$(1)),rst_n: 0)
+proof_sources = $(addprefix $(2)/,$(proof_files_common) $(proof_files_$(1))) $(wildcard eco/proof_2_2/$(1).sv)
+
+$(PROOF22)/rtl-2.1/fre_tap.sv $(PROOF22)/rtl-2.2/fre_tap.sv &: $(wildcard rtl/*.sv) eco/stream_ready.rtl.patch \
+		eco/release_2_1.rtl.patch eco/release_2_2.rtl.patch
+	rm -rf $(PROOF22)/rtl-2.1 $(PROOF22)/rtl-2.2 $(PROOF22)/work
+	mkdir -p $(PROOF22)/work/rtl $(PROOF22)/rtl-2.1 $(PROOF22)/rtl-2.2
+	cp rtl/*.sv $(PROOF22)/work/rtl/
+	patch -d $(PROOF22)/work -p1 --no-backup-if-mismatch < eco/stream_ready.rtl.patch
+	patch -d $(PROOF22)/work -p1 --no-backup-if-mismatch < eco/release_2_1.rtl.patch
+	cp $(PROOF22)/work/rtl/*.sv $(PROOF22)/rtl-2.1/
+	patch -d $(PROOF22)/work -p1 --no-backup-if-mismatch < eco/release_2_2.rtl.patch
+	cp $(PROOF22)/work/rtl/*.sv $(PROOF22)/rtl-2.2/
+
+# Words: module (the job's top), folder, folder of release 2.2's sources.
+define prove_change
+rm -rf $(2)
+mkdir -p $(2)/in
+$(SYNTH) ref --top $(1) --lib $(STDCELL_SLOW_LIB) --ignore-assertions -o $(2)/in/golden.v \
+	--findings $(2)/golden.findings $(call proof_sources,$(1),$(PROOF22)/rtl-2.1) > $(2)/golden.log 2>&1 || \
+	{ tail -5 $(2)/golden.log; exit 1; }
+$(SYNTH) --top $(1) --lib $(STDCELL_SLOW_LIB) --same-polarity --threads $(THREADS) -o $(2)/in/candidate.v \
+	$(call proof_sources,$(1),$(3)) > $(2)/candidate.log 2>&1 || { tail -5 $(2)/candidate.log; exit 1; }
+sed -e "s|@TOP@|$(1)|" -e "s|@LIBERTY@|$(STDCELL_SLOW_LIB)|" -e "s|@RESETS@|$(call proof_resets,$(1))|" \
+	-e "s|@CLOCKS@|$(call proof_clocks,$(1))|" -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQCHECK_WALL)|" \
+	tools/eqcheck/change.yaml.in > $(2)/job.yaml
+cd $(2) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }
+@tail -1 $(2)/eqcheck.out
+endef
+
+.PHONY: prove-2.2 $(addprefix prove-2.2-,$(PROOF22_MODULES))
+$(addprefix prove-2.2-,$(PROOF22_MODULES)): prove-2.2-%: $(PROOF22)/rtl-2.1/fre_tap.sv
+	$(call prove_change,$*,$$(realpath build)/g125lp/proof/$*,$(PROOF22)/rtl-2.2)
+
+prove-2.2: $(addprefix prove-2.2-,$(PROOF22_MODULES))
+	@echo "release 2.2's change: $(words $(PROOF22_MODULES)) modules proved against release 2.1"
+
+# The proof must fail on a copy of release 2.2's BIST engine whose sequencer clock runs only as it is started, not
+# while it is busy.
+.PHONY: prove-2.2-fails prove-2.2-broken
+prove-2.2-broken:
+	$(call prove_change,fre_bist_engine_pair,$$(realpath build)/g125lp/proof/broken,$(PROOF22)/rtl-broken)
+
+prove-2.2-fails: $(PROOF22)/rtl-2.1/fre_tap.sv
+	rm -rf $(PROOF22)/rtl-broken
+	cp -r $(PROOF22)/rtl-2.2 $(PROOF22)/rtl-broken
+	sed -i 's/(march_start || march_busy)/(march_start)/' $(PROOF22)/rtl-broken/fre_bist_engine.sv
+	! cmp -s $(PROOF22)/rtl-2.2/fre_bist_engine.sv $(PROOF22)/rtl-broken/fre_bist_engine.sv
+	! $(MAKE) --no-print-directory GRADE=125 REV=22 prove-2.2-broken > $(PROOF22)/broken.log 2>&1
+	tail -3 $(PROOF22)/broken.log
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(PROOF22)/broken/eqcheck.out
+	@echo "the change's proof fails on the broken BIST engine as it must"
