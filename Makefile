@@ -25,7 +25,7 @@ SIGNOFF_LAYOUT := eco
 # make eco builds in the release folder.
 GRADE ?=
 ifeq ($(GRADE),125)
-BUILD := build/g125
+BUILD := $(if $(filter 22,$(REV)),build/g125lp,build/g125)
 TOP_CONFIG := swingle_fre_125
 PARTITION_CONFIG := fre_channel_125
 TOP_DIR := $(BUILD)/swingle_fre
@@ -104,6 +104,31 @@ HANDOFF_EXTRA := swingle_fre:metal_change/eco_report.txt=$(TOP_DIR)/eco_report.t
                  swingle_fre:metal_change/spares.rst=$(TOP_DIR)/spares.rst \
                  swingle_fre:metal_change/spares.tsv=$(TOP_DIR)/spares.tsv \
                  swingle_fre:metal_change/compare-2.0.txt=$(REV21_DIR)/compare-2.0.txt
+endif
+
+# RELEASE 2.2
+# With GRADE=125 REV=22 the targets below build and check release 2.2, the grade's power recovery: release 2.1's
+# function with the patch eco/release_2_2.rtl.patch, both levels laid out anew by the grade's own rules in
+# build/g125lp (set in the grade's section above). Sign-off's frozen check holds both levels to release 2.0's routed
+# levels, which release-2.0-layout builds in build/g125, and the stream-ready check's fail test reads release 1.1's
+# top, which release-top builds.
+ifeq ($(REV),22)
+ifneq ($(GRADE),125)
+$(error REV=22 needs GRADE=125)
+endif
+TOP_CONFIG := swingle_fre_125lp
+PARTITION_CONFIG := fre_channel_125lp
+IMG_SUFFIX := _22
+SIGNOFF_LAYOUT := rev22-sources release-2.0-layout release-top
+# The change's proof comes first, and the power breakdown of both levels after their sign-off.
+REV22_PROOF := prove-2.2
+REV22_CHECKS := power-breakdown
+REV22_FAILS := prove-2.2-fails power-breakdown-fails
+# The power breakdown of each level, from its sign-off run, goes with the hand-off.
+HANDOFF_EXTRA := fre_channel:power/breakdown.rst=$(BUILD)/power/fre_channel.rst \
+                 fre_channel:power/breakdown.tsv=$(BUILD)/power/fre_channel.tsv \
+                 swingle_fre:power/breakdown.rst=$(BUILD)/power/swingle_fre.rst \
+                 swingle_fre:power/breakdown.tsv=$(BUILD)/power/swingle_fre.tsv
 endif
 
 # The tool command lines, among them synthesis and the router (PNR).
@@ -780,16 +805,57 @@ triage-fails:
 	grep -q "^FAIL parse .*/bist/typ_1p20V_25C/hold.rpt: no path" $(TRIAGE_OUT)/broken.txt
 	@echo "timing triage fails on the broken reports as it must"
 
+# POWER BREAKDOWN
+# Each level's power run of its sign-off read by groups, units of the hierarchy, cell classes, SRAM accesses and
+# flops on free clocks (the plan, Release 2.2: power recovery, Measurement); the top counts its partitions at the
+# partition run's figure. POWER_BEFORE names the folder of an earlier breakdown to compare with.
+POWER_OUT ?= $(BUILD)/power
+POWER_LABEL ?= $(TOP_CONFIG)
+POWER_BEFORE ?=
+POWER_RUN = $(PYTHON) flow/power_breakdown.py --period-ns 8.0 --label "$(POWER_LABEL)"
+power_before = $(if $(POWER_BEFORE),--before $(POWER_BEFORE)/$(1).tsv --before-label "$(notdir $(POWER_BEFORE))")
+
+.PHONY: power-breakdown power-breakdown-fails
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	$(POWER_RUN) --level fre_channel --signoff $(SIGNOFF_OUT)/$(PARTITION_CONFIG) --netlist $(BUILD)/fre_channel/final.v \
+	  --out $(POWER_OUT)/fre_channel.rst --tsv $(POWER_OUT)/fre_channel.tsv $(call power_before,fre_channel)
+	$(POWER_RUN) --level swingle_fre --signoff $(SIGNOFF_OUT)/$(TOP_CONFIG) --netlist $(TOP_DIR)/final.v \
+	  --partition-report $(SIGNOFF_OUT)/$(PARTITION_CONFIG)/report.json \
+	  --out $(POWER_OUT)/swingle_fre.rst --tsv $(POWER_OUT)/swingle_fre.tsv $(call power_before,swingle_fre)
+
+# The breakdown must fail on copies of the partition's power run without macro_power_mw, with a flop that is in no
+# netlist, without the first SRAM's A_MEN and with a line of the instance table cut short.
+power_broken = $(POWER_RUN) --level fre_channel --netlist $(BUILD)/fre_channel/final.v \
+  --signoff $(POWER_OUT)/broken/$(1) --out $(POWER_OUT)/broken/$(1)/power.rst > $(POWER_OUT)/broken/$(1)/check.txt
+power-breakdown-fails:
+	rm -rf $(POWER_OUT)/broken
+	$(PYTHON) tests/cases/break_power.py --signoff $(SIGNOFF_OUT)/$(PARTITION_CONFIG) --out $(POWER_OUT)/broken
+	! $(call power_broken,no_macro_figure)
+	! $(call power_broken,extra_instance)
+	! $(call power_broken,no_macro_enable)
+	! $(call power_broken,cut_line)
+	grep "^FAIL" $(POWER_OUT)/broken/*/check.txt
+	grep -q "^FAIL power_breakdown fre_channel: .*/no_macro_figure/report.json has no figure macro_power_mw$$" \
+	  $(POWER_OUT)/broken/no_macro_figure/check.txt
+	grep -q "^FAIL power_breakdown fre_channel: instance u_.*_copy of the instance table is not in the netlist$$" \
+	  $(POWER_OUT)/broken/extra_instance/check.txt
+	grep -q "^FAIL power_breakdown fre_channel: the activity has no u_list_a.u_macro.A_MEN$$" \
+	  $(POWER_OUT)/broken/no_macro_enable/check.txt
+	grep -q "^FAIL power_breakdown fre_channel: line 1000 of .*/cut_line/power/instances.tsv cannot be parsed: " \
+	  $(POWER_OUT)/broken/cut_line/check.txt
+	@echo "power breakdown fails on the broken copies as it must"
+
 # SIGN-OFF
 # Both levels from the committed files to GDS and views, the sign-off command on the partition and then on the top
 # (its check of levels reads the partition's run), and the project's own checks: floorplan and scan targets,
 # hold-buffer area, flat timing across the hierarchy, and the gate-level simulations on the routed netlists. Every
 # step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_STEPS := $(REV21_CHECKS) signoff-$(PARTITION_CONFIG) signoff-$(TOP_CONFIG) check-floorplan check-hold-buffers \
-                 flat-timing gate-routed triage boundary-timing stream-ready $(GRADE_CHECKS) $(REV21_FAILS) \
-                 check-floorplan-fails check-hold-buffers-fails flat-timing-fails gate-fails triage-fails \
-                 stream-ready-fails $(GRADE_FAILS)
+SIGNOFF_STEPS := $(REV21_CHECKS) $(REV22_PROOF) signoff-$(PARTITION_CONFIG) signoff-$(TOP_CONFIG) check-floorplan \
+                 check-hold-buffers flat-timing gate-routed triage boundary-timing stream-ready $(GRADE_CHECKS) \
+                 $(REV22_CHECKS) $(REV21_FAILS) check-floorplan-fails check-hold-buffers-fails flat-timing-fails \
+                 gate-fails triage-fails stream-ready-fails $(GRADE_FAILS) $(REV22_FAILS)
 
 .PHONY: signoff signoff-fre_channel signoff-swingle_fre gate-routed
 
@@ -803,7 +869,7 @@ signoff: gds views pictures $(SIGNOFF_LAYOUT)
 	@! grep -q "^FAIL" $(SIGNOFF_OUT)/steps.txt
 
 signoff-fre_channel signoff-swingle_fre signoff-swingle_fre_eco signoff-fre_channel_125 signoff-swingle_fre_125 \
-  signoff-swingle_fre_125_eco: signoff-%:
+  signoff-swingle_fre_125_eco signoff-fre_channel_125lp signoff-swingle_fre_125lp: signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
 
 # Each level's netlist and chain list are named on the command line, so that the log shows which the runs shifted.
@@ -866,6 +932,37 @@ $(REV21)/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch ec
 .PHONY: rev21-sources
 rev21-sources: $(REV21_SOURCES)
 
+# RELEASE 2.2 SOURCES
+# Release 2.2's patch goes on top of release 2.1's, on copies in build/g125lp, for both levels: the partition's
+# files that it changes and every file that releases 1.1 and 2.1 changed.
+REV22 := build/g125lp
+REV22_RTL := $(sort $(REV21_RTL) rtl/fre_bist_ctrl.sv rtl/fre_bist_engine.sv rtl/fre_channel.sv rtl/fre_channel_regs.sv \
+             rtl/fre_ctrl_check.sv rtl/fre_merge.sv)
+REV22_SOURCES := $(addprefix $(REV22)/rtl/,$(notdir $(REV22_RTL))) $(REV22)/tb/swingle_fre_tb.sv
+
+$(addprefix $(REV22)/rtl/,$(notdir $(REV22_RTL))) &: $(REV22_RTL) eco/stream_ready.rtl.patch eco/release_2_1.rtl.patch \
+  eco/release_2_2.rtl.patch
+	rm -rf $(REV22)/rtl $(REV22)/rtl.work
+	mkdir -p $(REV22)/rtl.work/rtl $(REV22)/rtl
+	cp $(REV22_RTL) $(REV22)/rtl.work/rtl/
+	patch -d $(REV22)/rtl.work -p1 --no-backup-if-mismatch < eco/stream_ready.rtl.patch
+	patch -d $(REV22)/rtl.work -p1 --no-backup-if-mismatch < eco/release_2_1.rtl.patch
+	patch -d $(REV22)/rtl.work -p1 --no-backup-if-mismatch < eco/release_2_2.rtl.patch
+	cp $(REV22)/rtl.work/rtl/*.sv $(REV22)/rtl/
+
+$(REV22)/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch eco/release_2_1.tb.patch \
+  eco/release_2_2.tb.patch
+	rm -rf $(REV22)/tb $(REV22)/tb.work
+	mkdir -p $(REV22)/tb.work/tb $(REV22)/tb
+	cp tb/swingle_fre_tb.sv $(REV22)/tb.work/tb/
+	patch -d $(REV22)/tb.work -p1 --no-backup-if-mismatch < eco/stream_ready.tb.patch
+	patch -d $(REV22)/tb.work -p1 --no-backup-if-mismatch < eco/release_2_1.tb.patch
+	patch -d $(REV22)/tb.work -p1 --no-backup-if-mismatch < eco/release_2_2.tb.patch
+	cp $(REV22)/tb.work/tb/swingle_fre_tb.sv $(REV22)/tb/
+
+.PHONY: rev22-sources
+rev22-sources: $(REV22_SOURCES)
+
 # RELEASE 2.0 REBUILT
 # Release 2.1 starts from release 2.0's layout as make rebuilds it, so the rebuild is compared with the digests of
 # release 2.0's layout files (eco/release_2_0.digests). A stream's dates are left out of its second digest, which
@@ -902,6 +999,27 @@ compare-2.0-fails: $(REV20_FILES)
 	grep -q "^FAIL build/g125/swingle_fre/scan_chains.txt: missing$$" $(REV21_DIR)/broken-2.0/check.txt
 	grep -q "^same build/g125/fre_channel/final.def$$" $(REV21_DIR)/broken-2.0/check.txt
 	@echo "layout compare fails on the broken copies as it must"
+
+# RELEASE 2.1 REBUILT
+# Release 2.2 starts from release 2.1's function and its power breakdown, so release 2.1 is rebuilt by make GRADE=125
+# REV=21 rev21 from an empty build folder and compared with the digests of its layout files (eco/release_2_1.digests,
+# written by make GRADE=125 REV=21 release-2.1-digests on such a rebuild; runs/release-2.2.rst, Release 2.1 rebuilt).
+REV21_FILES := $(REV20_FILES) \
+               $(foreach f,final.def final.v final.gds scan_chains.txt views/swingle_fre.lef views/swingle_fre_slow.lib \
+                 views/swingle_fre_fast.lib views/swingle_fre_typ.lib,build/g125/rev21/swingle_fre/$(f)) \
+               build/g125/rev21/syn/synth.v
+
+.PHONY: compare-2.1 release-2.1-digests
+compare-2.1: $(REV21_FILES)
+	mkdir -p $(REV21_DIR)
+	$(PYTHON) flow/compare_layouts.py --check eco/release_2_1.digests > $(REV21_DIR)/compare-2.1.txt; status=$$?; \
+	  cat $(REV21_DIR)/compare-2.1.txt; exit $$status
+
+release-2.1-digests: $(REV21_FILES)
+	$(PYTHON) flow/compare_layouts.py --write eco/release_2_1.digests --header "$$(printf '%s\n' \
+	  'Digests of release 2.1 as make GRADE=125 REV=21 rebuilds it from an empty build folder with THREADS=$(THREADS):' \
+	  'file, sha256 of the file, sha256 of a stream without its dates. Written by flow/compare_layouts.py --write.')" \
+	  $(REV21_FILES)
 
 # PATHS OF THE CHANGE
 # Setup and hold slack into every register that the change touches, flat with the partitions, on release 2.0's top
@@ -1083,6 +1201,11 @@ handoff-grade:
 release-top:
 	$(MAKE) --no-print-directory GRADE= REV= eco
 
+# Release 2.0's routed levels, for the frozen check of release 2.2.
+.PHONY: release-2.0-layout
+release-2.0-layout:
+	$(MAKE) --no-print-directory GRADE=125 REV= final
+
 # RELEASE 2.1
 # Release 2.0 rebuilt and compared, the metal-only change, sign-off of the grade partition and the 2.1 top with every
 # own check of the grade, and the hand-off with the top as release 2.1's variant, each by make with GRADE=125 REV=21.
@@ -1097,3 +1220,18 @@ signoff-2.1:
 
 handoff-2.1:
 	$(REV21_MAKE) handoff
+
+# RELEASE 2.2
+# Both levels of release 2.2 from the committed files, sign-off of both under the locked 125lp limits with every own
+# check of the grade, and the hand-off, each by make with GRADE=125 REV=22 in build/g125lp.
+REV22_MAKE = $(MAKE) --no-print-directory GRADE=125 REV=22
+
+.PHONY: rev22 signoff-2.2 handoff-2.2
+rev22:
+	$(REV22_MAKE) rev22-sources gds views pictures
+
+signoff-2.2:
+	$(REV22_MAKE) signoff
+
+handoff-2.2:
+	$(REV22_MAKE) handoff
