@@ -744,3 +744,132 @@ Build and sign-off
 
    If the spares within reach could not make the change at 8.000 ns in every mode and corner, the run record
    would give the paths and the spares tried, and no base cell would be added to close it.
+
+Release 2.2: power recovery
+---------------------------
+
+Release 2.2 is a new layout of both levels of release 2.1's function, at 8.000 ns in release 2.0's outline, ports,
+pins and pin order, for the grade die's second base-layer revision: the partition at 16.3 mW at most (release
+2.1's 18.14 mW less 10%) and the block with its four partitions at 72.2 mW (80.30 mW less 10%), each with 0.2 ns
+of setup slack or more, under the locked 125lp limits. It reads IDCODE 0x3F4E1001 (version 3, part number
+0xF4E1). Every port behaves cycle for cycle as in release 2.1, and every other requirement holds as in 2.0.
+
+Measurement
+   Power is what sign-off's power check gives on the bench's ``workload`` run, whole, at 8.000 ns, in ``func`` at
+   the typical corner, fed as release 2.1's levels were: the partition's figure from its own configuration's
+   bench, channel 0 of the run of release 1.1's frozen bench and top (28,472 ns, 3,559 cycles), and the top's
+   from release 2.1's bench with the 2.2 patch (37,174 ns), the partitions counted at their own run's figure.
+   ``flow/power_breakdown.py`` reads a level's power run (figures, per-instance table, activity) and its netlist
+   and writes the groups, the sum by unit of the hierarchy, the sum by cell class, each SRAM's enabled, write
+   and read cycles and the flops on free clocks (``make GRADE=125 REV=22 power-breakdown``).
+
+Where the power goes in release 2.1
+   Release 2.1 rebuilt from an empty build folder (``make GRADE=125 REV=21 rev21``) matches the release run's
+   layout files byte for byte (``eco/release_2_1.digests``, 25 files), and sign-off's power check on the rebuild
+   gives the partition 18.136 mW and the top's own cells 7.755 mW, as released (runs/release-2.2.rst).
+
+   ======================================== ============ ==============================================
+   partition (18.14 mW)                     mW           note
+   ======================================== ============ ==============================================
+   scan flops behind a clock gate (2,229)   4.84         the lanes' and FIFOs' gates are open 60-90%
+   scan flops on a free clock (954)         4.52         5.3 uW each while their data do not move
+   clock tree buffers and inverters (883)   3.69
+   SRAMs (lists 0.59 each, queue 1.06)      2.24         every access is used (below)
+   other logic                              1.68
+   repair buffers                           0.91
+   clock gates (55)                         0.16
+   ======================================== ============ ==============================================
+
+   By unit: merge and prefetch 3.60 mW, ingest and extractor lanes 3.41, BIST 1.96, the interval queue with its
+   SRAM 1.92, input FIFO 1.41, registers and ring node 1.39, list SRAMs 1.29, clock distribution 1.25,
+   compaction FIFO 0.91, packer 0.76, row FIFO 0.18. The BIST engine, idle in the workload, takes 11%: its 261
+   flops run on a free clock, 160 of them the compare's capture registers, which load the SRAMs' outputs every
+   cycle. The free flops of the registers unit are the status snapshot (67 on ``clk``, 67 on ``ring_clk``) and
+   the four 16-bit counters; those of the merge its group fields and pass rows.
+
+   The SRAMs do no access that the workload does not need: each list is enabled in 995 to 1,000 of 3,559 cycles,
+   half writes and half reads, every enabled cycle an access; the queue writes 1,288 intervals and reads each
+   once. No enable is held high.
+
+   The top's own 7.75 mW: flops on a free clock 2.59 (651), clock tree 1.46, balance stage 0.96, trunk and taps
+   0.75, repair buffers 0.40, gated flops 0.36, port buffers 0.34, the banks 0.33. Its free flops are the BIST
+   controller's channel result registers (112 bits, 0.60 mW) and drain count, the stream's shown entry (64 bits,
+   0.29), the snapshot (33 bits on each clock) and the two counters, and the March sequencer's.
+
+Candidates
+   Each saving is estimated from the breakdown: a flop that leaves a free clock for a gate that is open a share
+   d of the cycles saves (1 - d) of its power, and about 1 uW of the leaf tree above it.
+
+   ==== ============================================ ====== ======= ================================================
+   id   registers, gate and its enable               bits   est. mW cost and risk
+   ==== ============================================ ====== ======= ================================================
+   P1   BIST compare capture (``u_check_*.data``)    160    0.80    loads only when read data arrive (capture);
+        on ``capture``                                              the registers' unread value changes: proved
+                                                                    from reset, BIST bench and gate-level BIST
+   P2   BIST March sequencer, one gate ahead of it   47     0.24    its pipeline holds only once settled: proved
+        on start or busy                                            from reset
+   P3   BIST compare results on clear or compare     36     0.17    none
+   P4   the four status counters, each on its event  64     0.31    events are rare (rects 2.4% of cycles)
+        or a clear
+   P5   status snapshot on take (``clk``) and on     134    0.39    the snapshot runs continuously, one take in
+        done or clear (``ring_clk``)                                about 16 cycles
+   P6   merge pass rows on load or clear             42     0.19    load is once a row
+   P7   merge group fields on step                   99     0.20    step is open about 60%; its enable is the
+                                                                    merge's deciding logic, whose paths keep
+                                                                    0.73 ns: judged at placement
+   --   tree share of P1-P7                                 0.5     the leaf buffers behind the new gates stop
+   T1   top BIST channel results and drain count on  128    0.66    none
+        DRAIN or take
+   T2   top March sequencer and bank results         71     0.35    as P2, P3
+   T3   top counters, snapshot hold and copy         98     0.33    as P4, P5
+   --   tree share of T1-T3                                 0.2
+   ==== ============================================ ====== ======= ================================================
+
+   Weighed and not chosen:
+
+   - Memory accesses: none is unneeded (above). A bypass of the interval queue while the merge waits on an empty
+     queue would spare a write and a read of each such interval (at most the queue's 1.06 mW), but an interval
+     would then reach the merge earlier than through the SRAM's two cycles, and keeping the rectangles' output
+     cycle for cycle would need a matching delay stage: more state and risk than the goal needs.
+   - Gates low in the tree and their duty: the lanes' and FIFOs' 2,229 gated flops take 4.84 mW because their
+     gates are open most of the dense workload (``fail_valid`` high 90% of it); splitting them further saves
+     little.
+   - The stream's shown entry (64 bits, 0.29 mW at the top): its registers sit on the stream pins with one leaf
+     buffer each for the port skew bound (125 MHz grade, Floorplan); a gate adds to their clock path. Lane FIFO
+     and queue counts (0.52 mW) change with every word.
+   - The top's balance stage (0.96 mW) and trunk (0.75 mW): the stage adds delay to the early sinks up to the
+     latest gated subtree; its cells follow from the layout and are read after each run, not planned down.
+   - Cells larger than timing needs: repair buffers and other logic take 2.6 mW of the partition; resizing after
+     routing might save a tenth of that at a cost in setup. Held in reserve.
+   - Datapath toggles while valid is low: valid is high 90% of the workload.
+
+Chosen set
+   P1 to P7 and T1 to T3, all clock gates of the kit's ``sg13g2_slgcp_1`` with the test enable on ``scan_en`` as
+   every gate of the design, in the RTL (``eco/release_2_2.rtl.patch``): 17 gates in the partition, 8 at the top.
+   Estimate: the partition 18.14 - 2.8 = 15.3 mW, the top's own cells 7.75 - 1.55 = 6.2 mW, the block
+   4 x 15.3 + 6.2 = 67.4 mW: margins of 6% and 7% on the goals. P7 alone has a timing cost; without it the
+   partition stays at about 15.5 mW.
+
+   The shared sequencer ``fre_march`` is not changed: its gate stands in the BIST engine and controller that
+   instantiate it, so the frozen top of the partition's bench still builds with release 2.2's partition. The
+   gates' enables are registers or one gate level from them, but for P7's ``step``.
+
+Proof
+   Each changed module is proved against its release 2.1 source by the equivalence checker from reset, with its
+   registers free and each clock gate read as the enable of its registers, ``scan_en`` low
+   (``make GRADE=125 REV=22 prove-2.2``, with a fail test on a BIST engine whose sequencer gate ignores busy).
+   That covers the changes that keep every register (P3 to P7, T1, T3) and those that change an unread register's
+   value (P1, P2, T2). The level tops only pass ``scan_en`` to the new test enables. The bench runs unchanged,
+   with its 2.2 patch (IDCODE and added checks), at RTL and on the routed netlists; scan, BIST and the four-state
+   reset run on the routed netlists.
+
+Layout
+   Both levels are laid out anew by the grade's own scripts and settings from release 2.2's netlists in
+   ``build/g125lp`` (``make GRADE=125 REV=22``). Sign-off's frozen check holds each level to release 2.0's routed
+   level on ports, pins, pin order and outline. The new gated subtrees are balanced as release 2.0's were: by the
+   tree builder in the partition, and by the tree builder and the balance stage at the top, against the plan's
+   clock targets. ``make signoff-2.2`` builds release 2.0's levels for the frozen check and release 1.1's top for
+   the stream-ready fail test, builds both 2.2 levels, signs them off under ``signoff/fre_channel_125lp.toml`` and
+   ``signoff/swingle_fre_125lp.toml`` (the locked 125lp limits with the goals) and runs every own check of the
+   grade with its fail test, the change's proof and the power breakdown; ``make handoff-2.2`` writes the
+   hand-off with each level's power by unit.
