@@ -120,6 +120,14 @@ TOP_CONFIG := swingle_fre_125lp
 PARTITION_CONFIG := fre_channel_125lp
 IMG_SUFFIX := _22
 SIGNOFF_LAYOUT := rev22-sources release-2.0-layout release-top
+# The top's taps stand TAP_LEAD ahead of the partitions after the tree (flow/hooks/post_cts_125.tcl): the balance
+# stage raised release 2.2's top mean 0.87 ns above its taps' aim in the first layout, against 0.54 ns in release
+# 2.0's, because its gated subtrees stand deeper than its taps' mean (runs/release-2.2.rst, Clock targets).
+# Repair keeps each driver CAP_MARGIN percent under its load limit: sign-off extracts the slow corner with 12% more
+# capacitance than the flow estimates, and one inverter of release 2.2's first partition drove 313 fF against
+# 300 there. These settings are not in the stages' stamps; a build folder of release 2.2 starts empty.
+FLOW_EXTRA_fre_channel := CAP_MARGIN=15
+FLOW_EXTRA_swingle_fre := TAP_LEAD=0.5 CAP_MARGIN=15
 # The change's proof comes first, and the power breakdown of both levels after their sign-off.
 REV22_PROOF := prove-2.2
 REV22_CHECKS := power-breakdown
@@ -213,7 +221,7 @@ $1_ENV := DESIGN_CONFIG=$(CURDIR)/$(CONFIG_$1) WORK_HOME=$$($1_WORK) \
           FLOORPLAN_DIR=$(abspath $(BUILD)/$1/floorplan) PARTITION_VIEWS=$(abspath $(BUILD)/fre_channel/views) \
           SCAN_CHAINS_FILE=$(abspath $(BUILD)/$1/scan_chains.txt) PARTITION_GDS=$(abspath $(BUILD)/fre_channel/final.gds) \
           POWER_SOURCES_FILE=$(abspath $(BUILD)/$1/power_sources.toml) SDC_FILE=$(abspath $(SDC_$1)) \
-          NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR)
+          NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR) $(FLOW_EXTRA_$1)
 $1_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $$($1_ENV)
 $1_RUN = $(PNR) -exit -no_init -threads $(THREADS)
 

@@ -82,7 +82,8 @@ proc legalize {} {
 
 # STREAM READY
 # m_axis_tready -> ready_port_buffer (the hook's) -> the flow's input buffer -> ready_seen: the hook's buffer goes,
-# the port drives the input buffer again, and the input buffer becomes the delay cell.
+# the port drives the input buffer again, and the input buffer becomes the delay cell. Where the flow put no input
+# buffer on the port (release 2.2's top), the hook's buffer drives ready_seen and becomes the delay cell itself.
 proc input_loads {net} {
   lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
 }
@@ -94,28 +95,40 @@ if {[llength $first] != 1 || ![string match ready_port_buffer* [[[lindex $first 
 set hook_buffer [[lindex $first 0] getInst]
 set between [[$hook_buffer findITerm X] getNet]
 set second [input_loads $between]
-if {[llength $second] != 1 || ![string match sg13g2_buf_* [[[[lindex $second 0] getInst] getMaster] getName]]} {
-  utl::error FLW 992 "ready_port_buffer does not drive one input buffer alone"
-}
-set input_buffer [[lindex $second 0] getInst]
-foreach iterm [input_loads [[$input_buffer findITerm X] getNet]] {
-  if {![regexp {^u_datapath\.u_axis_out\.ready_seen} [[$iterm getInst] getName]]} {
-    utl::error FLW 993 "the input buffer [$input_buffer getName] drives [[$iterm getInst] getName], not ready_seen alone"
-  }
-}
-set input_pin [$input_buffer findITerm A]
 set hook_name [$hook_buffer getName]
-$input_pin disconnect
-odb::dbInst_destroy $hook_buffer
-odb::dbNet_destroy $between
-$input_pin connect $port_net
-set old_master [[$input_buffer getMaster] getName]
-$input_buffer swapMaster [[ord::get_db] findMaster $::env(READY_INPUT_CELL)]
-dict set ::touched [$port_net getName] 1
-dict set ::touched [[[$input_buffer findITerm X] getNet] getName] 1
-note "stream ready: $hook_name removed; m_axis_tready reaches ready_seen through [$input_buffer getName] alone,\
-  now $::env(READY_INPUT_CELL) in place of $old_master"
-lappend ::free [$input_buffer getName]
+if {[llength $second] == 1 && [regexp {^u_datapath\.u_axis_out\.ready_seen} [[[lindex $second 0] getInst] getName]]} {
+  # Where the flow left the port without an input buffer, the hook's buffer is the one cell and becomes the delay cell.
+  set old_master [[$hook_buffer getMaster] getName]
+  $hook_buffer setDoNotTouch 0
+  $hook_buffer swapMaster [[ord::get_db] findMaster $::env(READY_INPUT_CELL)]
+  dict set ::touched [$port_net getName] 1
+  dict set ::touched [$between getName] 1
+  note "stream ready: the flow left m_axis_tready without an input buffer; m_axis_tready reaches ready_seen through\
+    $hook_name alone, now $::env(READY_INPUT_CELL) in place of $old_master"
+  lappend ::free $hook_name
+} else {
+  if {[llength $second] != 1 || ![string match sg13g2_buf_* [[[[lindex $second 0] getInst] getMaster] getName]]} {
+    utl::error FLW 992 "ready_port_buffer does not drive one input buffer alone"
+  }
+  set input_buffer [[lindex $second 0] getInst]
+  foreach iterm [input_loads [[$input_buffer findITerm X] getNet]] {
+    if {![regexp {^u_datapath\.u_axis_out\.ready_seen} [[$iterm getInst] getName]]} {
+      utl::error FLW 993 "the input buffer [$input_buffer getName] drives [[$iterm getInst] getName], not ready_seen alone"
+    }
+  }
+  set input_pin [$input_buffer findITerm A]
+  $input_pin disconnect
+  odb::dbInst_destroy $hook_buffer
+  odb::dbNet_destroy $between
+  $input_pin connect $port_net
+  set old_master [[$input_buffer getMaster] getName]
+  $input_buffer swapMaster [[ord::get_db] findMaster $::env(READY_INPUT_CELL)]
+  dict set ::touched [$port_net getName] 1
+  dict set ::touched [[[$input_buffer findITerm X] getNet] getName] 1
+  note "stream ready: $hook_name removed; m_axis_tready reaches ready_seen through [$input_buffer getName] alone,\
+    now $::env(READY_INPUT_CELL) in place of $old_master"
+  lappend ::free [$input_buffer getName]
+}
 global_connect
 legalize
 reroute ready
@@ -441,6 +454,16 @@ for {set round 1} {1} {incr round} {
   }
   note [format "round %d: latest clk register %.3f ns, floor %.3f, aimed mean %.3f, largest need %.3f ns" $round \
     $latest $floor $mean $most]
+  set top_clk {}
+  dict for {iterm sink} $sinks {
+    lassign $sink kind clock time name
+    if {$kind ne "partition" && $clock eq "clk"} {
+      lappend top_clk [list $time $name]
+    }
+  }
+  foreach item [lrange [lsort -real -decreasing -index 0 $top_clk] 0 4] {
+    note [format "round %d: late clk sink %s at %.3f ns" $round [lindex $item 1] [lindex $item 0]]
+  }
   if {$most < $::min_need || $round > $rounds} {
     break
   }

@@ -104,6 +104,35 @@ foreach clock $::env(TRUNK_CLOCKS) {
     }
     dict lappend node_sinks $best $iterm
   }
+  # A node whose sinks are scan lockup latches alone gets no tap: its latches go to the nearest node with registers,
+  # since a tap of one latch would hang far ahead of every register and the balance stage would have to delay it by
+  # the whole tree (release 2.2's top, whose gated registers left a node with one latch).
+  set latch_nodes [dict keys [dict filter $node_sinks script {index sinks} {
+    expr {[llength [lsearch -all -inline -not -glob [lmap iterm $sinks {[$iterm getInst] getName}] scan_lockup_*]] == 0}
+  }]]
+  foreach index $latch_nodes {
+    set x [lindex $nodes $index 0]
+    set best -1
+    set best_distance 0
+    dict for {other sinks} $node_sinks {
+      if {$other in $latch_nodes} {
+        continue
+      }
+      set distance [expr {abs($x - [lindex $nodes $other 0])}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      utl::error FLW 967 "$clock: no node with registers for the lockup latches of node $index"
+    }
+    foreach iterm [dict get $node_sinks $index] {
+      dict lappend node_sinks $best $iterm
+    }
+    dict unset node_sinks $index
+    utl::info FLW 968 "$clock: the lockup latches of node $index go to node $best"
+  }
 
   # Root buffer beside the port, on the trunk's line for a south pin.
   set root_y [expr {$port_y < $trunk_y ? $trunk_y : $port_y}]

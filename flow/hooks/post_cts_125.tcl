@@ -90,6 +90,13 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
     set target [expr {max($target, [tap_slow_arrival $inst_name/clk clk] + [dict get $latency clk],
                                [tap_slow_arrival $inst_name/ring_clk ring_clk] + [dict get $latency ring_clk])}]
   }
+  # TAP_LEAD, where the level's settings give it, sets the taps that much ahead of the partitions: the balance
+  # stage after routing raises the top's early registers to within its spread of the latest, a gated subtree, so
+  # the top's mean ends that much above its taps' mean (release 2.2's top, whose gated subtrees stand deeper).
+  set partition_latest $target
+  if {[info exists ::env(TAP_LEAD)] && $::env(TAP_LEAD) ne ""} {
+    set target [expr {$target - $::env(TAP_LEAD)}]
+  }
   set gap_limit $::env(SHIFT_CLOCK_GAP)
   for {set round 0} {$round < 40} {incr round} {
     set added 0
@@ -116,7 +123,8 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
     }
   }
   dict for {tap mean} [tap_means $block] {
-    utl::info FLW 976 [format "%s: registers at %.3f ns, the latest partition's at %.3f ns (slow)" $tap $mean $target]
+    utl::info FLW 976 [format "%s: registers at %.3f ns, the latest partition's at %.3f ns (slow)" $tap $mean \
+      $partition_latest]
   }
 
   # STREAM STAGE CLOCK
@@ -175,7 +183,7 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
   lassign [$ready getLocation] rx ry
   set clock_pin [$ready findITerm CLK]
   # The latest net of the ungated tree within 800 um that arrives before the aim, then buffers up to the aim.
-  set best {}
+  set best_of [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -186,8 +194,10 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
         set driver $iterm
       }
     }
-    # Only the tree builder's nets under the top's taps: a trunk net is too early for the port skew bound.
-    if {$driver eq {} || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] ||
+    # Only the tree builder's nets under the top's taps: a trunk net is too early for the port skew bound. A net
+    # that an inverter drives counts only where no buffer's net serves (release 2.2's top, whose tree under the
+    # east taps carries the rising edge on inverters' nets only).
+    if {$driver eq {} || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind] ||
         ![regexp {_clk_tap_top_} [$net getName]]} {
       continue
     }
@@ -200,8 +210,14 @@ if {[info exists ::env(TRUNK_CLOCKS)]} {
       continue
     }
     set arrival [expr {$arrival + 0.0006 * $distance}]
-    if {$arrival < $aim && ($best eq {} || $arrival > [lindex $best 1])} {
-      set best [list $net $arrival]
+    if {$arrival < $aim && (![dict exists $best_of $kind] || $arrival > [lindex [dict get $best_of $kind] 1])} {
+      dict set best_of $kind [list $net $arrival]
+    }
+  }
+  set best {}
+  foreach kind {inv buf} {
+    if {[dict exists $best_of $kind]} {
+      set best [dict get $best_of $kind]
     }
   }
   if {$best eq {}} {
