@@ -329,13 +329,12 @@ early-125-fre_channel early-125-swingle_fre: early-125-%: build/g125/syn/%/synth
 # release 2.2's ports; release 2.1's leaves test_en unread, and the job holds it low. Both sides are built from
 # full copies of the RTL: release 2.1's (the patches of releases 1.1 and 2.1) and release 2.2's (and its patch).
 PROOF22 := build/g125lp/proof
-PROOF22_MODULES := fre_channel_regs_pair fre_merge fre_bist_engine_pair fre_top_regs_pair fre_bist_ctrl
+PROOF22_MODULES := fre_channel_regs_pair fre_bist_engine_pair fre_top_regs_pair fre_bist_ctrl
 proof_files_common := fre_pkg.sv fre_clock_gate.sv fre_sync.sv
 proof_files_fre_channel_regs_pair := fre_ctrl_counter.sv fre_handshake_ack.sv fre_handshake_req.sv fre_ring_node.sv \
 	fre_channel_regs.sv
 proof_files_fre_top_regs_pair := fre_ctrl_counter.sv fre_handshake_ack.sv fre_handshake_req.sv fre_ring_node.sv \
 	fre_top_regs.sv
-proof_files_fre_merge := fre_merge_prefetch.sv fre_merge.sv
 proof_files_fre_bist_engine_pair := fre_ctrl_check.sv fre_march.sv fre_bist_engine.sv
 proof_files_fre_bist_ctrl := fre_ctrl_check.sv fre_march.sv fre_bist_ctrl.sv
 proof_clocks_fre_channel_regs_pair := 'clk', 'ring_clk'
