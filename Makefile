@@ -127,11 +127,18 @@ SIGNOFF_LAYOUT := rev22-sources release-2.0-layout release-top
 # capacitance than the flow estimates, and one inverter of release 2.2's first partition drove 313 fF against
 # 300 there. These settings are not in the stages' stamps; a build folder of release 2.2 starts empty.
 FLOW_EXTRA_fre_channel := CAP_MARGIN=15
+# The partition's scan inputs each get a delay cell ahead of their chain (flow/shift_hold.tcl): sign-off read
+# -0.012 ns of hold at the fast corner from scan_in[2] into the first flop of its chain, which a new gate of release
+# 2.2 clocks later than the tree stage estimated. A shift hold margin of 0.2 ns in place of 0.1 ns mended it with
+# 2,062 hold cells against 114.
+SCAN_IN_DELAY_CELL_fre_channel := sg13g2_dlygate4sd3_1
 FLOW_EXTRA_swingle_fre := TAP_LEAD=0.5 CAP_MARGIN=15
 # The change's proof comes first, and the power breakdown of both levels after their sign-off.
 REV22_PROOF := prove-2.2
-REV22_CHECKS := power-breakdown
-REV22_FAILS := prove-2.2-fails power-breakdown-fails
+REV22_CHECKS := check-gate-enables power-breakdown
+# Flat timing holds every path, those between the levels too, to the goal's 0.2 ns of setup.
+FLAT_SETUP_FLOOR := 0.2
+REV22_FAILS := prove-2.2-fails check-gate-enables-fails power-breakdown-fails
 # The power breakdown of each level, from its sign-off run, goes with the hand-off.
 HANDOFF_EXTRA := fre_channel:power/breakdown.rst=$(BUILD)/power/fre_channel.rst \
                  fre_channel:power/breakdown.tsv=$(BUILD)/power/fre_channel.tsv \
@@ -273,7 +280,8 @@ $(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.inputs
 	cp $(BUILD)/$1/place.odb $$($1_RESULTS)/3_place.odb
 	cp $(BUILD)/$1/place.sdc $$($1_RESULTS)/3_place.sdc
 	$$($1_FLOW) do-cts
-	LEVEL=$(SDC_STEM_$1) ODB=$$($1_RESULTS)/4_cts.odb SLOW_LIBS="$(SLOW_LIBS_$1)" FAST_LIBS="$(FAST_LIBS_$1)" HOLD_MARGIN=0.1 \
+	LEVEL=$(SDC_STEM_$1) ODB=$$($1_RESULTS)/4_cts.odb SLOW_LIBS="$(SLOW_LIBS_$1)" FAST_LIBS="$(FAST_LIBS_$1)" \
+	  HOLD_MARGIN=0.1 $(if $(SCAN_IN_DELAY_CELL_$1),SCAN_IN_DELAY_CELL=$(SCAN_IN_DELAY_CELL_$1)) \
 	  $$($1_RUN) flow/shift_hold.tcl > $(BUILD)/$1/shift_hold.log
 	grep FLW-0961 $(BUILD)/$1/shift_hold.log
 	cp $$($1_RESULTS)/4_cts.odb $$@
@@ -585,7 +593,8 @@ FLAT_LIBS_fast_1p32V_m40C := $(FAST_LIBS_fre_channel) \
 FLAT_LIBS_typ_1p20V_25C := $(TYP_LIBS_fre_channel) \
                            $(foreach m,$(MACROS_swingle_fre),$(call lib_file,$(m)_typ_1p20V_25C))
 FLAT_RESULTS := $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)/$(corner)/result.txt))
-FLAT_CHECK = $(PYTHON) flow/check_flat.py --modes $(MODES) --corners $(FLAT_CORNERS)
+FLAT_CHECK = $(PYTHON) flow/check_flat.py --modes $(MODES) --corners $(FLAT_CORNERS) \
+             $(if $(FLAT_SETUP_FLOOR),--setup-floor $(FLAT_SETUP_FLOOR))
 
 .PHONY: flat-timing flat-timing-fails
 
@@ -813,6 +822,29 @@ triage-fails:
 	grep -q "^FAIL parse .*/bist/typ_1p20V_25C/hold.rpt: no path" $(TRIAGE_OUT)/broken.txt
 	@echo "timing triage fails on the broken reports as it must"
 
+# CLOCK GATES' TEST ENABLES
+# Every clock gate of both routed netlists takes its test enable from scan_en, through buffers and inverter pairs
+# (the plan, Test). The TAP's data register gates are left out: those registers are on no chain and their gates'
+# test enables are tied low by design.
+GATE_ENABLES_CHECK = $(PYTHON) flow/check_gate_enables.py --except 'u_bist_regs.*'
+
+.PHONY: check-gate-enables check-gate-enables-fails
+check-gate-enables: $(BUILD)/fre_channel/final.def $(TOP_DIR)/final.def
+	$(GATE_ENABLES_CHECK) --level fre_channel --netlist $(BUILD)/fre_channel/final.v
+	$(GATE_ENABLES_CHECK) --level swingle_fre --netlist $(TOP_DIR)/final.v
+
+# The check must fail on a copy of the top whose WORDS counter gate takes a tie cell and BIST drain gate an undriven net.
+check-gate-enables-fails: $(TOP_DIR)/final.def
+	mkdir -p $(TOP_DIR)/broken
+	$(PYTHON) tests/cases/break_gate_enables.py $(TOP_DIR)/final.v $(TOP_DIR)/broken/gate_enables.v
+	! $(GATE_ENABLES_CHECK) --level swingle_fre --netlist $(TOP_DIR)/broken/gate_enables.v > $(TOP_DIR)/broken/gate_enables.txt
+	grep "^FAIL" $(TOP_DIR)/broken/gate_enables.txt
+	grep -q "^FAIL gate_enables swingle_fre: u_top_regs.u_words_gate.u_cell SCE comes from no port through .*sg13g2_tielo" \
+	  $(TOP_DIR)/broken/gate_enables.txt
+	grep -q "^FAIL gate_enables swingle_fre: u_bist_ctrl.u_drain_gate.u_cell SCE" $(TOP_DIR)/broken/gate_enables.txt
+	grep -q "^GATE ENABLES FAILED swingle_fre: 2 faults" $(TOP_DIR)/broken/gate_enables.txt
+	@echo "clock gate test enable check fails on the broken copy as it must"
+
 # POWER BREAKDOWN
 # Each level's power run of its sign-off read by groups, units of the hierarchy, cell classes, SRAM accesses and
 # flops on free clocks (the plan, Release 2.2: power recovery, Measurement); the top counts its partitions at the
@@ -945,7 +977,7 @@ rev21-sources: $(REV21_SOURCES)
 # files that it changes and every file that releases 1.1 and 2.1 changed.
 REV22 := build/g125lp
 REV22_RTL := $(sort $(REV21_RTL) rtl/fre_bist_ctrl.sv rtl/fre_bist_engine.sv rtl/fre_channel.sv rtl/fre_channel_regs.sv \
-             rtl/fre_ctrl_check.sv rtl/fre_merge.sv)
+             rtl/fre_ctrl_check.sv)
 REV22_SOURCES := $(addprefix $(REV22)/rtl/,$(notdir $(REV22_RTL))) $(REV22)/tb/swingle_fre_tb.sv
 
 $(addprefix $(REV22)/rtl/,$(notdir $(REV22_RTL))) &: $(REV22_RTL) eco/stream_ready.rtl.patch eco/release_2_1.rtl.patch \
@@ -1153,7 +1185,7 @@ CI_OUT := $(BUILD)/ci
 # its globally placed copy inside ci-flow, and a broken copy of its detailed placement.
 CI_STEPS := ci-model ci-signoff-swingle_fre ci-signoff-swingle_fre_eco ci-signoff-fre_channel ci-flow ci-flow-fails \
             ci-equiv-placed ci-early-placed early-swingle_fre equiv-swingle_fre check-floorplan-fails ci-signoff-125 \
-            early-125-fre_channel early-125-swingle_fre ci-signoff-2.1
+            early-125-fre_channel early-125-swingle_fre ci-signoff-2.1 ci-signoff-2.2
 
 .PHONY: ci ci-model ci-signoff-swingle_fre ci-signoff-swingle_fre_eco ci-signoff-fre_channel ci-equiv-placed \
         ci-early-placed
@@ -1181,6 +1213,13 @@ ci-signoff-125: build/g125/eco/rtl/fre_axis_out.sv build/g125/eco/tb/swingle_fre
 .PHONY: ci-signoff-2.1
 ci-signoff-2.1: rev21-sources
 	signoff run signoff/swingle_fre_125_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/swingle_fre_125_eco
+
+# Release 2.2's patched RTL and bench under its own configurations, with coverage, and the proof of its change.
+.PHONY: ci-signoff-2.2
+ci-signoff-2.2:
+	$(MAKE) --no-print-directory GRADE=125 REV=22 rev22-sources prove-2.2
+	signoff run signoff/fre_channel_125lp.toml --only lock,design --out $(CI_OUT)/fre_channel_125lp
+	signoff run signoff/swingle_fre_125lp.toml --only lock,design,bench,coverage --out $(CI_OUT)/swingle_fre_125lp
 
 ci-equiv-placed: ci-flow
 	$(MAKE) --no-print-directory equiv-scan-fre_channel SCAN_NETLIST=$(CI_WORK)/placed.v

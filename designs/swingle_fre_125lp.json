@@ -19,7 +19,7 @@
     "rtl/fre_input_fifo.sv",
     "rtl/fre_interval_queue.sv",
     "rtl/fre_march.sv",
-    "build/g125lp/rtl/fre_merge.sv",
+    "rtl/fre_merge.sv",
     "rtl/fre_merge_prefetch.sv",
     "rtl/fre_packer.sv",
     "rtl/fre_ring_node.sv",
@@ -81,7 +81,7 @@
       "build/g125lp/tb/swingle_fre_tb.sv"
     ],
     "inc": [
-      "build/g125/rev21/tb"
+      "build/g125lp/tb"
     ],
     "data": [
       "tests/cases",

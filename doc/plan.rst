@@ -757,8 +757,9 @@ of setup slack or more, under the locked 125lp limits. It reads IDCODE 0x3F4E100
 Measurement
    Power is what sign-off's power check gives on the bench's ``workload`` run, whole, at 8.000 ns, in ``func`` at
    the typical corner, fed as release 2.1's levels were: the partition's figure from its own configuration's
-   bench, channel 0 of the run of release 1.1's frozen bench and top (28,472 ns, 3,559 cycles), and the top's
-   from release 2.1's bench with the 2.2 patch (37,174 ns), the partitions counted at their own run's figure.
+   bench, channel 0 of the run of the frozen bench and top, without the stream-ready patches, as for releases
+   2.0 and 2.1 (28,472 ns, 3,559 cycles), and the top's from release 2.1's bench with the 2.2 patch (37,174 ns),
+   the partitions counted at their own run's figure.
    ``flow/power_breakdown.py`` reads a level's power run (figures, per-instance table, activity) and its netlist
    and writes the groups, the sum by unit of the hierarchy, the sum by cell class, each SRAM's enabled, write
    and read cycles and the flops on free clocks (``make GRADE=125 REV=22 power-breakdown``).
@@ -845,14 +846,21 @@ Candidates
 
 Chosen set
    P1 to P7 and T1 to T3, all clock gates of the kit's ``sg13g2_slgcp_1`` with the test enable on ``scan_en`` as
-   every gate of the design, in the RTL (``eco/release_2_2.rtl.patch``): 17 gates in the partition, 8 at the top.
+   every gate of the design, in the RTL (``eco/release_2_2.rtl.patch``): 17 gates in the partition, 8 at the top
+   (T3 gates 100 bits once synthesized, with release 2.1's ``snap_hold[33]`` and ``snap_copy[33]``).
    Estimate: the partition 18.14 - 2.8 = 15.3 mW, the top's own cells 7.75 - 1.55 = 6.2 mW, the block
-   4 x 15.3 + 6.2 = 67.4 mW: margins of 6% and 7% on the goals. P7 alone has a timing cost; without it the
-   partition stays at about 15.5 mW.
+   4 x 15.3 + 6.2 = 67.4 mW: margins of 6% and 7% on the goals. P6 and P7 have a timing cost, since ``load``
+   and ``step`` carry the merge's deciding logic; without both the partition stays at about 15.7 mW.
+
+   P6 and P7 were judged on the routed partition and dropped (runs/release-2.2.rst, Partition timing): with them
+   the merge's paths into its group fields and prefetch buffers kept 0.19 ns and then -0.13 ns at sign-off, the
+   group fields' gated subtree clocking them 0.21 ns ahead of their launching registers, where release 2.0's
+   partition kept 0.73 ns on the merge. Without them the merge keeps 0.52 ns and the partition measured 15.0 mW
+   with the rest of the set. The merge's RTL is release 2.1's, and the patch has 15 gates in the partition.
 
    The shared sequencer ``fre_march`` is not changed: its gate stands in the BIST engine and controller that
    instantiate it, so the frozen top of the partition's bench still builds with release 2.2's partition. The
-   gates' enables are registers or one gate level from them, but for P7's ``step``.
+   gates' enables are registers or one gate level from them, but for P6's ``load`` and P7's ``step``.
 
 Proof
    Each changed module is proved against its release 2.1 source by the equivalence checker from reset, with its
@@ -868,7 +876,21 @@ Layout
    ``build/g125lp`` (``make GRADE=125 REV=22``). Sign-off's frozen check holds each level to release 2.0's routed
    level on ports, pins, pin order and outline. The new gated subtrees are balanced as release 2.0's were: by the
    tree builder in the partition, and by the tree builder and the balance stage at the top, against the plan's
-   clock targets. ``make signoff-2.2`` builds release 2.0's levels for the frozen check and release 1.1's top for
+   clock targets. Three settings differ from release 2.0's, for release 2.2 alone (the Makefile's release 2.2
+   section), each from a fault of an earlier 2.2 layout (runs/release-2.2.rst):
+
+   - the top's taps aim 0.5 ns ahead of the partitions (``TAP_LEAD``): the new gated subtrees stand deeper than
+     the taps' mean registers, and the balance stage, which raises the early registers to within 0.45 ns of the
+     latest, had lifted the top's mean to 3.83 ns, over the 3.5 ns target; with the lead it ends at 3.20 ns and
+     the partitions at 3.09 to 3.14 ns;
+   - repair keeps each driver 15% under its load limit (``CAP_MARGIN``), since sign-off's slow extraction carries
+     12% more capacitance than the flow's estimate;
+   - the partition's shift hold is repaired after the tree with 0.2 ns of margin, not 0.1 ns, since its first
+     flop of a chain behind a new gate missed hold from its scan input by 0.012 ns at the fast corner.
+
+   The flow scripts also take two shapes that release 2.0's layout did not show: a stream ready port without
+   the flow's input buffer, and a trunk node with lockup latches alone. Releases 2.0 and 2.1 still rebuild byte
+   for byte with them. ``make signoff-2.2`` builds release 2.0's levels for the frozen check and release 1.1's top for
    the stream-ready fail test, builds both 2.2 levels, signs them off under ``signoff/fre_channel_125lp.toml`` and
    ``signoff/swingle_fre_125lp.toml`` (the locked 125lp limits with the goals) and runs every own check of the
    grade with its fail test, the change's proof and the power breakdown; ``make handoff-2.2`` writes the

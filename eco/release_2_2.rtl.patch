@@ -376,100 +376,6 @@ diff -ru a/rtl/fre_ctrl_check.sv b/rtl/fre_ctrl_check.sv
      if (!rst_n) begin
        fail      <= 1'b0;
        fail_addr <= '0;
-diff -ru a/rtl/fre_merge.sv b/rtl/fre_merge.sv
---- a/rtl/fre_merge.sv
-+++ b/rtl/fre_merge.sv
-@@ -381,8 +381,17 @@
-     end
-   end
- 
--  // Group fields are read only while group_valid_q is set, so they need no reset.
--  always_ff @(posedge clk) begin
-+  // Group fields are read only while group_valid_q is set, so they need no reset. They change only in a step.
-+  logic group_clk;
-+
-+  fre_clock_gate u_group_gate (
-+    .clk     (clk),
-+    .en      (step),
-+    .test_en (test_en),
-+    .gclk    (group_clk)
-+  );
-+
-+  always_ff @(posedge group_clk) begin
-     group_start_q <= group_start_d;
-     group_end_q   <= group_end_d;
-     acc_start_q   <= acc_start_d;
-@@ -505,9 +514,6 @@
-       read_index_q        <= 9'd3;
-       prev_group_q        <= 1'b0;
-       prev_group_writes_q <= 1'b0;
--      row_q               <= '0;
--      last_row_q          <= '0;
--      prev_last_row_q     <= '0;
-       jump_done_q         <= 1'b0;
-       flush_pass_q        <= 1'b0;
-       refused_new_q       <= 1'b0;
-@@ -527,9 +533,6 @@
-       read_index_q        <= 9'd3;
-       prev_group_q        <= 1'b0;
-       prev_group_writes_q <= 1'b0;
--      row_q               <= '0;
--      last_row_q          <= '0;
--      prev_last_row_q     <= '0;
-       jump_done_q         <= 1'b0;
-       flush_pass_q        <= 1'b0;
-       refused_new_q       <= 1'b0;
-@@ -555,15 +558,10 @@
-         read_index_q        <= 9'd3;
-         prev_group_q        <= group_valid_d;
-         prev_group_writes_q <= group_writes_next;
--        last_row_q          <= row_q;
--        prev_last_row_q     <= last_row_q;
-         jump_done_q         <= jump_first;
-         flush_pass_q        <= desc_flush;
-         refused_old_q       <= refused_new_q || ((refuse || hold_close) && !prev_group_q);
-         refused_new_q       <= 1'b0;
--        if (has_runs) begin
--          row_q <= desc_row;
--        end
-       end else begin
-         if (pass_end) begin
-           pass_q <= 1'b0;
-@@ -581,6 +579,34 @@
-       end
-     end
-   end
-+
-+  // The rows change only as a pass is loaded and on a clear.
-+  logic row_clk;
-+
-+  fre_clock_gate u_row_gate (
-+    .clk     (clk),
-+    .en      (load || clear),
-+    .test_en (test_en),
-+    .gclk    (row_clk)
-+  );
-+
-+  always_ff @(posedge row_clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      row_q           <= '0;
-+      last_row_q      <= '0;
-+      prev_last_row_q <= '0;
-+    end else if (clear) begin
-+      row_q           <= '0;
-+      last_row_q      <= '0;
-+      prev_last_row_q <= '0;
-+    end else if (load) begin
-+      last_row_q      <= row_q;
-+      prev_last_row_q <= last_row_q;
-+      if (has_runs) begin
-+        row_q <= desc_row;
-+      end
-+    end
-+  end
- 
-   // STATUS
-   logic full_row_q;
 diff -ru a/rtl/fre_tap.sv b/rtl/fre_tap.sv
 --- a/rtl/fre_tap.sv
 +++ b/rtl/fre_tap.sv
