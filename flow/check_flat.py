@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--results", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--setup-floor", type=float, default=0.0,
+                        help="the least setup slack in ns that each run must keep (release 2.2's goal: 0.2)")
     args = parser.parse_args()
 
     verdicts = []
@@ -85,8 +87,8 @@ def main():
             figures = found[0]
             verdict(True, f"result {run}", "read")
 
-            verdict(figures["setup_wns"] >= 0, f"setup {run}",
-                    f"{figures['setup_wns']:.4f} ns (at least 0), TNS {figures['setup_tns']:.4f} ns")
+            verdict(figures["setup_wns"] >= args.setup_floor, f"setup {run}",
+                    f"{figures['setup_wns']:.4f} ns (at least {args.setup_floor:g}), TNS {figures['setup_tns']:.4f} ns")
             verdict(figures["hold_wns"] >= 0, f"hold {run}",
                     f"{figures['hold_wns']:.4f} ns (at least 0), TNS {figures['hold_tns']:.4f} ns")
 

@@ -21,6 +21,20 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+# Where the level's settings name SCAN_IN_DELAY_CELL, each scan input gets one ahead of its chain's first flop
+# (release 2.2's partition, whose first flop of a chain behind a new clock gate missed hold from its port).
+if {[info exists ::env(SCAN_IN_DELAY_CELL)] && $::env(SCAN_IN_DELAY_CELL) ne ""} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+      continue
+    }
+    set cell [insert_buffer -buffer_cell $::env(SCAN_IN_DELAY_CELL) -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name scan_in_delay_$index -net_name scan_in_delay_$index]
+    [sta::sta_to_db_inst $cell] setDoNotTouch 1
+    utl::info FLW 958 "[$bterm getName]: one $::env(SCAN_IN_DELAY_CELL) ahead of its chain"
+  }
+  estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set added 0
 foreach inst [$block getInsts] {
