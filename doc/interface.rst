@@ -69,7 +69,7 @@ What each reset does alone:
   stream output, the BIST controller and engines, and the ``clk`` copies of the control registers. Closed
   rectangles not yet sent are lost. The ring registers keep their values. After the release each ring node
   sends its current control values to ``clk`` again, and the status snapshots read as not valid until the
-  first snapshot after the release. In release 2.1 it is also the only reset of the top's
+  first snapshot after the release. In releases 2.1 and 2.2 it is also the only reset of the top's
   STATUS.queue_full_seen. A BIST run in progress ends, and the pending request is answered with the aborted
   status, as is a start that reaches ``clk`` within two cycles of the release. The reset drops ``BIST_EN`` and
   ``BIST_MEN`` together, so the datasheet's quiet cycle around a ``BIST_EN`` edge is not kept on this path. The
@@ -79,7 +79,7 @@ What each reset does alone:
   Returns the registers held in the ring domain (SCRATCH, CTRL, CMD, BAD_PACKETS) to their reset values, and
   within four ``clk`` cycles of its assertion the ``clk`` copies of the control registers too. A command not
   yet taken by ``clk`` is dropped, while a flush already taken still finishes. The counters live in ``clk`` and
-  keep counting. They read 0 with STATUS.valid 0 until the first snapshot after the release. In release 2.1 the
+  keep counting. They read 0 with STATUS.valid 0 until the first snapshot after the release. In releases 2.1 and 2.2 the
   top's STATUS.queue_full_seen behaves the same way: it stays set in ``clk``, reads 0 while STATUS.valid is 0,
   and reads 1 again from the first snapshot after the release. The datapath keeps running. A node is held for
   two ``ring_clk`` edges by its release synchronizer and then waits for ``ring_in_valid`` low, so a packet must
@@ -91,7 +91,7 @@ What each reset does alone:
   operation, and its result is dropped.
 
 Counters, STATUS.list_full and STATUS.flush_done are cleared by ``rst_n`` and by the clear command, not by BIST.
-The top's WORDS and STALLS, and in release 2.1 its STATUS.queue_full_seen, are cleared by ``rst_n`` alone.
+The top's WORDS and STALLS, and in releases 2.1 and 2.2 its STATUS.queue_full_seen, are cleared by ``rst_n`` alone.
 
 Fail input
 ----------
@@ -422,7 +422,7 @@ Registers are 16 bits wide. An unknown address reads 0 and ignores writes.
      - R
      - 0x0000
      - Bit 0 valid, bit 1 idle (input FIFOs, queue and output empty), bit 2 queue_full_seen (the rectangle
-       queue has been full since ``rst_n``, release 2.1 only). Releases 1.0, 1.1 and 2.0 read 0 in bit 2.
+       queue has been full since ``rst_n``, releases 2.1 and 2.2). Releases 1.0, 1.1 and 2.0 read 0 in bit 2.
    * - 0x11
      - WORDS
      - R
@@ -457,7 +457,7 @@ Status snapshot
    are settled as follows: a counter event and a clear in the same cycle give zero, and a flush command while a
    marker is still in flight sets flush_done only when the last marker has passed.
 
-Queue full flag (release 2.1)
+Queue full flag (releases 2.1 and 2.2)
    The top's STATUS bit 2, queue_full_seen, is a sticky flag in ``clk``. It is set at the first ``clk`` edge at
    which the top's rectangle queue (1,024 words) is full, one cycle after the write that fills it, and it stays
    set until ``rst_n``. The queue fills only while the stream holds words back, so a set bit means that
@@ -550,8 +550,16 @@ The IDCODE register loads its value at ``trst_n`` and at every Capture-DR. The v
      - 0xF4E1
      - 0x000
      - 1
+   * - 2.2
+     - 0x3F4E1001
+     - 3
+     - 0xF4E1
+     - 0x000
+     - 1
 
-Part number 0xF4E0 is the 115 MHz part and 0xF4E1 the 125 MHz grade. Release 2.0 is the grade but still
+Part number 0xF4E0 is the 115 MHz part and 0xF4E1 the 125 MHz grade; version 3 is the grade die's second
+base-layer revision (release 2.2, the power recovery), whose ports, registers and timing at the pins are those of
+release 2.1. Release 2.0 is the grade but still
 carries the 115 MHz part's IDCODE, so the TAP tells it from release 1.1 by nothing. The manufacturer field
 stays 0x000 until a JEDEC manufacturer code is assigned.
 
