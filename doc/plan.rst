@@ -855,19 +855,24 @@ Chosen set
    P6 and P7 were judged on the routed partition and dropped (runs/release-2.2.rst, Partition timing): with them
    the merge's paths into its group fields and prefetch buffers kept 0.19 ns and then -0.13 ns at sign-off, the
    group fields' gated subtree clocking them 0.21 ns ahead of their launching registers, where release 2.0's
-   partition kept 0.73 ns on the merge. Without them the merge keeps 0.52 ns and the partition measured 15.0 mW
-   with the rest of the set. The merge's RTL is release 2.1's, and the patch has 15 gates in the partition.
+   partition kept 0.73 ns on the merge. Without them the merge keeps 0.52 ns. The merge's RTL is release 2.1's,
+   and the patch has 15 gates in the partition. The partition with P1 to P7 measured 14.86 mW on its first
+   layout and the one without P6 and P7 16.00 mW: 0.82 mW of the difference comes back with the merge's 141 free
+   flops and 0.79 mW with a deeper clock tree (1.92 ns of insertion at the slow corner against 1.55 ns), which the
+   tree builder made of the same constraints (runs/release-2.2.rst, Before and after).
 
    The shared sequencer ``fre_march`` is not changed: its gate stands in the BIST engine and controller that
    instantiate it, so the frozen top of the partition's bench still builds with release 2.2's partition. The
-   gates' enables are registers or one gate level from them, but for P6's ``load`` and P7's ``step``.
+   enables of the gates built are registers or one gate level from them.
 
 Proof
    Each changed module is proved against its release 2.1 source by the equivalence checker from reset, with its
    registers free and each clock gate read as the enable of its registers, ``scan_en`` low
    (``make GRADE=125 REV=22 prove-2.2``, with a fail test on a BIST engine whose sequencer gate ignores busy).
-   That covers the changes that keep every register (P3 to P7, T1, T3) and those that change an unread register's
-   value (P1, P2, T2). The level tops only pass ``scan_en`` to the new test enables. The bench runs unchanged,
+   That covers the changes that keep every register (P3 to P5, T1, T3) and the one that changes an unread
+   register's value (P1; the sequencer's gate of P2 and T2 holds only registers that have settled). The level
+   tops only pass ``scan_en`` to the new test enables, which ``make GRADE=125 REV=22 check-gate-enables`` checks
+   on both routed netlists. The bench runs unchanged,
    with its 2.2 patch (IDCODE and added checks), at RTL and on the routed netlists; scan, BIST and the four-state
    reset run on the routed netlists.
 
@@ -877,16 +882,18 @@ Layout
    level on ports, pins, pin order and outline. The new gated subtrees are balanced as release 2.0's were: by the
    tree builder in the partition, and by the tree builder and the balance stage at the top, against the plan's
    clock targets. Three settings differ from release 2.0's, for release 2.2 alone (the Makefile's release 2.2
-   section), each from a fault of an earlier 2.2 layout (runs/release-2.2.rst):
+   section), each from a fault of an earlier 2.2 layout (runs/release-2.2.rst, Layout runs):
 
    - the top's taps aim 0.5 ns ahead of the partitions (``TAP_LEAD``): the new gated subtrees stand deeper than
      the taps' mean registers, and the balance stage, which raises the early registers to within 0.45 ns of the
-     latest, had lifted the top's mean to 3.83 ns, over the 3.5 ns target; with the lead it ends at 3.20 ns and
-     the partitions at 3.09 to 3.14 ns;
+     latest, had lifted the top's mean to 3.83 ns, over the 3.5 ns target; with the lead the balance stage ends
+     at 2.96 to 3.45 ns on the layouts since, the highest with the final partition's deeper tree;
    - repair keeps each driver 15% under its load limit (``CAP_MARGIN``), since sign-off's slow extraction carries
      12% more capacitance than the flow's estimate;
-   - the partition's shift hold is repaired after the tree with 0.2 ns of margin, not 0.1 ns, since its first
-     flop of a chain behind a new gate missed hold from its scan input by 0.012 ns at the fast corner.
+   - each of the partition's scan inputs gets a delay cell (``sg13g2_dlygate4sd3_1``) ahead of its chain
+     (``SCAN_IN_DELAY_CELL``), since the first flop of a chain behind a new gate missed hold from its scan input
+     by 0.012 ns at the fast corner; a shift hold margin of 0.2 ns in place of 0.1 ns mended it with 2,062 hold
+     cells against 114.
 
    The flow scripts also take two shapes that release 2.0's layout did not show: a stream ready port without
    the flow's input buffer, and a trunk node with lockup latches alone. Releases 2.0 and 2.1 still rebuild byte
