@@ -1,17 +1,18 @@
 diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
 --- a/rtl/fre_bist_ctrl.sv
 +++ b/rtl/fre_bist_ctrl.sv
-@@ -70,11 +70,22 @@
+@@ -70,11 +70,23 @@
    logic        check_value;
    logic [8:0]  check_addr;
  
-+  // The sequencer's clock runs while it is busy or started. Idle and not started, every register of it holds: the
-+  // pipeline to the compare has settled by then, since busy stays high until its last stage has loaded.
++  // The sequencer's clock runs while it is busy or started, and in reset. Idle and not started, every register of
++  // it holds: the pipeline to the compare has settled by then, since busy stays high until its last stage has
++  // loaded.
 +  logic march_clk;
 +
 +  fre_clock_gate u_march_gate (
 +    .clk     (clk),
-+    .en      (march_start || march_busy),
++    .en      (march_start || march_busy || !rst_n),
 +    .test_en (test_en),
 +    .gclk    (march_clk)
 +  );
@@ -25,16 +26,17 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
      .rst_n       (rst_n),
      .start       (march_start),
      .busy        (march_busy),
-@@ -171,11 +182,30 @@
+@@ -171,11 +183,31 @@
    assign march_start   = (state == DRAIN) && !trst_clear && results_in;
    assign clear_results = (state == IDLE) && start_seen && !trst_clear && !start_ack && (channel_ack == '0);
  
-+  // The drain count and the channel results change only in DRAIN and as a request is taken.
++  // The drain count and the channel results change only in DRAIN and as a request is taken; their clock also runs
++  // in reset.
 +  logic drain_clk;
 +
 +  fre_clock_gate u_drain_gate (
 +    .clk     (clk),
-+    .en      ((state == DRAIN) || clear_results),
++    .en      ((state == DRAIN) || clear_results || !rst_n),
 +    .test_en (test_en),
 +    .gclk    (drain_clk)
 +  );
@@ -57,7 +59,7 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
        quiet         <= 1'b0;
        done          <= 1'b0;
        refused       <= 1'b0;
-@@ -206,13 +236,11 @@
+@@ -206,13 +238,11 @@
              refused       <= 1'b0;
              aborted       <= 1'b0;
              quiet         <= 1'b0;
@@ -71,7 +73,7 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
            if (trst_clear) begin
              chan_bist_req <= '0;
              state         <= IDLE;
-@@ -257,7 +285,7 @@
+@@ -257,7 +287,7 @@
    logic [RESULT_W:0] channel_bits [CHANNELS];
  
    for (genvar n = 0; n < CHANNELS; n++) begin : g_channel
@@ -91,17 +93,18 @@ diff -ru a/rtl/fre_bist_engine.sv b/rtl/fre_bist_engine.sv
    input  logic        bist_req,
    output logic        bist_ack,
    output logic        bist_result,
-@@ -70,11 +71,22 @@
+@@ -70,11 +71,23 @@
    logic [7:0]  check_addr;
    logic        pass_b;
  
-+  // The sequencer's clock runs while it is busy or started. Idle and not started, every register of it holds: the
-+  // pipeline to the compare has settled by then, since busy stays high until its last stage has loaded.
++  // The sequencer's clock runs while it is busy or started, and in reset. Idle and not started, every register of
++  // it holds: the pipeline to the compare has settled by then, since busy stays high until its last stage has
++  // loaded.
 +  logic march_clk;
 +
 +  fre_clock_gate u_march_gate (
 +    .clk     (clk),
-+    .en      (march_start || march_busy),
++    .en      (march_start || march_busy || !rst_n),
 +    .test_en (test_en),
 +    .gclk    (march_clk)
 +  );
@@ -115,7 +118,7 @@ diff -ru a/rtl/fre_bist_engine.sv b/rtl/fre_bist_engine.sv
      .rst_n       (rst_n),
      .start       (march_start),
      .busy        (march_busy),
-@@ -119,7 +131,7 @@
+@@ -119,7 +132,7 @@
    assign qb_bist_din  = march_din[31:0];
  
    // COMPARE
@@ -124,7 +127,7 @@ diff -ru a/rtl/fre_bist_engine.sv b/rtl/fre_bist_engine.sv
    logic       clear_checks;
    logic       la_fail;
    logic [7:0] la_fail_addr;
-@@ -133,11 +145,11 @@
+@@ -133,11 +146,11 @@
    fre_ctrl_check #(
      .ADDR_W (8),
      .DATA_W (48),
@@ -138,7 +141,7 @@ diff -ru a/rtl/fre_bist_engine.sv b/rtl/fre_bist_engine.sv
      .clear       (clear_checks),
      .capture     (capture),
      .check       (check && !pass_b),
-@@ -151,11 +163,11 @@
+@@ -151,11 +164,11 @@
    fre_ctrl_check #(
      .ADDR_W (8),
      .DATA_W (48),
@@ -152,7 +155,7 @@ diff -ru a/rtl/fre_bist_engine.sv b/rtl/fre_bist_engine.sv
      .clear       (clear_checks),
      .capture     (capture),
      .check       (check && !pass_b),
-@@ -169,11 +181,11 @@
+@@ -169,11 +182,11 @@
    fre_ctrl_check #(
      .ADDR_W (8),
      .DATA_W (32),
@@ -166,7 +169,7 @@ diff -ru a/rtl/fre_bist_engine.sv b/rtl/fre_bist_engine.sv
      .clear       (clear_checks),
      .capture     (capture),
      .check       (check && !pass_b),
-@@ -187,11 +199,11 @@
+@@ -187,11 +200,11 @@
    fre_ctrl_check #(
      .ADDR_W (8),
      .DATA_W (32),
@@ -214,11 +217,12 @@ diff -ru a/rtl/fre_channel_regs.sv b/rtl/fre_channel_regs.sv
  );
  
    // ADDRESSES
-@@ -182,47 +183,81 @@
+@@ -182,47 +183,82 @@
    logic [15:0] rects;
    logic [15:0] lane_stalls;
  
-+  // Each counter's clock runs only in the cycles of its event or a clear.
++  // Each counter's clock runs only in the cycles of its event or a clear, and in reset, so that the reset finds
++  // clock edges as the registers of free clocks do.
 +  logic        dropped_words_clk;
 +  logic        full_rows_clk;
 +  logic        rects_clk;
@@ -229,7 +233,7 @@ diff -ru a/rtl/fre_channel_regs.sv b/rtl/fre_channel_regs.sv
  
 +  fre_clock_gate u_dropped_words_gate (
 +    .clk     (clk),
-+    .en      (clear_counters || stat_dropped),
++    .en      (clear_counters || stat_dropped || !rst_n),
 +    .test_en (test_en),
 +    .gclk    (dropped_words_clk)
 +  );
@@ -248,7 +252,7 @@ diff -ru a/rtl/fre_channel_regs.sv b/rtl/fre_channel_regs.sv
  
 +  fre_clock_gate u_full_rows_gate (
 +    .clk     (clk),
-+    .en      (clear_counters || stat_full_row),
++    .en      (clear_counters || stat_full_row || !rst_n),
 +    .test_en (test_en),
 +    .gclk    (full_rows_clk)
 +  );
@@ -267,7 +271,7 @@ diff -ru a/rtl/fre_channel_regs.sv b/rtl/fre_channel_regs.sv
  
 +  fre_clock_gate u_rects_gate (
 +    .clk     (clk),
-+    .en      (clear_counters || stat_rect_closed),
++    .en      (clear_counters || stat_rect_closed || !rst_n),
 +    .test_en (test_en),
 +    .gclk    (rects_clk)
 +  );
@@ -286,7 +290,7 @@ diff -ru a/rtl/fre_channel_regs.sv b/rtl/fre_channel_regs.sv
  
 +  fre_clock_gate u_lane_stalls_gate (
 +    .clk     (clk),
-+    .en      (clear_counters || stat_lane_stall),
++    .en      (clear_counters || stat_lane_stall || !rst_n),
 +    .test_en (test_en),
 +    .gclk    (lane_stalls_clk)
 +  );
@@ -300,7 +304,7 @@ diff -ru a/rtl/fre_channel_regs.sv b/rtl/fre_channel_regs.sv
      .rst_n (rst_n),
      .clear (clear_counters),
      .count (stat_lane_stall),
-@@ -300,7 +335,16 @@
+@@ -300,7 +336,16 @@
    );
  
    // Not reset, so that an assertion of rst_n never changes it under a ring capture.
@@ -318,7 +322,7 @@ diff -ru a/rtl/fre_channel_regs.sv b/rtl/fre_channel_regs.sv
      if (snap_take) begin
        snap_hold <= {idle, list_full, flush_done, lane_stalls, rects, full_rows, dropped_words};
      end
-@@ -322,16 +366,32 @@
+@@ -322,16 +367,32 @@
      .done  (snap_done)
    );
  
@@ -326,7 +330,7 @@ diff -ru a/rtl/fre_channel_regs.sv b/rtl/fre_channel_regs.sv
 +
 +  fre_clock_gate u_snap_copy_gate (
 +    .clk     (ring_clk),
-+    .en      (clk_reset_ring || snap_done),
++    .en      (clk_reset_ring || snap_done || !ring_rst_n),
 +    .test_en (test_en),
 +    .gclk    (snap_copy_clk)
 +  );
@@ -362,12 +366,12 @@ diff -ru a/rtl/fre_ctrl_check.sv b/rtl/fre_ctrl_check.sv
    assign mismatch = |(data ^ {DATA_W{check_value}});
  
 -  always_ff @(posedge clk or negedge rst_n) begin
-+  // The result registers change only on a clear or a compare.
++  // The result registers change only on a clear or a compare; their clock also runs in reset.
 +  logic result_clk;
 +
 +  fre_clock_gate u_result_gate (
 +    .clk     (clk),
-+    .en      (clear || check),
++    .en      (clear || check || !rst_n),
 +    .test_en (test_en),
 +    .gclk    (result_clk)
 +  );
@@ -401,11 +405,12 @@ diff -ru a/rtl/fre_top_regs.sv b/rtl/fre_top_regs.sv
  );
  
    // ADDRESSES
-@@ -61,14 +62,31 @@
+@@ -61,14 +62,32 @@
    end
  
    // COUNTERS
-+  // Each counter's clock runs only in the cycles of its event.
++  // Each counter's clock runs only in the cycles of its event, and in reset, so that the reset finds clock edges
++  // as the registers of free clocks do.
    logic [15:0] words;
    logic [15:0] stalls;
 +  logic        words_clk;
@@ -413,14 +418,14 @@ diff -ru a/rtl/fre_top_regs.sv b/rtl/fre_top_regs.sv
 +
 +  fre_clock_gate u_words_gate (
 +    .clk     (clk),
-+    .en      (stat_word_sent),
++    .en      (stat_word_sent || !rst_n),
 +    .test_en (test_en),
 +    .gclk    (words_clk)
 +  );
 +
 +  fre_clock_gate u_stalls_gate (
 +    .clk     (clk),
-+    .en      (stat_stall),
++    .en      (stat_stall || !rst_n),
 +    .test_en (test_en),
 +    .gclk    (stalls_clk)
 +  );
@@ -434,7 +439,7 @@ diff -ru a/rtl/fre_top_regs.sv b/rtl/fre_top_regs.sv
      .rst_n (rst_n),
      .clear (1'b0),
      .count (stat_word_sent),
-@@ -79,7 +97,7 @@
+@@ -79,7 +98,7 @@
      .WIDTH    (16),
      .SATURATE (1'b1)
    ) u_stalls (
@@ -443,7 +448,7 @@ diff -ru a/rtl/fre_top_regs.sv b/rtl/fre_top_regs.sv
      .rst_n (rst_n),
      .clear (1'b0),
      .count (stat_stall),
-@@ -115,7 +133,16 @@
+@@ -115,7 +134,16 @@
    );
  
    // Not reset, so that an assertion of rst_n never changes it under a ring capture.
@@ -461,7 +466,7 @@ diff -ru a/rtl/fre_top_regs.sv b/rtl/fre_top_regs.sv
      if (snap_take) begin
        snap_hold <= {queue_full_seen, idle, stalls, words};
      end
-@@ -137,16 +164,32 @@
+@@ -137,16 +165,32 @@
      .done  (snap_done)
    );
  
@@ -469,7 +474,7 @@ diff -ru a/rtl/fre_top_regs.sv b/rtl/fre_top_regs.sv
 +
 +  fre_clock_gate u_snap_copy_gate (
 +    .clk     (ring_clk),
-+    .en      (clk_reset_ring || snap_done),
++    .en      (clk_reset_ring || snap_done || !ring_rst_n),
 +    .test_en (test_en),
 +    .gclk    (snap_copy_clk)
 +  );
