@@ -132,7 +132,10 @@ FLOW_EXTRA_fre_channel := CAP_MARGIN=15
 # 2.2 clocks later than the tree stage estimated. A shift hold margin of 0.2 ns in place of 0.1 ns mended it with
 # 2,062 hold cells against 114.
 SCAN_IN_DELAY_CELL_fre_channel := sg13g2_dlygate4sd3_1
-FLOW_EXTRA_swingle_fre := TAP_LEAD=0.5 CAP_MARGIN=15
+# The top's repair keeps 0.4 ns of setup in place of the grade's 0.2 ns: the balance stage after routing raised
+# the ungated lane FIFO registers' clocks by up to 0.5 ns, and the path from a lane's head_valid to the queue's
+# staging register kept 0.049 ns at sign-off with 0.2.
+FLOW_EXTRA_swingle_fre := TAP_LEAD=0.5 CAP_MARGIN=15 SETUP_SLACK_MARGIN=0.4
 # The change's proof comes first, and the power breakdown of both levels after their sign-off.
 REV22_PROOF := prove-2.2
 REV22_CHECKS := check-gate-enables power-breakdown

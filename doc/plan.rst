@@ -881,19 +881,23 @@ Layout
    ``build/g125lp`` (``make GRADE=125 REV=22``). Sign-off's frozen check holds each level to release 2.0's routed
    level on ports, pins, pin order and outline. The new gated subtrees are balanced as release 2.0's were: by the
    tree builder in the partition, and by the tree builder and the balance stage at the top, against the plan's
-   clock targets. Three settings differ from release 2.0's, for release 2.2 alone (the Makefile's release 2.2
+   clock targets. Four settings differ from release 2.0's, for release 2.2 alone (the Makefile's release 2.2
    section), each from a fault of an earlier 2.2 layout (runs/release-2.2.rst, Layout runs):
 
    - the top's taps aim 0.5 ns ahead of the partitions (``TAP_LEAD``): the new gated subtrees stand deeper than
      the taps' mean registers, and the balance stage, which raises the early registers to within 0.45 ns of the
-     latest, had lifted the top's mean to 3.83 ns, over the 3.5 ns target; with the lead the balance stage ends
-     at 2.96 to 3.45 ns on the layouts since, the highest with the final partition's deeper tree;
+     latest, had lifted the top's mean to 3.83 ns, over the 3.5 ns target; with the lead the balance stage ended
+     at 2.77 to 3.45 ns on the layouts since (2.80 ns on the final one);
    - repair keeps each driver 15% under its load limit (``CAP_MARGIN``), since sign-off's slow extraction carries
      12% more capacitance than the flow's estimate;
    - each of the partition's scan inputs gets a delay cell (``sg13g2_dlygate4sd3_1``) ahead of its chain
      (``SCAN_IN_DELAY_CELL``), since the first flop of a chain behind a new gate missed hold from its scan input
      by 0.012 ns at the fast corner; a shift hold margin of 0.2 ns in place of 0.1 ns mended it with 2,062 hold
-     cells against 114.
+     cells against 114;
+   - the top's repair keeps 0.4 ns of setup in place of 0.2 ns (``SETUP_SLACK_MARGIN``): the balance stage after
+     routing raises the early registers' clocks by up to 0.5 ns, which no repair sees, and with 0.2 ns a lane's
+     ``head_valid`` kept 0.049 ns into the queue's staging register at sign-off; with 0.4 ns the top keeps
+     0.350 ns.
 
    The flow scripts also take two shapes that release 2.0's layout did not show: a stream ready port without
    the flow's input buffer, and a trunk node with lockup latches alone. Releases 2.0 and 2.1 still rebuild byte
