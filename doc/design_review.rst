@@ -499,3 +499,282 @@ floorplan check ran on the 2.1 top after the review, in the release run (runs/re
      - note
      - None needed.
      - sign-off ``frozen`` and ``goals``; ``compare-2.0``
+
+Release 2.2 review
+------------------
+
+The plan's section Release 2.2: power recovery was reviewed against the committed change (``a4af426``), with the
+plan's sections on clocks and resets, test, the 125 MHz grade and release 2.1, the interface note, the integration
+notes, the RTL patch on the patched copies of releases 2.1 and 2.2, the proof's job files and results, the bench
+patch, the configurations and locked limits, the power breakdowns of release 2.1 and of the first 2.2 partition
+layout, and the balance stage's log of the top. Three things were run for the review alone: the 2.2 bench at RTL
+(its twelve runs and four ready runs, all passing), a timing run at the slow corner on two partition layouts of the
+working build and on release 2.0's partition (sign-off's 5% derates and ``clk`` uncertainties, ``scan_en`` and
+``test_mode`` at 0, the views' slow parasitics, no port budgets), and two broken copies of the change through the
+proof's own jobs. The layouts of both levels were in progress during the review. The grade flow's settings for
+release 2.2's top (``25ec677``: tap lead, load margin, trunk and balance stage) were committed during it and were
+read only for their settings and figures. Figures from the layouts name the layout they come from and will change.
+No gate-level simulation, sign-off run, flat timing or timing of the top was run for the review. The answers
+marked Done record what followed the review, in the commits after it; P22 was found after it, by sign-off's
+gate-level runs of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - P1
+     - BIST capture registers of the channel's compare (the plan's P1, 160 bits). Each ``u_check_*.data`` now loads
+       ``dout`` only at ``capture``, and the compare reads it one cycle later under ``check``, so each compare sees
+       the word that release 2.1 loaded at the same edge. Between runs the registers keep the last word read, where
+       2.1 reloaded the macro's output every cycle, and nothing reads them there. Neither release resets them. A
+       run's first read reloads them before its first compare, and until then their X in four-state simulation is
+       kept out of ``fail`` and ``fail_addr`` by ``check`` low, as the macro's X was in 2.1. ``test_en`` is now
+       ``scan_en`` (2.1 tied it low, having no gate). Shift opens the four gates, and capture loads the registers
+       only when the sequencer's ``capture`` flop holds 1.
+     - note
+     - None needed.
+     - ``make GRADE=125 REV=22 prove-2.2`` (BIST engine); bench runs ``bist_registers`` and ``malformed_flush`` of
+       the 2.2 bench (stuck bits in macros 4 and 13, then two clean runs read all-pass), run at RTL for the review;
+       sign-off ``gatesim`` (BIST with and without the injected fault)
+   * - P2
+     - Sequencer gate on ``march_start || march_busy`` (the plan's P2 and the top's part of T2). The last cycles of
+       a run were traced. The phase leaves RUN, ``bist_en`` falls one edge after IDLE, ``capture`` and ``check``
+       follow, and ``busy`` keeps the clock until ``check`` has fallen. At that edge every sequencer register's
+       next value equals its value (``addr``, ``element`` and ``second`` stand still outside RUN, and the pipeline
+       copies settled values), and the reset state is the same fixed point. No sequencer register ever differs from
+       release 2.1's, so of the three changes that the plan counts as changing unread values only P1 does. Pass B
+       starts in TEST_A with ``busy`` low, and its ``march_start`` opens the gate in that cycle. At the top a
+       ``trst_n`` in TEST lets the bank test finish, the gate held open by ``busy``. BIST_EN, BIST_MEN and the
+       quiet cycles around them come from the same registers in the same cycles.
+     - note
+     - None needed. The plan's Proof paragraph may name P1 alone as changing a register's value.
+     - ``prove-2.2`` and ``prove-2.2-fails`` (a gate that ignores ``busy`` is not equivalent); the bench's BIST
+       runs; sign-off ``gatesim``
+   * - P3
+     - Compare results on ``clear || check`` (the plan's P3 and the banks' results of T2). ``fail`` and
+       ``fail_addr`` change only on a clear or a compare and keep the asynchronous ``rst_n``. Each start opens the
+       gate for its clear (``clear_checks`` as the channel's test starts, ``clear_results`` as the top takes a
+       request), so a run after a faulty one replaces every field, as the interface note (TAP, BIST_STATUS)
+       requires.
+     - note
+     - None needed.
+     - ``prove-2.2``; bench runs ``bist_registers`` and ``malformed_flush`` (BIST back to back); sign-off
+       ``gatesim``
+   * - P4
+     - The partition's four counters, each gated on ``clear_counters`` or its event (the plan's P4). Every
+       ``stat_*`` input is a register, a saturated counter holds with its clock running, and a clear with an event
+       still gives zero. ``ring_rst_n`` leaves the counters counting, and ``ring_reset_clk`` blocks ``ctrl_take``,
+       so no clear can pass during it. In the review's RTL run the 2.2 checks compared DROPPED_WORDS, LANE_STALLS,
+       RECTS and FULL_ROWS with the ports' counts in every run with ring traffic (all but ``workload``, which has
+       none), the dropped-word probe moved each channel's DROPPED_WORDS by exactly 2 to 5, and ``columns_lists``
+       read channel 1's FULL_ROWS 7, RECTS 2,292 and LANE_STALLS 324 against the model before its clear command.
+     - note
+     - None needed.
+     - ``prove-2.2`` (channel registers); the 2.2 bench's counter checks and dropped-word probe (eleven runs and
+       the four ready runs); sign-off ``bench`` and ``gatesim``
+   * - P5
+     - Status snapshot (the plan's P5 and T3's snapshot). ``snap_hold`` still loads only at ``snap_take`` and has
+       no reset. ``snap_copy`` moved to its own block on a ``ring_clk`` gate whose enable holds ``clk_reset_ring``,
+       so the ring's view of ``rst_n`` still clears it synchronously, and ``ring_rst_n`` still clears it at once. A
+       copy of the change whose gate lacked ``clk_reset_ring`` was found not equivalent by the proof's own job in
+       10 s, so the two-clock job is not vacuous. The crossing entries still match ``u_regs.snap_hold`` and
+       ``u_top_regs.snap_hold``. At the top ``queue_full_seen`` stays in the snapshot, and three runs
+       (``backpressure``, ``lane_stalls``, ``stream_capacity``) now read the flag set after a memory BIST, which
+       closes 2.1's open item M5.
+     - note
+     - None needed.
+     - ``prove-2.2`` (both register nodes); bench runs ``crossing_resets``, ``resets_traffic``, ``reset_min``,
+       ``reset_order``; sign-off ``crossings``
+   * - P6
+     - Pass rows on ``load || clear`` (the plan's P6). The rows change only on the reset, a clear or a load, and a
+       jump row shifts ``last_row_q`` and ``prev_last_row_q`` without a new ``row_q`` as before, so the gate is
+       exact. But ``load`` is the deepest of the seventeen enables, not one gate from a register. It holds
+       ``pass_end``, whose ``run_left`` and ``rect_left`` come from ``pop_run`` and ``pop_rect`` and so from
+       ``step``. The review's timing run found the row gate's enable path about twenty cells long, with 1.10 ns of
+       slack on the second partition layout, against 3.09 ns for ``step`` at the group gate and 3.77 ns or more for
+       the other fifteen. The plan's statements that P7 alone has a timing cost and that dropping it removes the
+       risk do not hold.
+     - minor
+     - Done: P6 and P7 were dropped after the routed partitions kept 0.19 and -0.13 ns on the merge (the
+       plan, Release 2.2, Chosen set; runs/release-2.2.rst, Partition timing). The merge's RTL is release 2.1's.
+     - sign-off ``slack`` on the final partition (+0.883 ns)
+   * - P7
+     - Group fields on ``step`` (the plan's P7, 99 bits). The fields change only in the four branches of a step.
+       ``finish`` and ``hold_close`` touch only ``group_valid_q`` and ``held_closed_q``, which stay on the free
+       clock, so a split hold in a full list, and the cycle that a step closing two rectangles waits, leave the
+       fields as 2.1 did. They are read only while ``group_valid_q`` is set, which the reset and ``clear`` clear.
+       Under back-pressure ``close_ready`` low holds ``step`` low and the gate closed. In the first partition
+       layout the gate's clock pin stood 0.56 ns ahead of its registers (0.92 against 1.48 ns), which the enable
+       path absorbs with 3 ns to spare.
+     - note
+     - Dropped with P6, for the merge's timing, not for a fault of its enable.
+     - sign-off ``slack`` on the final partition
+   * - P8
+     - Top drain count and channel result shift registers on ``DRAIN || clear_results`` (the plan's T1). Every
+       write of both lies in DRAIN or in the cycle that takes a request. At a refusal the results clear and the
+       count steps from 0xFFFF to 0 as the state leaves DRAIN, as in 2.1. ``trst_n`` in DRAIN returns to IDLE with
+       the gate open for that cycle, and a request still up after ``rst_n`` is answered as aborted from SETTLE
+       without ``clear_results``. The qualified crossing into ``tck`` still names ``u_bist_ctrl.channel_bits``.
+     - note
+     - None needed.
+     - ``prove-2.2`` (BIST controller); the bench's BIST runs, one of them refused after 65,700 cycles; sign-off
+       ``crossings`` and ``gatesim``
+   * - P9
+     - Top WORDS and STALLS, each gated on its event (the plan's T3), under back-pressure with the queue full and
+       ``m_axis_tready`` low. Each stalled cycle opens the STALLS gate and none opens the WORDS gate, STALLS
+       saturates with its clock running, and ``queue_full_seen`` stays on the free clock. The 2.2 checks read both
+       counters equal to the ports' counts, for example STALLS 10,251 in ``backpressure`` and 4,383 in
+       ``stream_capacity``. Re-synthesized, the top has 34-bit ``snap_hold`` and ``snap_copy``, so T3 gates 100
+       bits, not the plan's 98 (release 2.1's breakdown counted the used spare flops apart).
+     - note
+     - None needed.
+     - ``prove-2.2`` (top register node); bench runs ``backpressure``, ``lane_stalls`` and ``stream_capacity`` with
+       their ready runs
+   * - P10
+     - Test enables and scan. All 25 new gates take ``scan_en``: nine in the BIST engine, six in the register node,
+       two in the merge, four in the BIST controller (through its existing ``test_en``) and four in the top's
+       register node. The level tops only pass ``scan_en`` on, which the patch shows at all three places. Shift
+       opens every gate, and the chains cross the new gated subtrees within one clock, so no lockup latch is added.
+       In capture each gate follows its functional enable, which scan flops drive. The registers without reset
+       (``data``, ``snap_hold``, the group fields) then capture only when their enable is loaded as 1. No capture
+       is simulated.
+     - note
+     - None needed. The interface note's advice to apply ``rst_n`` after scan testing covers the state they keep.
+     - gate-level scan shift on the routed netlists in ``make signoff-2.2``; sign-off ``slack`` in shift and
+       capture
+   * - P11
+     - What the change's proof covers. Five modules were proved against release 2.1 from reset: both register nodes,
+       the merge, the BIST engine and the BIST controller, the last two with ``fre_march`` and ``fre_ctrl_check``
+       inside; since P6 and P7 were dropped the merge is release 2.1's and four are proved. ``registers: free`` compares the ports only and pairs no register, which P1 needs. ``clock_gates:
+       as_enables`` reads each kit gate as an enable and leaves its latch timing to static timing. ``test_en`` is
+       held at 0, so scan is outside the claim, and ``control_rule: off`` looks for no glitch on a clock, which
+       only kit gates make. Not proved: ``fre_channel``, ``swingle_fre`` and ``fre_tap`` (IDCODE). A copy whose row
+       gate lacked ``clear`` was also found not equivalent, in 1 s, while the merge had its gates.
+     - note
+     - None needed.
+     - ``prove-2.2`` and ``prove-2.2-fails``; sign-off ``equiv`` (netlists against the 2.2 RTL); the bench's IDCODE
+       check after ``trst_n`` and a Capture-DR in every run
+   * - P12
+     - What a change of a level top could hide. The proof's harnesses hold ``test_en`` low in both releases, and
+       sign-off ``equiv`` compares each netlist with the same patched RTL, so neither sees how the level tops
+       connect ``test_en``. Tied low, the gated flops would stop shifting, which the gate-level scan run finds.
+       Tied high, the gates would stay open and only the power figure would move, by less than the goal's margin
+       for P4 and P5. Wired to ``test_mode``, only capture would differ. Nothing but reading the patch covers the
+       last two, and the patch is right.
+     - minor
+     - Done: ``flow/check_gate_enables.py`` traces every kit gate's test enable of both routed netlists to
+       ``scan_en`` through buffers and inverter pairs (the TAP's two data register gates, tied low by design, are
+       left out by name), and fails on a top whose counter gate takes a tie cell.
+     - ``make GRADE=125 REV=22 check-gate-enables`` and ``check-gate-enables-fails`` in ``make signoff-2.2``
+   * - P13
+     - Clock targets at the top. The top's margin was thin before the change. Release 2.0's mean stood at 3.441 ns,
+       0.06 ns under the 3.5 ns target, because the balance stage only adds delay and the latest subtree sets its
+       aim. The plan balances the new gated subtrees "as release 2.0's were" and names no further measure. In an
+       earlier iteration of the top's layout the balance stage ended at a top mean of 3.827 ns (3.697 to 4.246 ns,
+       latest a scan entry latch and lane 0's input registers). A later one, with the tap lead and the trunk
+       changes that ``25ec677`` then committed, ended at 3.199 ns (3.003 to 3.547 ns), with the partitions at 3.09
+       to 3.14 ns. These are the stage's own figures, not flat timing's, and the plan still describes neither
+       measure.
+     - minor
+     - Done: the plan's Layout paragraph gives the tap lead and the record the stage's figures; on the final
+       top the balance stage ended at a mean of 2.80 ns (2.56 to 3.09 ns).
+     - ``make check-clock-tree`` in ``make signoff-2.2``
+   * - P14
+     - Clock spread and insertion in the partition. The review's timing run read the ``clk`` registers of the
+       second partition layout from 1.547 to 1.947 ns (spread 0.400 ns, mean 1.730 ns). The same run read 0.400 ns
+       and 1.597 ns on release 2.0's partition, where sign-off's flat check gave 0.374 ns. The new counters'
+       subtree now holds the earliest register (``u_full_rows``), and the prefetch buffers still hold the latest.
+       The views' slow insertion delay grew from 1.481 ns (2.0) to 1.550 and 1.605 ns in the two layouts, which the
+       top's balance has to absorb under the 3.5 ns target.
+     - note
+     - None needed.
+     - ``make check-clock-tree`` (partition spread, group means)
+   * - P15
+     - Setup floor of the partition (0.2 ns). The merge's data paths, not the gates' enables, set it. The review's
+       timing run read 0.459 ns on the first partition layout (into ``group_end_q``, one ``a22oi_1`` stage of 1.88
+       ns) and 0.128 ns on the second (into the prefetch buffers' ``value_q[17]``, one ``a22oi_1`` driving 0.18 pF
+       for 1.81 ns). On release 2.0's partition the same run read 0.573 ns, and the merge's buffers kept 0.68 ns.
+       No 2.2 partition layout has yet shown the floor. The top's floor is untimed, and release 2.1's top kept
+       0.318 ns.
+     - serious
+     - Done for the final partition: without P6 and P7 and with the load margin it keeps +0.883 ns at sign-off
+       (the earlier layouts' figures are in runs/release-2.2.rst, Layout runs).
+     - sign-off goal ``setup_slack_ns`` (at least 0.2) on both levels in ``make signoff-2.2``
+   * - P16
+     - The floor on paths between the levels. Sign-off's goal judges each level's own analysis, the top's with the
+       partition's views, while flat timing, the plan's check of the paths into a partition, passes any setup of 0
+       or more. On release 2.0's top the views and flat timing differed by 0.003 ns at slow setup, so a crossing
+       path could meet the goal and still sit under 0.2 ns flat.
+     - minor
+     - Done: for release 2.2 flat timing's check holds every run to 0.2 ns of setup (``--setup-floor``).
+     - ``make flat-timing`` in ``make signoff-2.2``
+   * - P17
+     - The top's thin hold (+0.016 ns, shift, fast, in release 2.1). It came from the balance stage delaying early
+       sinks after hold repair, which brought the worst hold down from +0.057 ns, and no repair follows that stage.
+       In the later iteration of the 2.2 top the stage began with its earliest sink at 1.648 ns and needs of up to
+       1.454 ns, larger moves than in release 2.0. Both ends of 2.1's second-thinnest path (``snap_hold`` to
+       ``snap_copy``, timed as one clock in shift) are now behind new gates, one on each clock.
+     - minor
+     - Read on the final top: hold +0.082 ns at the fast corner at sign-off, wider than release 2.1's +0.016
+       ns; no repair follows the balance stage, and its setup cost is taken by a repair margin of 0.4 ns
+       (runs/release-2.2.rst, Later layout runs).
+     - sign-off ``slack`` (hold in every mode at the fast corner); ``make flat-timing``
+   * - P18
+     - The workload measured as release 2.1's was. Each level runs the same stimulus at 8.000 ns as in 2.1, the
+       partition for 28,472 ns and the top for 37,174 ns (4,646 ``clk`` cycles, 418 words, seed 101). The 2.2
+       checks run only in runs with ring commands, and ``workload`` has none. The partition's bench is the frozen
+       top and bench without release 1.1's stream-ready patches (the grade's design files list ``rtl/`` and
+       ``tb/``), not "release 1.1's" as the plan says, the same as for 2.0 and 2.1. Channel 0, the lightest (86 of
+       418 rectangles), is counted four times in both releases. The top's last 8.7 us or so (23%) read STATUS and
+       IDCODE with the datapath idle, also in both. No saving comes from the method. A heavier channel or a
+       workload-only window would read higher in both releases alike. The 2.2 top's design file still lists release
+       2.1's tb build folder as an include folder, from which nothing is included.
+     - minor
+     - Done: the plan now calls the partition's bench the frozen bench and top, and the top's design file
+       includes release 2.2's bench folder.
+     - sign-off ``power`` on both levels; ``make GRADE=125 REV=22 power-breakdown``
+   * - P19
+     - The power figures. The first partition layout read 14.85 mW (goal 16.3 mW), under the plan's estimate of
+       15.3 mW. BIST fell by 1.78 mW, the register node by 0.98, the merge by 0.35 and the clock distribution by
+       0.30, and 582 flops moved from free clocks to gates, the sum of the seven groups. Other units moved by up to
+       0.10 mW with the new placement. The top's 2.2 power was not yet measured (its development power run wrote no
+       figures). With the plan's 6.2 mW for the top the block would take about 65.6 mW (goal 72.2 mW).
+     - note
+     - Final partition: 15.42 mW, without P6 and P7; the block is given by the top's sign-off run with its
+       four partitions (the README's release 2.2 figures).
+     - sign-off goals ``power_mw`` on both levels; ``power-breakdown``
+   * - P20
+     - Static IR drop at the new current map. Release 2.1 read 0.024% in the partition and 0.367% at the top
+       (limits 0.6 and 1.0%), and the partition's power falls by 18%. On the first partition layout the flow's own
+       estimate rose at its worst point from 1.31 to 1.74 mV (0.11 to 0.15%), a placement effect far under the
+       limit. The figure is static at the workload. A BIST start opens the BIST gates of all four channels at once,
+       and no dynamic drop is checked, as before.
+     - note
+     - None needed.
+     - sign-off ``ir`` on both levels
+   * - P21
+     - Documents for release 2.2. The interface note's IDCODE table ends at release 2.1 and lacks 0x3F4E1001. Its
+       STATUS bit 2 still reads "release 2.1 only", and its reset texts speak of release 2.1. The integration notes
+       give release 2.1's insertion delay, power and IDCODE. The run record that the plan and the Makefile cite for
+       release 2.1's rebuilt power (runs/release-2.2.rst) is not in the repository at ``a4af426``.
+     - minor
+     - Done: the interface note carries release 2.2's IDCODE and the flag for releases 2.1 and 2.2, the
+       integration notes a section on release 2.2, and runs/release-2.2.rst is committed.
+     - reading the notes; the README's release 2.2 section
+   * - P22
+     - Found after the review, by the top's gate-level runs (sign-off ``gatesim``, three random starts): the 2.2
+       bench's counter checks read channels 2 and 3 with counters that no reset had cleared (LANE_STALLS 51,613
+       with no stall at the ports, DROPPED_WORDS counting up from 10,288). Each counter resets asynchronously, but
+       a reset that is already low when the simulation starts gives no falling edge, and the register then takes
+       its reset only at a clock edge, which the new gate held off through the reset. The RTL bench had passed by
+       its random start alone.
+     - serious
+     - Done: every new gate whose registers have a reset also opens while that reset is low (``|| !rst_n``, and
+       ``!ring_rst_n`` for the snapshot copy), as the free clocks of release 2.1 gave those registers edges in
+       reset. The proof from reset still holds for the four modules.
+     - sign-off ``gatesim`` on the top (24 runs, three random starts each); ``prove-2.2``
