@@ -47,6 +47,30 @@ fre_channel_125,setup_slack_ns,0.635958
 fre_channel_125,synth_cells,15637
 fre_channel_125,timed_endpoints,29788
 fre_channel_125,wire_length_um,1.27458e+06
+fre_channel_125lp,bench_bist_idle_cycles,10358
+fre_channel_125lp,bench_bist_refused_cycles,65699
+fre_channel_125lp,bench_bound_cycles_per_row,16
+fre_channel_125lp,bench_capacity_cycles_per_row,32
+fre_channel_125lp,bench_cycles_per_row,16
+fre_channel_125lp,bench_lane_cycles_per_row_13,16.5
+fre_channel_125lp,bench_lane_cycles_per_row_5,16
+fre_channel_125lp,bench_lane_cycles_per_row_9,16.5
+fre_channel_125lp,bench_lane_drop_cycles_per_row,19
+fre_channel_125lp,bench_lane_keep_cycles_per_row,20
+fre_channel_125lp,bench_latency_cycles,16
+fre_channel_125lp,cell_area_um2,355196
+fre_channel_125lp,core_area_um2,1.0959e+06
+fre_channel_125lp,die_area_um2,1.12338e+06
+fre_channel_125lp,excepted_endpoints,3340
+fre_channel_125lp,exceptions,14
+fre_channel_125lp,hold_slack_ns,0.019874
+fre_channel_125lp,max_delays_ns,32
+fre_channel_125lp,period_ns,8
+fre_channel_125lp,power_mw,15.4231
+fre_channel_125lp,setup_slack_ns,0.883206
+fre_channel_125lp,synth_cells,15722
+fre_channel_125lp,timed_endpoints,29848
+fre_channel_125lp,wire_length_um,1.26769e+06
 swingle_fre,bench_bist_idle_cycles,10357
 swingle_fre,bench_bist_refused_cycles,65700
 swingle_fre,bench_bound_cycles_per_row,16
@@ -119,6 +143,30 @@ swingle_fre_125_eco,setup_slack_ns,0.317939
 swingle_fre_125_eco,synth_cells,8410
 swingle_fre_125_eco,timed_endpoints,34632
 swingle_fre_125_eco,wire_length_um,2.48751e+06
+swingle_fre_125lp,bench_bist_idle_cycles,10358
+swingle_fre_125lp,bench_bist_refused_cycles,65700
+swingle_fre_125lp,bench_bound_cycles_per_row,16
+swingle_fre_125lp,bench_capacity_cycles_per_row,32
+swingle_fre_125lp,bench_cycles_per_row,16
+swingle_fre_125lp,bench_lane_cycles_per_row_13,16.5
+swingle_fre_125lp,bench_lane_cycles_per_row_5,16
+swingle_fre_125lp,bench_lane_cycles_per_row_9,16.5
+swingle_fre_125lp,bench_lane_drop_cycles_per_row,19
+swingle_fre_125lp,bench_lane_keep_cycles_per_row,20
+swingle_fre_125lp,bench_latency_cycles,16
+swingle_fre_125lp,cell_area_um2,399355
+swingle_fre_125lp,core_area_um2,6.36643e+06
+swingle_fre_125lp,die_area_um2,6.47328e+06
+swingle_fre_125lp,excepted_endpoints,5080
+swingle_fre_125lp,exceptions,20
+swingle_fre_125lp,hold_slack_ns,0.082127
+swingle_fre_125lp,max_delays_ns,64
+swingle_fre_125lp,period_ns,8
+swingle_fre_125lp,power_mw,67.1397
+swingle_fre_125lp,setup_slack_ns,0.350425
+swingle_fre_125lp,synth_cells,8412
+swingle_fre_125lp,timed_endpoints,34664
+swingle_fre_125lp,wire_length_um,2.47956e+06
 swingle_fre_eco,bench_bist_idle_cycles,10357
 swingle_fre_eco,bench_bist_refused_cycles,65700
 swingle_fre_eco,bench_bound_cycles_per_row,16
