@@ -733,7 +733,8 @@ Spare cells used by release 2.1
 
 IDCODE
    Release 2.0 keeps the IDCODE of release 1.1. Release 2.1, a metal-only change of the grade's routed top, is the
-   first to carry the grade's part number (0xF4E0 is the 115 MHz part, 0xF4E1 the 125 MHz grade). The fields are
+   first to carry the grade's part number (0xF4E0 is the 115 MHz part, 0xF4E1 the 125 MHz grade), and release
+   2.2, the grade die's second base-layer revision, carries version 3. The fields are
    those of the interface note (TAP):
 
    ======= ========== ======= =========== ============ =====
@@ -743,9 +744,88 @@ IDCODE
    1.1     0x1F4E0001 1       0xF4E0      0x000        1
    2.0     0x1F4E0001 1       0xF4E0      0x000        1
    2.1     0x2F4E1001 2       0xF4E1      0x000        1
+   2.2     0x3F4E1001 3       0xF4E1      0x000        1
    ======= ========== ======= =========== ============ =====
 
    The manufacturer field stays 0x000 until a JEDEC manufacturer code is assigned.
+
+Release 2.2
+-----------
+
+Release 2.2 (the plan, Release 2.2: power recovery) is release 2.1's function laid out anew at both levels with
+clock gates added, in release 2.0's outline, ports, pin shapes, pin order and pin layers, which sign-off's frozen
+check holds at both levels against release 2.0's routed levels: it drops into the same slot. Port timing budgets,
+scan, BIST, the register map and the interface are release 2.1's; what differs for integration is below. The
+figures come from the sign-off runs of the layout of ``c743027`` in the working build (every check but DRC, with
+the records that the release run compares with) and from flat timing on it; the release run is in
+runs/release-2.2.rst.
+
+Clocks and insertion delay
+   Register latencies from the clock port in ns, flat timing, func:
+
+   =============== ========== ======== ========== ============= ===============
+   corner          group      clk mean clk spread ring_clk mean ring_clk spread
+   =============== ========== ======== ========== ============= ===============
+   slow            u_channel0 2.671    0.293      2.719         0.049
+   slow            u_channel1 2.761    0.293      2.685         0.049
+   slow            u_channel2 2.669    0.293      2.664         0.049
+   slow            u_channel3 2.673    0.293      2.812         0.049
+   slow            top        2.768    0.527      2.798         0.181
+   fast            u_channel0 1.148    0.087      1.140         0.041
+   fast            u_channel1 1.154    0.087      1.143         0.041
+   fast            u_channel2 1.102    0.088      1.150         0.041
+   fast            u_channel3 1.128    0.087      1.235         0.041
+   fast            top        1.195    0.254      1.264         0.029
+   typical         u_channel0 1.690    0.158      1.698         0.041
+   typical         u_channel1 1.729    0.158      1.691         0.041
+   typical         u_channel2 1.658    0.158      1.690         0.041
+   typical         u_channel3 1.681    0.158      1.800         0.041
+   typical         top        1.763    0.364      1.815         0.069
+   =============== ========== ======== ========== ============= ===============
+
+   The insertion delay is about 0.7 ns shorter than release 2.0's at the slow corner (top mean 2.77 ns against
+   3.44 ns), since the top's taps stand ahead of the partitions; every clock target of the plan holds at every
+   corner (``make GRADE=125 REV=22 check-clock-tree``, 60 of 60).
+
+Power by unit
+   At the dense workload at 125 MHz (the bench's ``workload`` run, typical corner, ``func``), from
+   ``flow/power_breakdown.py`` on each level's sign-off power run; the hand-off carries both tables
+   (``power/breakdown.rst`` of each level):
+
+   ================================== ======= ======= =====================================================
+   unit                               2.1 mW  2.2 mW  note
+   ================================== ======= ======= =====================================================
+   partition, each                    18.136  15.423  of which BIST 0.23 (1.96), registers and ring node
+                                                      0.42 (1.39), clock distribution 1.00 (1.25)
+   top: BIST controller and registers  1.294   0.195
+   top: registers and ring node        0.608   0.279
+   top: clock distribution             2.891   2.152  trunk, taps, balance stage, tree
+   top: arbiter, lane FIFOs, queue,    2.949   2.821  spares and ties 0.012 (2.1) and 0.000 (2.2) apart
+   stream output, TAP, glue
+   block with its four partitions     80.297  67.140
+   ================================== ======= ======= =====================================================
+
+Feed points and IR drop
+   The top's static IR drop at the workload is 0.332% of the supply (3.98 mV) and the partition's 0.026%, at the
+   same five feed points per rail as release 1.1. Current through each feed point (TopMetal2, centred at the x
+   below, y 443.56 um for VDD and 427.56 um for VSS), summed from the top's sign-off ``ir`` folder as the hand-off's
+   ``reports/ir/summary.txt`` sums it:
+
+   ========== ======== ========
+   x (um)     VDD mA   VSS mA
+   ========== ======== ========
+   712.464    12.550   12.635
+   2,127.792  12.894   12.694
+   3,543.120  11.985   12.067
+   4,958.448  11.054   10.891
+   6,373.776  7.467    7.663
+   total      55.95    55.95
+   ========== ======== ========
+
+Spare cells
+   Both levels carry spare clusters as release 2.0's, placed anew with the layout: ``make GRADE=125 REV=22
+   check-spares`` lists them with their places beside each level's layout, and the hand-off carries the lists.
+   None is used.
 
 What integration must still do
 ------------------------------
