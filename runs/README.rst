@@ -62,6 +62,14 @@ rebuild 2.0, both levels     c75af17           GDS, views, compared   n/a     n/
 release 2.1 dev, top         working tree      sign-off to mutants    0       0      +0.016  n/a      n/r   7086.2 x 913.5 um die
 release 2.1, partition       8e0da8c (2.1)     make signoff-2.1       0       0      +0.055  n/r      0     1459.2 x 769.9 um die
 release 2.1, top             8e0da8c (2.1)     make signoff-2.1       0       0      +0.016  n/a      0     7086.2 x 913.5 um die
+rebuild 2.1, both levels     04650a3           rev21, compared        n/a     n/a    n/a     n/a      n/a   25 of 25 the same
+2.2 L2, partition (P1-P7)    working tree      GDS, power             n/r     n/r    n/r     n/r      n/r   14.855 mW
+2.2 L6, partition            working tree      sign-off but DRC       0       0      -0.012  n/r      n/r   setup +0.190 ns
+2.2 L7, partition            working tree      sign-off but DRC       -0.131  -0.844 +0.031  n/r      n/r   5 slew faults
+2.2 L8, partition (no P6/P7) working tree      sign-off but DRC       0       0      +0.031  n/r      n/r   16.004 mW
+2.2 L10, partition           working tree      sign-off but DRC       0       0      +0.020  n/r      n/r   15.423 mW
+2.2 L10, top                 working tree      timing, electrical     0       0      +0.073  n/r      n/r   setup +0.049 ns
+2.2 L11, top                 c743027 layout    sign-off but DRC       0       0      +0.082  n/r      n/r   67.140 mW
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack
