@@ -140,3 +140,183 @@ Later layout runs
     +0.350 ns (a lane FIFO's input register into its own entry), hold +0.082 ns, electrical clean; the balance
     stage ended at a mean of 2.80 ns (2.56 to 3.09 ns) with 161 buffers.
 
+
+Before and after
+----------------
+
+Release 2.1 is the rebuild's partition run and the release run's top (the same layouts); release 2.2 is the layout
+of ``c743027`` (working-build sign-off runs, every check but DRC; the release run below rebuilds it). Tables by
+``flow/power_breakdown.py --before``; power in mW.
+
+Partition, groups:
+
+.. code-block:: text
+
+   =============  =======  =======  =======
+   group           mW 2.1   mW 2.2   change
+   =============  =======  =======  =======
+   total          18.1356  15.4231  -2.7125
+   internal       13.5439  11.2097  -2.3343
+   switching       4.5867   4.2085  -0.3783
+   leakage         0.0049   0.0049   0.0000
+   clock           3.8459   3.0334  -0.8125
+   sequential      9.3587   7.3978  -1.9609
+   combinational   2.6931   2.7522  +0.0590
+   macro           2.2379   2.2397  +0.0018
+   pad             0.0000   0.0000   0.0000
+   =============  =======  =======  =======
+
+Partition, units:
+
+.. code-block:: text
+
+   ==============================  =========  =========  ======  ======  ======  =======
+   unit                            cells 2.1  cells 2.2  change  mW 2.1  mW 2.2   change
+   ==============================  =========  =========  ======  ======  ======  =======
+   ingest and run-extractor lanes       5332       5254     -78  3.4118  3.4626  +0.0508
+   input FIFO                            751        748      -3  1.4057  1.4204  +0.0147
+   compaction FIFO                      2799       2870     +71  0.9063  0.9220  +0.0157
+   row FIFO                              385        381      -4  0.1847  0.1819  -0.0028
+   interval queue and its SRAM           944        968     +24  1.9232  1.9872  +0.0640
+   merge and prefetch                   3426       3638    +212  3.6030  3.7378  +0.1348
+   packer                               1755       1787     +32  0.7645  0.7888  +0.0243
+   list SRAMs                            311        246     -65  1.2885  1.2338  -0.0548
+   registers and ring node              1686       1666     -20  1.3933  0.4212  -0.9721
+   BIST                                  929        942     +13  1.9629  0.2329  -1.7300
+   reset synchronizers and glue           86         95      +9  0.0383  0.0379  -0.0004
+   clock distribution                    153        127     -26  1.2533  0.9964  -0.2568
+   physical-only                      124841     124423    -418  0.0001  0.0001   0.0000
+   ==============================  =========  =========  ======  ======  ======  =======
+
+Partition, cell classes:
+
+.. code-block:: text
+
+   =====================================  =========  =========  ======  ======  ======  =======
+   class                                  cells 2.1  cells 2.2  change  mW 2.1  mW 2.2   change
+   =====================================  =========  =========  ======  ======  ======  =======
+   scan flops behind a clock gate              2229       2670    +441  4.8366  4.9099  +0.0734
+   clock tree buffers and inverters             883        940     +57  3.6861  2.8493  -0.8368
+   scan flops on a free clock                   954        513    -441  4.5199  2.4852  -2.0347
+   other logic                                11625      11638     +13  1.6834  1.7130  +0.0296
+   SRAM u_queue.u_macro                           1          1       0  1.0589  1.0607  +0.0018
+   repair buffers                              2432       2474     +42  0.9134  0.9281  +0.0146
+   SRAM u_list_b.u_macro                          1          1       0  0.5914  0.5914   0.0000
+   SRAM u_list_a.u_macro                          1          1       0  0.5876  0.5876   0.0000
+   clock gates                                   55         70     +15  0.1553  0.1819  +0.0267
+   port buffers                                 175        175       0  0.0576  0.0700  +0.0124
+   hold cells                                   194        235     +41  0.0386  0.0410  +0.0024
+   lockup latches                                 2          2       0  0.0022  0.0026  +0.0005
+   clock delay buffers of the tree hooks          5          2      -3  0.0045  0.0022  -0.0024
+   spares                                       216        216       0  0.0001  0.0001   0.0000
+   ties                                         737        744      +7  0.0000  0.0000   0.0000
+   fill, tap and antenna                     123888     123463    -425  0.0000  0.0000   0.0000
+   =====================================  =========  =========  ======  ======  ======  =======
+
+Top, groups (the macro group holds the four partitions at their own runs' figures and the two banks):
+
+.. code-block:: text
+
+   =============  =======  =======  ========
+   group           mW 2.1   mW 2.2    change
+   =============  =======  =======  ========
+   total          80.2969  67.1397  -13.1572
+   internal        5.1385   3.4318   -1.7067
+   switching       2.6097   2.0091   -0.6006
+   leakage         0.0063   0.0066   +0.0002
+   clock           3.4525   2.6735   -0.7791
+   sequential      3.1058   1.6906   -1.4153
+   combinational   0.8657   0.7529   -0.1128
+   macro          72.8728  62.0227  -10.8500
+   pad             0.0000   0.0000    0.0000
+   =============  =======  =======  ========
+
+Top, units:
+
+.. code-block:: text
+
+   ==================================  =========  =========  ======  =======  =======  =======
+   unit                                cells 2.1  cells 2.2  change   mW 2.1   mW 2.2   change
+   ==================================  =========  =========  ======  =======  =======  =======
+   arbiter and lane FIFOs                   6931       6730    -201   0.9324   0.9486  +0.0162
+   queue and banks                          4273       4214     -59   1.0464   1.0577  +0.0113
+   stream output                             876        887     +11   0.5176   0.4777  -0.0399
+   registers and ring node                  1273       1269      -4   0.6083   0.2787  -0.3297
+   TAP                                       304        275     -29   0.0684   0.0619  -0.0064
+   BIST controller and data registers       2783       3255    +472   1.2936   0.1954  -1.0983
+   reset synchronizers and glue              639        678     +39   0.3841   0.2755  -0.1086
+   partition u_channel0                        1          1       0  18.1356  15.4231  -2.7125
+   partition u_channel1                        1          1       0  18.1356  15.4231  -2.7125
+   partition u_channel2                        1          1       0  18.1356  15.4231  -2.7125
+   partition u_channel3                        1          1       0  18.1356  15.4231  -2.7125
+   clock distribution                        602        341    -261   2.8913   2.1518  -0.7395
+   physical-only                          291459     289438   -2021   0.0124   0.0001  -0.0123
+   ==================================  =========  =========  ======  =======  =======  =======
+
+Top, cell classes:
+
+.. code-block:: text
+
+   ======================================  =========  =========  ======  =======  =======  =======
+   class                                   cells 2.1  cells 2.2  change   mW 2.1   mW 2.2   change
+   ======================================  =========  =========  ======  =======  =======  =======
+   partition u_channel0                            1          1       0  18.1356  15.4231  -2.7125
+   partition u_channel1                            1          1       0  18.1356  15.4231  -2.7125
+   partition u_channel2                            1          1       0  18.1356  15.4231  -2.7125
+   partition u_channel3                            1          1       0  18.1356  15.4231  -2.7125
+   scan flops on a free clock                    600        304    -296   2.5882   1.1530  -1.4352
+   clock tree buffers and inverters              821        840     +19   1.4627   1.0877  -0.3750
+   clock trunk repeaters and taps                143        102     -41   0.7516   0.7253  -0.0263
+   clock balance stage                           312        161    -151   0.9600   0.6263  -0.3337
+   scan flops behind a clock gate               2808       3107    +299   0.3613   0.3934  +0.0321
+   repair buffers                               7098       7042     -56   0.3955   0.3925  -0.0030
+   port buffers                                  425        427      +2   0.3410   0.2282  -0.1128
+   SRAM u_bank1.u_macro                            1          1       0   0.1652   0.1652   0.0000
+   SRAM u_bank0.u_macro                            1          1       0   0.1652   0.1652   0.0000
+   clock delay buffers of the tree hooks          60         26     -34   0.1877   0.1279  -0.0598
+   other logic                                  4043       4052      +9   0.1146   0.1190  +0.0044
+   clock gates                                    47         55      +8   0.0906   0.1062  +0.0157
+   lockup latches                                 19         19       0   0.1012   0.1013  +0.0001
+   flops without scan on a free clock             51         51       0   0.0427   0.0426   0.0000
+   hold cells                                    964       1173    +209   0.0144   0.0132  -0.0012
+   flops without scan behind a clock gate        288        288       0   0.0002   0.0002   0.0000
+   spares                                        216        216       0   0.0123   0.0001  -0.0123
+   ties                                          726        728      +2   0.0000   0.0000   0.0000
+   fill, tap and antenna                      290517     288494   -2023   0.0000   0.0000   0.0000
+   ======================================  =========  =========  ======  =======  =======  =======
+
+Savings against the plan's estimates (mW; the plan's estimate of each candidate with its share of the tree):
+
+============================================== ========== ========
+change                                         estimated  measured
+============================================== ========== ========
+partition: BIST (P1 to P3)                     1.21       1.73
+partition: registers and ring node (P4, P5)    0.70       0.97
+partition: clock distribution and tree         0.35       0.26 + 0.84 in the tree's cells
+partition: merge (P6, P7, dropped)             0.39       -0.13
+partition, total                               2.26       2.71
+top: BIST controller (T1, T2)                  1.01       1.10
+top: registers and ring node (T3)              0.33       0.33
+top: clock distribution                        0.20       0.74
+top's own cells, total                         1.55       2.31
+block with its partitions                      10.6       13.16
+============================================== ========== ========
+
+The partition's units other than BIST and registers moved by -0.05 to +0.13 mW with the new placement; the top's
+clock distribution fell further than estimated because its balance stage placed 161 buffers against release 2.1's
+312, with the taps ahead of the partitions. The SRAMs' accesses and their power are unchanged.
+
+Worst paths before and after (sign-off, slack in ns):
+
+========= ====================== ======================================================================== =======
+level     check                  path                                                                     slack
+========= ====================== ======================================================================== =======
+partition setup, func, slow, 2.1 ``u_ingest.u_extract.data2[56]`` to ``start_pos3[5]``                     +0.636
+partition setup, func, slow, 2.2 ``u_backend.u_merge.old_length_q[6]`` to ``u_list_a.u_macro``               +0.883
+partition hold, shift, fast, 2.1 ``scan_in[1]`` to ``u_regs.u_node.flit_data[3]``                          +0.055
+partition hold, shift, fast, 2.2 ``scan_in[1]`` to ``u_regs.snap_copy[2]`` (through its delay cell)          +0.020
+top       setup, func, slow, 2.1 ``g_fifo[0].u_fifo.in_data[12]`` to ``g_entry[7].word[12]``               +0.318
+top       setup, func, slow, 2.2 ``g_fifo[0].u_fifo.in_data[47]`` to ``g_entry[7].word[47]``               +0.350
+top       hold, fast, 2.1        ``g_fifo[0].u_fifo.g_entry[2].word[57]`` to ``g_fifo[3].u_fifo.in_data[0]`` +0.016
+top       hold, fast, 2.2        ``u_top_regs.u_snap_ack.ack`` to ``u_snap_req.u_ack.meta`` (shift)          +0.082
+========= ====================== ======================================================================== =======
