@@ -388,7 +388,7 @@ prove-2.2-broken:
 prove-2.2-fails: $(PROOF22)/rtl-2.1/fre_tap.sv
 	rm -rf $(PROOF22)/rtl-broken
 	cp -r $(PROOF22)/rtl-2.2 $(PROOF22)/rtl-broken
-	sed -i 's/(march_start || march_busy)/(march_start)/' $(PROOF22)/rtl-broken/fre_bist_engine.sv
+	sed -i 's/(march_start || march_busy || !rst_n)/(march_start || !rst_n)/' $(PROOF22)/rtl-broken/fre_bist_engine.sv
 	! cmp -s $(PROOF22)/rtl-2.2/fre_bist_engine.sv $(PROOF22)/rtl-broken/fre_bist_engine.sv
 	! $(MAKE) --no-print-directory GRADE=125 REV=22 prove-2.2-broken > $(PROOF22)/broken.log 2>&1
 	tail -3 $(PROOF22)/broken.log
