@@ -756,9 +756,9 @@ Release 2.2 (the plan, Release 2.2: power recovery) is release 2.1's function la
 clock gates added, in release 2.0's outline, ports, pin shapes, pin order and pin layers, which sign-off's frozen
 check holds at both levels against release 2.0's routed levels: it drops into the same slot. Port timing budgets,
 scan, BIST, the register map and the interface are release 2.1's; what differs for integration is below. The
-figures come from the sign-off runs of the layout of ``c743027`` in the working build (every check but DRC, with
-the records that the release run compares with) and from flat timing on it; the release run is in
-runs/release-2.2.rst.
+figures come from the release run of ``c743027`` (``make signoff-2.2`` on a clean clone, runs/release-2.2.rst,
+Release run), whose layout files are byte for byte those of the working build's sign-off runs, and from its
+hand-off.
 
 Clocks and insertion delay
    Register latencies from the clock port in ns, flat timing, func:

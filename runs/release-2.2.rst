@@ -320,3 +320,37 @@ top       setup, func, slow, 2.2 ``g_fifo[0].u_fifo.in_data[47]`` to ``g_entry[7
 top       hold, fast, 2.1        ``g_fifo[0].u_fifo.g_entry[2].word[57]`` to ``g_fifo[3].u_fifo.in_data[0]`` +0.016
 top       hold, fast, 2.2        ``u_top_regs.u_snap_ack.ack`` to ``u_snap_req.u_ack.meta`` (shift)          +0.082
 ========= ====================== ======================================================================== =======
+
+Release run
+-----------
+
+``make signoff-2.2`` and then ``make handoff-2.2`` on a clean clone of ``c743027`` with an empty build folder of its
+own, not linked to the working build, four threads, 03:10 to 05:04 (hand-off by 05:05). It rebuilt release 2.0's
+levels (for the frozen check) and release 1.1's top (for the stream-ready fail test) and both 2.2 levels; the 2.2
+DEF and GDS files of both levels are byte for byte those of the working build's runs above.
+
+.. code-block:: text
+
+   SIGNOFF PASS fre_channel_125lp: 31 passed; not applicable: rebuilt, levels, faults
+       PASS  drc          3 of 3 items passed, 2794 s
+       PASS  record       26 of 26 items passed
+       power_mw=15.423 setup_slack_ns=0.88321 hold_slack_ns=0.019874
+   SIGNOFF PASS swingle_fre_125lp: 32 passed; not applicable: rebuilt, faults
+       PASS  lvs          11 of 11 items passed, 1172 s
+       PASS  drc          3 of 3 items passed, 2768 s
+       PASS  gatesim      24 of 24 items passed
+       PASS  goals        4 of 4 items passed
+       PASS  levels       1 of 1 items passed
+       PASS  record       26 of 26 items passed
+       power_mw=67.14 setup_slack_ns=0.35042 hold_slack_ns=0.082127
+
+Own steps (``build/g125lp/signoff/steps.txt``): 27 of 28 passed. ``prove-2.2-fails`` failed at its own guard
+(``! cmp -s``): its edit of the BIST engine, which drops ``march_busy`` from the sequencer gate's enable, no longer
+matched the RTL once the enable had gained ``|| !rst_n`` (``2e3b33c``), so the broken copy equalled release 2.2 and
+the step stopped before the proof. ``558a023`` edits the enable as it now reads; ``make GRADE=125 REV=22 prove-2.2
+prove-2.2-fails`` on a clean clone of it proved the four modules and found the broken engine not equivalent. The
+other steps' figures: flat timing 72 of 72 (setup +0.352 ns, 0.2 ns floor), clock targets 60 of 60 (top mean
+2.768 ns at the slow corner), hold cells 0.78% and 4.23% of the cell area, longest chain 1,354 flops, spares 216 in
+18 clusters at each level (1.13% of the top's other cells), every gate's test enable from ``scan_en`` (70 and 53
+gates), stream ready through its one input cell in every mode and corner. ``make handoff-2.2`` wrote 114 files
+with a manifest naming ``c743027``.

@@ -17,6 +17,85 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). The Python model in `model/` executes the rectangle rule.
 
+## Release 2.2: power recovery on the 125 MHz grade
+
+![Release 2.2's top: four partitions west to east, the top region with its two queue banks at the east end](doc/img/swingle_fre_22.png)
+
+The pictures of release 2.2 (this one and [the partition](doc/img/fre_channel_22.png)) are written by
+`make GRADE=125 REV=22 doc-images` from its layouts.
+
+Release 2.2 is release 2.1's function laid out anew at both levels with clock gates added in the RTL, for the grade
+die's second base-layer revision: 10% less power at the dense workload, in release 2.0's outline, ports, pins and
+pin order (doc/plan.rst, Release 2.2: power recovery). It reads IDCODE 0x3F4E1001 (version 3, part number 0xF4E1).
+
+- Where the power went in release 2.1: `flow/power_breakdown.py` reads a level's sign-off power run and its
+  netlist and sums the power by group, unit of the hierarchy and cell class, with each SRAM's enabled, write and
+  read cycles and the flops on free clocks (`make GRADE=125 REV=22 power-breakdown`, with a fail test). The BIST
+  engine, idle in the workload, took 11% of the partition on 261 free flops (160 of them the compares' capture
+  registers loading the SRAMs' outputs every cycle); the status snapshot and counters took most of the registers
+  unit; every SRAM access was one the workload uses.
+- The change (`eco/release_2_2.rtl.patch`, on releases 1.1's and 2.1's patches): 15 clock gates in the partition
+  (the BIST compares' capture and result registers, the March sequencer, the four status counters, the snapshot in
+  `clk` and `ring_clk`) and 8 at the top (the BIST controller's drain count and channel results, its sequencer and
+  bank results, the two counters, the snapshot), each of the kit's `sg13g2_slgcp_1` with its test enable on
+  `scan_en`, open in reset where its registers have one. Two further gates in the merge were built, judged on the
+  routed partition, and dropped for the merge's timing.
+- Proof: each changed module against its release 2.1 source from reset, clock gates read as enables
+  (`make GRADE=125 REV=22 prove-2.2`, with a fail test); the 2.2 bench patch changes only the expected IDCODE and
+  adds checks (counters against the ports, the snapshot following a counter, BIST back to back, and
+  `queue_full_seen` read across a memory BIST, which closes release 2.1's open item M5).
+- Saved, against release 2.1 (release run of `c743027`, below):
+
+  | | release 2.1 | release 2.2 | goal |
+  |---|---|---|---|
+  | partition | 18.14 mW | 15.42 mW (-15.0%) | 16.3 mW |
+  | top's own cells | 7.75 mW | 5.45 mW | |
+  | block with its partitions | 80.30 mW | 67.14 mW (-16.4%) | 72.2 mW |
+
+  In the partition the BIST unit fell by 1.73 mW (estimated 1.21 mW with its share of the tree), the registers
+  and ring node by 0.97 mW (estimated 0.70), the clock tree's buffers by 0.84 mW; at the top the BIST
+  controller by 1.10 mW, the registers by 0.33 mW and the clock distribution by 0.74 mW (runs/release-2.2.rst).
+- Layout: the grade's scripts with four settings of release 2.2's own (the taps 0.5 ns ahead of the partitions,
+  repair 15% under each load limit, a delay cell on each partition scan input, 0.4 ns of setup margin in the
+  top's repair), each from a fault of an earlier 2.2 layout, and two shapes that the flow scripts now take.
+  Releases 2.0 and 2.1 still rebuild byte for byte (`make GRADE=125 REV=21 compare-2.1`, 25 of 25 files).
+- Figures of the release run: setup +0.883 ns (partition) and +0.350 ns (top), hold +0.020 ns and +0.082 ns (release
+  2.1's top: +0.016 ns); flat timing 72 of 72 with the 0.2 ns setup floor; the top's mean `clk` latency 2.77 ns
+  at the slow corner, groups within 0.10 ns, the top's spread 0.53 ns (clock targets 60 of 60); IR drop 0.026%
+  (partition) and 0.332% (top).
+
+One `make signoff-2.2` of `c743027` on a clean clone with an empty build folder of its own (not linked to the
+working build), four threads, 03:10 to 05:04, rebuilt release 2.0's levels and release 1.1's top from the
+committed files, built both 2.2 levels (the same layout files as the working build's), and ended with
+**SIGNOFF PASS** on `fre_channel_125lp` (31 checks: the kit's extra DRC rules in 2,794 s, LVS, frozen 4 of 4
+against release 2.0's partition, goals 3 of 3, record 26 of 26) and on `swingle_fre_125lp` (32 checks: extra DRC
+rules in 2,768 s, LVS, gate-level simulation 24 of 24, frozen 4 of 4, goals 4 of 4 with 67.14 mW and +0.350 ns,
+levels, record 26 of 26). Of the 28 own steps, 27 passed (the change's proof, floorplan and scan, hold cells 0.78%
+and 4.23%, flat timing 72 of 72, gate-level runs of both routed netlists, triage, boundary timing, stream ready,
+clock targets 60 of 60, spares, scan inputs, gate test enables, power breakdown, and their fail tests); the
+proof's fail test stopped at its own guard, since its edit of the BIST engine no longer matched the RTL after the
+gates were opened in reset. Its edit is mended in `558a023`, where `make GRADE=125 REV=22 prove-2.2
+prove-2.2-fails` passes on a clean clone; a release run of that commit is still to be made. `make handoff-2.2`
+wrote the hand-off (114 files, manifest naming `c743027`, each level's power by unit). Figures are in
+runs/release-2.2.rst, Release run.
+
+Open in release 2.2:
+- The release run above must be repeated on a commit with the mended fail test, for the whole target to pass on
+  one clean checkout; until then release 2.2 is the layout of `c743027`, signed off at both levels.
+- The partition's layout swung widely with small changes: setup from -0.64 to +0.88 ns and the clock tree's
+  insertion from 1.40 to 1.92 ns (0.8 mW) across its 2.2 layouts (runs/release-2.2.rst, Layout runs). The
+  release's layout met every bar; nothing holds the tree builder's depth.
+- No repair follows the top's balance stage, which raises early registers' clocks after routing; the top's setup
+  rests on a 0.4 ns margin in its repair (+0.350 ns at sign-off).
+- The partition's shift hold is +0.020 ns at the fast corner, from `scan_in[1]` through its delay cell into
+  `u_regs.snap_copy[2]`.
+- The bench bounds FULL_ROWS only to 0 from the ports; exact values stay with `columns_lists`' model reads. Its
+  comparison of STATUS across back-to-back BIST runs was not seen failing alone.
+- The change's proof holds `test_en` low; scan of the gated registers is covered by the gate-level shift of every
+  chain and by the check that every gate's test enable comes from `scan_en`.
+- From release 2.1's bench: its read with STATUS.valid 0 after `ring_rst_n` stops `clk`. Release 2.1's M5 is closed
+  by the 2.2 bench (queue_full_seen read across a memory BIST in three runs).
+
 ## Release 2.1: metal-only revision of the 125 MHz grade's top
 
 ![East end of release 2.1's top: the top region, where the change took its spares in clusters c15_2 and c16_2 above the banks, and c15_0 in the south channel](doc/img/swingle_fre_21_east.png)
@@ -149,6 +228,10 @@ frozen RTL stays as it was. The outline was fixed at the freeze from the placed 
 1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
 both dies to it as a goal.
 
+Release 2.2, the grade's power recovery, is **signed off** at both levels in the release run of `c743027`
+(above), with 27 of its 28 own steps passing; the proof's fail test is mended in `558a023`, whose release run is
+still to be made.
+
 Release 2.1, the metal-only revision of the grade's top, is **signed off** in its release run of `8e0da8c`
 (above), with the partition of release 2.0.
 
@@ -232,6 +315,13 @@ Open:
 | 2.1: power, IR drop | locked IR limits | 80.30 mW; VDD 0.367%, VSS 0.246% (top) | runs/release-2.1.rst, release run (`8e0da8c`) |
 | 2.1: scan | 1,400 shift cycles, chains within 5% | chains 5, 7 and 10 at 285 flops, the rest at 284; every chain shifted on the 2.1 netlist | `make check-floorplan`, `make gate-routed` in the release run (`8e0da8c`) |
 | 2.1: spare cells left | on their grid and share | 202 in 18 clusters (1.06%), 14 used listed by name | `make check-spares` in the release run (`8e0da8c`) |
+| 2.2: power at the dense workload (goal) | partition 16.3 mW, block 72.2 mW | 15.42 mW (-15.0%), 67.14 mW (-16.4%) | release run of `c743027`; runs/release-2.2.rst |
+| 2.2: setup (goal), every mode, slow corner | at least 0.2 ns at each level | +0.883 ns (partition), +0.350 ns (top) | release run of `c743027` |
+| 2.2: hold, slow and fast corners | no violation; the top's +0.016 ns not thinner | +0.020 ns (partition), +0.082 ns (top) | release run of `c743027` |
+| 2.2: flat timing and clock structure | 0.2 ns setup floor; clock targets of the plan | 72 of 72 (setup +0.352 ns); top mean 2.77 ns, groups within 0.10 ns, top spread 0.53 ns (60 of 60) | `make flat-timing`, `make check-clock-tree` in the release run of `c743027` |
+| 2.2: IR drop | locked: 0.6% partition, 1.0% top | 0.026% (partition), 0.332% (top) | release run of `c743027` |
+| 2.2: the change proved | equal to release 2.1 from reset | 4 of 4 modules | `make GRADE=125 REV=22 prove-2.2` |
+| 2.2: release 2.1 rebuilt | byte for byte | 25 of 25 layout files the same as the release run's | runs/release-2.2.rst, Release 2.1 rebuilt |
 
 ## Running
 
