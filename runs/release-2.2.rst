@@ -354,3 +354,11 @@ other steps' figures: flat timing 72 of 72 (setup +0.352 ns, 0.2 ns floor), cloc
 18 clusters at each level (1.13% of the top's other cells), every gate's test enable from ``scan_en`` (70 and 53
 gates), stream ready through its one input cell in every mode and corner. ``make handoff-2.2`` wrote 114 files
 with a manifest naming ``c743027``.
+
+Earlier releases
+----------------
+
+The release run of ``c743027`` built release 1.1's levels (release 1.0's partition and the ECO'd top) and release
+2.0's levels in its own folder: their DEF and GDS files are byte for byte those of release 2.1's release run
+(``8e0da8c``). On the final tree of this record (``bcda01b``), ``make GRADE=125 REV=21 rev21`` and ``compare-2.1``
+in the rebuild clone found release 2.0's and 2.1's 25 layout files the same as the digests.
