@@ -407,7 +407,8 @@ register (40 ns in shift), with no hold check.
        finishes and its result is dropped.
 
 The interface note gives the full behaviour, including the port states during reset and the release count of
-``fail<n>_ready`` (four ``clk`` edges outside test mode, for a release at least 1 ns clear of a ``clk`` edge).
+``fail<n>_ready`` (four or five ``clk`` edges outside test mode, for a release at least 1 ns clear of a ``clk``
+edge at the pin, and channels may differ by one edge).
 In test mode ``rst_n`` and ``ring_rst_n`` reach the registers directly, so ``rst_n`` clears the datapath even
 with ``clk`` stopped.
 

@@ -57,9 +57,10 @@ Minimum reset lengths, with ``clk`` and ``ring_clk`` running:
      - Its synchronized copy in ``clk`` clears the ``clk`` half of the BIST handshake.
 
 No port accepts a transfer while the logic behind it is in reset: ``fail<n>_ready`` and ``m_axis_tvalid`` are
-low from the assertion of ``rst_n``. Outside test mode ``fail<n>_ready`` first reads high after the fourth rising
-``clk`` edge that follows the rise of ``rst_n`` (a release at least 1 ns clear of a ``clk`` edge), the same on
-every channel. Until ``trst_n`` has reset the TAP after power-up, test mode may be on and the count shorter.
+low from the assertion of ``rst_n``. Outside test mode ``fail<n>_ready`` first reads high after the fourth or fifth
+rising ``clk`` edge that follows the rise of ``rst_n`` (a release at least 1 ns clear of a ``clk`` edge), and
+channels may differ by one edge. Until ``trst_n`` has reset the TAP after power-up, test mode may be on and the
+count shorter.
 The ring nodes ignore input until they have seen ``ring_in_valid`` low after the release of ``ring_rst_n``.
 
 What each reset does alone:
@@ -90,7 +91,8 @@ What each reset does alone:
   handshake returns to idle and BIST_STATUS reads zero. A BIST run in progress finishes and restores normal
   operation, and its result is dropped.
 
-Counters, STATUS.list_full and STATUS.flush_done are cleared by ``rst_n`` and by the clear command, not by BIST.
+Counters and STATUS.list_full are cleared by ``rst_n`` and by the clear command, STATUS.flush_done by ``rst_n`` and
+by the take of a flush; BIST clears none of them.
 The top's WORDS and STALLS, and in releases 2.1 and 2.2 its STATUS.queue_full_seen, are cleared by ``rst_n`` alone.
 
 Fail input
@@ -321,16 +323,17 @@ before and after it.
 
 Each node forwards every packet with the hop count decreased by one (modulo 8). The node that receives a
 packet with hop count 0 and operation write or read serves it: a write updates the register, then both return
-the register's value (after the write) in the data flits, with the operation set to done. A packet for no node
-leaves with its operation unchanged. Each node delays a packet by six ``ring_clk`` cycles, counted from its
-last flit in to its last flit out, so a packet leaves ``ring_out`` 30 cycles after it entered ``ring_in``, and
-flit 0 bits 2:0 leave every node as zero.
+the register's value in the ``ring_clk`` cycle after the write in the data flits, with the operation set to
+done. A packet for no node leaves with its operation unchanged. Each node delays a packet by six ``ring_clk``
+cycles, counted from its last flit in to its last flit out, so a packet leaves ``ring_out`` 30 cycles after it
+entered ``ring_in``, and flit 0 bits 2:0 leave every node as zero.
 
 A run of valid flits that is not exactly four long is discarded by the first node that sees it, and counted in
 that node's BAD_PACKETS. After its reset a node ignores input until it has seen ``ring_in_valid`` low, so a
 packet cut by the reset is neither served nor counted.
 
-Registers are 16 bits wide. An unknown address reads 0 and ignores writes.
+Registers are 16 bits wide. An unknown address reads 0 and ignores writes. A write to a read-only register
+changes nothing and is answered as a read.
 
 .. list-table:: Channel node registers
    :header-rows: 1
@@ -361,7 +364,8 @@ Registers are 16 bits wide. An unknown address reads 0 and ignores writes.
      - 0x0000
      - Write 1 to bit 0 for a flush, bit 1 to end the open row first (only together with bit 0), bit 2 to
        clear the counters and the list_full bit. Bits 2:0 read the commands not yet taken by ``clk``, and bit
-       15 reads their OR.
+       15 reads their OR. With a flush and a clear in one transfer the clear acts first, so RECTS counts the
+       flush's closures.
    * - 0x04
      - BAD_PACKETS
      - R
@@ -371,8 +375,9 @@ Registers are 16 bits wide. An unknown address reads 0 and ignores writes.
      - STATUS
      - R
      - 0x0000
-     - Bit 0 valid (the snapshot below is current), bit 1 flush_done, bit 2 list_full, bit 3 idle (input,
-       queue, descriptor FIFO, merge engine and packer empty).
+     - Bit 0 valid (the snapshot below is current), bit 1 flush_done, bit 2 list_full (a run or a merged
+       rectangle has found the new list full), bit 3 idle (input, queue, descriptor FIFO, merge engine and
+       packer empty).
    * - 0x11
      - DROPPED_WORDS
      - R
@@ -382,7 +387,7 @@ Registers are 16 bits wide. An unknown address reads 0 and ignores writes.
      - FULL_ROWS
      - R
      - 0x0000
-     - Rows in which the new list was full, saturating.
+     - Rows in which a run or a merged rectangle found the new list full, saturating.
    * - 0x13
      - RECTS
      - R
@@ -448,7 +453,9 @@ Flush
    the next row-start word. When the marker reaches the merge engine, every active rectangle closes in column
    order and the list becomes empty. STATUS.flush_done clears when a flush command is taken and sets when its
    marker has passed the merge engine. A marker that the restart after BIST removes no longer counts as in
-   flight, and the next flush sets flush_done as usual.
+   flight, and the next flush sets flush_done as usual. The marker that BIST pushes leaves flush_done as it is.
+   A flush taken during a BIST run may set flush_done or be removed by the restart; the next flush sets it as
+   usual.
 
 Status snapshot
    The ring side asks ``clk`` for a snapshot of the status and counters in a continuous four-phase loop, so a
@@ -586,7 +593,8 @@ Macros 12 and 13 are the top's even and odd queue banks.
 
 The first failing address is the first address at which March C- reads a value other than the one it wrote.
 The queue's test through port A comes first, and its field gives a port B address only when port A passed.
-Every answer replaces all fields, and a run started after another reports only its own result.
+Every answer replaces all fields, and a run started after another reports only its own result. Only ``trst_n``
+and an answer write BIST_STATUS; after a power-up without ``trst_n`` it is undefined until the first answer.
 
 Memory BIST
 -----------
@@ -605,7 +613,10 @@ reads 0 again.
 If 65,536 ``clk`` cycles after the start not all four channel results are in or the top is not yet empty
 (a stalled stream, for example), the start is refused: the requests are withdrawn, a channel that had not begun
 its test resumes normal operation, and the status reports refused with every macro field zero. A channel that
-had begun finishes its test and restarts with empty lists. A start while a request is outstanding is ignored.
+had not begun has still ended its open row and pushed its marker, so it drops words until a row-start word. A
+channel that had begun finishes its test and restarts with empty lists. A start while a request is outstanding
+is ignored.
+A start after ``trst_n`` waits until a run that ``trst_n`` cut short has finished in ``clk``, then runs.
 The BIST_CTRL start acts at the rising ``tck`` edge that leaves Update-DR.
 
 The partition's ``bist_req``, ``bist_ack`` and ``bist_result`` follow a four-phase handshake in ``clk``. The

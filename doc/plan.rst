@@ -68,9 +68,10 @@ them.
   row r as its last row. The rectangles of a splitting group still close as one rectangle when the group ends.
   A sticky status bit and a counter record such rows. The output still covers every fail bit.
 
-The earliest first row is the one furthest back from row r, counted modulo 16,384, so rows may wrap. Within a
-channel the closures leave in the order of the merge steps, which the interface note (Closure order inside a
-channel) and the model fix exactly.
+The earliest first row is the one furthest back from row r, counted modulo 16,384, so rows may wrap. A rectangle
+may grow past 16,384 rows. Its rows are then reported modulo 16,384, so it reads as one 16,384 rows shorter, and
+its count saturates. Within a channel the closures leave in the order of the merge steps, which the interface note
+(Closure order inside a channel) and the model fix exactly.
 
 The merge engine keeps, for the group under way, one accumulator (hull, first row and count of its joined
 rectangles), one held run and the reach of its runs and of its rectangles, so state is bounded whatever the
