@@ -317,6 +317,55 @@ build/g125lp/syn/fre_channel/synth.v build/g125lp/syn/swingle_fre/synth.v: build
 	$(call run_synth,$(@D),$(call lp_synth_words,$*,$(@D)))
 	$(call count_cells,$*,$(@D),$* release 2.2)
 
+# RELEASE 1.2 SYNTHESIS
+# Release 1.2's partition, its top without the stream stage (the layout's netlist before the ECO) and its whole top
+# (the ECO'd top's reference) by the same script with release 1.0's constraints, into build/r12/syn and
+# build/r12/eco/syn. Their design files list the copies that make patches in build/r12/rtl.
+r12_json_fre_channel = designs/fre_channel_12.json
+r12_json_swingle_fre = designs/swingle_fre_12_base.json
+r12_json_eco = designs/swingle_fre_12.json
+r12_synth_words = top=$(1) out=$(2) sdc=flow/constraints/$(1).sdc threads=$(THREADS) "macros=$(macros_$(1))" \
+	"blackbox=$(blackbox_$(1))" "include=$(call json_include,$(3))" "resets=$(call json_resets,$(3))" \
+	$(call json_files,$(3))
+
+.PRECIOUS: build/r12/syn/%/inputs.sha256 build/r12/eco/syn/inputs.sha256
+build/r12/syn/fre_channel/inputs.sha256 build/r12/syn/swingle_fre/inputs.sha256: build/r12/syn/%/inputs.sha256: \
+		FORCE build/r12/rtl/fre_bist_ctrl.sv
+	$(call stamp_inputs,$@,$(call r12_synth_words,$*,$(@D),$(r12_json_$*)),tools/synth.tcl tools/tools.mk \
+		flow/constraints/$*.sdc $(r12_json_$*) $(call json_files,$(r12_json_$*)))
+
+build/r12/syn/fre_channel/synth.v build/r12/syn/swingle_fre/synth.v: build/r12/syn/%/synth.v: build/r12/syn/%/inputs.sha256
+	$(call run_synth,$(@D),$(call r12_synth_words,$*,$(@D),$(r12_json_$*)))
+	$(call count_cells,$*,$(@D),$* release 1.2)
+
+build/r12/eco/syn/inputs.sha256: FORCE build/r12/rtl/fre_bist_ctrl.sv
+	$(call stamp_inputs,$@,$(call r12_synth_words,swingle_fre,$(@D),$(r12_json_eco)),tools/synth.tcl tools/tools.mk \
+		flow/constraints/swingle_fre.sdc $(r12_json_eco) $(call json_files,$(r12_json_eco)))
+
+build/r12/eco/syn/synth.v: build/r12/eco/syn/inputs.sha256
+	$(call run_synth,$(@D),$(call r12_synth_words,swingle_fre,$(@D),$(r12_json_eco)))
+	$(call count_cells,swingle_fre,$(@D),swingle_fre release 1.2 with the stream stage)
+
+# RELEASE 2.3 SYNTHESIS
+# Both levels of release 2.3 (release 2.2's RTL with its mend, patched in build/g125r23) by the same script with the
+# grade's constraints, into build/g125r23/syn.
+r23_json_fre_channel = designs/fre_channel_23.json
+r23_json_swingle_fre = designs/swingle_fre_23.json
+r23_synth_words = top=$(1) out=$(2) sdc=flow/constraints/$(1)_125.sdc threads=$(THREADS) "macros=$(macros_$(1))" \
+	"blackbox=$(blackbox_$(1))" "include=$(call json_include,$(r23_json_$(1)))" \
+	"resets=$(call json_resets,$(r23_json_$(1)))" $(call json_files,$(r23_json_$(1)))
+
+.PRECIOUS: build/g125r23/syn/%/inputs.sha256
+build/g125r23/syn/fre_channel/inputs.sha256 build/g125r23/syn/swingle_fre/inputs.sha256: build/g125r23/syn/%/inputs.sha256: \
+		FORCE build/g125r23/rtl/fre_tap.sv
+	$(call stamp_inputs,$@,$(call r23_synth_words,$*,$(@D)),tools/synth.tcl tools/tools.mk \
+		flow/constraints/$*_125.sdc $(r23_json_$*) $(call json_files,$(r23_json_$*)))
+
+build/g125r23/syn/fre_channel/synth.v build/g125r23/syn/swingle_fre/synth.v: build/g125r23/syn/%/synth.v: \
+		build/g125r23/syn/%/inputs.sha256
+	$(call run_synth,$(@D),$(call r23_synth_words,$*,$(@D)))
+	$(call count_cells,$*,$(@D),$* release 2.3)
+
 # The grade's early sign-off of each level on its synthesized netlist.
 .PHONY: early-125-fre_channel early-125-swingle_fre
 early-125-fre_channel early-125-swingle_fre: early-125-%: build/g125/syn/%/synth.v
