@@ -25,7 +25,7 @@ SIGNOFF_LAYOUT := eco
 # make eco builds in the release folder.
 GRADE ?=
 ifeq ($(GRADE),125)
-BUILD := $(if $(filter 22,$(REV)),build/g125lp,build/g125)
+BUILD := $(if $(filter 22,$(REV)),build/g125lp,$(if $(filter 23,$(REV)),build/g125r23,build/g125))
 TOP_CONFIG := swingle_fre_125
 PARTITION_CONFIG := fre_channel_125
 TOP_DIR := $(BUILD)/swingle_fre
@@ -112,14 +112,24 @@ endif
 # build/g125lp (set in the grade's section above). Sign-off's frozen check holds both levels to release 2.0's routed
 # levels, which release-2.0-layout builds in build/g125, and the stream-ready check's fail test reads release 1.1's
 # top, which release-top builds.
-ifeq ($(REV),22)
+# RELEASE 2.3
+# With GRADE=125 REV=23 the same targets build and check release 2.3 in build/g125r23: release 2.2 with the patch
+# eco/release_2_3.rtl.patch (the BIST answer kept out of rst_n, and the clk copy of CTRL kept through rst_n), both
+# levels laid out anew by release 2.2's rules and settings below, and signed off under the same locked 125lp limits.
+ifneq ($(filter 22 23,$(REV)),)
 ifneq ($(GRADE),125)
-$(error REV=22 needs GRADE=125)
+$(error REV=$(REV) needs GRADE=125)
 endif
+ifeq ($(REV),22)
 TOP_CONFIG := swingle_fre_125lp
 PARTITION_CONFIG := fre_channel_125lp
 IMG_SUFFIX := _22
-SIGNOFF_LAYOUT := rev22-sources release-2.0-layout release-top
+else
+TOP_CONFIG := swingle_fre_23
+PARTITION_CONFIG := fre_channel_23
+IMG_SUFFIX := _23
+endif
+SIGNOFF_LAYOUT := rev$(REV)-sources release-2.0-layout release-top
 # The top's taps stand TAP_LEAD ahead of the partitions after the tree (flow/hooks/post_cts_125.tcl): the balance
 # stage raised release 2.2's top mean 0.87 ns above its taps' aim in the first layout, against 0.54 ns in release
 # 2.0's, because its gated subtrees stand deeper than its taps' mean (runs/release-2.2.rst, Clock targets).
@@ -132,21 +142,50 @@ FLOW_EXTRA_fre_channel := CAP_MARGIN=15
 # 2.2 clocks later than the tree stage estimated. A shift hold margin of 0.2 ns in place of 0.1 ns mended it with
 # 2,062 hold cells against 114.
 SCAN_IN_DELAY_CELL_fre_channel := sg13g2_dlygate4sd3_1
+# Release 2.3's partition takes two in a row: with one, sign-off read -0.017 ns of shift hold at the fast corner from
+# scan_in[2] into the first flop of its chain (u_regs.snap_copy[50]), which its clock gate clocks late.
+SCAN_IN_DELAY_COUNT_fre_channel := $(if $(filter 23,$(REV)),2)
 # The top's repair keeps 0.4 ns of setup in place of the grade's 0.2 ns: the balance stage after routing raised
 # the ungated lane FIFO registers' clocks by up to 0.5 ns, and the path from a lane's head_valid to the queue's
 # staging register kept 0.049 ns at sign-off with 0.2.
 FLOW_EXTRA_swingle_fre := TAP_LEAD=0.5 CAP_MARGIN=15 SETUP_SLACK_MARGIN=0.4
-# The change's proof comes first, and the power breakdown of both levels after their sign-off.
-REV22_PROOF := prove-2.2
+# Release 2.2's change is proved first; release 2.3's changes behaviour, which its bench runs check. The power
+# breakdown of both levels follows their sign-off.
+REV22_PROOF := $(if $(filter 22,$(REV)),prove-2.2)
 REV22_CHECKS := check-gate-enables power-breakdown
 # Flat timing holds every path, those between the levels too, to the goal's 0.2 ns of setup.
 FLAT_SETUP_FLOOR := 0.2
-REV22_FAILS := prove-2.2-fails check-gate-enables-fails power-breakdown-fails
+REV22_FAILS := $(if $(filter 22,$(REV)),prove-2.2-fails,reset-runs-before) check-gate-enables-fails \
+               power-breakdown-fails
 # The power breakdown of each level, from its sign-off run, goes with the hand-off.
 HANDOFF_EXTRA := fre_channel:power/breakdown.rst=$(BUILD)/power/fre_channel.rst \
                  fre_channel:power/breakdown.tsv=$(BUILD)/power/fre_channel.tsv \
                  swingle_fre:power/breakdown.rst=$(BUILD)/power/swingle_fre.rst \
                  swingle_fre:power/breakdown.tsv=$(BUILD)/power/swingle_fre.tsv
+endif
+
+# RELEASE 1.2
+# With REV=12 the targets below build and check release 1.2 of the 115 MHz part in build/r12: release 1.1 with the
+# patch eco/release_1_2.rtl.patch (the BIST answer kept out of rst_n, and the clk copy of CTRL kept through rst_n),
+# laid out as release 1.1 was. Both levels are laid out anew by release 1.0's scripts, the top from the patched RTL
+# without the stream stage, and the ECO of release 1.1 (flow/eco_place.tcl) then adds the stream stage to the routed
+# top. Sign-off's frozen check holds the partition to release 1.1's partition, which release-top builds in the
+# release folder, and the top to its own routed top before the ECO, as for release 1.1.
+ifeq ($(REV),12)
+ifneq ($(GRADE),)
+$(error REV=12 is the 115 MHz part, without GRADE)
+endif
+BUILD := build/r12
+TOP_CONFIG := swingle_fre_12
+PARTITION_CONFIG := fre_channel_12
+TOP_DIR := $(BUILD)/eco/swingle_fre
+ECO_NETLIST := $(BUILD)/eco/syn/synth.v
+SIGNOFF_LAYOUT := rev12-sources eco release-top
+# The ECO's select flops take their clock without the two delay buffers of release 1.1 (flow/eco_place.tcl).
+ECO_SELECT_DELAYS := 0
+REV22_FAILS := reset-runs-before
+GATE := $(BUILD)/gate
+IMG_SUFFIX := _12
 endif
 
 # The tool command lines, among them synthesis and the router (PNR).
@@ -285,6 +324,7 @@ $(BUILD)/$1/cts.odb: $(BUILD)/$1/cts.inputs
 	$$($1_FLOW) do-cts
 	LEVEL=$(SDC_STEM_$1) ODB=$$($1_RESULTS)/4_cts.odb SLOW_LIBS="$(SLOW_LIBS_$1)" FAST_LIBS="$(FAST_LIBS_$1)" \
 	  HOLD_MARGIN=0.1 $(if $(SCAN_IN_DELAY_CELL_$1),SCAN_IN_DELAY_CELL=$(SCAN_IN_DELAY_CELL_$1)) \
+	  $(if $(SCAN_IN_DELAY_COUNT_$1),SCAN_IN_DELAY_COUNT=$(SCAN_IN_DELAY_COUNT_$1)) \
 	  $$($1_RUN) flow/shift_hold.tcl > $(BUILD)/$1/shift_hold.log
 	grep FLW-0961 $(BUILD)/$1/shift_hold.log
 	cp $$($1_RESULTS)/4_cts.odb $$@
@@ -465,7 +505,8 @@ $(BUILD)/fre_channel/views/fre_channel_slow.lib $(BUILD)/fre_channel/views/fre_c
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_BROKEN ?= $(BUILD)/handoff-broken
 HANDOFF_RUN = $(PYTHON) flow/handoff.py --levels $(LEVELS) --modes $(MODES) --corners $(FLAT_CORNERS) --build $(BUILD) \
-              --variant swingle_fre=$(TOP_CONFIG):$(TOP_DIR) $(if $(GRADE),--variant fre_channel=$(PARTITION_CONFIG):$(BUILD)/fre_channel) \
+              --variant swingle_fre=$(TOP_CONFIG):$(TOP_DIR) \
+              $(if $(GRADE)$(filter 12,$(REV)),--variant fre_channel=$(PARTITION_CONFIG):$(BUILD)/fre_channel) \
               $(foreach item,$(HANDOFF_EXTRA),--extra $(item))
 TOP_VIEWS := $(BUILD)/swingle_fre/views
 TOP_VIEW_RUN = LEVEL=swingle_fre ODB=$(BUILD)/swingle_fre/final.odb SDC=$(SDC_swingle_fre) OUT=$(TOP_VIEWS) \
@@ -912,7 +953,8 @@ signoff: gds views pictures $(SIGNOFF_LAYOUT)
 	@! grep -q "^FAIL" $(SIGNOFF_OUT)/steps.txt
 
 signoff-fre_channel signoff-swingle_fre signoff-swingle_fre_eco signoff-fre_channel_125 signoff-swingle_fre_125 \
-  signoff-swingle_fre_125_eco signoff-fre_channel_125lp signoff-swingle_fre_125lp: signoff-%:
+  signoff-swingle_fre_125_eco signoff-fre_channel_125lp signoff-swingle_fre_125lp signoff-fre_channel_12 \
+  signoff-swingle_fre_12 signoff-fre_channel_23 signoff-swingle_fre_23: signoff-%:
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
 
 # Each level's netlist and chain list are named on the command line, so that the log shows which the runs shifted.
@@ -945,8 +987,9 @@ $1/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch
 endef
 $(foreach folder,$(sort $(ECO) build/eco build/g125/eco),$(eval $(call eco_patch,$(folder))))
 
+# Release 1.2's ECO takes its own patched sources (below).
 .PHONY: eco-sources
-eco-sources: $(ECO)/rtl/fre_axis_out.sv $(ECO)/tb/swingle_fre_tb.sv
+eco-sources: $(if $(filter 12,$(REV)),rev12-sources,$(ECO)/rtl/fre_axis_out.sv $(ECO)/tb/swingle_fre_tb.sv)
 
 # RELEASE 2.1 SOURCES
 # Release 2.1 is a metal-only change on the 125 MHz grade's top. Its patches go on top of release 1.1's, on copies
@@ -1005,6 +1048,54 @@ $(REV22)/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch ec
 
 .PHONY: rev22-sources
 rev22-sources: $(REV22_SOURCES)
+
+# RELEASE 1.2 AND 2.3 SOURCES
+# Release 1.2's patch goes on top of release 1.1's, and release 2.3's on top of release 2.2's, each on copies in
+# the release's own build folder. The bench is the one of the release below, unchanged: the runs that check the
+# change (eco/cases/bist_answer_reset and capture_reset, which follow a run of tests/cases) use its
+# operations as they are.
+REV12 := build/r12
+REV12_RTL := $(sort $(ECO_RTL) rtl/fre_bist_ctrl.sv rtl/fre_channel.sv rtl/fre_channel_regs.sv)
+REV12_SOURCES := $(addprefix $(REV12)/rtl/,$(notdir $(REV12_RTL))) $(REV12)/tb/swingle_fre_tb.sv
+
+$(addprefix $(REV12)/rtl/,$(notdir $(REV12_RTL))) &: $(REV12_RTL) eco/stream_ready.rtl.patch eco/release_1_2.rtl.patch
+	rm -rf $(REV12)/rtl $(REV12)/rtl.work
+	mkdir -p $(REV12)/rtl.work/rtl $(REV12)/rtl
+	cp $(REV12_RTL) $(REV12)/rtl.work/rtl/
+	patch -d $(REV12)/rtl.work -p1 --no-backup-if-mismatch < eco/stream_ready.rtl.patch
+	patch -d $(REV12)/rtl.work -p1 --no-backup-if-mismatch < eco/release_1_2.rtl.patch
+	cp $(REV12)/rtl.work/rtl/*.sv $(REV12)/rtl/
+
+$(REV12)/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch
+	rm -rf $(REV12)/tb $(REV12)/tb.work
+	mkdir -p $(REV12)/tb.work/tb $(REV12)/tb
+	cp tb/swingle_fre_tb.sv $(REV12)/tb.work/tb/
+	patch -d $(REV12)/tb.work -p1 --no-backup-if-mismatch < eco/stream_ready.tb.patch
+	cp $(REV12)/tb.work/tb/swingle_fre_tb.sv $(REV12)/tb/
+
+.PHONY: rev12-sources
+rev12-sources: $(REV12_SOURCES)
+
+REV23 := build/g125r23
+REV23_SOURCES := $(addprefix $(REV23)/rtl/,$(notdir $(REV22_RTL))) $(REV23)/tb/swingle_fre_tb.sv
+
+$(addprefix $(REV23)/rtl/,$(notdir $(REV22_RTL))) &: $(REV22_RTL) eco/stream_ready.rtl.patch eco/release_2_1.rtl.patch \
+  eco/release_2_2.rtl.patch eco/release_2_3.rtl.patch
+	rm -rf $(REV23)/rtl $(REV23)/rtl.work
+	mkdir -p $(REV23)/rtl.work/rtl $(REV23)/rtl
+	cp $(REV22_RTL) $(REV23)/rtl.work/rtl/
+	patch -d $(REV23)/rtl.work -p1 --no-backup-if-mismatch < eco/stream_ready.rtl.patch
+	patch -d $(REV23)/rtl.work -p1 --no-backup-if-mismatch < eco/release_2_1.rtl.patch
+	patch -d $(REV23)/rtl.work -p1 --no-backup-if-mismatch < eco/release_2_2.rtl.patch
+	patch -d $(REV23)/rtl.work -p1 --no-backup-if-mismatch < eco/release_2_3.rtl.patch
+	cp $(REV23)/rtl.work/rtl/*.sv $(REV23)/rtl/
+
+$(REV23)/tb/swingle_fre_tb.sv: $(REV22)/tb/swingle_fre_tb.sv
+	mkdir -p $(REV23)/tb
+	cp $(REV22)/tb/swingle_fre_tb.sv $@
+
+.PHONY: rev23-sources
+rev23-sources: $(REV23_SOURCES)
 
 # RELEASE 2.0 REBUILT
 # Release 2.1 starts from release 2.0's layout as make rebuilds it, so the rebuild is compared with the digests of
@@ -1145,6 +1236,7 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/eco.inputs
 	mkdir -p $(ECO_TOP)
 	ODB=$(BUILD)/swingle_fre/final.odb SDC=$(SDC_swingle_fre) SLOW_LIBS="$(SLOW_LIBS_swingle_fre)" \
 	  FAST_LIBS="$(FAST_LIBS_swingle_fre)" FLOW_HOME=$(FLOW_HOME) HOLD_MARGIN=0.1 SCAN_CHAINS="10 11" \
+	  $(if $(ECO_SELECT_DELAYS),SELECT_DELAYS=$(ECO_SELECT_DELAYS)) \
 	  CHAINS_IN=$(BUILD)/swingle_fre/scan_chains.txt CHAINS_OUT=$(ECO_TOP)/scan_chains.txt \
 	  REPORT=$(ECO_TOP)/eco_report.txt PLACED_ODB=$(ECO_TOP)/placed.odb DRC_REPORT=$(ECO_TOP)/route_drc.rpt \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" BREAK_PITCH=100 OUT_ODB=$(ECO_TOP)/final.odb OUT_DEF=$(ECO_TOP)/final.def.new \
@@ -1177,7 +1269,8 @@ $(ECO_TOP)/views/swingle_fre.lef: $(ECO_TOP)/final.def flow/hooks/write_views.tc
 	$(call VIEW_CORNER,$(TYP_LIBS_swingle_fre),typ) $(ECO_VIEW_RUN) > $(dir $@)views_typ.log
 
 .PHONY: eco
-eco: $(ECO_TOP)/final.gds build/eco/syn/synth.v eco-sources
+ECO_NETLIST ?= build/eco/syn/synth.v
+eco: $(ECO_TOP)/final.gds $(ECO_NETLIST) eco-sources
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: the model's unit tests, the testbench and its mutants under sign-off at both
@@ -1188,7 +1281,7 @@ CI_OUT := $(BUILD)/ci
 # its globally placed copy inside ci-flow, and a broken copy of its detailed placement.
 CI_STEPS := ci-model ci-signoff-swingle_fre ci-signoff-swingle_fre_eco ci-signoff-fre_channel ci-flow ci-flow-fails \
             ci-equiv-placed ci-early-placed early-swingle_fre equiv-swingle_fre check-floorplan-fails ci-signoff-125 \
-            early-125-fre_channel early-125-swingle_fre ci-signoff-2.1 ci-signoff-2.2
+            early-125-fre_channel early-125-swingle_fre ci-signoff-2.1 ci-signoff-2.2 ci-signoff-1.2 ci-signoff-2.3
 
 .PHONY: ci ci-model ci-signoff-swingle_fre ci-signoff-swingle_fre_eco ci-signoff-fre_channel ci-equiv-placed \
         ci-early-placed
@@ -1223,6 +1316,17 @@ ci-signoff-2.2:
 	$(MAKE) --no-print-directory GRADE=125 REV=22 rev22-sources prove-2.2
 	signoff run signoff/fre_channel_125lp.toml --only lock,design --out $(CI_OUT)/fre_channel_125lp
 	signoff run signoff/swingle_fre_125lp.toml --only lock,design,bench,coverage --out $(CI_OUT)/swingle_fre_125lp
+
+# Releases 1.2 and 2.3: their patched RTL and the bench with the runs that check their change, under their own
+# configurations.
+.PHONY: ci-signoff-1.2 ci-signoff-2.3
+ci-signoff-1.2: rev12-sources
+	signoff run signoff/fre_channel_12.toml --only lock,design --out $(CI_OUT)/fre_channel_12
+	signoff run signoff/swingle_fre_12.toml --only lock,design,bench --out $(CI_OUT)/swingle_fre_12
+
+ci-signoff-2.3: rev23-sources
+	signoff run signoff/fre_channel_23.toml --only lock,design --out $(CI_OUT)/fre_channel_23
+	signoff run signoff/swingle_fre_23.toml --only lock,design,bench --out $(CI_OUT)/swingle_fre_23
 
 ci-equiv-placed: ci-flow
 	$(MAKE) --no-print-directory equiv-scan-fre_channel SCAN_NETLIST=$(CI_WORK)/placed.v
@@ -1285,3 +1389,53 @@ signoff-2.2:
 
 handoff-2.2:
 	$(REV22_MAKE) handoff
+
+# THE RST_N MEND'S RUNS ON THE RELEASE BEFORE IT
+# The bench runs that check releases 1.2 and 2.3 (eco/cases/bist_answer_reset and capture_reset) must fail on
+# releases 1.1 and 2.2, whose RTL has the faults that they mend: the answer lost to rst_n (BIST_STATUS done 0) and
+# the rows captured after rst_n with CTRL.capture_en at 0 (a stream word that no run expects).
+BEFORE_MEND := $(BUILD)/reset-runs-before
+BEFORE_CONFIG := $(if $(filter 23,$(REV)),signoff/swingle_fre_125lp.toml,signoff/swingle_fre_eco.toml)
+BEFORE_SOURCES := $(if $(filter 23,$(REV)),rev22-sources,build/eco/rtl/fre_axis_out.sv build/eco/tb/swingle_fre_tb.sv)
+
+.PHONY: reset-runs-before
+reset-runs-before: $(BEFORE_SOURCES)
+	rm -rf $(BEFORE_MEND)
+	$(PYTHON) tests/cases/reset_runs_before.py --config $(BEFORE_CONFIG) --out $(BEFORE_MEND)
+	! signoff run $(BEFORE_MEND)/config.toml --only bench --out $(BEFORE_MEND)/run > $(BEFORE_MEND)/run.log 2>&1
+	grep "fail run" $(BEFORE_MEND)/run.log
+	grep -q "fail run/test=bist_answer_reset.*BIST_STATUS bits 3:0 are 0000, expected 0001 under mask 1011" \
+	  $(BEFORE_MEND)/run.log
+	grep -q "fail run/test=capture_reset.*unexpected stream word" $(BEFORE_MEND)/run.log
+	@echo "the mend's runs fail on the release before it as they must"
+
+# RELEASE 1.2
+# Both levels of release 1.2 from the committed files (the partition and the top before the ECO by release 1.0's
+# scripts, then the ECO), sign-off of both under the locked limits of the 115 MHz part with every own check, and the
+# hand-off, each by make with REV=12 in build/r12.
+REV12_MAKE = $(MAKE) --no-print-directory REV=12
+
+.PHONY: rev12 signoff-1.2 handoff-1.2
+rev12:
+	$(REV12_MAKE) rev12-sources gds views pictures eco
+
+signoff-1.2:
+	$(REV12_MAKE) signoff
+
+handoff-1.2:
+	$(REV12_MAKE) handoff
+
+# RELEASE 2.3
+# Both levels of release 2.3 from the committed files, sign-off of both under the locked 125lp limits with every own
+# check of the grade, and the hand-off, each by make with GRADE=125 REV=23 in build/g125r23.
+REV23_MAKE = $(MAKE) --no-print-directory GRADE=125 REV=23
+
+.PHONY: rev23 signoff-2.3 handoff-2.3
+rev23:
+	$(REV23_MAKE) rev23-sources gds views pictures
+
+signoff-2.3:
+	$(REV23_MAKE) signoff
+
+handoff-2.3:
+	$(REV23_MAKE) handoff

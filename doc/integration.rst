@@ -394,7 +394,8 @@ register (40 ns in shift), with no hold check.
      - south, x = 3,533.28
      - 4 ``ring_clk`` periods (134 ns)
      - Clears the datapath of every channel and the top, the BIST controller and the ``clk`` copies of the
-       control registers. Closed rectangles not yet sent are lost, and the ring registers keep their values.
+       commands, and of CTRL too before releases 1.2 and 2.3. Closed rectangles not yet sent are lost, and the
+       ring registers keep their values.
    * - ``ring_rst_n``
      - west, y = 24.78
      - 4 ``ring_clk`` periods (134 ns)

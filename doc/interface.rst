@@ -67,12 +67,16 @@ What each reset does alone:
 
 ``rst_n``
   Clears the datapath of every channel and of the top: input FIFOs, queues, rectangle lists, packers, the
-  stream output, the BIST controller and engines, and the ``clk`` copies of the control registers. Closed
-  rectangles not yet sent are lost. The ring registers keep their values. After the release each ring node
-  sends its current control values to ``clk`` again, and the status snapshots read as not valid until the
-  first snapshot after the release. In releases 2.1 and 2.2 it is also the only reset of the top's
-  STATUS.queue_full_seen. A BIST run in progress ends, and the pending request is answered with the aborted
-  status, as is a start that reaches ``clk`` within two cycles of the release. The reset drops ``BIST_EN`` and
+  stream output, the BIST controller and engines, and the ``clk`` copies of the commands. The ``clk`` copy of
+  CTRL keeps its value in releases 1.2 and 2.3, so rows that start after the release meet CTRL as it reads;
+  earlier releases set it to capture_en 1 until the node has sent CTRL again. Closed rectangles not yet sent
+  are lost. The ring registers keep their values. After the release each ring node sends its current control
+  values to ``clk`` again, and the status snapshots read as not valid until the first snapshot after the
+  release. In releases 2.1 to 2.3 it is also the only reset of the top's STATUS.queue_full_seen. A BIST run in
+  progress ends, and the pending request is answered with the aborted status, as is a start that reaches
+  ``clk`` within two cycles of the release. In releases 1.2 and 2.3 an answer already made and still on its
+  way to ``tck`` is delivered as made; in earlier releases the reset can clear it on the way, and BIST_STATUS
+  then reads all zero with BIST_CTRL at 0. The reset drops ``BIST_EN`` and
   ``BIST_MEN`` together, so the datasheet's quiet cycle around a ``BIST_EN`` edge is not kept on this path. The
   macros' contents are lost then anyway.
 
@@ -80,7 +84,7 @@ What each reset does alone:
   Returns the registers held in the ring domain (SCRATCH, CTRL, CMD, BAD_PACKETS) to their reset values, and
   within four ``clk`` cycles of its assertion the ``clk`` copies of the control registers too. A command not
   yet taken by ``clk`` is dropped, while a flush already taken still finishes. The counters live in ``clk`` and
-  keep counting. They read 0 with STATUS.valid 0 until the first snapshot after the release. In releases 2.1 and 2.2 the
+  keep counting. They read 0 with STATUS.valid 0 until the first snapshot after the release. In releases 2.1 to 2.3 the
   top's STATUS.queue_full_seen behaves the same way: it stays set in ``clk``, reads 0 while STATUS.valid is 0,
   and reads 1 again from the first snapshot after the release. The datapath keeps running. A node is held for
   two ``ring_clk`` edges by its release synchronizer and then waits for ``ring_in_valid`` low, so a packet must
@@ -93,7 +97,8 @@ What each reset does alone:
 
 Counters and STATUS.list_full are cleared by ``rst_n`` and by the clear command, STATUS.flush_done by ``rst_n`` and
 by the take of a flush; BIST clears none of them.
-The top's WORDS and STALLS, and in releases 2.1 and 2.2 its STATUS.queue_full_seen, are cleared by ``rst_n`` alone.
+The top's WORDS and STALLS, and in releases 2.1 to 2.3 its STATUS.queue_full_seen, are cleared by ``rst_n``
+alone.
 
 Fail input
 ----------
@@ -427,7 +432,8 @@ changes nothing and is answered as a read.
      - R
      - 0x0000
      - Bit 0 valid, bit 1 idle (input FIFOs, queue and output empty), bit 2 queue_full_seen (the rectangle
-       queue has been full since ``rst_n``, releases 2.1 and 2.2). Releases 1.0, 1.1 and 2.0 read 0 in bit 2.
+       queue has been full since ``rst_n``, releases 2.1 to 2.3). Releases 1.0 to 1.2 and 2.0 read 0 in bit
+       2.
    * - 0x11
      - WORDS
      - R
@@ -464,7 +470,7 @@ Status snapshot
    are settled as follows: a counter event and a clear in the same cycle give zero, and a flush command while a
    marker is still in flight sets flush_done only when the last marker has passed.
 
-Queue full flag (releases 2.1 and 2.2)
+Queue full flag (releases 2.1 to 2.3)
    The top's STATUS bit 2, queue_full_seen, is a sticky flag in ``clk``. It is set at the first ``clk`` edge at
    which the top's rectangle queue (1,024 words) is full, one cycle after the write that fills it, and it stays
    set until ``rst_n``. The queue fills only while the stream holds words back, so a set bit means that
@@ -539,7 +545,7 @@ The IDCODE register loads its value at ``trst_n`` and at every Capture-DR. The v
      - Part number (27:12)
      - Manufacturer (11:1)
      - Bit 0
-   * - 1.0, 1.1
+   * - 1.0, 1.1, 1.2
      - 0x1F4E0001
      - 1
      - 0xF4E0
@@ -557,7 +563,7 @@ The IDCODE register loads its value at ``trst_n`` and at every Capture-DR. The v
      - 0xF4E1
      - 0x000
      - 1
-   * - 2.2
+   * - 2.2, 2.3
      - 0x3F4E1001
      - 3
      - 0xF4E1
@@ -566,9 +572,9 @@ The IDCODE register loads its value at ``trst_n`` and at every Capture-DR. The v
 
 Part number 0xF4E0 is the 115 MHz part and 0xF4E1 the 125 MHz grade; version 3 is the grade die's second
 base-layer revision (release 2.2, the power recovery), whose ports, registers and timing at the pins are those of
-release 2.1. Release 2.0 is the grade but still
-carries the 115 MHz part's IDCODE, so the TAP tells it from release 1.1 by nothing. The manufacturer field
-stays 0x000 until a JEDEC manufacturer code is assigned.
+release 2.1. Release 2.0 is the grade but still carries the 115 MHz part's IDCODE, so the TAP tells it from
+release 1.1 by nothing. Releases 1.2 and 2.3 carry the IDCODE of 1.1 and 2.2, so the TAP tells them apart by
+nothing either. The manufacturer field stays 0x000 until a JEDEC manufacturer code is assigned.
 
 .. list-table:: BIST_STATUS
    :header-rows: 1

@@ -1,0 +1,190 @@
+diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
+--- a/rtl/fre_bist_ctrl.sv
++++ b/rtl/fre_bist_ctrl.sv
+@@ -159,17 +159,20 @@
+   logic [1:0]          settle_count;
+   logic [15:0]         drain_count;
+   logic                quiet;           // trst_n seen during the bank test, no answer
+-  logic                done;
+-  logic                refused;
+-  logic                aborted;
+   logic [CHANNELS-1:0] channel_done;
+   logic                results_in;
+   logic                refuse;
++  logic                answer_abort;    // a request still up after rst_n
++  logic                answer_refuse;   // the datapath did not drain in time
++  logic                answer_result;   // the bank test has ended with the run's result in
+ 
+   assign results_in    = (&channel_done) && top_idle;
+   assign refuse        = (drain_count == 16'hFFFF) && !results_in;
+   assign march_start   = (state == DRAIN) && !trst_clear && results_in;
+   assign clear_results = (state == IDLE) && start_seen && !trst_clear && !start_ack && (channel_ack == '0);
++  assign answer_abort  = (state == SETTLE) && !trst_clear && (settle_count == 2'd2) && start_seen;
++  assign answer_refuse = (state == DRAIN) && !trst_clear && !march_start && refuse;
++  assign answer_result = (state == TEST) && !trst_clear && !quiet && !march_busy;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+@@ -177,9 +180,6 @@
+       settle_count  <= 2'd0;
+       drain_count   <= 16'h0000;
+       quiet         <= 1'b0;
+-      done          <= 1'b0;
+-      refused       <= 1'b0;
+-      aborted       <= 1'b0;
+       start_ack     <= 1'b0;
+       chan_bist_req <= '0;
+     end else begin
+@@ -191,8 +191,6 @@
+             state <= IDLE;
+           end else if (settle_count == 2'd2) begin
+             if (start_seen) begin
+-              done      <= 1'b1;
+-              aborted   <= 1'b1;
+               start_ack <= 1'b1;
+               state     <= ANSWER;
+             end else begin
+@@ -202,9 +200,6 @@
+         end
+         IDLE: begin
+           if (clear_results) begin
+-            done          <= 1'b0;
+-            refused       <= 1'b0;
+-            aborted       <= 1'b0;
+             quiet         <= 1'b0;
+             drain_count   <= 16'h0000;
+             chan_bist_req <= '1;
+@@ -220,8 +215,6 @@
+             state <= TEST;
+           end else if (refuse) begin
+             chan_bist_req <= '0;
+-            done          <= 1'b1;
+-            refused       <= 1'b1;
+             start_ack     <= 1'b1;
+             state         <= ANSWER;
+           end
+@@ -236,7 +229,6 @@
+             if (quiet || trst_clear) begin
+               state <= IDLE;
+             end else begin
+-              done      <= 1'b1;
+               start_ack <= 1'b1;
+               state     <= ANSWER;
+             end
+@@ -272,25 +264,59 @@
+     assign channel_done[n] = channel_bits[n][0];
+   end
+ 
++  // ANSWER
++  // The tck side takes the status while start_ack is high, and rst_n can clear start_ack under it. The status is
++  // therefore an answer register apart from the run's registers: loaded in the edge that raises start_ack, held
++  // until the next answer, and not reset, so that an assertion of rst_n never changes it under a tck capture. Only
++  // the run's result carries macro fields; an aborted or refused answer has every macro field zero.
++  localparam int FIELDS_W = CHANNELS * RESULT_W + 2 * MACRO_W;
++
++  logic                answer_clk;
++  logic                answer_aborted;
++  logic                answer_refused;
++  logic [FIELDS_W-1:0] run_fields;
++  logic [FIELDS_W-1:0] answer_fields;
++
++  fre_clock_gate u_answer_gate (
++    .clk     (clk),
++    .en      (answer_abort || answer_refuse || answer_result),
++    .test_en (test_en),
++    .gclk    (answer_clk)
++  );
++
++  assign run_fields = {bank1_fail_addr, bank1_fail, bank0_fail_addr, bank0_fail,
++                       channel_bits[3][RESULT_W:1], channel_bits[2][RESULT_W:1],
++                       channel_bits[1][RESULT_W:1], channel_bits[0][RESULT_W:1]};
++
++  always_ff @(posedge answer_clk) begin
++    answer_aborted <= answer_abort;
++    answer_refused <= answer_refuse;
++    answer_fields  <= answer_result ? run_fields : '0;
++  end
++
+   // STATUS
++  // BIST_STATUS takes this only in answers, so done reads 1 in every one.
+   logic [BIST_MACROS-1:0] macro_fail;
+ 
+   for (genvar n = 0; n < CHANNELS; n++) begin : g_channel_status
+     for (genvar k = 0; k < CHANNEL_MACROS; k++) begin : g_macro
+       localparam int M = CHANNEL_MACROS * n + k;
+-      assign macro_fail[M]                      = channel_bits[n][1 + 9 * k];
+-      assign status[4 + MACRO_W * M]            = channel_bits[n][1 + 9 * k];
+-      assign status[5 + MACRO_W * M +: 8]       = channel_bits[n][2 + 9 * k +: 8];
++      localparam int F = RESULT_W * n + 9 * k;
++      assign macro_fail[M]                      = answer_fields[F];
++      assign status[4 + MACRO_W * M]            = answer_fields[F];
++      assign status[5 + MACRO_W * M +: 8]       = answer_fields[F + 1 +: 8];
+       assign status[4 + MACRO_W * M + 9]        = 1'b0;
+     end
+   end
+ 
+-  assign macro_fail[12]                   = bank0_fail;
+-  assign macro_fail[13]                   = bank1_fail;
+-  assign status[4 + MACRO_W * 12]         = bank0_fail;
+-  assign status[5 + MACRO_W * 12 +: 9]    = bank0_fail_addr;
+-  assign status[4 + MACRO_W * 13]         = bank1_fail;
+-  assign status[5 + MACRO_W * 13 +: 9]    = bank1_fail_addr;
+-  assign status[3:0]                      = {|macro_fail, aborted, refused, done};
++  localparam int BANKS_F = CHANNELS * RESULT_W;
++
++  assign macro_fail[12]                   = answer_fields[BANKS_F];
++  assign macro_fail[13]                   = answer_fields[BANKS_F + MACRO_W];
++  assign status[4 + MACRO_W * 12]         = answer_fields[BANKS_F];
++  assign status[5 + MACRO_W * 12 +: 9]    = answer_fields[BANKS_F + 1 +: 9];
++  assign status[4 + MACRO_W * 13]         = answer_fields[BANKS_F + MACRO_W];
++  assign status[5 + MACRO_W * 13 +: 9]    = answer_fields[BANKS_F + MACRO_W + 1 +: 9];
++  assign status[3:0]                      = {|macro_fail, answer_aborted, answer_refused, 1'b1};
+ 
+ endmodule
+diff -ru a/rtl/fre_channel.sv b/rtl/fre_channel.sv
+--- a/rtl/fre_channel.sv
++++ b/rtl/fre_channel.sv
+@@ -58,9 +58,10 @@
+   );
+ 
+   // A reset of the other domain clears the crossing halves synchronously, never asynchronously.
++  // Not reset by rst_n, so that a ring reset under rst_n still sets the clk copy of CTRL (fre_channel_regs).
+   fre_sync u_ring_reset_clk (
+     .clk   (clk),
+-    .rst_n (rst_clk_n),
++    .rst_n (1'b1),
+     .d     (~ring_rst_n),
+     .q     (ring_reset_clk)
+   );
+diff -ru a/rtl/fre_channel_regs.sv b/rtl/fre_channel_regs.sv
+--- a/rtl/fre_channel_regs.sv
++++ b/rtl/fre_channel_regs.sv
+@@ -152,18 +152,22 @@
+     .ack    (ctrl_ack)
+   );
+ 
++  // The clk copy of CTRL is not reset by rst_n: the ring keeps CTRL through rst_n, and rows that start after the
++  // release meet the value that CTRL reads. A ring reset sets it, also while rst_n is low.
++  always_ff @(posedge clk) begin
++    if (ring_reset_clk) begin
++      capture_en <= 1'b1;
++    end else if (ctrl_take) begin
++      capture_en <= ctrl_payload[3];
++    end
++  end
++
+   // A flush already under way is finished through a ring reset, because the input stage holds it until flush_ack.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      capture_en    <= 1'b1;
+       flush_req     <= 1'b0;
+       flush_end_row <= 1'b0;
+     end else begin
+-      if (ring_reset_clk) begin
+-        capture_en <= 1'b1;
+-      end else if (ctrl_take) begin
+-        capture_en <= ctrl_payload[3];
+-      end
+       if (ctrl_take && ctrl_payload[CMD_FLUSH]) begin
+         flush_req     <= 1'b1;
+         flush_end_row <= ctrl_payload[CMD_END_ROW];
