@@ -149,6 +149,15 @@ SCAN_IN_DELAY_COUNT_fre_channel := $(if $(filter 23,$(REV)),2)
 # the ungated lane FIFO registers' clocks by up to 0.5 ns, and the path from a lane's head_valid to the queue's
 # staging register kept 0.049 ns at sign-off with 0.2.
 FLOW_EXTRA_swingle_fre := TAP_LEAD=0.5 CAP_MARGIN=15 SETUP_SLACK_MARGIN=0.4
+# Release 2.3's balance stage raises no register by more than the setup slack it launches less 0.65 ns: 0.3 ns kept
+# for sign-off, and 0.35 ns for a chain's first stage, which can pass its aim by that much at the slow corner. Its
+# top lost 0.6 ns of a lane FIFO's head_valid path to the stage without the bound, and 0.63 ns with 0.3 ns, where
+# two chains each passed their aim, and read -0.010 ns at sign-off both times.
+BALANCE_SETTINGS += $(if $(filter 23,$(REV)),SETUP_KEEP=0.65)
+# Release 2.3's top is repaired after the balance stage, by sizing only (flow/setup_repair.tcl, below).
+ifeq ($(REV),23)
+FINAL_ODB_swingle_fre := $(BUILD)/swingle_fre/setup_repair.odb
+endif
 # Release 2.2's change is proved first; release 2.3's changes behaviour, which its bench runs check. The power
 # breakdown of both levels follows their sign-off.
 REV22_PROOF := $(if $(filter 22,$(REV)),prove-2.2)
@@ -422,6 +431,28 @@ $(BUILD)/swingle_fre/balance.odb: $(BUILD)/swingle_fre/balance.inputs
 	  REPORT=$(BALANCE)/balance.txt OUT_ODB=$(BALANCE)/balance.odb \
 	  $(swingle_fre_RUN) flow/clock_balance.tcl > $(BALANCE)/balance.log 2>&1 || { tail -20 $(BALANCE)/balance.log; exit 1; }
 	mv $(BALANCE)/balance.odb $@
+endif
+
+# SETUP REPAIR (release 2.3's top)
+# flow/setup_repair.tcl on the balanced top, before the finish step: cells on the paths under SETUP_TARGET at the
+# slow corner are resized, legalized alone and routed again (the plan, Releases 1.2 and 2.3, Layout).
+ifeq ($(GRADE)$(REV),12523)
+SETUP_REPAIR := $(BUILD)/swingle_fre/setup_repair
+$(BUILD)/swingle_fre/setup_repair.inputs: FORCE $(BUILD)/swingle_fre/balance.odb
+	$(call stamp,$@,$(BUILD)/swingle_fre/balance.odb flow/setup_repair.tcl flow/fill_breaks.tcl $(SDC_swingle_fre) \
+	  $(PARTITION_VIEWS))
+
+$(BUILD)/swingle_fre/setup_repair.odb: $(BUILD)/swingle_fre/setup_repair.inputs
+	rm -rf $(SETUP_REPAIR)
+	mkdir -p $(SETUP_REPAIR)
+	LIBS="$(SLOW_LIBS_swingle_fre)" ODB=$(BUILD)/swingle_fre/balance.odb SDC=$(SDC_swingle_fre) \
+	  TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef RCX_RULES=$(RCX_RULES) CAP_SCALE=$(CAP_SCALE_slow) SETUP_TARGET=0.3 \
+	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" BREAK_PITCH=100 FLOW_SCRIPTS=flow WORK=$(SETUP_REPAIR) \
+	  REPORT=$(SETUP_REPAIR)/setup_repair.txt OUT_ODB=$(SETUP_REPAIR)/setup_repair.odb \
+	  $(swingle_fre_RUN) flow/setup_repair.tcl > $(SETUP_REPAIR)/setup_repair.log 2>&1 || \
+	  { tail -20 $(SETUP_REPAIR)/setup_repair.log; exit 1; }
+	cat $(SETUP_REPAIR)/setup_repair.txt
+	mv $(SETUP_REPAIR)/setup_repair.odb $@
 endif
 
 # The top is floorplanned around the partition's placed views.

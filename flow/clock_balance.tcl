@@ -238,6 +238,24 @@ proc mean {values} {
 
 # The need of each sink, in ns of delay to add, and the figures it aims at. In the first round only the top's
 # clk registers count.
+# Where SETUP_KEEP is set, a register is raised by no more than the setup slack of the paths that it launches, less
+# SETUP_KEEP: a later launch takes the same from each of them, and no repair follows this stage. Release 2.3's top
+# lost 0.6 ns on a lane FIFO's head_valid without it and ended 0.010 ns short of its setup (runs/release-2.3.rst).
+proc launch_slack {iterm} {
+  set worst 1e9
+  foreach out [[$iterm getInst] getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      set slack [get_property [sta::db_to_sta_pin $out] slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+set ::setup_keep [expr {[info exists ::env(SETUP_KEEP)] ? $::env(SETUP_KEEP) : ""}]
+set ::capped 0
+
 proc needs {sinks round} {
   set clk_times {}
   dict for {iterm sink} $sinks {
@@ -261,7 +279,15 @@ proc needs {sinks round} {
     } else {
       set aim [expr {$mean - $::env(PARTITION_BIAS)}]
     }
-    dict set need $iterm [expr {max(0.0, $aim - $time)}]
+    set raise [expr {max(0.0, $aim - $time)}]
+    if {$::setup_keep ne "" && $kind eq "register" && $raise > 0.0} {
+      set room [expr {max(0.0, [launch_slack $iterm] - $::setup_keep)}]
+      if {$room < $raise} {
+        set raise $room
+        incr ::capped
+      }
+    }
+    dict set need $iterm $raise
   }
   return [list $need $floor $mean $latest]
 }
@@ -454,6 +480,11 @@ for {set round 1} {1} {incr round} {
   }
   note [format "round %d: latest clk register %.3f ns, floor %.3f, aimed mean %.3f, largest need %.3f ns" $round \
     $latest $floor $mean $most]
+  if {$::setup_keep ne ""} {
+    note [format "round %d: %d registers raised less than their aim, to keep %.2f ns of the setup they launch" \
+      $round $::capped $::setup_keep]
+    set ::capped 0
+  }
   set top_clk {}
   dict for {iterm sink} $sinks {
     lassign $sink kind clock time name

@@ -43,8 +43,12 @@ proc rewire {inst pin from to} {
   if {$net eq "NULL" || [$net getName] ne [$from getName]} {
     utl::error FLW 972 "ECO: [$inst getName]/$pin is not on [$from getName]"
   }
+  # A hold cell of the shift stage is held against the router's changes; the ECO moves its input and holds it again.
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect $to
+  $inst setDoNotTouch $held
   dict set ::touched [$from getName] 1
   dict set ::touched [$to getName] 1
   note "rewire [$inst getName]/$pin [$from getName] -> [$to getName]"
@@ -467,8 +471,15 @@ for {set k 0} {$k < 8} {incr k} {
   }
   note "clock: [$leaf getName] drives [llength $group] shown data flops"
 }
+# The select flops' clock passes SELECT_DELAYS buffers (two unless the level's settings say otherwise) ahead of
+# their leaf. Release 1.2's top takes none: with two, the port's ready missed hold into ready_seen by 0.027 ns at
+# the fast corner, its clock standing 0.115 ns behind the budget reference.
+set select_delays 2
+if {[info exists ::env(SELECT_DELAYS)] && $::env(SELECT_DELAYS) ne ""} {
+  set select_delays $::env(SELECT_DELAYS)
+}
 set stage_net $root
-for {set k 0} {$k < 2} {incr k} {
+for {set k 0} {$k < $select_delays} {incr k} {
   set delay [new_inst sg13g2_buf_1 "clkbuf_eco_select_${k}_clk" [centroid [concat $ready_flops $shown_flops]]]
   [$delay findITerm A] connect $stage_net
   set stage_net [new_net "clknet_eco_select_${k}_clk"]

@@ -22,16 +22,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 # Where the level's settings name SCAN_IN_DELAY_CELL, each scan input gets one ahead of its chain's first flop
-# (release 2.2's partition, whose first flop of a chain behind a new clock gate missed hold from its port).
+# (release 2.2's partition, whose first flop of a chain behind a new clock gate missed hold from its port), or
+# SCAN_IN_DELAY_COUNT of them in a row (release 2.3's partition, where one left -0.017 ns at sign-off).
 if {[info exists ::env(SCAN_IN_DELAY_CELL)] && $::env(SCAN_IN_DELAY_CELL) ne ""} {
+  set count 1
+  if {[info exists ::env(SCAN_IN_DELAY_COUNT)] && $::env(SCAN_IN_DELAY_COUNT) ne ""} {
+    set count $::env(SCAN_IN_DELAY_COUNT)
+  }
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
       continue
     }
-    set cell [insert_buffer -buffer_cell $::env(SCAN_IN_DELAY_CELL) -net [get_nets [[$bterm getNet] getName]] \
-      -buffer_name scan_in_delay_$index -net_name scan_in_delay_$index]
-    [sta::sta_to_db_inst $cell] setDoNotTouch 1
-    utl::info FLW 958 "[$bterm getName]: one $::env(SCAN_IN_DELAY_CELL) ahead of its chain"
+    for {set k 0} {$k < $count} {incr k} {
+      set name [expr {$k == 0 ? "scan_in_delay_$index" : "scan_in_delay_${index}_$k"}]
+      set cell [insert_buffer -buffer_cell $::env(SCAN_IN_DELAY_CELL) -net [get_nets [[$bterm getNet] getName]] \
+        -buffer_name $name -net_name $name]
+      [sta::sta_to_db_inst $cell] setDoNotTouch 1
+    }
+    utl::info FLW 958 "[$bterm getName]: $count $::env(SCAN_IN_DELAY_CELL) ahead of its chain"
   }
   estimate_parasitics -placement
 }
