@@ -471,8 +471,15 @@ pictures: $(foreach level,$(LEVELS),picture-$(level))
 views: $(PARTITION_VIEWS)
 
 # Small pictures of both routed levels for the README; the grade's carry its suffix.
-doc-images: $(foreach level,$(LEVELS),doc/img/$(level)$(IMG_SUFFIX).png) \
-            $(if $(GRADE),,doc/img/swingle_fre_eco.png doc/img/swingle_fre_eco_east.png)
+doc-images: $(if $(filter 12,$(REV)),doc/img/fre_channel_12.png doc/img/swingle_fre_12_eco.png,\
+              $(foreach level,$(LEVELS),doc/img/$(level)$(IMG_SUFFIX).png) \
+              $(if $(GRADE),,doc/img/swingle_fre_eco.png doc/img/swingle_fre_eco_east.png))
+
+# Release 1.2's top after its ECO.
+doc/img/swingle_fre_12_eco.png: $(TOP_DIR)/final.def flow/hooks/save_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final.def LEFS="$(STDCELL_LEFS) $(MACRO_LEFS_swingle_fre)" IMAGE=$@ WIDTH=1000 \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hooks/save_image.tcl > $(TOP_DIR)/doc_picture.log
 
 # The ECO'd top of release 1.1, drawn as the 1.0 levels are.
 doc/img/swingle_fre_eco.png: $(TOP_DIR)/final.def flow/hooks/save_image.tcl
