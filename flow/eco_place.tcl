@@ -154,8 +154,10 @@ set next_valid_q [pin_net $next_valid Q]
 set reset_net [pin_net $next_valid RESET_B]
 set valid_net $next_valid_q
 set valid_loads [other_sinks $next_valid_q {SCD}]
-if {[llength $valid_loads] == 1 && [one_cell [[lindex $valid_loads 0] getInst]]} {
+# Past the buffers that drive the valid alone (one in release 1.0's top, two in release 1.2's).
+while {[llength $valid_loads] == 1 && [one_cell [[lindex $valid_loads 0] getInst]]} {
   set valid_net [output_of [[lindex $valid_loads 0] getInst]]
+  set valid_loads [other_sinks $valid_net {}]
 }
 
 # The words-sent event: the first gate behind the counter flop's D takes the ready and the next entry's valid.

@@ -336,6 +336,11 @@ def plan_top(args, lefs, ports, instances):
                  (cells / args.utilization + bank_area) / (height - NORTH_BAND - SOUTH_CHANNEL))
     region = snap(region, SITE_W, up=True)
     length = snap(4 * snap(block["width"] + CHANNEL, SITE_W) + region, SITE_W, up=True)
+    # A later release keeps the strip of the one it replaces, whatever its own logic adds to the top region.
+    if args.die_length:
+        length = snap(args.die_length - 2 * MARGIN_X, SITE_W)
+        if length - 4 * snap(block["width"] + CHANNEL, SITE_W) < bank["width"] + 2 * HALO:
+            sys.exit(f"floorplan: a die of {args.die_length} um leaves no room for the banks")
 
     x0, y0 = MARGIN_X, MARGIN_Y
     core = (x0, y0, round(x0 + length, 3), round(y0 + height, 3))
@@ -427,6 +432,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=UTILIZATION)
     parser.add_argument("--size-from-netlist", action="store_true")
+    parser.add_argument("--die-length", type=float, help="the top's die length in um, in place of its own sizing")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
