@@ -192,6 +192,9 @@ ECO_NETLIST := $(BUILD)/eco/syn/synth.v
 SIGNOFF_LAYOUT := rev12-sources eco release-top
 # The ECO's select flops take their clock without the two delay buffers of release 1.1 (flow/eco_place.tcl).
 ECO_SELECT_DELAYS := 0
+# The top keeps release 1.1's strip, 7,086.24 um: sized from its own netlist, its top region came out 23.52 um
+# longer, over the die area that the locked limits allow.
+FLOORPLAN_ARGS_swingle_fre := --die-length 7086.24
 REV22_FAILS := reset-runs-before
 GATE := $(BUILD)/gate
 IMG_SUFFIX := _12
@@ -289,7 +292,7 @@ $(BUILD)/$1/floorplan.inputs: FORCE $(NETLIST_$1)
 
 $(BUILD)/$1/floorplan.odb: $(BUILD)/$1/floorplan.inputs
 	rm -rf $$($1_WORK) $(BUILD)/$1/floorplan
-	$(PYTHON) $(FLOORPLAN_SCRIPT) --design $1 --level $(KIND_$1) --netlist $(NETLIST_$1) \
+	$(PYTHON) $(FLOORPLAN_SCRIPT) --design $1 --level $(KIND_$1) --netlist $(NETLIST_$1) $(FLOORPLAN_ARGS_$1) \
 	  $(foreach lef,$(STDCELL_LEFS) $(MACRO_LEFS_$1),--lef $(lef)) --out $(BUILD)/$1/floorplan
 	mkdir -p $$($1_RESULTS)
 	cp $(NETLIST_$1) $$($1_RESULTS)/1_2_yosys.v
@@ -1088,10 +1091,10 @@ $(REV22)/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch ec
 rev22-sources: $(REV22_SOURCES)
 
 # RELEASE 1.2 AND 2.3 SOURCES
-# Release 1.2's patch goes on top of release 1.1's, and release 2.3's on top of release 2.2's, each on copies in
-# the release's own build folder. The bench is the one of the release below, unchanged: the runs that check the
-# change (eco/cases/bist_answer_reset and capture_reset, which follow a run of tests/cases) use its
-# operations as they are.
+# Release 1.2's patches go on top of release 1.1's, and release 2.3's on top of release 2.2's, each on copies in
+# the release's own build folder. The bench patch lets a BIST answer be either the aborted one or the run's own
+# result, which the runs that check the change (eco/cases/bist_answer_reset and capture_reset, played after a run
+# of tests/cases) ask for.
 REV12 := build/r12
 REV12_RTL := $(sort $(ECO_RTL) rtl/fre_bist_ctrl.sv rtl/fre_channel.sv rtl/fre_channel_regs.sv)
 REV12_SOURCES := $(addprefix $(REV12)/rtl/,$(notdir $(REV12_RTL))) $(REV12)/tb/swingle_fre_tb.sv
@@ -1104,11 +1107,12 @@ $(addprefix $(REV12)/rtl/,$(notdir $(REV12_RTL))) &: $(REV12_RTL) eco/stream_rea
 	patch -d $(REV12)/rtl.work -p1 --no-backup-if-mismatch < eco/release_1_2.rtl.patch
 	cp $(REV12)/rtl.work/rtl/*.sv $(REV12)/rtl/
 
-$(REV12)/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch
+$(REV12)/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch eco/release_1_2.tb.patch
 	rm -rf $(REV12)/tb $(REV12)/tb.work
 	mkdir -p $(REV12)/tb.work/tb $(REV12)/tb
 	cp tb/swingle_fre_tb.sv $(REV12)/tb.work/tb/
 	patch -d $(REV12)/tb.work -p1 --no-backup-if-mismatch < eco/stream_ready.tb.patch
+	patch -d $(REV12)/tb.work -p1 --no-backup-if-mismatch < eco/release_1_2.tb.patch
 	cp $(REV12)/tb.work/tb/swingle_fre_tb.sv $(REV12)/tb/
 
 .PHONY: rev12-sources
@@ -1128,9 +1132,16 @@ $(addprefix $(REV23)/rtl/,$(notdir $(REV22_RTL))) &: $(REV22_RTL) eco/stream_rea
 	patch -d $(REV23)/rtl.work -p1 --no-backup-if-mismatch < eco/release_2_3.rtl.patch
 	cp $(REV23)/rtl.work/rtl/*.sv $(REV23)/rtl/
 
-$(REV23)/tb/swingle_fre_tb.sv: $(REV22)/tb/swingle_fre_tb.sv
-	mkdir -p $(REV23)/tb
-	cp $(REV22)/tb/swingle_fre_tb.sv $@
+$(REV23)/tb/swingle_fre_tb.sv: tb/swingle_fre_tb.sv eco/stream_ready.tb.patch eco/release_2_1.tb.patch \
+  eco/release_2_2.tb.patch eco/release_2_3.tb.patch
+	rm -rf $(REV23)/tb $(REV23)/tb.work
+	mkdir -p $(REV23)/tb.work/tb $(REV23)/tb
+	cp tb/swingle_fre_tb.sv $(REV23)/tb.work/tb/
+	patch -d $(REV23)/tb.work -p1 --no-backup-if-mismatch < eco/stream_ready.tb.patch
+	patch -d $(REV23)/tb.work -p1 --no-backup-if-mismatch < eco/release_2_1.tb.patch
+	patch -d $(REV23)/tb.work -p1 --no-backup-if-mismatch < eco/release_2_2.tb.patch
+	patch -d $(REV23)/tb.work -p1 --no-backup-if-mismatch < eco/release_2_3.tb.patch
+	cp $(REV23)/tb.work/tb/swingle_fre_tb.sv $(REV23)/tb/
 
 .PHONY: rev23-sources
 rev23-sources: $(REV23_SOURCES)
@@ -1430,19 +1441,21 @@ handoff-2.2:
 
 # THE RST_N MEND'S RUNS ON THE RELEASE BEFORE IT
 # The bench runs that check releases 1.2 and 2.3 (eco/cases/bist_answer_reset and capture_reset) must fail on
-# releases 1.1 and 2.2, whose RTL has the faults that they mend: the answer lost to rst_n (BIST_STATUS done 0) and
-# the rows captured after rst_n with CTRL.capture_en at 0 (a stream word that no run expects).
+# the RTL of releases 1.1 and 2.2, which has the faults that they mend, with the mended bench: the answer lost to
+# rst_n (BIST_STATUS done 0) and the rows captured after rst_n with CTRL.capture_en at 0 (a stream word that no run
+# expects).
 BEFORE_MEND := $(BUILD)/reset-runs-before
 BEFORE_CONFIG := $(if $(filter 23,$(REV)),signoff/swingle_fre_125lp.toml,signoff/swingle_fre_eco.toml)
-BEFORE_SOURCES := $(if $(filter 23,$(REV)),rev22-sources,build/eco/rtl/fre_axis_out.sv build/eco/tb/swingle_fre_tb.sv)
+BEFORE_BENCH := $(if $(filter 23,$(REV)),designs/swingle_fre_23.json,designs/swingle_fre_12.json)
+BEFORE_SOURCES := $(if $(filter 23,$(REV)),rev22-sources rev23-sources,build/eco/rtl/fre_axis_out.sv rev12-sources)
 
 .PHONY: reset-runs-before
 reset-runs-before: $(BEFORE_SOURCES)
 	rm -rf $(BEFORE_MEND)
-	$(PYTHON) tests/cases/reset_runs_before.py --config $(BEFORE_CONFIG) --out $(BEFORE_MEND)
+	$(PYTHON) tests/cases/reset_runs_before.py --config $(BEFORE_CONFIG) --bench $(BEFORE_BENCH) --out $(BEFORE_MEND)
 	! signoff run $(BEFORE_MEND)/config.toml --only bench --out $(BEFORE_MEND)/run > $(BEFORE_MEND)/run.log 2>&1
 	grep "fail run" $(BEFORE_MEND)/run.log
-	grep -q "fail run/test=bist_answer_reset.*BIST_STATUS bits 3:0 are 0000, expected 0001 under mask 1011" \
+	grep -q "fail run/test=bist_answer_reset.*BIST_STATUS bits 3:0 are 0000, expected 1001 under mask 1111" \
 	  $(BEFORE_MEND)/run.log
 	grep -q "fail run/test=capture_reset.*unexpected stream word" $(BEFORE_MEND)/run.log
 	@echo "the mend's runs fail on the release before it as they must"

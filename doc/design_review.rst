@@ -778,3 +778,89 @@ gate-level runs of the top.
        ``!ring_rst_n`` for the snapshot copy), as the free clocks of release 2.1 gave those registers edges in
        reset. The proof from reset still holds for the four modules.
      - sign-off ``gatesim`` on the top (24 runs, three random starts each); ``prove-2.2``
+
+Releases 1.2 and 2.3 review
+---------------------------
+
+The first form of the change (``0480307``: the answer register alone, and CTRL's ``clk`` copy kept through
+``rst_n`` with the ring reset's synchronizer no longer cleared by it) was reviewed against the interface note, the
+RTL of both patches on the patched copies of releases 1.1 and 2.2, and the two bench runs. The review ran the
+bench's runs at RTL, a unit bench of the BIST handshake with ``rst_n`` placed 0 to 40 ``clk`` cycles after
+``start_ack`` rose at ``tck`` periods from 66.666 to 133 ns with 1 ns of jitter, a four-state power-up of the
+partition's copy in another simulator, and runs of its own that write CTRL while ``rst_n`` is low. It did not run
+synthesis, equivalence, timing, layout, sign-off or gate-level simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or answer
+     - Covered by
+   * - R1
+     - After ``rst_n`` the controller answered any request still up with a new aborted answer, loaded into the
+       answer register while the tck side could still be copying the answer made before. Safe only while two
+       ``tck`` periods stay under the 134 ns reset plus four ``clk`` cycles: the unit bench lost answers from a
+       ``tck`` of 86 ns (``clk`` 8.000 ns) and 90 ns (8.695 ns), with a reload as close as 0.04 ns to the copy.
+     - weakness
+     - Done: ``answer_pending`` marks an answer made whose request is still up, and after ``rst_n`` such a request
+       is answered again with the same answer, never a new one. The flag and the start synchronizer are not reset
+       by ``rst_n``, so a request that ends in the reset clears the flag.
+     - ``bist_answer_reset`` (either answer, exactly)
+   * - R2
+     - CTRL written while ``rst_n`` is low reached ``clk`` only with the transfer after the release, 7 (8.695 ns)
+       or 8 (8.000 ns) ready cycles late: with CTRL written to 1 the first rows were lost, which release 2.2 did
+       not do, and with CTRL written to 0 they were kept, the fault mended once more.
+     - fault
+     - Done: the copy follows CTRL through a synchronizer of its own from the assertion of ``rst_n`` until the
+       first transfer after the release is taken. The ring reset's synchronizer is cleared by ``rst_n`` again.
+     - ``capture_reset`` (CTRL written to 0 and to 1 while ``rst_n`` is low)
+   * - R3
+     - An answer made before the tck side had sampled ``start_ack`` was replaced after ``rst_n`` by the aborted one,
+       against the note's "delivered as made".
+     - weakness
+     - Done by R1's fix: the answer made is offered again.
+     - ``bist_answer_reset``
+   * - R4
+     - ``bist_answer_reset`` checked done, refused and the fail bit only, with no macro fault, so it could not tell
+       the run's own answer from an aborted or an empty one; a mend that only forced done to 1 passed it.
+     - weakness
+     - Done: three macros hold a stuck bit, and a bench patch lets the BIST wait take either the aborted answer
+       with every field zero or the run's own result exactly; the forced-done mend then fails.
+     - ``bist_answer_reset``; ``make reset-runs-before``
+   * - R5
+     - The runs leave out ``tck`` periods other than 66.666 ns, a refused answer met by ``rst_n``, a restart right
+       after such an answer, and CTRL written near ``rst_n``. ``reset-runs-before`` ran the runs alone, where the
+       releases play them after another run, so the turn came a cycle later at 8.000 ns, and the window's far
+       side held fewer spare cycles than its comment said.
+     - weakness
+     - CTRL written while ``rst_n`` is low is now run; the window is 10,280 to 10,349. The other cases stay open
+       (the README, Releases 1.2 and 2.3).
+     - none for the open cases
+   * - R6
+     - ``capture_en`` and the ring reset's synchronizer start unknown until ``ring_rst_n`` is applied with ``clk``
+       running, or a CTRL take; with ``rst_n`` alone at power-up the copy reads X.
+     - weakness
+     - The copy now follows CTRL during ``rst_n``, which ``ring_rst_n`` sets, so it is known whenever the ring is;
+       the interface note's reset lengths assume clocks running. No four-state power-up run is in the flow's
+       simulations, which are two-state; the routed netlists' four-state reset check applies every reset.
+     - ``make gate-routed`` (four-state reset)
+   * - R7
+     - Scan: the answer gate's test enable is ``scan_en``; the answer flops and the copy are on scan chains.
+     - note
+     - None needed.
+     - ``make check-gate-enables`` (2.3)
+   * - R8
+     - No change at the ports beyond the two mends: the same ``start_ack`` edge, copy time and 144 bits for plain,
+       refused and aborted runs, old against new; the ready release count unchanged.
+     - note
+     - None needed.
+     - the bench of each release
+   * - R9
+     - Payloads that another domain takes while ``rst_n`` can change them: the answer (R1, R3) and CTRL's copy
+       (R2); the snapshots and ``ctrl_payload`` are safe.
+     - note
+     - As R1 and R2.
+     - as above

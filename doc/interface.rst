@@ -67,8 +67,9 @@ What each reset does alone:
 
 ``rst_n``
   Clears the datapath of every channel and of the top: input FIFOs, queues, rectangle lists, packers, the
-  stream output, the BIST controller and engines, and the ``clk`` copies of the commands. The ``clk`` copy of
-  CTRL keeps its value in releases 1.2 and 2.3, so rows that start after the release meet CTRL as it reads;
+  stream output, the BIST controller and engines, and the ``clk`` copies of the commands. In releases 1.2 and
+  2.3 the ``clk`` copy of CTRL follows CTRL while ``rst_n`` is low and until the node's first transfer after the
+  release, so rows that start after the release meet CTRL as it reads, a write during the reset included;
   earlier releases set it to capture_en 1 until the node has sent CTRL again. Closed rectangles not yet sent
   are lost. The ring registers keep their values. After the release each ring node sends its current control
   values to ``clk`` again, and the status snapshots read as not valid until the first snapshot after the

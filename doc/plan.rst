@@ -907,3 +907,66 @@ Layout
    ``signoff/swingle_fre_125lp.toml`` (the locked 125lp limits with the goals) and runs every own check of the
    grade with its fail test, the change's proof and the power breakdown; ``make handoff-2.2`` writes the
    hand-off with each level's power by unit.
+
+Releases 1.2 and 2.3: rst_n and the crossings
+---------------------------------------------
+
+Release 1.2 is release 1.1 and release 2.3 is release 2.2, each with two changes to what ``rst_n`` does at a
+crossing, under the locked limits of its part (``fre_channel`` and ``swingle_fre``; the 125lp limits with their
+goals). Outline, ports, pins, pin order, IDCODE and every other behaviour stay those of 1.1 and 2.2. Both changes
+are one patch for each part on the patched copies (``eco/release_1_2.rtl.patch``, ``eco/release_2_3.rtl.patch``),
+and both levels of each part change.
+
+BIST answer
+   The tck side copies BIST_STATUS at its third ``tck`` edge after ``start_ack`` rises, and ``rst_n`` can fall
+   in between. The status is therefore an answer register in ``fre_bist_ctrl`` (``answer_aborted``,
+   ``answer_refused``, ``answer_fields``, 130 bits), loaded in the edge that raises ``start_ack`` and held until
+   the next answer. It is not reset, as the status snapshots' hold registers are not, and its clock gate opens
+   only in that edge (test enable on ``scan_en``). An aborted or refused answer carries zero macro fields, and
+   done reads 1 in every answer, since BIST_STATUS takes the status only in answers and ``trst_n`` clears it.
+
+   ``answer_pending`` marks an answer made whose request is still up. After ``rst_n`` a request still up with an
+   answer pending is answered again with the same answer, never a new one, so the tck side may still be copying
+   it at any ``tck`` period, and an answer made is delivered as made. Only a request with no answer made is
+   answered as aborted. The flag and the start synchronizer are not reset by ``rst_n``, so a request that ends
+   while ``clk`` is in reset clears the flag, and a start during the reset is answered as aborted. ``trst_n``
+   clears the flag. The run's registers keep their resets.
+
+CTRL's copy in ``clk``
+   ``capture_en`` in ``fre_channel_regs`` is not reset by ``rst_n``. From the assertion of ``rst_n`` until ``clk``
+   takes the first transfer after the release it follows CTRL's capture bit through a synchronizer of its own
+   (``u_ctrl_level``), since the transfer that ``rst_n`` cuts, or a write while ``rst_n`` is low, reaches ``clk``
+   only after the release. Rows that start from the first ready cycle after the release therefore meet CTRL as
+   it reads, and ``fail<n>_ready``'s release count stays. From the first take on, the crossing alone sets it, and
+   ``ring_reset_clk`` sets it to 1 as before. The commands' copies are cleared by ``rst_n`` as before.
+
+Verification
+   Two bench runs beside the locked cases (``tests/gen_reset_cases.py``, ``eco/cases``), played after
+   ``bist_registers`` and ``crossing_resets``. ``bist_answer_reset`` starts BIST from idle 70 times with three
+   stuck read bits and asserts ``rst_n`` for 134 ns at each ``clk`` cycle from offset 10,280 to 10,349, which
+   holds the answer's crossing at both clock grades with a dozen cycles or more on either side (the answer turns
+   from aborted to the run's own result at offset 10,302 at 8.695 ns and 10,306 or 10,307 at 8.000 ns, and the
+   tck side takes it some 25 cycles later); every request must read either aborted with every field zero or the
+   run's own result exactly. A bench patch (``eco/release_1_2.tb.patch``, ``eco/release_2_3.tb.patch``) lets
+   the BIST wait accept either. ``capture_reset`` offers ten one-word rows and twenty full rows on every channel
+   from the first ready cycle after ``rst_n``: with CTRL 0 (nothing kept), CTRL 1 (everything kept), CTRL written
+   to 0 and to 1 while ``rst_n`` is low, and through both resets. ``make reset-runs-before`` checks that both
+   runs fail on the RTL of releases 1.1 and 2.2 with the mended bench.
+
+Layout
+   Both levels of each part are laid out anew from the patched netlists: release 1.2 by release 1.0's scripts,
+   with the top's stream stage added by release 1.1's ECO (``make rev12``, ``build/r12``), and release 2.3 by
+   release 2.2's scripts and settings (``make rev23``, ``build/g125r23``). Sign-off's frozen check holds release
+   1.2's partition to release 1.1's, its top to its own routed top before the ECO (as for release 1.1), and both
+   levels of release 2.3 to release 2.0's. Five settings follow from the first layouts (runs/release-1.2-2.3.rst):
+
+   - release 1.2's top keeps release 1.1's strip of 7,086.24 um (``--die-length``), since sized from its own
+     netlist its top region grew by 23.52 um, over the die area of the locked limits;
+   - the ECO takes the select flops' clock without its two delay buffers (``SELECT_DELAYS``), since with them
+     ``m_axis_tready`` missed hold into ``ready_seen`` by 0.027 ns at the fast corner;
+   - release 2.3's partition gets two delay cells on each scan input (``SCAN_IN_DELAY_COUNT``), since one left
+     -0.017 ns of shift hold from ``scan_in[2]``;
+   - release 2.3's balance stage raises no register by more than the setup slack it launches less 0.65 ns
+     (``SETUP_KEEP``), since the stage's raise of a lane FIFO's ``head_valid`` left -0.010 ns at the top;
+   - release 2.3's top is resized on the paths under 0.3 ns after the balance stage (``flow/setup_repair.tcl``),
+     since a partition's scan output into a lockup latch read 0.197 ns, under the 0.2 ns goal.

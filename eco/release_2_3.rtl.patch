@@ -1,7 +1,16 @@
 diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
 --- a/rtl/fre_bist_ctrl.sv
 +++ b/rtl/fre_bist_ctrl.sv
-@@ -171,17 +171,20 @@
+@@ -51,7 +51,7 @@
+ 
+   fre_sync u_start_req (
+     .clk   (clk),
+-    .rst_n (rst_n),
++    .rst_n (1'b1),
+     .d     (start_req),
+     .q     (start_seen)
+   );
+@@ -171,17 +171,21 @@
    logic [1:0]          settle_count;
    logic [15:0]         drain_count;
    logic                quiet;           // trst_n seen during the bank test, no answer
@@ -11,7 +20,8 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
    logic [CHANNELS-1:0] channel_done;
    logic                results_in;
    logic                refuse;
-+  logic                answer_abort;    // a request still up after rst_n
++  logic                answer_abort;    // a request still up after rst_n, and no answer made for it
++  logic                answer_pending;  // an answer made, and its request still up
 +  logic                answer_refuse;   // the datapath did not drain in time
 +  logic                answer_result;   // the bank test has ended with the run's result in
  
@@ -19,13 +29,13 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
    assign refuse        = (drain_count == 16'hFFFF) && !results_in;
    assign march_start   = (state == DRAIN) && !trst_clear && results_in;
    assign clear_results = (state == IDLE) && start_seen && !trst_clear && !start_ack && (channel_ack == '0);
-+  assign answer_abort  = (state == SETTLE) && !trst_clear && (settle_count == 2'd2) && start_seen;
++  assign answer_abort  = (state == SETTLE) && !trst_clear && (settle_count == 2'd2) && start_seen && !answer_pending;
 +  assign answer_refuse = (state == DRAIN) && !trst_clear && !march_start && refuse;
 +  assign answer_result = (state == TEST) && !trst_clear && !quiet && !march_busy;
  
    // The drain count and the channel results change only in DRAIN and as a request is taken; their clock also runs
    // in reset.
-@@ -209,9 +212,6 @@
+@@ -209,9 +213,6 @@
        state         <= SETTLE;
        settle_count  <= 2'd0;
        quiet         <= 1'b0;
@@ -35,7 +45,7 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
        start_ack     <= 1'b0;
        chan_bist_req <= '0;
      end else begin
-@@ -223,8 +223,6 @@
+@@ -223,8 +224,6 @@
              state <= IDLE;
            end else if (settle_count == 2'd2) begin
              if (start_seen) begin
@@ -44,7 +54,7 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
                start_ack <= 1'b1;
                state     <= ANSWER;
              end else begin
-@@ -234,9 +232,6 @@
+@@ -234,9 +233,6 @@
          end
          IDLE: begin
            if (clear_results) begin
@@ -54,7 +64,7 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
              quiet         <= 1'b0;
              chan_bist_req <= '1;
              state         <= DRAIN;
-@@ -250,8 +245,6 @@
+@@ -250,8 +246,6 @@
              state <= TEST;
            end else if (refuse) begin
              chan_bist_req <= '0;
@@ -63,7 +73,7 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
              start_ack     <= 1'b1;
              state         <= ANSWER;
            end
-@@ -266,7 +259,6 @@
+@@ -266,7 +260,6 @@
              if (quiet || trst_clear) begin
                state <= IDLE;
              end else begin
@@ -71,7 +81,7 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
                start_ack <= 1'b1;
                state     <= ANSWER;
              end
-@@ -302,25 +294,59 @@
+@@ -302,25 +295,72 @@
      assign channel_done[n] = channel_bits[n][0];
    end
  
@@ -103,6 +113,19 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
 +    answer_aborted <= answer_abort;
 +    answer_refused <= answer_refuse;
 +    answer_fields  <= answer_result ? run_fields : '0;
++  end
++
++  // An answer that rst_n meets before the tck side has dropped its request is offered again as it was made, never
++  // loaded anew, so the tck side may still be copying it however slow tck runs. The flag and the start
++  // synchronizer are not reset by rst_n, so a request that ends while clk is in reset clears the flag.
++  always_ff @(posedge clk) begin
++    if (trst_clear) begin
++      answer_pending <= 1'b0;
++    end else if (answer_abort || answer_refuse || answer_result) begin
++      answer_pending <= 1'b1;
++    end else if (!start_seen) begin
++      answer_pending <= 1'b0;
++    end
 +  end
 +
    // STATUS
@@ -141,35 +164,41 @@ diff -ru a/rtl/fre_bist_ctrl.sv b/rtl/fre_bist_ctrl.sv
 +  assign status[3:0]                      = {|macro_fail, answer_aborted, answer_refused, 1'b1};
  
  endmodule
-diff -ru a/rtl/fre_channel.sv b/rtl/fre_channel.sv
---- a/rtl/fre_channel.sv
-+++ b/rtl/fre_channel.sv
-@@ -58,9 +58,10 @@
-   );
- 
-   // A reset of the other domain clears the crossing halves synchronously, never asynchronously.
-+  // Not reset by rst_n, so that a ring reset under rst_n still sets the clk copy of CTRL (fre_channel_regs).
-   fre_sync u_ring_reset_clk (
-     .clk   (clk),
--    .rst_n (rst_clk_n),
-+    .rst_n (1'b1),
-     .d     (~ring_rst_n),
-     .q     (ring_reset_clk)
-   );
 diff -ru a/rtl/fre_channel_regs.sv b/rtl/fre_channel_regs.sv
 --- a/rtl/fre_channel_regs.sv
 +++ b/rtl/fre_channel_regs.sv
-@@ -153,18 +153,22 @@
+@@ -153,18 +153,43 @@
      .ack    (ctrl_ack)
    );
  
-+  // The clk copy of CTRL is not reset by rst_n: the ring keeps CTRL through rst_n, and rows that start after the
-+  // release meet the value that CTRL reads. A ring reset sets it, also while rst_n is low.
++  // CTRL's clk copy keeps its value through rst_n. From the assertion of rst_n until clk takes the first transfer
++  // after the release, it follows CTRL through a synchronizer of its own, since the transfer that rst_n cuts or
++  // a write while rst_n is low reaches clk only after the release.
++  logic ctrl_level;
++  logic ctrl_taken;
++
++  fre_sync u_ctrl_level (
++    .clk   (clk),
++    .rst_n (1'b1),
++    .d     (ctrl_capture),
++    .q     (ctrl_level)
++  );
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      ctrl_taken <= 1'b0;
++    end else if (ctrl_take) begin
++      ctrl_taken <= 1'b1;
++    end
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (ring_reset_clk) begin
 +      capture_en <= 1'b1;
 +    end else if (ctrl_take) begin
 +      capture_en <= ctrl_payload[3];
++    end else if (!ctrl_taken) begin
++      capture_en <= ctrl_level;
 +    end
 +  end
 +

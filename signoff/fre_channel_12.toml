@@ -108,6 +108,11 @@ from = ["u_regs.u_ctrl_ack.ack", "u_regs.u_ctrl_req.req", "u_regs.u_snap_req.req
 reason = "request and acknowledge levels of the four-phase control and snapshot crossings"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ctrl_capture"]
+reason = "CTRL's capture bit as a level, for the clk copy while rst_n is low and until the first transfer after the release"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.ctrl_payload"]
 reason = "CTRL and command bits held stable while the control request is up; taken in clk after the synchronized request"

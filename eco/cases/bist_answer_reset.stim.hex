@@ -1,191 +1,503 @@
 // made by: python3 tests/gen_reset_cases.py
 // run bist_answer_reset, seed 2901
-ff0027100000000000000b55000000bc
+ff002ee00000000000000b55000001f4
 04000000000000000000000000000000
 030000c4000000000000000000000000
 0200012c000000000000000000000000
+13008000000511110000000000000000
+13018004005a11210000000000000000
+1302800d01f0103f0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000282800000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000282900000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000282a00000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000282b00000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000282c00000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000282d00000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000282e00000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000282f00000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000283000000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000283100000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283200000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283300000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283400000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283500000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283600000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283700000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283800000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283900000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283a00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283b00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283c00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283d00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283e00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000283f00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284000000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284100000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284200000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284300000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284400000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284500000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284600000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284700000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284800000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284900000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284a00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284b00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284c00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284d00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284e00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000284f00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285000000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285100000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285200000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285300000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285400000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285500000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285600000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285700000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285800000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285900000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285a00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285b00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285c00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285d00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285e00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
 0b000000000000000000000000000000
 05010000285f00000000002300860086
 04000000000000000000000000000000
-0c00012500b100010000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286000000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286100000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286200000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286300000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286400000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286500000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286600000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286700000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286800000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286900000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286a00000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286b00000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286c00000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+1400000b000000000000000000000000
+140400b5000000000000000000000000
+140d03e1000000000000000000000000
+0b000000000000000000000000000000
+05010000286d00000000002300860086
+04000000000000000000000000000000
+0c00012500f9000c0000000000000000
+13000000000000000000000000000000
+13010000000000000000000000000000
+13020000000000000000000000000000
 10000000000000000000000000000000
