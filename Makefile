@@ -190,8 +190,10 @@ PARTITION_CONFIG := fre_channel_12
 TOP_DIR := $(BUILD)/eco/swingle_fre
 ECO_NETLIST := $(BUILD)/eco/syn/synth.v
 SIGNOFF_LAYOUT := rev12-sources eco release-top
-# The ECO's select flops take their clock without the two delay buffers of release 1.1 (flow/eco_place.tcl).
-ECO_SELECT_DELAYS := 0
+# The port's input buffer of m_axis_tready becomes a delay cell in its place (flow/eco_place.tcl): with release
+# 1.1's select clock the ready missed hold into ready_seen by 0.027 ns at the fast corner, and without its two
+# delay buffers ready_seen's clock stood 0.657 ns ahead of the port registers' mean, over the 0.5 ns port skew.
+ECO_READY_INPUT_CELL := sg13g2_dlygate4sd3_1
 # The top keeps release 1.1's strip, 7,086.24 um: sized from its own netlist, its top region came out 23.52 um
 # longer, over the die area that the locked limits allow.
 FLOORPLAN_ARGS_swingle_fre := --die-length 7086.24
@@ -1286,6 +1288,7 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/eco.inputs
 	ODB=$(BUILD)/swingle_fre/final.odb SDC=$(SDC_swingle_fre) SLOW_LIBS="$(SLOW_LIBS_swingle_fre)" \
 	  FAST_LIBS="$(FAST_LIBS_swingle_fre)" FLOW_HOME=$(FLOW_HOME) HOLD_MARGIN=0.1 SCAN_CHAINS="10 11" \
 	  $(if $(ECO_SELECT_DELAYS),SELECT_DELAYS=$(ECO_SELECT_DELAYS)) \
+	  $(if $(ECO_READY_INPUT_CELL),READY_INPUT_CELL=$(ECO_READY_INPUT_CELL)) \
 	  CHAINS_IN=$(BUILD)/swingle_fre/scan_chains.txt CHAINS_OUT=$(ECO_TOP)/scan_chains.txt \
 	  REPORT=$(ECO_TOP)/eco_report.txt PLACED_ODB=$(ECO_TOP)/placed.odb DRC_REPORT=$(ECO_TOP)/route_drc.rpt \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" BREAK_PITCH=100 OUT_ODB=$(ECO_TOP)/final.odb OUT_DEF=$(ECO_TOP)/final.def.new \

@@ -149,6 +149,16 @@ if {[llength $ready_loads] != 1} {
 }
 set ready_buffer [[lindex $ready_loads 0] getInst]
 set ready_net [output_of $ready_buffer]
+# Where the level's settings name READY_INPUT_CELL, the input buffer becomes that delay cell in its place, for the
+# port's hold into ready_seen (release 1.2's top, whose select clock runs late enough for the port skew only).
+if {[info exists ::env(READY_INPUT_CELL)] && $::env(READY_INPUT_CELL) ne ""} {
+  set old_master [[$ready_buffer getMaster] getName]
+  $ready_buffer setDoNotTouch 0
+  $ready_buffer swapMaster [[ord::get_db] findMaster $::env(READY_INPUT_CELL)]
+  dict set ::touched [[$ready_port getNet] getName] 1
+  dict set ::touched [$ready_net getName] 1
+  note "ready: [$ready_buffer getName] is $::env(READY_INPUT_CELL) in place of $old_master"
+}
 set next_valid [find_inst "$stage.m_axis_tvalid\$_DFFE_PN0P_"]
 set next_valid_q [pin_net $next_valid Q]
 set reset_net [pin_net $next_valid RESET_B]
@@ -474,8 +484,7 @@ for {set k 0} {$k < 8} {incr k} {
   note "clock: [$leaf getName] drives [llength $group] shown data flops"
 }
 # The select flops' clock passes SELECT_DELAYS buffers (two unless the level's settings say otherwise) ahead of
-# their leaf. Release 1.2's top takes none: with two, the port's ready missed hold into ready_seen by 0.027 ns at
-# the fast corner, its clock standing 0.115 ns behind the budget reference.
+# their leaf.
 set select_delays 2
 if {[info exists ::env(SELECT_DELAYS)] && $::env(SELECT_DELAYS) ne ""} {
   set select_delays $::env(SELECT_DELAYS)

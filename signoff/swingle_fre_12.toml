@@ -31,9 +31,10 @@ max = 330.0
 figure = "cells_moved"
 max = 0.0
 
+# The ready port's input buffer becomes a delay cell in its place, for the port's hold into ready_seen.
 [[goal]]
 figure = "cells_resized"
-max = 0.0
+max = 1.0
 
 [[goal]]
 figure = "nets_rerouted"
