@@ -194,6 +194,10 @@ SIGNOFF_LAYOUT := rev12-sources eco release-top
 # 1.1's select clock the ready missed hold into ready_seen by 0.027 ns at the fast corner, and without its two
 # delay buffers ready_seen's clock stood 0.657 ns ahead of the port registers' mean, over the 0.5 ns port skew.
 ECO_READY_INPUT_CELL := sg13g2_dlygate4sd3_1
+# The partition's repair keeps each driver 15% under its load limit, as release 2.2's does: sign-off's slow
+# extraction read 326.6 fF on a merge register's output against 300 fF, on a layout without the margin. This
+# setting is not in the stages' stamps; a build folder of release 1.2 starts empty.
+FLOW_EXTRA_fre_channel := CAP_MARGIN=15
 # The top keeps release 1.1's strip, 7,086.24 um: sized from its own netlist, its top region came out 23.52 um
 # longer, over the die area that the locked limits allow.
 FLOORPLAN_ARGS_swingle_fre := --die-length 7086.24
