@@ -23,6 +23,30 @@ fre_channel,setup_slack_ns,0.571749
 fre_channel,synth_cells,15655
 fre_channel,timed_endpoints,29788
 fre_channel,wire_length_um,1.27398e+06
+fre_channel_12,bench_bist_idle_cycles,10357
+fre_channel_12,bench_bist_refused_cycles,65700
+fre_channel_12,bench_bound_cycles_per_row,16
+fre_channel_12,bench_capacity_cycles_per_row,32
+fre_channel_12,bench_cycles_per_row,16
+fre_channel_12,bench_lane_cycles_per_row_13,16.5
+fre_channel_12,bench_lane_cycles_per_row_5,16
+fre_channel_12,bench_lane_cycles_per_row_9,16.5
+fre_channel_12,bench_lane_drop_cycles_per_row,19
+fre_channel_12,bench_lane_keep_cycles_per_row,20
+fre_channel_12,bench_latency_cycles,16
+fre_channel_12,cell_area_um2,351097
+fre_channel_12,core_area_um2,1.0959e+06
+fre_channel_12,die_area_um2,1.12338e+06
+fre_channel_12,excepted_endpoints,3282
+fre_channel_12,exceptions,14
+fre_channel_12,hold_slack_ns,0.03708
+fre_channel_12,max_delays_ns,33.0425
+fre_channel_12,period_ns,8.695
+fre_channel_12,power_mw,16.8908
+fre_channel_12,setup_slack_ns,0.518634
+fre_channel_12,synth_cells,15598
+fre_channel_12,timed_endpoints,29812
+fre_channel_12,wire_length_um,1.29973e+06
 fre_channel_125,bench_bist_idle_cycles,10358
 fre_channel_125,bench_bist_refused_cycles,65699
 fre_channel_125,bench_bound_cycles_per_row,16
@@ -71,6 +95,30 @@ fre_channel_125lp,setup_slack_ns,0.883206
 fre_channel_125lp,synth_cells,15722
 fre_channel_125lp,timed_endpoints,29848
 fre_channel_125lp,wire_length_um,1.26769e+06
+fre_channel_23,bench_bist_idle_cycles,10358
+fre_channel_23,bench_bist_refused_cycles,65699
+fre_channel_23,bench_bound_cycles_per_row,16
+fre_channel_23,bench_capacity_cycles_per_row,32
+fre_channel_23,bench_cycles_per_row,16
+fre_channel_23,bench_lane_cycles_per_row_13,16.5
+fre_channel_23,bench_lane_cycles_per_row_5,16
+fre_channel_23,bench_lane_cycles_per_row_9,16.5
+fre_channel_23,bench_lane_drop_cycles_per_row,19
+fre_channel_23,bench_lane_keep_cycles_per_row,20
+fre_channel_23,bench_latency_cycles,16
+fre_channel_23,cell_area_um2,356682
+fre_channel_23,core_area_um2,1.0959e+06
+fre_channel_23,die_area_um2,1.12338e+06
+fre_channel_23,excepted_endpoints,3346
+fre_channel_23,exceptions,14
+fre_channel_23,hold_slack_ns,0.075005
+fre_channel_23,max_delays_ns,32
+fre_channel_23,period_ns,8
+fre_channel_23,power_mw,15.5169
+fre_channel_23,setup_slack_ns,0.311887
+fre_channel_23,synth_cells,15686
+fre_channel_23,timed_endpoints,29872
+fre_channel_23,wire_length_um,1.27195e+06
 swingle_fre,bench_bist_idle_cycles,10357
 swingle_fre,bench_bist_refused_cycles,65700
 swingle_fre,bench_bound_cycles_per_row,16
@@ -95,6 +143,30 @@ swingle_fre,setup_slack_ns,0.306876
 swingle_fre,synth_cells,8181
 swingle_fre,timed_endpoints,34068
 swingle_fre,wire_length_um,1.81202e+06
+swingle_fre_12,bench_bist_idle_cycles,10357
+swingle_fre_12,bench_bist_refused_cycles,65700
+swingle_fre_12,bench_bound_cycles_per_row,16
+swingle_fre_12,bench_capacity_cycles_per_row,32
+swingle_fre_12,bench_cycles_per_row,16
+swingle_fre_12,bench_lane_cycles_per_row_13,16.5
+swingle_fre_12,bench_lane_cycles_per_row_5,16
+swingle_fre_12,bench_lane_cycles_per_row_9,16.5
+swingle_fre_12,bench_lane_drop_cycles_per_row,19
+swingle_fre_12,bench_lane_keep_cycles_per_row,20
+swingle_fre_12,bench_latency_cycles,16
+swingle_fre_12,cell_area_um2,385703
+swingle_fre_12,core_area_um2,6.36643e+06
+swingle_fre_12,die_area_um2,6.47328e+06
+swingle_fre_12,excepted_endpoints,4946
+swingle_fre_12,exceptions,19
+swingle_fre_12,hold_slack_ns,0.012493
+swingle_fre_12,max_delays_ns,66.085
+swingle_fre_12,period_ns,8.695
+swingle_fre_12,power_mw,7.5776
+swingle_fre_12,setup_slack_ns,0.512303
+swingle_fre_12,synth_cells,8727
+swingle_fre_12,timed_endpoints,35620
+swingle_fre_12,wire_length_um,1.82002e+06
 swingle_fre_125,bench_bist_idle_cycles,10358
 swingle_fre_125,bench_bist_refused_cycles,65699
 swingle_fre_125,bench_bound_cycles_per_row,16
@@ -167,6 +239,30 @@ swingle_fre_125lp,setup_slack_ns,0.350425
 swingle_fre_125lp,synth_cells,8412
 swingle_fre_125lp,timed_endpoints,34664
 swingle_fre_125lp,wire_length_um,2.47956e+06
+swingle_fre_23,bench_bist_idle_cycles,10358
+swingle_fre_23,bench_bist_refused_cycles,65700
+swingle_fre_23,bench_bound_cycles_per_row,16
+swingle_fre_23,bench_capacity_cycles_per_row,32
+swingle_fre_23,bench_cycles_per_row,16
+swingle_fre_23,bench_lane_cycles_per_row_13,16.5
+swingle_fre_23,bench_lane_cycles_per_row_5,16
+swingle_fre_23,bench_lane_cycles_per_row_9,16.5
+swingle_fre_23,bench_lane_drop_cycles_per_row,19
+swingle_fre_23,bench_lane_keep_cycles_per_row,20
+swingle_fre_23,bench_latency_cycles,16
+swingle_fre_23,cell_area_um2,407344
+swingle_fre_23,core_area_um2,6.36643e+06
+swingle_fre_23,die_area_um2,6.47328e+06
+swingle_fre_23,excepted_endpoints,5040
+swingle_fre_23,exceptions,20
+swingle_fre_23,hold_slack_ns,0.05327
+swingle_fre_23,max_delays_ns,64
+swingle_fre_23,period_ns,8
+swingle_fre_23,power_mw,67.6212
+swingle_fre_23,setup_slack_ns,0.284477
+swingle_fre_23,synth_cells,8654
+swingle_fre_23,timed_endpoints,35664
+swingle_fre_23,wire_length_um,2.53304e+06
 swingle_fre_eco,bench_bist_idle_cycles,10357
 swingle_fre_eco,bench_bist_refused_cycles,65700
 swingle_fre_eco,bench_bound_cycles_per_row,16
