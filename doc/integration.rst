@@ -829,6 +829,18 @@ Spare cells
    check-spares`` lists them with their places beside each level's layout, and the hand-off carries the lists.
    None is used.
 
+Releases 1.2 and 2.3
+--------------------
+
+Release 1.2 replaces release 1.1 and release 2.3 replaces release 2.2, in the same outline, ports, pin shapes, pin
+order and pin layers (sign-off's frozen checks: release 1.2's partition against release 1.1's, its top against
+its own top before the ECO, which keeps release 1.1's strip and pins; both levels of release 2.3 against release
+2.0's). They read the IDCODE of the release they replace. Port budgets, scan, BIST and the register map are
+unchanged. What changes at the ports is what ``rst_n`` does at two crossings (the interface note, Clocks and
+resets): a BIST answer that the reset meets on its way to ``tck`` is delivered as made, and rows after the
+release meet CTRL.capture_en as it reads. The reset lengths and ``fail<n>_ready``'s release count are unchanged.
+Figures of each layout are in runs/release-1.2-2.3.rst.
+
 What integration must still do
 ------------------------------
 

@@ -1,0 +1,116 @@
+Releases 1.2 and 2.3: rst_n and the crossings
+=============================================
+
+Releases 1.2 (the 115 MHz part) and 2.3 (the 125 MHz grade) mend two faults that show at the ports of releases 1.1
+and 2.2 and lie in RTL that every release shares (the plan, Releases 1.2 and 2.3). This record gives the faults as
+the bench found them, the change's two forms, the layout runs that decided something, and the sign-off runs. All
+runs are of the working build with four threads.
+
+The faults at the ports
+-----------------------
+
+The two runs of ``tests/gen_reset_cases.py`` (``eco/cases``) were first run alone on the RTL of releases 1.1 and
+2.2 under each release's configuration (``--only bench``):
+
+===================== ================================================ ================================================
+run                   release 1.1 (8.695 ns)                           release 2.2 (8.000 ns)
+===================== ================================================ ================================================
+bist_answer_reset     BIST_STATUS all zero (done 0) from offset 10,302  the same from offset 10,307
+capture_reset         rows 0 to 8 kept with CTRL 0 (columns 10 to 20,   rows 0 to 9 kept (columns 10 to 21, count 30)
+                      count 27)
+===================== ================================================ ================================================
+
+.. code-block:: text
+
+   fail run/test=bist_answer_reset: BENCH FAIL at 8356090.805 ns (clk cycle 960912): BIST_STATUS bits 3:0 are
+     0000, expected 0001 under mask 1011
+   fail run/test=capture_reset: BENCH FAIL at 23218.320 ns (clk cycle 2670): unexpected stream word
+     000000200a05001b (channel 0 rows 0..8 columns 10..20 count 27), channel 0 already gave its 0 expected words
+
+The first window of ``bist_answer_reset`` (offsets 10,230 to 10,399, 170 starts) ran 33 s at RTL; the answer turned
+from aborted to the run's own result at offset 10,302 (8.695 ns) and 10,307 (8.000 ns). The window was cut to the
+crossing with a margin on either side. Sign-off allows twelve bench runs, so both runs follow a run of
+``tests/cases`` in the same simulation (``+then=``), after ``bist_registers`` and ``crossing_resets``.
+
+The change, first and second form
+---------------------------------
+
+The first form (``0480307``) made the status an answer register, loaded in the edge that raises ``start_ack`` and
+not reset, and kept CTRL's ``clk`` copy through ``rst_n``, with the ring reset's synchronizer no longer cleared by
+it. Both runs passed on it. A review (doc/design_review.rst, Releases 1.2 and 2.3 review) then found CTRL written
+while ``rst_n`` is low 7 or 8 ready cycles late in ``clk`` (R2, a fault), a reload of the answer that a slow
+``tck`` could still be copying (R1, answers lost from a ``tck`` of 86 ns in its unit bench), and a run that could
+not tell the run's own answer from an empty one (R4: a mend that forced done to 1 passed).
+
+The second form (``c4f8893``) offers an answer made again after ``rst_n`` while its request is up
+(``answer_pending``, with the start synchronizer out of ``rst_n``), and lets the copy follow CTRL through a
+synchronizer of its own until the first transfer after the release. ``bist_answer_reset`` now has three stuck
+bits and takes either the aborted answer with every field zero or the run's own result exactly (a bench patch
+on each release's bench), over offsets 10,280 to 10,349; ``capture_reset`` adds CTRL written to 0 and to 1 while
+``rst_n`` is low.
+
+========================== ============================== ============================== ===========================
+run, second form           1.1 RTL, mended bench          1.2                             2.3
+========================== ============================== ============================== ===========================
+bist_answer_reset          done 0 at offset 10,302         pass                            pass
+capture_reset              rows 0 to 8 kept with CTRL 0    pass                            pass
+forced-done mend (2.2)     fails at the first answer met   n/a                             n/a
+========================== ============================== ============================== ===========================
+
+``make reset-runs-before`` repeats the first column for both releases. The bench of each release, lock, design and
+bench as CI runs them, passes 17 of 17 items.
+
+Layout runs
+-----------
+
+============================== ===================================================== ==========================================
+run                            result                                                what followed
+============================== ===================================================== ==========================================
+1.2 first form, first ECO      stopped: the ECO could not move the input of a hold    the ECO lifts and restores the hold on a
+                               cell on ``m_axis_tdata[11]``, held by the shift stage   cell whose input it moves
+1.2 first form, ECO            partition 78 of 78 timing items; top hold -0.027 ns     ``SELECT_DELAYS`` 0: the select flops'
+                               at the fast corner, ``m_axis_tready`` to               clock leaves out the ECO's two delay
+                               ``ready_seen`` and its clone                           buffers
+1.2 first form                 top 90 of 90; whole sign-off of the partition PASS     the top's strip held at 7,086.24 um
+                               (31 checks), of the top FAIL on its die area,          (``--die-length``)
+                               6,494,800 um2 against 6,474,000 at most (its region
+                               sized from its own netlist), and on levels (the RTL
+                               changed to the second form under it)
+2.3 first form, first          partition 15.34 mW, setup +0.582 ns, shift hold        two delay cells on each scan input
+                               -0.017 ns from ``scan_in[2]`` into                      (``SCAN_IN_DELAY_COUNT``)
+                               ``u_regs.snap_copy[50]``; top 90 of 90, +0.310 ns
+2.3 first form, two cells      partition 15.34 mW, +0.432 ns, hold +0.019 ns; the     ``SETUP_KEEP`` in the balance stage
+                               top, laid out again on the new views, -0.010 ns from
+                               a lane's ``head_valid`` into the queue's staging
+                               register, which the balance stage had raised 0.63 ns
+2.3, ``SETUP_KEEP`` 0.3        -0.010 ns on the same path: two chains each passed     0.65 ns (0.3 ns kept, 0.35 ns for a first
+                               their aim by about 0.3 ns                               stage's overshoot)
+2.3, ``SETUP_KEEP`` 0.65       the path +0.48 ns; worst +0.197 ns, ``u_channel1``'s   ``flow/setup_repair.tcl`` after the
+                               scan output into the lockup latch                      balance stage
+                               ``scan_lockup_4_in``, under the 0.2 ns goal
+2.3, setup repair              +0.219 ns (8 cells resized, 11 nets routed again)      kept
+1.2 second form, first ECO     stopped: the next entry's valid runs through two       the ECO follows every buffer that drives
+                               buffers in the new top (FLW-0977)                      the valid alone
+1.2 second form                partition 16.93 mW, +0.763 ns, hold +0.042 ns; top     the port's input buffer a delay cell in
+                               +0.773 ns, hold +0.026 ns, strip 7,086.24 um; port     its place (``READY_INPUT_CELL``), with
+                               skew 0.657 ns (at most 0.5): without the select        release 1.1's select clock
+                               clock's delays ``ready_seen`` ran ahead of the port
+                               registers' mean
+1.2, input delay cell          top 90 of 90 timing, 44 of 44 clock items; the         ``CAP_MARGIN`` 15 in the partition, as
+                               partition's whole sign-off failed its electrical       for release 2.2
+                               check alone: 326.6 fF on a merge register's output
+                               (at most 300 fF), 30 other checks passed
+1.2, ``CAP_MARGIN`` 15         partition 37 of 37 electrical, 78 of 78 timing,        signed off (below)
+                               +0.519 ns, hold +0.037 ns, 16.89 mW; top 90 of 90,
+                               44 of 44 clock items, +0.512 ns, hold +0.012 ns
+2.3 second form                partition 15.52 mW, +0.312 ns, hold +0.075 ns; top     signed off (below)
+                               +0.284 ns, hold +0.053 ns
+============================== ===================================================== ==========================================
+
+The setup repair's own timing read the latch path of the first 2.3 top 0.15 ns more optimistic than sign-off
+after the resize (0.369 against 0.219 ns); its target of 0.3 ns is what keeps the path over the goal.
+
+With the changed scripts, release 1.1's ECO rebuilt byte for byte (its DEF and netlist compared with the build
+before the changes, after each change to ``flow/eco_place.tcl``), and ``make GRADE=125 REV=21 compare-2.1`` found
+25 of 25 layout files of releases 2.0 and 2.1 the same after the changes to the balance and shift-hold stages.
+The floorplan's new option changes nothing where it is not given.

@@ -17,6 +17,68 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). The Python model in `model/` executes the rectangle rule.
 
+## Releases 1.2 and 2.3: rst_n and the crossings
+
+![Release 2.3's top: four partitions west to east, the top region with its two queue banks at the east end](doc/img/swingle_fre_23.png)
+
+The pictures of releases 1.2 and 2.3 ([1.2's partition](doc/img/fre_channel_12.png), [1.2's top](doc/img/swingle_fre_12_eco.png),
+[2.3's partition](doc/img/fre_channel_23.png) and this one) are written by `make REV=12 doc-images` and
+`make GRADE=125 REV=23 doc-images`.
+
+Release 1.2 is release 1.1 (the 115 MHz part) and release 2.3 is release 2.2 (the 125 MHz grade), each with two
+changes to what `rst_n` does at a crossing, laid out anew at both levels in the same outline, ports, pins and pin
+order, with the same IDCODE (doc/plan.rst, Releases 1.2 and 2.3):
+
+- A BIST answer that `rst_n` meets on its way to `tck` is delivered as made, and a request that `rst_n` ends
+  before its answer is answered as aborted. The status is an answer register in `fre_bist_ctrl`, loaded in the
+  edge that raises `start_ack` and not reset, and offered again after `rst_n` while its request is up. Before,
+  the reset could leave BIST_STATUS at done 0 and every field 0 with BIST_CTRL reading 0.
+- Rows that start from the first ready cycle after `rst_n` meet CTRL.capture_en as it reads, also when CTRL was
+  written during the reset: the `clk` copy follows CTRL through a synchronizer of its own until the first
+  transfer after the release. Before, they were kept while CTRL read 0.
+
+The patches are `eco/release_1_2.rtl.patch` (on release 1.1's) and `eco/release_2_3.rtl.patch` (on release
+2.2's), with a bench patch each that lets a BIST answer be either the aborted one or the run's own result. Two
+bench runs beside the locked cases check the change (`tests/gen_reset_cases.py`, `eco/cases`): `rst_n` at every
+`clk` cycle across the answer's crossing into `tck` (70 BIST starts, three macros with a stuck bit), and rows from
+the first ready cycle after `rst_n` with CTRL.capture_en 0, 1, written during the reset, and through both resets.
+Both fail on the RTL of releases 1.1 and 2.2 as the faults predict and pass on 1.2 and 2.3 (`make
+reset-runs-before`; runs/release-1.2-2.3.rst). A review of the change's first form found a CTRL write during
+`rst_n` reaching `clk` late and an answer that a slow `tck` could lose, both mended in the second form
+(doc/design_review.rst, Releases 1.2 and 2.3 review).
+
+Layout: release 1.2's levels by release 1.0's scripts and its top's stream stage by release 1.1's ECO (`make
+rev12`, `build/r12`); release 2.3's by release 2.2's scripts (`make rev23`, `build/g125r23`). Five settings follow
+from the first layouts, each for one miss that sign-off read: release 1.1's strip for 1.2's top (die area), no
+delay buffers on the ECO's select clock (1.2, the ready port's hold), two delay cells per scan input (2.3's
+partition, shift hold), a setup bound in the balance stage (2.3's top) and a sizing stage after it,
+`flow/setup_repair.tcl`, which closes release 2.2's open item of no repair after the balance stage. Releases 1.1,
+2.0 and 2.1 still rebuild byte for byte with the changed scripts.
+
+Sign-off of the working build (runs/release-1.2-2.3.rst, Sign-off runs); neither release has had its release run on
+a clean checkout yet:
+
+- Release 2.3, layout of `20d8be7`'s settings and `c4f8893`'s RTL: **SIGNOFF PASS** on `fre_channel_23` (31 checks:
+  the kit's extra DRC rules, LVS, frozen 4 of 4 against release 2.0's partition, goals 3 of 3 with 15.52 mW and
+  +0.312 ns, record 26 of 26). TOP-23-RESULT
+- Release 1.2, layout of `300bcc9`: both levels pass sign-off's timing, electrical, clock and power checks (partition
+  +0.519 ns, 16.89 mW; top +0.512 ns, hold +0.012 ns, in release 1.1's strip), and on it the floorplan and scan
+  check, the hold cells (0.98% and 4.48%), the gate-level runs of the routed netlists and `make reset-runs-before`
+  pass, with the floorplan and hold-cell checks' fail tests; its whole sign-off runs are still to be made. The
+  partition's whole run on the layout before (`3f515dc`) passed 30 of 31 checks and failed its electrical check
+  alone, which `300bcc9` mends.
+
+Open in releases 1.2 and 2.3:
+- Release 1.2's whole sign-off of both levels with every own check (`make signoff-1.2`), and the release runs of
+  both releases on a clean checkout with their hand-offs.
+- The TAP tells release 1.2 from 1.1, and 2.3 from 2.2, by nothing: each keeps the IDCODE of the release it
+  replaces.
+- The bench does not run `tck` periods other than 66.666 ns, a refused answer that `rst_n` meets, or a restart right
+  after such an answer; the answer's safety at a slow `tck` rests on the design (an answer made is never loaded
+  anew while its request is up), not on a run. No four-state power-up run is in the flow's simulations.
+- The setup repair after release 2.3's balance stage times with its own extraction, which read the one path that it
+  mended 0.15 ns more optimistic than sign-off; its 0.3 ns target carries that.
+
 ## Release 2.2: power recovery on the 125 MHz grade
 
 ![Release 2.2's top: four partitions west to east, the top region with its two queue banks at the east end](doc/img/swingle_fre_22.png)
@@ -228,6 +290,10 @@ frozen RTL stays as it was. The outline was fixed at the freeze from the placed 
 1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
 both dies to it as a goal.
 
+Releases 1.2 and 2.3 mend what `rst_n` does at two crossings (above). Release 2.3's partition is **signed off** in
+the working build, its top's run is listed above, and release 1.2 passes every check run on it so far; neither has
+had its release run, so releases 1.1 and 2.2 stay the released parts.
+
 Release 2.2, the grade's power recovery, is **signed off** at both levels in the release run of `c743027`
 (above), with 27 of its 28 own steps passing; the proof's fail test is mended in `558a023`, whose release run is
 still to be made.
@@ -381,6 +447,15 @@ each became. `make handoff-2.1` writes the hand-off with the top as release 2.1'
 (`metal_change/`: spares used and left, layers changed and held, nets routed again, the 2.0 comparison).
 `make GRADE=125 REV=21 change-paths` gives the slack into every register the change touches, on 2.0 and 2.1.
 
+Releases 1.2 and 2.3: `make signoff-1.2` (`make REV=12 signoff`, in `build/r12`) builds release 1.1's levels in the
+release folder for the partition's frozen check, both levels of release 1.2 and the ECO of its top, signs off
+`fre_channel_12` and `swingle_fre_12` under the locked limits of the 115 MHz part and runs every own check of
+release 1.1, with `make reset-runs-before` (the two runs that check the change, on release 1.1's RTL, must fail).
+`make signoff-2.3` (`make GRADE=125 REV=23 signoff`, in `build/g125r23`) does the same for `fre_channel_23` and
+`swingle_fre_23` under the locked 125lp limits, with every own check of release 2.2 but its proof, and release
+2.0's levels and release 1.1's top built for the frozen check and the stream-ready fail test. `make handoff-1.2`
+and `make handoff-2.3` write their hand-offs.
+
 The constraints set no clock-path slew limit (`set_max_transition -clock_path`), so no own check measures one;
 sign-off holds clock pins to its own 150 ps at the typical corner.
 
@@ -398,9 +473,9 @@ from another layout. Results go to `build/`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers (frozen at release 1.0) |
-| `eco/` | the release 1.1 ECO's and release 2.1's RTL and bench patches, the 1.1 bench runs and their generator, the ECO'd top's design file, and the digests of release 2.0's layout |
-| `designs/` | design files of the grade's levels and of release 2.1's top |
-| `tb/`, `tests/` | the top-level testbench, its vector generator, the vectors, the model's unit tests |
+| `eco/` | the RTL and bench patches of releases 1.1 to 2.3, the bench runs of releases 1.1 and 1.2/2.3 that follow a locked run, the 1.1 runs' generator, the ECO'd top's design file, and the digests of releases 2.0 and 2.1 |
+| `designs/` | design files of the grade's levels and of releases 2.1 to 2.3 and 1.2 |
+| `tb/`, `tests/` | the top-level testbench, its vector generator, the vectors, the generator of the runs of releases 1.2 and 2.3, the model's unit tests |
 | `model/` | the reference model |
 | `flow/` | floorplan generator, power grids, scan scripts, flow settings by level, constraints by mode |
 | `signoff/` | sign-off configuration of both levels with the specification's limits |
