@@ -76,6 +76,8 @@ rebuild 2.1, both levels     04650a3           rev21, compared        n/a     n/
 1.2 third, both levels       300bcc9           timing, clocks, power  0       0      +0.012  n/r      n/r   16.89 mW, 7.58 mW
 2.3 first, top               20d8be7 (trials)  timing                 -0.010  -0.010 +0.033  n/r      n/r   setup -0.010 ns
 2.3 second, partition        c4f8893           whole sign-off, PASS   0       0      +0.075  n/r      0     15.52 mW
+2.3 second, top              c4f8893           whole sign-off, PASS   0       0      +0.053  n/r      0     67.62 mW
+2.3 second, own steps        c4f8893           make signoff steps     0       0      +0.054  n/a      n/a   24 of 25, clock targets
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack

@@ -114,3 +114,52 @@ With the changed scripts, release 1.1's ECO rebuilt byte for byte (its DEF and n
 before the changes, after each change to ``flow/eco_place.tcl``), and ``make GRADE=125 REV=21 compare-2.1`` found
 25 of 25 layout files of releases 2.0 and 2.1 the same after the changes to the balance and shift-hold stages.
 The floorplan's new option changes nothing where it is not given.
+
+Sign-off runs
+-------------
+
+Whole sign-off runs of the working build, one at a time, and the own steps of ``make signoff`` run after the top's
+run with the partition's step left out (the partition's run had passed on the same layout):
+
+================================ ===================================================================================
+run                              result
+================================ ===================================================================================
+``fre_channel_23`` (``c4f8893``) SIGNOFF PASS, 31 checks: DRC with the kit's extra rules (2,264 s), LVS, frozen 4 of 4
+                                 against release 2.0's partition, goals 3 of 3 (15.517 mW at most 16.3, setup
+                                 +0.312 ns at least 0.2, die area), record 26 of 26; hold +0.075 ns, IR drop 0.028%
+``swingle_fre_23`` (``c4f8893``) SIGNOFF PASS, 32 checks: extra DRC rules, LVS, gate-level simulation 24 of 24, frozen 4
+                                 of 4 against release 2.0's top, goals 4 of 4 (67.62 mW at most 72.2 with the
+                                 partitions, +0.284 ns), levels, record 26 of 26; hold +0.053 ns, IR drop 0.313%
+release 2.3's own steps          24 of 25: flat timing 72 of 72 (setup +0.306 ns with the 0.2 ns floor, hold
+                                 +0.054 ns), hold cells 1.14% and 3.55%, gate-level runs, triage, boundary timing,
+                                 stream ready, spares, scan inputs, gate test enables, power breakdown,
+                                 ``reset-runs-before`` and every fail test pass; ``check-clock-tree`` fails
+``fre_channel_12`` (``0480307``) SIGNOFF PASS, 31 checks (the first form, superseded)
+``fre_channel_12`` (``3f515dc``) FAIL on electrical alone (326.6 fF on ``u_backend.u_merge.capture_b_q[10]``), 30
+                                 checks passed; mended by ``CAP_MARGIN`` in ``300bcc9``
+``swingle_fre_12`` (``0480307``) FAIL on goals (die area) and levels, 30 checks passed (the first form, superseded)
+================================ ===================================================================================
+
+Release 2.3's clock targets (``make GRADE=125 REV=23 check-clock-tree``, from flat timing) fail 5 of 60:
+
+.. code-block:: text
+
+   FAIL spread func/slow_1p08V_125C top: clk 0.7873 ns (at most 0.6), 2.2951 to 3.0824
+   FAIL ring func/slow_1p08V_125C u_channel3: ring_clk mean +0.3257 ns from clk (at most 0.3 either way)
+   FAIL ring strip func/slow_1p08V_125C: partitions' ring_clk means within 0.3734 ns (at most 0.3), u_channel2 at
+     2.5656, u_channel3 at 2.9390
+   FAIL spread func/fast_1p32V_m40C top: clk 0.3578 ns (at most 0.35), 0.9939 to 1.3517
+   FAIL spread func/typ_1p20V_25C top: clk 0.5180 ns (at most 0.45), 1.4632 to 1.9812
+
+The balance stage's setup bound left six registers below its aim in each round, and the earliest of the top's
+registers sets the spread. ``u_channel3``'s ``ring_clk`` pin read 2.887 ns already in the stage's first
+extraction, against 2.14 to 2.51 ns for the other partitions, so it came late from the tree stage, and the balance
+stage only adds delay. Not yet tried: the balance stage without the bound, with the sizing stage after it taking
+the setup paths.
+
+Release 1.2 (``300bcc9``) was not signed off whole this session. Its levels pass sign-off's timing (78 of 78 and 90
+of 90 items), electrical (37 of 37 each), clock (32 of 32 and 44 of 44) and power checks, and on its layout
+``check-floorplan`` (chains of 1,056 to 1,068 and 1,345 to 1,391 shift cycles), ``check-hold-buffers`` (0.98% and
+4.48%), ``gate-routed``, ``reset-runs-before`` and the floorplan and hold checks' fail tests pass.
+``swingle_fre_12``'s recorded power is still the top's own (7.58 mW); it must be recorded again with its partition's
+whole run in place (``--only levels,power --record``) before the top's whole run.

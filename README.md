@@ -58,9 +58,16 @@ partition, shift hold), a setup bound in the balance stage (2.3's top) and a siz
 Sign-off of the working build (runs/release-1.2-2.3.rst, Sign-off runs); neither release has had its release run on
 a clean checkout yet:
 
-- Release 2.3, layout of `20d8be7`'s settings and `c4f8893`'s RTL: **SIGNOFF PASS** on `fre_channel_23` (31 checks:
+- Release 2.3, layout of `c4f8893`: **SIGNOFF PASS** on `fre_channel_23` (31 checks:
   the kit's extra DRC rules, LVS, frozen 4 of 4 against release 2.0's partition, goals 3 of 3 with 15.52 mW and
-  +0.312 ns, record 26 of 26). TOP-23-RESULT
+  +0.312 ns, record 26 of 26) and on `swingle_fre_23` (32 checks: extra DRC rules, LVS, gate-level simulation 24
+  of 24, frozen 4 of 4 against release 2.0's top, goals 4 of 4 with the block at 67.62 mW and +0.284 ns, levels,
+  record 26 of 26). Of the 25 own steps after them, 24 pass (flat timing 72 of 72 with the 0.2 ns floor, worst
+  setup +0.306 ns; hold cells 1.14% and 3.55%; gate-level runs, stream ready, spares, scan inputs, gate test
+  enables, power breakdown, `reset-runs-before` and every fail test). `make check-clock-tree` fails 5 of its 60
+  targets: the top's `clk` spread is 0.787 ns at the slow corner (0.6 allowed; 2.295 to 3.082 ns), 0.358 ns fast
+  and 0.518 ns typical, and `u_channel3`'s `ring_clk` stands 0.326 ns after its `clk` (0.3 allowed) and 0.373 ns
+  from `u_channel2`'s (0.3 allowed). IR drop 0.028% and 0.313%.
 - Release 1.2, layout of `300bcc9`: both levels pass sign-off's timing, electrical, clock and power checks (partition
   +0.519 ns, 16.89 mW; top +0.512 ns, hold +0.012 ns, in release 1.1's strip), and on it the floorplan and scan
   check, the hold cells (0.98% and 4.48%), the gate-level runs of the routed netlists and `make reset-runs-before`
@@ -69,6 +76,10 @@ a clean checkout yet:
   alone, which `300bcc9` mends.
 
 Open in releases 1.2 and 2.3:
+- Release 2.3's clock targets (above). The balance stage's setup bound left six registers early, which sets the
+  top's spread, and `u_channel3`'s `ring_clk` tap came out late from the tree stage, which the balance stage,
+  adding delay only, cannot take back. The sizing stage after the balance stage may let the bound go; not yet
+  tried.
 - Release 1.2's whole sign-off of both levels with every own check (`make signoff-1.2`), and the release runs of
   both releases on a clean checkout with their hand-offs.
 - The TAP tells release 1.2 from 1.1, and 2.3 from 2.2, by nothing: each keeps the IDCODE of the release it
@@ -290,9 +301,9 @@ frozen RTL stays as it was. The outline was fixed at the freeze from the placed 
 1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
 both dies to it as a goal.
 
-Releases 1.2 and 2.3 mend what `rst_n` does at two crossings (above). Release 2.3's partition is **signed off** in
-the working build, its top's run is listed above, and release 1.2 passes every check run on it so far; neither has
-had its release run, so releases 1.1 and 2.2 stay the released parts.
+Releases 1.2 and 2.3 mend what `rst_n` does at two crossings (above). Release 2.3 is **signed off** at both levels in
+the working build, with 24 of its 25 own steps passing (its clock targets fail), and release 1.2 passes every
+check run on it so far; neither has had its release run, so releases 1.1 and 2.2 stay the released parts.
 
 Release 2.2, the grade's power recovery, is **signed off** at both levels in the release run of `c743027`
 (above), with 27 of its 28 own steps passing; the proof's fail test is mended in `558a023`, whose release run is
@@ -388,6 +399,13 @@ Open:
 | 2.2: IR drop | locked: 0.6% partition, 1.0% top | 0.026% (partition), 0.332% (top) | release run of `c743027` |
 | 2.2: the change proved | equal to release 2.1 from reset | 4 of 4 modules | `make GRADE=125 REV=22 prove-2.2` |
 | 2.2: release 2.1 rebuilt | byte for byte | 25 of 25 layout files the same as the release run's | runs/release-2.2.rst, Release 2.1 rebuilt |
+| 2.3: the mend | the runs fail on 2.2's RTL and pass | `bist_answer_reset` and `capture_reset` pass; on 2.2's RTL done 0 and rows kept with CTRL 0 | `make GRADE=125 REV=23 reset-runs-before`; runs/release-1.2-2.3.rst |
+| 2.3: power (goal) | partition 16.3 mW, block 72.2 mW | 15.52 mW, 67.62 mW | working build, `c4f8893`; runs/release-1.2-2.3.rst |
+| 2.3: setup (goal), hold | at least 0.2 ns; no violation | +0.312 ns and +0.284 ns; hold +0.075 ns and +0.053 ns | working build, `c4f8893` |
+| 2.3: flat timing, clock structure | 0.2 ns setup floor; clock targets of the plan | 72 of 72 (setup +0.306 ns); clock targets 55 of 60 (top spread 0.787 ns, `u_channel3`'s `ring_clk`), open | working build, `c4f8893` |
+| 2.3: IR drop | locked: 0.6% partition, 1.0% top | 0.028%, 0.313% | working build, `c4f8893` |
+| 1.2: the mend | the runs fail on 1.1's RTL and pass | as 2.3's; on 1.1's RTL done 0 from offset 10,302 and rows 0 to 8 kept with CTRL 0 | `make REV=12 reset-runs-before` |
+| 1.2: clock, hold (no whole run yet) | 115 MHz (8.695 ns); no violation | setup +0.519 ns (partition), +0.512 ns (top); hold +0.037 ns and +0.012 ns; die 7,086.24 x 913.5 um | `--only` timing runs of the working build, `300bcc9` |
 
 ## Running
 
