@@ -157,9 +157,11 @@ extraction, against 2.14 to 2.51 ns for the other partitions, so it came late fr
 stage only adds delay. Not yet tried: the balance stage without the bound, with the sizing stage after it taking
 the setup paths.
 
-Release 1.2 (``300bcc9``) was not signed off whole this session. Its levels pass sign-off's timing (78 of 78 and 90
-of 90 items), electrical (37 of 37 each), clock (32 of 32 and 44 of 44) and power checks, and on its layout
+Release 1.2's partition (``300bcc9``): SIGNOFF PASS, 31 checks (DRC with the kit's extra rules in 2,416 s, LVS,
+frozen 4 of 4 against release 1.1's partition, record 26 of 26; +0.519 ns, hold +0.037 ns, 16.89 mW). Its top's
+record was then written with the partition's run in place (``--only levels,power --record``: the block 75.14 mW),
+and its whole run started; it had not ended when this record was written. Both levels pass sign-off's timing (78
+of 78 and 90 of 90 items), electrical (37 of 37 each), clock (32 of 32 and 44 of 44) and power checks, and on its
+layout
 ``check-floorplan`` (chains of 1,056 to 1,068 and 1,345 to 1,391 shift cycles), ``check-hold-buffers`` (0.98% and
 4.48%), ``gate-routed``, ``reset-runs-before`` and the floorplan and hold checks' fail tests pass.
-``swingle_fre_12``'s recorded power is still the top's own (7.58 mW); it must be recorded again with its partition's
-whole run in place (``--only levels,power --record``) before the top's whole run.

@@ -162,7 +162,7 @@ swingle_fre_12,exceptions,19
 swingle_fre_12,hold_slack_ns,0.012493
 swingle_fre_12,max_delays_ns,66.085
 swingle_fre_12,period_ns,8.695
-swingle_fre_12,power_mw,7.5776
+swingle_fre_12,power_mw,75.1406
 swingle_fre_12,setup_slack_ns,0.512303
 swingle_fre_12,synth_cells,8727
 swingle_fre_12,timed_endpoints,35620

@@ -68,20 +68,23 @@ a clean checkout yet:
   targets: the top's `clk` spread is 0.787 ns at the slow corner (0.6 allowed; 2.295 to 3.082 ns), 0.358 ns fast
   and 0.518 ns typical, and `u_channel3`'s `ring_clk` stands 0.326 ns after its `clk` (0.3 allowed) and 0.373 ns
   from `u_channel2`'s (0.3 allowed). IR drop 0.028% and 0.313%.
-- Release 1.2, layout of `300bcc9`: both levels pass sign-off's timing, electrical, clock and power checks (partition
-  +0.519 ns, 16.89 mW; top +0.512 ns, hold +0.012 ns, in release 1.1's strip), and on it the floorplan and scan
+- Release 1.2, layout of `300bcc9`: **SIGNOFF PASS** on `fre_channel_12` (31 checks: DRC with the kit's extra rules in
+  2,416 s, LVS, frozen 4 of 4 against release 1.1's partition, goals, record 26 of 26; +0.519 ns, hold +0.037 ns,
+  16.89 mW). The top passes sign-off's timing, electrical, clock and power checks (+0.512 ns, hold +0.012 ns, the
+  block 75.14 mW, in release 1.1's strip); its whole run was under way at the end of this record's runs. On the
+  layout the floorplan and scan
   check, the hold cells (0.98% and 4.48%), the gate-level runs of the routed netlists and `make reset-runs-before`
-  pass, with the floorplan and hold-cell checks' fail tests; its whole sign-off runs are still to be made. The
-  partition's whole run on the layout before (`3f515dc`) passed 30 of 31 checks and failed its electrical check
-  alone, which `300bcc9` mends.
+  pass, with the floorplan and hold-cell checks' fail tests; the top's whole run and the other own steps are still
+  to be made. The partition's whole run on the layout before (`3f515dc`) passed 30 of 31 checks and failed its
+  electrical check alone, which `300bcc9` mends.
 
 Open in releases 1.2 and 2.3:
 - Release 2.3's clock targets (above). The balance stage's setup bound left six registers early, which sets the
   top's spread, and `u_channel3`'s `ring_clk` tap came out late from the tree stage, which the balance stage,
   adding delay only, cannot take back. The sizing stage after the balance stage may let the bound go; not yet
   tried.
-- Release 1.2's whole sign-off of both levels with every own check (`make signoff-1.2`), and the release runs of
-  both releases on a clean checkout with their hand-offs.
+- Release 1.2's top's whole sign-off and every own step (`make signoff-1.2`), and the release runs of both
+  releases on a clean checkout with their hand-offs.
 - The TAP tells release 1.2 from 1.1, and 2.3 from 2.2, by nothing: each keeps the IDCODE of the release it
   replaces.
 - The bench does not run `tck` periods other than 66.666 ns, a refused answer that `rst_n` meets, or a restart right
@@ -302,8 +305,9 @@ frozen RTL stays as it was. The outline was fixed at the freeze from the placed 
 both dies to it as a goal.
 
 Releases 1.2 and 2.3 mend what `rst_n` does at two crossings (above). Release 2.3 is **signed off** at both levels in
-the working build, with 24 of its 25 own steps passing (its clock targets fail), and release 1.2 passes every
-check run on it so far; neither has had its release run, so releases 1.1 and 2.2 stay the released parts.
+the working build, with 24 of its 25 own steps passing (its clock targets fail); release 1.2's partition is
+**signed off** there and its top passes every check run on it so far. Neither has had its release run, so releases
+1.1 and 2.2 stay the released parts.
 
 Release 2.2, the grade's power recovery, is **signed off** at both levels in the release run of `c743027`
 (above), with 27 of its 28 own steps passing; the proof's fail test is mended in `558a023`, whose release run is
