@@ -75,6 +75,7 @@ rebuild 2.1, both levels     04650a3           rev21, compared        n/a     n/
 1.2 second, partition        3f515dc           whole sign-off, FAIL   0       0      +0.042  n/r      0     326.6 fF on one pin
 1.2 third, both levels       300bcc9           timing, clocks, power  0       0      +0.012  n/r      n/r   16.89 mW, 7.58 mW
 1.2 third, partition         300bcc9           whole sign-off, PASS   0       0      +0.037  n/r      0     16.89 mW
+1.2 third, top               300bcc9           sign-off to LVS, FAIL  0       0      +0.012  n/r      n/r   frozen: 1 cell moved
 2.3 first, top               20d8be7 (trials)  timing                 -0.010  -0.010 +0.033  n/r      n/r   setup -0.010 ns
 2.3 second, partition        c4f8893           whole sign-off, PASS   0       0      +0.075  n/r      0     15.52 mW
 2.3 second, top              c4f8893           whole sign-off, PASS   0       0      +0.053  n/r      0     67.62 mW

@@ -160,7 +160,18 @@ the setup paths.
 Release 1.2's partition (``300bcc9``): SIGNOFF PASS, 31 checks (DRC with the kit's extra rules in 2,416 s, LVS,
 frozen 4 of 4 against release 1.1's partition, record 26 of 26; +0.519 ns, hold +0.037 ns, 16.89 mW). Its top's
 record was then written with the partition's run in place (``--only levels,power --record``: the block 75.14 mW),
-and its whole run started; it had not ended when this record was written. Both levels pass sign-off's timing (78
+and its whole run started. It fails the frozen check's placement item, with 27 checks passed before its
+extra-rule DRC, which had not ended when this record was written:
+
+.. code-block:: text
+
+   FAIL  frozen       4 of 5 items passed, 207 s
+           fail placement: 1 changes: input3754 (was 6363.36 15.12 MY, is 6361.44 11.34 R180)
+
+The ECO swaps the ready port's input buffer for the delay cell in its place, and a later legalization moved the
+wider cell one row down; the ECO must hold it where it stands. After the run started, ``gate-fails``,
+``triage-fails`` and ``stream-ready-fails`` passed on this layout; flat timing, triage, boundary timing and stream
+ready were not run. Both levels pass sign-off's timing (78
 of 78 and 90 of 90 items), electrical (37 of 37 each), clock (32 of 32 and 44 of 44) and power checks, and on its
 layout
 ``check-floorplan`` (chains of 1,056 to 1,068 and 1,345 to 1,391 shift cycles), ``check-hold-buffers`` (0.98% and

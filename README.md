@@ -71,8 +71,11 @@ a clean checkout yet:
 - Release 1.2, layout of `300bcc9`: **SIGNOFF PASS** on `fre_channel_12` (31 checks: DRC with the kit's extra rules in
   2,416 s, LVS, frozen 4 of 4 against release 1.1's partition, goals, record 26 of 26; +0.519 ns, hold +0.037 ns,
   16.89 mW). The top passes sign-off's timing, electrical, clock and power checks (+0.512 ns, hold +0.012 ns, the
-  block 75.14 mW, in release 1.1's strip); its whole run was under way at the end of this record's runs. On the
-  layout the floorplan and scan
+  block 75.14 mW, in release 1.1's strip). Its whole run fails the frozen check's placement item: the ECO's delay
+  cell in place of the ready port's input buffer (`input3754`) was moved one row, 3.78 um, where the ECO's goal
+  allows it to be resized but not moved; 27 checks had passed (LVS, gate-level simulation 24 of 24, equivalence,
+  mutants among them) and its extra-rule DRC was still running when these figures were written. On the layout the
+  floorplan and scan
   check, the hold cells (0.98% and 4.48%), the gate-level runs of the routed netlists and `make reset-runs-before`
   pass, with the floorplan and hold-cell checks' fail tests; the top's whole run and the other own steps are still
   to be made. The partition's whole run on the layout before (`3f515dc`) passed 30 of 31 checks and failed its
@@ -83,8 +86,9 @@ Open in releases 1.2 and 2.3:
   top's spread, and `u_channel3`'s `ring_clk` tap came out late from the tree stage, which the balance stage,
   adding delay only, cannot take back. The sizing stage after the balance stage may let the bound go; not yet
   tried.
-- Release 1.2's top's whole sign-off and every own step (`make signoff-1.2`), and the release runs of both
-  releases on a clean checkout with their hand-offs.
+- Release 1.2's top: the ECO must keep the ready port's delay cell where the input buffer stood (its move fails
+  sign-off's frozen placement); then its whole sign-off and every own step (`make signoff-1.2`), and the release
+  runs of both releases on a clean checkout with their hand-offs.
 - The TAP tells release 1.2 from 1.1, and 2.3 from 2.2, by nothing: each keeps the IDCODE of the release it
   replaces.
 - The bench does not run `tck` periods other than 66.666 ns, a refused answer that `rst_n` meets, or a restart right
@@ -306,7 +310,7 @@ both dies to it as a goal.
 
 Releases 1.2 and 2.3 mend what `rst_n` does at two crossings (above). Release 2.3 is **signed off** at both levels in
 the working build, with 24 of its 25 own steps passing (its clock targets fail); release 1.2's partition is
-**signed off** there and its top passes every check run on it so far. Neither has had its release run, so releases
+**signed off** there, and its top fails sign-off's frozen placement on one moved cell. Neither has had its release run, so releases
 1.1 and 2.2 stay the released parts.
 
 Release 2.2, the grade's power recovery, is **signed off** at both levels in the release run of `c743027`
