@@ -155,6 +155,10 @@ if {[info exists ::env(READY_INPUT_CELL)] && $::env(READY_INPUT_CELL) ne ""} {
   set old_master [[$ready_buffer getMaster] getName]
   $ready_buffer setDoNotTouch 0
   $ready_buffer swapMaster [[ord::get_db] findMaster $::env(READY_INPUT_CELL)]
+  # The swap keeps the mirrored cell's right edge; the cell goes back to its own corner, into the free sites on its
+  # right, and stays locked through the repairs, whose own legalization would otherwise move it off its row.
+  $ready_buffer setLocation {*}[lindex [dict get $before [$ready_buffer getName]] 0]
+  $ready_buffer setPlacementStatus LOCKED
   dict set ::touched [[$ready_port getNet] getName] 1
   dict set ::touched [$ready_net getName] 1
   note "ready: [$ready_buffer getName] is $::env(READY_INPUT_CELL) in place of $old_master"
@@ -655,6 +659,9 @@ foreach net $held_nets {
 }
 global_connect
 legalize $before
+if {[info exists ::env(READY_INPUT_CELL)] && $::env(READY_INPUT_CELL) ne ""} {
+  $ready_buffer setPlacementStatus PLACED
+}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     foreach iterm [$inst getITerms] {
