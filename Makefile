@@ -149,12 +149,16 @@ SCAN_IN_DELAY_COUNT_fre_channel := $(if $(filter 23,$(REV)),2)
 # the ungated lane FIFO registers' clocks by up to 0.5 ns, and the path from a lane's head_valid to the queue's
 # staging register kept 0.049 ns at sign-off with 0.2.
 FLOW_EXTRA_swingle_fre := TAP_LEAD=0.5 CAP_MARGIN=15 SETUP_SLACK_MARGIN=0.4
-# Release 2.3's balance stage raises no register by more than the setup slack it launches less 0.65 ns: 0.3 ns kept
-# for sign-off, and 0.35 ns for a chain's first stage, which can pass its aim by that much at the slow corner. Its
-# top lost 0.6 ns of a lane FIFO's head_valid path to the stage without the bound, and 0.63 ns with 0.3 ns, where
-# two chains each passed their aim, and read -0.010 ns at sign-off both times.
-BALANCE_SETTINGS += $(if $(filter 23,$(REV)),SETUP_KEEP=0.65)
-# Release 2.3's top is repaired after the balance stage, by sizing only (flow/setup_repair.tcl, below).
+# Release 2.3's balance stage also raises each partition's ring_clk to within RING_SPREAD_AIM of the latest
+# partition's, and each partition's clk to within RING_LEAD_AIM of its own ring_clk: its tree stage left
+# u_channel3's ring_clk 0.33 ns after its clk and 0.37 ns after u_channel2's at the slow corner, against 0.3 ns
+# targets. Its registers are raised to their aim whatever the setup they launch: a bound of 0.65 ns of setup on
+# each left the lane FIFOs' head_valid and the arbiter's last registers up to 0.35 ns under the floor, and the
+# top's clk spread at 0.787 ns against 0.6 ns. The paths that the raise shortens are mended after the stage.
+BALANCE_SETTINGS += $(if $(filter 23,$(REV)),RING_SPREAD_AIM=0.2 RING_LEAD_AIM=0.2)
+# Release 2.3's top is repaired after the balance stage, by sizing only (flow/setup_repair.tcl, below), up to
+# SETUP_TARGET at the slow corner: the stage's own timing read a mended path 0.15 ns more optimistic than sign-off.
+SETUP_TARGET_swingle_fre := 0.45
 ifeq ($(REV),23)
 FINAL_ODB_swingle_fre := $(BUILD)/swingle_fre/setup_repair.odb
 endif
@@ -455,7 +459,7 @@ $(BUILD)/swingle_fre/setup_repair.odb: $(BUILD)/swingle_fre/setup_repair.inputs
 	rm -rf $(SETUP_REPAIR)
 	mkdir -p $(SETUP_REPAIR)
 	LIBS="$(SLOW_LIBS_swingle_fre)" ODB=$(BUILD)/swingle_fre/balance.odb SDC=$(SDC_swingle_fre) \
-	  TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef RCX_RULES=$(RCX_RULES) CAP_SCALE=$(CAP_SCALE_slow) SETUP_TARGET=0.3 \
+	  TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef RCX_RULES=$(RCX_RULES) CAP_SCALE=$(CAP_SCALE_slow) SETUP_TARGET=$(SETUP_TARGET_swingle_fre) \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" BREAK_PITCH=100 FLOW_SCRIPTS=flow WORK=$(SETUP_REPAIR) \
 	  REPORT=$(SETUP_REPAIR)/setup_repair.txt OUT_ODB=$(SETUP_REPAIR)/setup_repair.odb \
 	  $(swingle_fre_RUN) flow/setup_repair.tcl > $(SETUP_REPAIR)/setup_repair.log 2>&1 || \

@@ -267,6 +267,18 @@ proc needs {sinks round} {
   set latest [tcl::mathfunc::max {*}$clk_times]
   set floor [expr {$latest - $::env(SPREAD_AIM)}]
   set mean [mean [lmap time $clk_times {expr {max($time, $floor)}}]]
+  # Where RING_SPREAD_AIM is set, each partition's ring_clk is raised to within it of the latest partition's
+  # ring_clk, and each partition's clk to within RING_LEAD_AIM of its own ring_clk: the tree stage can leave one
+  # partition's ring_clk later than the others and than its own clk, and this stage only adds delay.
+  set ring_latest ""
+  set ring_of {}
+  dict for {iterm sink} $sinks {
+    lassign $sink kind clock time name
+    if {$kind eq "partition" && $clock eq "ring_clk"} {
+      dict set ring_of [lindex [split $name /] 0] $time
+      set ring_latest [expr {$ring_latest eq "" ? $time : max($ring_latest, $time)}]
+    }
+  }
   set need {}
   dict for {iterm sink} $sinks {
     lassign $sink kind clock time name
@@ -278,6 +290,11 @@ proc needs {sinks round} {
       set aim $mean
     } else {
       set aim [expr {$mean - $::env(PARTITION_BIAS)}]
+      if {[info exists ::env(RING_SPREAD_AIM)] && $clock eq "ring_clk"} {
+        set aim [expr {max($aim, $ring_latest - $::env(RING_SPREAD_AIM))}]
+      } elseif {[info exists ::env(RING_LEAD_AIM)] && $clock eq "clk"} {
+        set aim [expr {max($aim, [dict get $ring_of [lindex [split $name /] 0]] - $::env(RING_LEAD_AIM))}]
+      }
     }
     set raise [expr {max(0.0, $aim - $time)}]
     if {$::setup_keep ne "" && $kind eq "register" && $raise > 0.0} {
