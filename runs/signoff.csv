@@ -159,14 +159,14 @@ swingle_fre_12,core_area_um2,6.36643e+06
 swingle_fre_12,die_area_um2,6.47328e+06
 swingle_fre_12,excepted_endpoints,4946
 swingle_fre_12,exceptions,19
-swingle_fre_12,hold_slack_ns,0.012493
+swingle_fre_12,hold_slack_ns,0.012905
 swingle_fre_12,max_delays_ns,66.085
 swingle_fre_12,period_ns,8.695
-swingle_fre_12,power_mw,75.1406
-swingle_fre_12,setup_slack_ns,0.512303
+swingle_fre_12,power_mw,75.1404
+swingle_fre_12,setup_slack_ns,0.506874
 swingle_fre_12,synth_cells,8727
 swingle_fre_12,timed_endpoints,35620
-swingle_fre_12,wire_length_um,1.82002e+06
+swingle_fre_12,wire_length_um,1.82003e+06
 swingle_fre_125,bench_bist_idle_cycles,10358
 swingle_fre_125,bench_bist_refused_cycles,65699
 swingle_fre_125,bench_bound_cycles_per_row,16
@@ -250,19 +250,19 @@ swingle_fre_23,bench_lane_cycles_per_row_9,16.5
 swingle_fre_23,bench_lane_drop_cycles_per_row,19
 swingle_fre_23,bench_lane_keep_cycles_per_row,20
 swingle_fre_23,bench_latency_cycles,16
-swingle_fre_23,cell_area_um2,407344
+swingle_fre_23,cell_area_um2,407431
 swingle_fre_23,core_area_um2,6.36643e+06
 swingle_fre_23,die_area_um2,6.47328e+06
 swingle_fre_23,excepted_endpoints,5040
 swingle_fre_23,exceptions,20
-swingle_fre_23,hold_slack_ns,0.05327
+swingle_fre_23,hold_slack_ns,0.042218
 swingle_fre_23,max_delays_ns,64
 swingle_fre_23,period_ns,8
-swingle_fre_23,power_mw,67.6212
-swingle_fre_23,setup_slack_ns,0.284477
+swingle_fre_23,power_mw,67.6062
+swingle_fre_23,setup_slack_ns,0.336736
 swingle_fre_23,synth_cells,8654
 swingle_fre_23,timed_endpoints,35664
-swingle_fre_23,wire_length_um,2.53304e+06
+swingle_fre_23,wire_length_um,2.53312e+06
 swingle_fre_eco,bench_bist_idle_cycles,10357
 swingle_fre_eco,bench_bist_refused_cycles,65700
 swingle_fre_eco,bench_bound_cycles_per_row,16
