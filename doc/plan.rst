@@ -958,15 +958,24 @@ Layout
    with the top's stream stage added by release 1.1's ECO (``make rev12``, ``build/r12``), and release 2.3 by
    release 2.2's scripts and settings (``make rev23``, ``build/g125r23``). Sign-off's frozen check holds release
    1.2's partition to release 1.1's, its top to its own routed top before the ECO (as for release 1.1), and both
-   levels of release 2.3 to release 2.0's. Five settings follow from the first layouts (runs/release-1.2-2.3.rst):
+   levels of release 2.3 to release 2.0's. Six settings follow from the first layouts (runs/release-1.2-2.3.rst):
 
    - release 1.2's top keeps release 1.1's strip of 7,086.24 um (``--die-length``), since sized from its own
      netlist its top region grew by 23.52 um, over the die area of the locked limits;
-   - the ECO takes the select flops' clock without its two delay buffers (``SELECT_DELAYS``), since with them
-     ``m_axis_tready`` missed hold into ``ready_seen`` by 0.027 ns at the fast corner;
+   - the ECO makes the port's input buffer of ``m_axis_tready`` a delay cell (``READY_INPUT_CELL``), at the
+     buffer's own corner and locked through the ECO's repairs, with release 1.1's select clock: with that clock
+     ``m_axis_tready`` missed hold into ``ready_seen`` by 0.027 ns at the fast corner, and without the select
+     clock's delay buffers the port skew was 0.657 ns (at most 0.5);
+   - release 1.2's partition keeps each driver 15% under its load limit (``CAP_MARGIN``), since one drove
+     326.6 fF against 300 at sign-off;
    - release 2.3's partition gets two delay cells on each scan input (``SCAN_IN_DELAY_COUNT``), since one left
      -0.017 ns of shift hold from ``scan_in[2]``;
-   - release 2.3's balance stage raises no register by more than the setup slack it launches less 0.65 ns
-     (``SETUP_KEEP``), since the stage's raise of a lane FIFO's ``head_valid`` left -0.010 ns at the top;
-   - release 2.3's top is resized on the paths under 0.3 ns after the balance stage (``flow/setup_repair.tcl``),
-     since a partition's scan output into a lockup latch read 0.197 ns, under the 0.2 ns goal.
+   - release 2.3's balance stage raises each partition's ``ring_clk`` to within 0.2 ns of the latest
+     partition's and each partition's ``clk`` to within 0.2 ns of its own ``ring_clk`` (``RING_SPREAD_AIM``,
+     ``RING_LEAD_AIM``), since the tree stage left ``u_channel3``'s ``ring_clk`` 0.33 ns after its ``clk``, and
+     raises every register to its aim whatever setup it launches, since a bound of 0.65 ns of setup
+     (``SETUP_KEEP``, still in the script) left six registers early and the top's ``clk`` spread at 0.787 ns;
+   - release 2.3's top is resized on the paths under 0.45 ns after the balance stage (``flow/setup_repair.tcl``),
+     which takes the paths that the stage's raise shortens (a lane FIFO's ``head_valid`` into the queue's
+     staging registers) and a partition's scan output into a lockup latch, which read 0.197 ns, under the 0.2 ns
+     goal, after a balance stage with the bound.

@@ -239,8 +239,9 @@ proc mean {values} {
 # The need of each sink, in ns of delay to add, and the figures it aims at. In the first round only the top's
 # clk registers count.
 # Where SETUP_KEEP is set, a register is raised by no more than the setup slack of the paths that it launches, less
-# SETUP_KEEP: a later launch takes the same from each of them, and no repair follows this stage. Release 2.3's top
-# lost 0.6 ns on a lane FIFO's head_valid without it and ended 0.010 ns short of its setup (runs/release-2.3.rst).
+# SETUP_KEEP: a later launch takes the same from each of them. No build sets it now: on release 2.3's top it kept
+# six registers under the floor and the top's clk spread over its target, and a sizing stage after this one takes
+# the paths instead (runs/release-1.2-2.3.rst, Layout runs).
 proc launch_slack {iterm} {
   set worst 1e9
   foreach out [[$iterm getInst] getITerms] {
