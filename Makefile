@@ -198,6 +198,11 @@ SIGNOFF_LAYOUT := rev12-sources eco release-top
 # 1.1's select clock the ready missed hold into ready_seen by 0.027 ns at the fast corner, and without its two
 # delay buffers ready_seen's clock stood 0.657 ns ahead of the port registers' mean, over the 0.5 ns port skew.
 ECO_READY_INPUT_CELL := sg13g2_dlygate4sd3_1
+# A buffer goes ahead of u_channel0's clk pin (flow/eco_place.tcl): in flat timing of the extracted levels the top's
+# registers' mean stood 0.318 ns after u_channel0's at the slow corner, over the 0.3 ns budget of the group means,
+# with u_channel3 the next earliest at 0.254 ns; the tree stage had balanced the partitions on the tree builder's
+# estimate, which read the top 0.58 ns earlier than extraction and the partitions 0.3 to 0.4 ns earlier.
+ECO_PARTITION_CLOCK_DELAYS := u_channel0 sg13g2_buf_1
 # The partition's repair keeps each driver 15% under its load limit, as release 2.2's does: sign-off's slow
 # extraction read 326.6 fF on a merge register's output against 300 fF, on a layout without the margin. This
 # setting is not in the stages' stamps; a build folder of release 1.2 starts empty.
@@ -1297,6 +1302,7 @@ $(ECO_TOP)/final.def: $(ECO_TOP)/eco.inputs
 	  FAST_LIBS="$(FAST_LIBS_swingle_fre)" FLOW_HOME=$(FLOW_HOME) HOLD_MARGIN=0.1 SCAN_CHAINS="10 11" \
 	  $(if $(ECO_SELECT_DELAYS),SELECT_DELAYS=$(ECO_SELECT_DELAYS)) \
 	  $(if $(ECO_READY_INPUT_CELL),READY_INPUT_CELL=$(ECO_READY_INPUT_CELL)) \
+	  $(if $(ECO_PARTITION_CLOCK_DELAYS),PARTITION_CLOCK_DELAYS="$(ECO_PARTITION_CLOCK_DELAYS)") \
 	  CHAINS_IN=$(BUILD)/swingle_fre/scan_chains.txt CHAINS_OUT=$(ECO_TOP)/scan_chains.txt \
 	  REPORT=$(ECO_TOP)/eco_report.txt PLACED_ODB=$(ECO_TOP)/placed.odb DRC_REPORT=$(ECO_TOP)/route_drc.rpt \
 	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" BREAK_PITCH=100 OUT_ODB=$(ECO_TOP)/final.odb OUT_DEF=$(ECO_TOP)/final.def.new \

@@ -510,6 +510,25 @@ foreach flop [concat $ready_flops $shown_flops] {
   [$flop findITerm CLK] connect $leaf_net
 }
 note "clock: [$leaf getName] drives ready_seen and shown_valid from [$root getName]"
+# Where the level's settings name PARTITION_CLOCK_DELAYS (a partition and a cell, in pairs), that cell goes ahead of
+# the partition's clk pin, beside it, and brings the partition's registers later by its delay (release 1.2's top).
+set ::clock_delay_nets {}
+if {[info exists ::env(PARTITION_CLOCK_DELAYS)]} {
+  foreach {name cell} $::env(PARTITION_CLOCK_DELAYS) {
+    set partition [find_inst $name]
+    set pin [$partition findITerm clk]
+    set box [$pin getBBox]
+    set delay [new_inst $cell "clkbuf_eco_${name}_clk" [list [$box xMin] [expr {[$box yMin] - 10 * $dbu}]]]
+    set from [$pin getNet]
+    set net [new_net "clknet_eco_${name}_clk"]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $from
+    [$delay findITerm X] connect $net
+    rewire $partition clk $from $net
+    lappend ::clock_delay_nets $net
+    note "clock: $name/clk behind $cell [$delay getName] from [$from getName]"
+  }
+}
 
 # SCAN
 # The new flops join the chains that pass the stream's output register, before the nearest flop of the same
@@ -630,9 +649,9 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-# The select network is sized by hand: repair leaves its nets and gates alone. The port's ready reaches the
-# registers through its input buffer alone, so its net takes no hold cell either.
-foreach net [concat $::select_nets [list $ready_net]] {
+# The select network and the partitions' clock delays are sized by hand: repair leaves their nets and gates alone.
+# The port's ready reaches the registers through its input buffer alone, so its net takes no hold cell either.
+foreach net [concat $::select_nets [list $ready_net] $::clock_delay_nets] {
   $net setDoNotTouch 1
   lappend held_nets $net
   foreach iterm [$net getITerms] {
