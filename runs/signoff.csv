@@ -154,19 +154,19 @@ swingle_fre_12,bench_lane_cycles_per_row_9,16.5
 swingle_fre_12,bench_lane_drop_cycles_per_row,19
 swingle_fre_12,bench_lane_keep_cycles_per_row,20
 swingle_fre_12,bench_latency_cycles,16
-swingle_fre_12,cell_area_um2,385703
+swingle_fre_12,cell_area_um2,385711
 swingle_fre_12,core_area_um2,6.36643e+06
 swingle_fre_12,die_area_um2,6.47328e+06
 swingle_fre_12,excepted_endpoints,4946
 swingle_fre_12,exceptions,19
-swingle_fre_12,hold_slack_ns,0.012905
+swingle_fre_12,hold_slack_ns,0.012882
 swingle_fre_12,max_delays_ns,66.085
 swingle_fre_12,period_ns,8.695
-swingle_fre_12,power_mw,75.1404
-swingle_fre_12,setup_slack_ns,0.506874
+swingle_fre_12,power_mw,75.1421
+swingle_fre_12,setup_slack_ns,0.506548
 swingle_fre_12,synth_cells,8727
 swingle_fre_12,timed_endpoints,35620
-swingle_fre_12,wire_length_um,1.82003e+06
+swingle_fre_12,wire_length_um,1.82004e+06
 swingle_fre_125,bench_bist_idle_cycles,10358
 swingle_fre_125,bench_bist_refused_cycles,65699
 swingle_fre_125,bench_bound_cycles_per_row,16
