@@ -201,7 +201,7 @@ ECO_READY_INPUT_CELL := sg13g2_dlygate4sd3_1
 # A buffer goes ahead of u_channel0's clk pin (flow/eco_place.tcl): in flat timing of the extracted levels the top's
 # registers' mean stood 0.318 ns after u_channel0's at the slow corner, over the 0.3 ns budget of the group means,
 # with u_channel3 the next earliest at 0.254 ns; the tree stage had balanced the partitions on the tree builder's
-# estimate, which read the top 0.58 ns earlier than extraction and the partitions 0.3 to 0.4 ns earlier.
+# estimate, which read the top 0.58 ns earlier than extraction and the partitions 0.31 to 0.45 ns earlier.
 ECO_PARTITION_CLOCK_DELAYS := u_channel0 sg13g2_buf_1
 # The partition's repair keeps each driver 15% under its load limit, as release 2.2's does: sign-off's slow
 # extraction read 326.6 fF on a merge register's output against 300 fF, on a layout without the margin. This

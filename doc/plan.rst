@@ -958,7 +958,7 @@ Layout
    with the top's stream stage added by release 1.1's ECO (``make rev12``, ``build/r12``), and release 2.3 by
    release 2.2's scripts and settings (``make rev23``, ``build/g125r23``). Sign-off's frozen check holds release
    1.2's partition to release 1.1's, its top to its own routed top before the ECO (as for release 1.1), and both
-   levels of release 2.3 to release 2.0's. Six settings follow from the first layouts (runs/release-1.2-2.3.rst):
+   levels of release 2.3 to release 2.0's. Seven settings follow from the first layouts (runs/release-1.2-2.3.rst):
 
    - release 1.2's top keeps release 1.1's strip of 7,086.24 um (``--die-length``), since sized from its own
      netlist its top region grew by 23.52 um, over the die area of the locked limits;
@@ -966,6 +966,10 @@ Layout
      buffer's own corner and locked through the ECO's repairs, with release 1.1's select clock: with that clock
      ``m_axis_tready`` missed hold into ``ready_seen`` by 0.027 ns at the fast corner, and without the select
      clock's delay buffers the port skew was 0.657 ns (at most 0.5);
+   - the ECO puts a buffer ahead of ``u_channel0``'s ``clk`` pin (``PARTITION_CLOCK_DELAYS``), since flat timing
+     read the top's registers' mean 0.318 ns after ``u_channel0``'s at the slow corner, over the 0.3 ns budget
+     of the group means: the tree stage balances the partitions on the tree builder's estimate, which read the
+     top's registers 0.58 ns earlier than extraction and the partitions' 0.31 to 0.45 ns earlier;
    - release 1.2's partition keeps each driver 15% under its load limit (``CAP_MARGIN``), since one drove
      326.6 fF against 300 at sign-off;
    - release 2.3's partition gets two delay cells on each scan input (``SCAN_IN_DELAY_COUNT``), since one left

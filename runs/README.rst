@@ -80,6 +80,13 @@ rebuild 2.1, both levels     04650a3           rev21, compared        n/a     n/
 2.3 second, partition        c4f8893           whole sign-off, PASS   0       0      +0.075  n/r      0     15.52 mW
 2.3 second, top              c4f8893           whole sign-off, PASS   0       0      +0.053  n/r      0     67.62 mW
 2.3 second, own steps        c4f8893           make signoff steps     0       0      +0.054  n/a      n/a   24 of 25, clock targets
+1.2 fourth, top              f38eeec           whole sign-off, PASS   0       0      +0.013  n/r      0     flat: means 0.318 ns
+1.2 fifth, top               151e5af           timing, clocks, flat   0       0      +0.013  n/r      n/r   means within 0.254 ns
+2.3 third, top               d3f6dc5           timing, clocks, flat   0       0      +0.042  n/r      n/r   clock targets 60 of 60
+release 2.3, partition       7c7ee74 (2.3)     make signoff-2.3       0       0      +0.075  n/r      0     15.52 mW
+release 2.3, top             7c7ee74 (2.3)     make signoff-2.3       0       0      +0.042  n/r      0     67.61 mW
+release 1.2, partition       111f4e5 (1.2)     make signoff-1.2       0       0      +0.037  n/r      0     16.89 mW
+release 1.2, top             111f4e5 (1.2)     make signoff-1.2       0       0      +0.013  n/r      0     75.14 mW
 ============================ ================= ====================== ======= ====== ======= ======== ===== ====================
 
 WNS is the worst negative slack over the four modes (sign-off's, from routing on), hold the worst hold slack

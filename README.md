@@ -48,54 +48,55 @@ reset-runs-before`; runs/release-1.2-2.3.rst). A review of the change's first fo
 (doc/design_review.rst, Releases 1.2 and 2.3 review).
 
 Layout: release 1.2's levels by release 1.0's scripts and its top's stream stage by release 1.1's ECO (`make
-rev12`, `build/r12`); release 2.3's by release 2.2's scripts (`make rev23`, `build/g125r23`). Five settings follow
-from the first layouts, each for one miss that sign-off read: release 1.1's strip for 1.2's top (die area), no
-delay buffers on the ECO's select clock (1.2, the ready port's hold), two delay cells per scan input (2.3's
-partition, shift hold), a setup bound in the balance stage (2.3's top) and a sizing stage after it,
+rev12`, `build/r12`); release 2.3's by release 2.2's scripts (`make rev23`, `build/g125r23`). Seven settings follow
+from the first layouts, each for one miss that sign-off or an own check read (doc/plan.rst, Releases 1.2 and 2.3,
+Layout): release 1.1's strip for 1.2's top (die area); the ready port's input buffer made a delay cell in its place
+by the ECO and held there (1.2, the port's hold and skew); a buffer ahead of `u_channel0`'s `clk` pin in the ECO
+(1.2, flat timing's budget of 0.3 ns between group means, 0.318 ns before); a load margin in 1.2's partition;
+two delay cells per scan input (2.3's partition, shift hold); in 2.3's balance stage the partitions' ring
+clocks raised together, without the setup bound of the first layouts; and a sizing stage after it,
 `flow/setup_repair.tcl`, which closes release 2.2's open item of no repair after the balance stage. Releases 1.1,
 2.0 and 2.1 still rebuild byte for byte with the changed scripts.
 
-Sign-off of the working build (runs/release-1.2-2.3.rst, Sign-off runs); neither release has had its release run on
-a clean checkout yet:
+Release runs (runs/release-1.2-2.3.rst, Sign-off runs), each `make rev12` or `make rev23` and then `make
+signoff-1.2` or `make signoff-2.3` on a clean clone with an empty build folder of its own, four threads; the
+clones' layout files are byte for byte the working build's:
 
-- Release 2.3, layout of `c4f8893`: **SIGNOFF PASS** on `fre_channel_23` (31 checks:
-  the kit's extra DRC rules, LVS, frozen 4 of 4 against release 2.0's partition, goals 3 of 3 with 15.52 mW and
-  +0.312 ns, record 26 of 26) and on `swingle_fre_23` (32 checks: extra DRC rules, LVS, gate-level simulation 24
-  of 24, frozen 4 of 4 against release 2.0's top, goals 4 of 4 with the block at 67.62 mW and +0.284 ns, levels,
-  record 26 of 26). Of the 25 own steps after them, 24 pass (flat timing 72 of 72 with the 0.2 ns floor, worst
-  setup +0.306 ns; hold cells 1.14% and 3.55%; gate-level runs, stream ready, spares, scan inputs, gate test
-  enables, power breakdown, `reset-runs-before` and every fail test). `make check-clock-tree` fails 5 of its 60
-  targets: the top's `clk` spread is 0.787 ns at the slow corner (0.6 allowed; 2.295 to 3.082 ns), 0.358 ns fast
-  and 0.518 ns typical, and `u_channel3`'s `ring_clk` stands 0.326 ns after its `clk` (0.3 allowed) and 0.373 ns
-  from `u_channel2`'s (0.3 allowed). IR drop 0.028% and 0.313%.
-- Release 1.2, layout of `300bcc9`: **SIGNOFF PASS** on `fre_channel_12` (31 checks: DRC with the kit's extra rules in
-  2,416 s, LVS, frozen 4 of 4 against release 1.1's partition, goals, record 26 of 26; +0.519 ns, hold +0.037 ns,
-  16.89 mW). The top passes sign-off's timing, electrical, clock and power checks (+0.512 ns, hold +0.012 ns, the
-  block 75.14 mW, in release 1.1's strip). Its whole run fails the frozen check's placement item: the ECO's delay
-  cell in place of the ready port's input buffer (`input3754`) was moved one row, 3.78 um, where the ECO's goal
-  allows it to be resized but not moved; 27 checks had passed (LVS, gate-level simulation 24 of 24, equivalence,
-  mutants among them) and its extra-rule DRC was still running when these figures were written. On the layout the
-  floorplan and scan
-  check, the hold cells (0.98% and 4.48%), the gate-level runs of the routed netlists and `make reset-runs-before`
-  pass, with the floorplan and hold-cell checks' fail tests; the top's whole run and the other own steps are still
-  to be made. The partition's whole run on the layout before (`3f515dc`) passed 30 of 31 checks and failed its
-  electrical check alone, which `300bcc9` mends.
+- Release 2.3, `7c7ee74`: **SIGNOFF PASS** on `fre_channel_23` (31 checks: the kit's extra DRC rules in 2,420 s,
+  LVS, frozen 4 of 4 against release 2.0's partition, goals 3 of 3 with 15.52 mW and +0.312 ns, record 26 of 26)
+  and on `swingle_fre_23` (32 checks: extra DRC rules in 2,151 s, LVS, gate-level simulation 24 of 24, frozen 4 of
+  4 against release 2.0's top, goals 4 of 4 with the block at 67.61 mW and +0.337 ns, levels, record 26 of 26),
+  and all 24 own steps after them: flat timing 72 of 72 with the 0.2 ns floor (+0.311 ns), clock targets 60 of 60
+  (top `clk` spread 0.521 ns at the slow corner, 0.254 ns fast, 0.355 ns typical; `u_channel3`'s `ring_clk` +0.228
+  ns from its `clk`), hold cells 1.14% and 3.54%, gate-level runs, triage, boundary timing, stream ready, spares,
+  scan inputs, gate test enables, power breakdown, `reset-runs-before` and every fail test. Hold +0.075 ns and
+  +0.042 ns, IR drop 0.028% and 0.313%. `make handoff-2.3` wrote the hand-off (114 files, manifest naming
+  `7c7ee74`).
+- Release 1.2, `111f4e5` (the layout of `151e5af`): **SIGNOFF PASS** on `fre_channel_12` (31 checks: the kit's
+  extra DRC rules in 2,012 s, LVS, frozen 4 of 4 against release 1.1's partition, goals, record 26 of 26; +0.519 ns,
+  hold +0.037 ns, 16.89 mW) and on `swingle_fre_12` (32 checks: extra DRC rules in 2,034 s, LVS, gate-level
+  simulation 24 of 24, mutants, frozen 5 of 5 against its own top before the ECO, goals 6 of 6 with 270 cells
+  added, none moved and one resized (the ready delay cell), levels, record 26 of 26; +0.507 ns, hold +0.013 ns,
+  the block 75.14 mW), and all 14 own steps after them: flat timing 72 of 72 (group means within 0.254 ns at the
+  slow corner), floorplan and scan, hold cells 0.98% and 4.48%, gate-level runs, triage, boundary timing, stream
+  ready, `reset-runs-before` and every fail test. IR drop 0.024% and 0.717%. `make handoff-1.2` wrote the
+  hand-off (110 files, manifest naming `111f4e5`).
+
+Commits after `7c7ee74` change documents, comments (the balance stage's among them), release 1.2's ECO and its
+settings, and the run table's rows of release 1.2; release 2.3's layout files built at `HEAD` are its release
+run's, compared byte for byte.
 
 Open in releases 1.2 and 2.3:
-- Release 2.3's clock targets (above). The balance stage's setup bound left six registers early, which sets the
-  top's spread, and `u_channel3`'s `ring_clk` tap came out late from the tree stage, which the balance stage,
-  adding delay only, cannot take back. The sizing stage after the balance stage may let the bound go; not yet
-  tried.
-- Release 1.2's top: the ECO must keep the ready port's delay cell where the input buffer stood (its move fails
-  sign-off's frozen placement); then its whole sign-off and every own step (`make signoff-1.2`), and the release
-  runs of both releases on a clean checkout with their hand-offs.
 - The TAP tells release 1.2 from 1.1, and 2.3 from 2.2, by nothing: each keeps the IDCODE of the release it
   replaces.
 - The bench does not run `tck` periods other than 66.666 ns, a refused answer that `rst_n` meets, or a restart right
   after such an answer; the answer's safety at a slow `tck` rests on the design (an answer made is never loaded
   anew while its request is up), not on a run. No four-state power-up run is in the flow's simulations.
-- The setup repair after release 2.3's balance stage times with its own extraction, which read the one path that it
-  mended 0.15 ns more optimistic than sign-off; its 0.3 ns target carries that.
+- The sizing stage after release 2.3's balance stage times with its own extraction, which read the one path that
+  it mended on the first 2.3 top 0.15 ns more optimistic than sign-off; its 0.45 ns target carries that.
+- The buffer ahead of `u_channel0`'s `clk` in release 1.2's ECO is a setting read from one flat timing run, not
+  measured by the ECO; it takes 0.020 ns of the hold into `u_channel0` at the fast corner (0.059 ns left in flat
+  timing). The balance stage's setup bound (`SETUP_KEEP`) stays in its script, set by no build.
 
 ## Release 2.2: power recovery on the 125 MHz grade
 
@@ -308,10 +309,10 @@ frozen RTL stays as it was. The outline was fixed at the freeze from the placed 
 1,459.2 x 769.86 um, strip 7,086.2 x 913.5 um (doc/plan.rst, Sizing), and the specification's limits now hold
 both dies to it as a goal.
 
-Releases 1.2 and 2.3 mend what `rst_n` does at two crossings (above). Release 2.3 is **signed off** at both levels in
-the working build, with 24 of its 25 own steps passing (its clock targets fail); release 1.2's partition is
-**signed off** there, and its top fails sign-off's frozen placement on one moved cell. Neither has had its release run, so releases
-1.1 and 2.2 stay the released parts.
+Releases 1.2 and 2.3 mend what `rst_n` does at two crossings (above). Both are **signed off** at both levels in
+their release runs (1.2: `111f4e5`, 2.3: `7c7ee74`), with every own step passing, and their hand-offs are written.
+They are the releases of the 115 MHz part and the 125 MHz grade that carry the mend; `make signoff` and `make
+signoff-2.2` still build releases 1.1 and 2.2, whose records below stand as they were.
 
 Release 2.2, the grade's power recovery, is **signed off** at both levels in the release run of `c743027`
 (above), with 27 of its 28 own steps passing; the proof's fail test is mended in `558a023`, whose release run is
@@ -408,12 +409,14 @@ Open:
 | 2.2: the change proved | equal to release 2.1 from reset | 4 of 4 modules | `make GRADE=125 REV=22 prove-2.2` |
 | 2.2: release 2.1 rebuilt | byte for byte | 25 of 25 layout files the same as the release run's | runs/release-2.2.rst, Release 2.1 rebuilt |
 | 2.3: the mend | the runs fail on 2.2's RTL and pass | `bist_answer_reset` and `capture_reset` pass; on 2.2's RTL done 0 and rows kept with CTRL 0 | `make GRADE=125 REV=23 reset-runs-before`; runs/release-1.2-2.3.rst |
-| 2.3: power (goal) | partition 16.3 mW, block 72.2 mW | 15.52 mW, 67.62 mW | working build, `c4f8893`; runs/release-1.2-2.3.rst |
-| 2.3: setup (goal), hold | at least 0.2 ns; no violation | +0.312 ns and +0.284 ns; hold +0.075 ns and +0.053 ns | working build, `c4f8893` |
-| 2.3: flat timing, clock structure | 0.2 ns setup floor; clock targets of the plan | 72 of 72 (setup +0.306 ns); clock targets 55 of 60 (top spread 0.787 ns, `u_channel3`'s `ring_clk`), open | working build, `c4f8893` |
-| 2.3: IR drop | locked: 0.6% partition, 1.0% top | 0.028%, 0.313% | working build, `c4f8893` |
-| 1.2: the mend | the runs fail on 1.1's RTL and pass | as 2.3's; on 1.1's RTL done 0 from offset 10,302 and rows 0 to 8 kept with CTRL 0 | `make REV=12 reset-runs-before` |
-| 1.2: clock, hold (no whole run yet) | 115 MHz (8.695 ns); no violation | setup +0.519 ns (partition), +0.512 ns (top); hold +0.037 ns and +0.012 ns; die 7,086.24 x 913.5 um | `--only` timing runs of the working build, `300bcc9` |
+| 2.3: power (goal) | partition 16.3 mW, block 72.2 mW | 15.52 mW, 67.61 mW | release run of `7c7ee74`; runs/release-1.2-2.3.rst |
+| 2.3: setup (goal), hold | at least 0.2 ns; no violation | +0.312 ns and +0.337 ns; hold +0.075 ns and +0.042 ns | release run of `7c7ee74` |
+| 2.3: flat timing, clock structure | 0.2 ns setup floor; clock targets of the plan | 72 of 72 (setup +0.311 ns); clock targets 60 of 60 (top spread 0.521 ns slow, `u_channel3`'s `ring_clk` +0.228 ns) | release run of `7c7ee74` |
+| 2.3: IR drop | locked: 0.6% partition, 1.0% top | 0.028%, 0.313% | release run of `7c7ee74` |
+| 1.2: the mend | the runs fail on 1.1's RTL and pass | as 2.3's; on 1.1's RTL done 0 from offset 10,302 and rows 0 to 8 kept with CTRL 0 | `make REV=12 reset-runs-before` in the release run of `111f4e5` |
+| 1.2: clock, hold | 115 MHz (8.695 ns); no violation | setup +0.519 ns (partition), +0.507 ns (top); hold +0.037 ns and +0.013 ns; die 7,086.24 x 913.5 um | release run of `111f4e5` |
+| 1.2: flat timing, ECO | group means within 0.3 ns; the ECO's frozen goals | 72 of 72, means within 0.254 ns; 270 cells added, 0 moved, 1 resized, 372 nets routed again | release run of `111f4e5` |
+| 1.2: power, IR drop | locked IR limits | 16.89 mW, block 75.14 mW; 0.024%, 0.717% | release run of `111f4e5` |
 
 ## Running
 
