@@ -84,7 +84,7 @@ clones' layout files are byte for byte the working build's:
 
 Commits after `7c7ee74` change documents, comments (the balance stage's among them), release 1.2's ECO and its
 settings, and the run table's rows of release 1.2; release 2.3's layout files built at `HEAD` are its release
-run's, compared byte for byte.
+run's, compared byte for byte. Commits after `111f4e5` change documents and one comment in the Makefile.
 
 Open in releases 1.2 and 2.3:
 - The TAP tells release 1.2 from 1.1, and 2.3 from 2.2, by nothing: each keeps the IDCODE of the release it
